@@ -484,3 +484,169 @@ sectionId, [63:38] reserved.
 eAxC: [15:13] DU port, [12:7] band sector, [6] CC_ID (carrier), [5:0]
 RU_Port_ID (antenna within the carrier). A C-plane message's slice is its band
 sector and its carrier its CC_ID.
+
+IQ input
+--------
+
+A stream-symbol is 273 PRBs of 3 beats, 819 beats in PRB order. Beat ``b`` of
+PRB ``p`` carries subcarriers ``12p + 4b`` to ``12p + 4b + 3``, RE ``k`` of the
+beat on ``iq_data[32k+31:32k]``. ``iq_first`` marks beat 0 of PRB 0.
+``iq_stream``, ``iq_symbol`` and ``iq_slot`` are constant over a
+stream-symbol. Stream-symbols do not interleave on one lane. A beat is taken
+in a cycle with ``iq_valid`` and ``iq_ready`` both 1.
+
+Block floating point
+--------------------
+
+For each PRB the 24 samples (I and Q of 12 REs) are compressed to ``W`` bits
+(``W`` = 9 or 8 by ``CTRL.width9``) with one shared exponent.
+
+- The magnitude of a sample ``x`` is ``x`` if ``x >= 0`` and ``~x`` (that is
+  ``-x - 1``) otherwise. ``M`` is the largest magnitude of the PRB.
+- The exponent ``e`` is the smallest value in ``0 .. 16 - W`` with
+  ``M < 2^(W - 1 + e)``, and ``16 - W`` if none is.
+- Each mantissa is ``(x + 2^(e-1)) >>> e`` for ``e > 0`` and ``x`` for
+  ``e = 0``, saturated to ``-2^(W-1) .. 2^(W-1) - 1``.
+
+A compressed PRB is one byte ``{4'b0, e[3:0]}`` (udCompParam) followed by the
+24 mantissas in the order I0, Q0, I1, Q1 to I11, Q11, each ``W`` bits, most
+significant bit first, as one bit string. That is 28 bytes at 9 bits and 25 at
+8.
+
+C-plane messages
+----------------
+
+The parser accepts an Ethernet frame (without FCS) on ``cp_*``, one message a
+packet, ended by ``cp_tlast``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+     - Accepted value
+   * - 0 to 11
+     - Destination and source MAC
+     - any
+   * - 12 to 13
+     - TPID
+     - ``0x8100``
+   * - 14 to 15
+     - TCI
+     - any
+   * - 16 to 17
+     - EtherType
+     - ``0xAEFE``
+   * - 18
+     - eCPRI revision and flags
+     - upper nibble 1
+   * - 19
+     - eCPRI message type
+     - 2 (real-time control)
+   * - 20 to 21
+     - eCPRI payload size
+     - not checked
+   * - 22 to 23
+     - ecpriRtcid (eAxC)
+     - carrier in CC_ID, slice in band sector
+   * - 24 to 25
+     - ecpriSeqid
+     - not checked
+   * - 26
+     - dataDirection [7], payloadVersion [6:4], filterIndex [3:0]
+     - dataDirection 0 (uplink)
+   * - 27
+     - frameId
+     -
+   * - 28 to 29
+     - subframeId [15:12], slotId [11:6], startSymbolId [5:0]
+     -
+   * - 30
+     - numberOfSections
+     - 1 to 255
+   * - 31
+     - sectionType
+     - 1
+   * - 32 to 33
+     - udCompHdr, reserved
+     - not checked
+   * - 34 + 8s to 41 + 8s
+     - Section ``s``: sectionId [63:52], rb [51], symInc [50], startPrbc [49:40], numPrbc [39:32], reMask [31:20], numSymbol [19:16], ef [15], beamId [14:0]
+     - numPrbc 0 means all PRBs from startPrbc to 272
+
+A message that fails a check, or ends before its last section, is dropped
+whole and counted in ``CNT_DROP_BAD``. rb, symInc, reMask, ef and beamId are
+ignored. A section covers PRBs ``startPrbc`` to ``startPrbc + numPrbc - 1``
+(clipped at 272) of symbols ``startSymbolId`` to ``startSymbolId + numSymbol
+- 1`` (clipped at 13) of the message's slot.
+
+U-plane packets
+---------------
+
+Each U-plane packet carries one section: consecutive PRBs of one stream and
+symbol with one slice, at most ``max_prb`` of them. A packet of ``n`` PRBs of
+``B`` bytes is ``36 + nB`` bytes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+     - Value
+   * - 0 to 5
+     - Destination MAC
+     - ``MAC_DA``
+   * - 6 to 11
+     - Source MAC
+     - ``MAC_SA``
+   * - 12 to 13
+     - TPID
+     - ``0x8100``
+   * - 14 to 15
+     - TCI
+     - ``{PCP, 0, VID}`` of the slice
+   * - 16 to 17
+     - EtherType
+     - ``0xAEFE``
+   * - 18
+     - eCPRI revision and flags
+     - ``0x10``
+   * - 19
+     - eCPRI message type
+     - 0 (IQ data)
+   * - 20 to 21
+     - eCPRI payload size
+     - ``14 + nB``
+   * - 22 to 23
+     - ecpriPcid (eAxC)
+     - ``{slice eAxC[15:7], carrier, antenna[5:0]}``
+   * - 24
+     - ecpriSeqid sequence number
+     - see below
+   * - 25
+     - E bit and subsequence
+     - ``0x80``
+   * - 26
+     - dataDirection, payloadVersion, filterIndex
+     - ``0x10``
+   * - 27
+     - frameId
+     - of the section's slot
+   * - 28 to 29
+     - subframeId [15:12], slotId [11:6], symbolId [5:0]
+     - of the section
+   * - 30 to 33
+     - sectionId [31:20], rb [19], symInc [18], startPrbu [17:8], numPrbu [7:0]
+     - slice's sectionId, 0, 0, first PRB, ``n``
+   * - 34
+     - udCompHdr
+     - ``0x91`` at 9 bits, ``0x81`` at 8 bits
+   * - 35
+     - reserved
+     - 0
+   * - 36 onward
+     - ``n`` compressed PRBs
+     -
+
+The carrier of lane ``L`` is ``L / 2`` and the antenna of its stream ``s`` is
+``32 (L mod 2) + s``.
