@@ -1,0 +1,60 @@
+// Single-port RAM of 64 words of 28 bits, with its own March C- engine.
+module ulfh_ram_64x28 (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [5:0]  addr,
+  input  logic [27:0] wdata,
+  output logic [27:0] rdata,
+  input  logic        bist_mode,
+  input  logic        bist_start,
+  output logic        bist_done,
+  output logic        bist_fail
+);
+
+  logic        bist_read;
+  logic        bist_write;
+  logic [5:0]  bist_addr;
+  logic [27:0] bist_wdata;
+  logic        macro_ce;
+  logic        macro_we;
+  logic [5:0]  macro_addr;
+  logic [27:0] macro_wdata;
+
+  // TEST ENGINE
+  // A start pulse outside test mode is ignored, so a run never checks mission traffic.
+  ulfh_mbist_march #(
+    .ADDR_WIDTH(6),
+    .DATA_WIDTH(28)
+  ) u_march (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .start     (bist_start && bist_mode),
+    .hold      (1'b0),
+    .done      (bist_done),
+    .fail      (bist_fail),
+    .mem_read  (bist_read),
+    .mem_write (bist_write),
+    .mem_addr  (bist_addr),
+    .mem_wdata (bist_wdata),
+    .mem_rdata (rdata)
+  );
+
+  // MACRO INPUT SELECT
+  assign macro_ce = bist_mode ? (bist_read || bist_write) : ce;
+  assign macro_we = bist_mode ? bist_write : we;
+  assign macro_addr = bist_mode ? bist_addr : addr;
+  assign macro_wdata = bist_mode ? bist_wdata : wdata;
+
+  // MACRO
+  fakeram7_64x28 u_macro (
+    .clk     (clk),
+    .ce_in   (macro_ce),
+    .we_in   (macro_we),
+    .addr_in (macro_addr),
+    .wd_in   (macro_wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
