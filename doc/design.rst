@@ -1,46 +1,229 @@
 Design
 ======
 
-Memory wrappers and common cells
---------------------------------
+Ondatra-ULFH is the uplink fronthaul slice packetizer of a 64-antenna,
+dual-carrier radio unit. It takes frequency-domain IQ for 128 streams from the
+FFT, looks up the slice that the C-plane gave each PRB and symbol, compresses
+every PRB with block floating point and sends slice-specific eCPRI packets to
+the fronthaul MAC. It is built in ASAP7 at 1228.8 MHz as one top level,
+``ulfh_top``, holding four copies of the hardened lane ``ulfh_lane``
+(``u_lane0`` to ``u_lane3``). What is seen at the ports and registers is given
+in the interface specification, and this document does not repeat it.
 
-Every macro, clock gate and synchronizer is instantiated through a wrapper in
-``rtl/common``. Each memory wrapper holds its macro, its own March C- engine
-(``ulfh_mbist_march``) and the multiplexer that gives the macro to the engine
-while ``bist_mode`` is 1. Read data appears the cycle after a read and is
-undefined at other times.
+We follow Slice Agent: Identifying and Isolating Slices in Shared Open Radio
+Unit (section "Slice Agent architecture") for the two section classes, the
+slicing granularity of one PRB in one symbol and the tagging of each slice
+with its VLAN and eAxC. Its FPGA symbol buffers become SRAM maps, one per lane
+and slot.
+
+Data flow
+---------
+
+Lane ``L`` carries streams ``32L`` to ``32L + 31``. Lanes 0 and 1 hold carrier
+0 and lanes 2 and 3 carrier 1. Uplink slices are given per PRB and symbol for a
+whole carrier, so every stream of a carrier uses one map, and both lanes of the
+carrier keep identical copies of it.
 
 .. list-table::
    :header-rows: 1
 
-   * - Module
-     - Macro
-     - Ports
-   * - ``ulfh_ram_256x128``
-     - ``fakeram_256x128``
-     - ``clk, rst_n, ce, we, addr[7:0], wdata[127:0], rdata[127:0], bist_mode, bist_start, bist_done, bist_fail``
-   * - ``ulfh_ram_64x28``
-     - ``fakeram7_64x28``
-     - ``clk, rst_n, ce, we, addr[5:0], wdata[27:0], rdata[27:0], bist_mode, bist_start, bist_done, bist_fail``
-   * - ``ulfh_rf_128x64``
-     - ``fakeregfile_128x64``
-     - ``clk, rst_n, wen, waddr[6:0], wdata[63:0], ren, raddr[6:0], rdata[63:0], bist_mode, bist_start, bist_done, bist_fail``. A read of the address written in the same cycle returns the old word
-   * - ``ulfh_rf_64x64``
-     - ``fakeregfile_64x64``
-     - Slice table, write port on ``clk_reg``, read port on ``clk_core`` (top only)
-   * - ``ulfh_clock_gate``
-     - ``ICGx1_ASAP7_75t_R``
-     - ``clk, enable, test_enable, gclk``
-   * - ``ulfh_sync2``
-     - two flops
-     - ``clk, rst_n, d, q``
-   * - ``ulfh_reset_sync``
-     - two flops
-     - ``clk, rst_async_n, rst_n``: asserts asynchronously, releases after two edges
+   * - Level
+     - Unit
+     - Function
+   * - top
+     - timing
+     - Takes the symbol strobe, keeps the current slot, names the coming and previous ones
+   * - top
+     - C-plane parser
+     - Checks and parses C-plane type 1 messages and classifies each section
+   * - top
+     - immediate list, pending queue
+     - Sections for the current and coming slot, and the 128 x 64 recirculating queue for later ones
+   * - top
+     - map expander
+     - Releases, clears and fills the map banks, one 8-bit field per PRB-symbol
+   * - top
+     - slice table
+     - 64 x 64 two-clock RAM, written on ``clk_reg`` and read on ``clk_core``
+   * - top
+     - egress
+     - Two movers, two class queues and the framer that drives ``up_*``
+   * - top
+     - registers, MBIST
+     - Register port, handshake bridge, core registers and counters, MBIST control
+   * - lane
+     - IQ input
+     - Registers ``iq_*``, counts beat, PRB, stream and symbol, stamps the slot
+   * - lane
+     - map lookup
+     - Reads the map one PRB ahead and decides the section boundary
+   * - lane
+     - compressor
+     - Block floating point, ``COLUMNS`` REs a cycle
+   * - lane
+     - packer
+     - Writes one PRB to one staging word, and a descriptor when a section closes
+   * - lane
+     - lane port
+     - Offers the head section to the egress and reads it out of staging
+   * - lane
+     - map write
+     - Read, merge and write of map words for the expander
+   * - lane
+     - pass-through
+     - One 272-bit register stage of the downlink bus
+   * - lane
+     - MBIST
+     - Engines of the lane's five macros
 
-``bist_start`` is a one-cycle pulse. ``bist_done`` rises when the engine has
-finished and stays high until the next start. ``bist_fail`` is valid with
-``bist_done``. Both are cleared by reset.
+Rates and sizes
+---------------
+
+The core clock is ten times the 122.88 Msps sample rate. A 0.5 ms slot is
+therefore 614,400 cycles and a symbol period about 43,886 cycles.
+
+Input
+  A PRB is 12 REs, 3 beats of 4 REs. Full load is 32 streams x 273 PRBs in
+  each symbol period for each lane, 8,736 PRBs or 26,208 beats, which is 59.7%
+  of the cycles.
+
+Compressor
+  ``COLUMNS`` REs a cycle give one PRB every 12/``COLUMNS`` cycles. At the
+  planned 4 columns this equals the input rate of one PRB every 3 beats, so
+  the lane never stalls the FFT for compression. At 3 columns (4 cycles a PRB)
+  full load takes 79.6% of the cycles, which is still inside the limit.
+
+Compressed PRB
+  One exponent byte and 24 mantissas, 28 bytes at 9 bits and 25 at 8, so one
+  PRB fits one 256-bit staging word with room for its byte count.
+
+U-plane port
+  32 bytes a cycle. The framer takes one PRB a cycle from a class queue, so a
+  packet of ``n`` PRBs takes ``1 + n`` cycles, which also covers its
+  ``(36 + 28n) / 32`` beats. One
+  stream-symbol of ``n``-PRB sections takes about ``273 + 273/n`` cycles, and
+  128 stream-symbols must fit one symbol period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sections
+     - Egress cycles per symbol period
+     - Share of the port
+   * - 5 PRBs or more
+     - 128 x 328 = 41,984
+     - 95.7%
+   * - 4 PRBs
+     - 128 x 342 = 43,776
+     - 99.75%
+   * - Peak workload (17 of 16 PRBs and 1 of 1 PRB)
+     - 128 x 291 = 37,248
+     - 84.9%
+   * - 1 PRB, a new slice on every PRB
+     - 128 x 546 = 69,888
+     - 159%
+
+Full load therefore fits when sections average 5 PRBs or more. The single-PRB
+case with changing slices needs 1.59 times the port, and the lanes then hold
+the FFT back until slot data misses its bank's release and is dropped and
+counted.
+
+Staging
+  Two 256x128 macros side by side give a ring of 256 words of 256 bits, one
+  PRB a word, 768 cycles of input at full rate. It is single-port. At 4
+  columns the packer writes one cycle in three, so a mover reading a lane that
+  is compressing gets at most two PRBs in three cycles.
+
+One class only
+  If every slice has one class, one mover must carry all four lanes, 34,944
+  PRBs a symbol period (0.80 PRBs a cycle). While the lanes compress it gets
+  at most 2/3 of a PRB a cycle, which makes up to 119% of the period when the
+  input of all lanes overlaps. We accept this as a known limit. Full load is
+  guaranteed with both classes in use, as in the peak workload, and with one
+  class the overflow is dropped and counted.
+
+Descriptors
+  64 sections a lane (64x28 macro), with the fields that do not fit 28 bits
+  in a side FIFO of flops of the same depth. Staging fills before the
+  descriptors when sections average 4 PRBs or more.
+
+Class queues
+  Each is four two-port 128x64 macros side by side, 128 words of 256 bits,
+  one PRB a word. ``max_prb`` saturates at 64, so one section can fill while
+  another is framed.
+
+Map
+  A bank holds 14 x 18 = 252 of its 256 words, 16 fields of 8 bits a word,
+  for 14 x 288 PRB slots of which 273 are used. The expander updates one word
+  every two cycles. The peak workload's 7,644 single-PRB sections take 15,288
+  cycles, 2.5% of a slot, and a clear of 252 words fits well inside the two
+  symbol periods before the time-out.
+
+Sequence numbers
+  A per-eAxC ``ecpriSeqid`` would need 64 slices x 128 streams = 8,192
+  counters of 8 bits, 64 kbit, which is two more 256x128 macros than the 30
+  that the floorplan holds. The field is sent as 0 and remains open.
+
+Lane
+----
+
+The map word address is ``symbol * 18 + PRB[8:4]`` and ``PRB[3:0]`` selects
+one of 16 fields. The lookup runs one PRB ahead of the data. The boundary
+decision is one cycle by construction: map read, 16:1 field select and an
+8-bit compare with the previous PRB's field, into a register. This is the
+path we expect to bind, because the derated SRAM access alone is about
+240 ps.
+
+The lane samples ``CTRL`` and stamps the slot ID at the first beat of each
+stream-symbol. The slot ID goes into the section's side FIFO entry and on to
+the framer, which drops a section more than one slot old.
+
+The compressor keeps a running largest magnitude over the PRB's three beats,
+picks the exponent, and shifts with rounding and saturation, ``COLUMNS``
+REs a cycle. The packer writes one PRB to one staging word with its
+byte count. Packer writes have priority over lane-port reads, so the lane port
+can leave gaps inside a section.
+
+The lane port offers the head section with its class and, once it is closed,
+its length. A complete section goes first. A section still being compressed
+is granted only when the egress has no complete section waiting for that
+class, and its PRBs then go out as they are packed, with the descriptor after
+its last PRB. This cut-through path sets the lane latency, from a PRB's last
+input beat to its first beat on ``lp_data`` without contention.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles at 4 columns
+     - Cycles at 3 columns
+   * - Input register
+     - 1
+     - 1
+   * - Exponent
+     - 1
+     - 1
+   * - Shift (12/``COLUMNS``)
+     - 3
+     - 4
+   * - Pack
+     - 1
+     - 1
+   * - Staging write
+     - 1
+     - 1
+   * - Staging read
+     - 1
+     - 1
+   * - Output register
+     - 1
+     - 1
+   * - Total (limit 12)
+     - 9
+     - 10
+
+The margin of 3 cycles at 4 columns covers one lost staging read to a packer
+write and one pipeline stage added for timing.
 
 Top units
 ---------
@@ -143,3 +326,319 @@ counters, and the MBIST control. ``ulfh_top`` holds the reset generation,
 ``ulfh_regs``, ``ulfh_ingress``, ``ulfh_egress`` and the four lanes, and
 chains ``dl_west`` through the lanes to ``dl_east`` with no register of its
 own.
+
+Memories
+--------
+
+All 30 macros come from the ASAP7 kit's fake memories. Their views are
+typical-only, so we derate their timing by 10% and mark every figure that
+rests on them as an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Use
+   * - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 16
+     - Per lane two map banks and two staging halves
+   * - ``fakeram7_64x28``
+     - 14.63 x 6.0
+     - 4
+     - Per lane section descriptors
+   * - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 9
+     - Pending queue, two class queues of four
+   * - ``fakeregfile_64x64``
+     - 8.36 x 28.0
+     - 1
+     - Slice table, ``wclk`` on ``clk_reg`` and ``rclk`` on ``clk_core``
+
+A lane's macros cover 5,706 um2, about half of the 92 x 125 um lane. The
+top's macros cover 2,762 um2. The 256x128 read access is 218 ps typical, 240
+ps derated.
+
+Memory wrappers and common cells
+--------------------------------
+
+Every macro, clock gate and synchronizer is instantiated through a wrapper in
+``rtl/common``. Each memory wrapper holds its macro, its own March C- engine
+(``ulfh_mbist_march``) and the multiplexer that gives the macro to the engine
+while ``bist_mode`` is 1. Read data appears the cycle after a read and is
+undefined at other times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Macro
+     - Ports
+   * - ``ulfh_ram_256x128``
+     - ``fakeram_256x128``
+     - ``clk, rst_n, ce, we, addr[7:0], wdata[127:0], rdata[127:0], bist_mode, bist_start, bist_done, bist_fail``
+   * - ``ulfh_ram_64x28``
+     - ``fakeram7_64x28``
+     - ``clk, rst_n, ce, we, addr[5:0], wdata[27:0], rdata[27:0], bist_mode, bist_start, bist_done, bist_fail``
+   * - ``ulfh_rf_128x64``
+     - ``fakeregfile_128x64``
+     - ``clk, rst_n, wen, waddr[6:0], wdata[63:0], ren, raddr[6:0], rdata[63:0], bist_mode, bist_start, bist_done, bist_fail``. A read of the address written in the same cycle returns the old word
+   * - ``ulfh_rf_64x64``
+     - ``fakeregfile_64x64``
+     - Slice table, write port on ``clk_reg``, read port on ``clk_core`` (top only)
+   * - ``ulfh_clock_gate``
+     - ``ICGx1_ASAP7_75t_R``
+     - ``clk, enable, test_enable, gclk``
+   * - ``ulfh_sync2``
+     - two flops
+     - ``clk, rst_n, d, q``
+   * - ``ulfh_reset_sync``
+     - two flops
+     - ``clk, rst_async_n, rst_n``: asserts asynchronously, releases after two edges
+
+``bist_start`` is a one-cycle pulse. ``bist_done`` rises when the engine has
+finished and stays high until the next start. ``bist_fail`` is valid with
+``bist_done``. Both are cleared by reset.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk_core``
+     - 813.8 ps (1228.8 MHz)
+     - Every datapath, the lanes, the MBIST engines
+   * - ``clk_reg``
+     - 10 ns (100 MHz), asynchronous to ``clk_core``
+     - Register port, bridge half, slice table write port
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Constraints
+     - What changes
+   * - ``func``
+     - ``constraints/func.sdc``
+     - Mission clocks and port budgets
+   * - ``shift``
+     - ``constraints/shift.sdc``
+     - ``scan_en`` and ``test_mode`` at 1, both clock ports at 10 ns
+   * - ``mbist``
+     - ``constraints/mbist.sdc``
+     - MBIST selected by case analysis on its mode register, clocks as in
+       ``func``
+
+Both resets assert asynchronously and are released by a two-stage
+synchronizer in their own domain. We stretch the internal core reset to at
+least four ``clk_reg`` periods so that the register domain always sees it. The
+flops have synchronous resets, because the ASAP7 scan flops have no
+asynchronous one. The exceptions are the pass-through stages, which have no
+reset at all, and the gating of ``cp_tready``, every ``iqN_ready`` and
+``up_tvalid``, which uses the asynchronously asserted form of the core reset so
+that no port takes a transfer from the first moment of a reset. Each lane gets
+that form on ``rst_async_n`` for its ready. What each reset does at the ports
+is given in the interface specification.
+
+Crossings between the domains are two-stage synchronizers for single bits
+and handshakes with held data for words. The bridge's core half acts only on a
+request that it has seen start since its own reset, so a request left high
+across a core reset is never executed twice. The slice table's write port stays
+on ``clk_reg`` in every mode, and its MBIST steps each write through a
+handshake from the core-domain engine, so no clock multiplexer is needed.
+
+Clock gates are ASAP7 ``ICG`` cells behind ``ulfh_clock_gate``, with the test
+enable driven by ``test_mode``.
+
+Scan
+----
+
+We use full scan with ASAP7 ``SDFH`` flops. Their output is inverted, so the
+chains invert, and the scan shift simulation predicts each chain's output
+from the number of inverting stages that the layout's chain report gives. Each
+lane has four chains, on ``scan_in[4L+3:4L]``. The top has three core chains
+(16 to 18) and one register chain (19). No chain mixes the two clock domains,
+and each chain is balanced within its partition. The chains are stitched in
+the layout, so in the RTL ``scan_out`` is tied to 0.
+
+Floorplan
+---------
+
+The die is a rectangle with the four lanes in a row, west to east, on a 100 um
+pitch. That is two bump pitches, so every lane sees the same bumps and the
+same straps, and one grid pattern serves all four.
+
+Lane
+  The lane is 88 to 100 um wide, so that the plain channels between lanes
+  stay at 12 um or less. We plan 92 um, which leaves 8 um channels. We measure
+  utilization as standard-cell area, taps included, over the lane's core area
+  outside its macros, and size the lane for 54% at RTL freeze. The sign-off
+  figure ``utilisation_pct`` counts the macros too, which are about half of
+  a lane, so we record it beside ours and do not size by it.
+
+Lane height
+  With an average of 0.14 um2 a cell (our estimate for this mix of flops,
+  adders and multiplexers), 22,000 cells take about 3,130 um2. At 54% they
+  need 5,790 um2 outside the macros, and with the 5,706 um2 of macros the
+  lane is about 11,500 um2, or 92 x 125 um.
+
+Macro band
+  The macros stand upright in one band across the middle of the lane, 84 um
+  tall. The map banks form the west pair (``MY`` and ``R0``) with their pins
+  facing a shared channel that holds the lookup and map write logic. Staging
+  forms the east pair in the same way. The four macros take 66.9 um of the
+  92 um, which leaves 25 um for the two pin channels and the edges. The IQ
+  input, compressor and packer fill the band below, next to the south-edge IQ
+  pins. The lane port and the descriptor macro fill the band above, next to
+  the north-edge pins. The two bands share the 41 um left of the lane height.
+
+Pass-through
+  The 272-bit downlink bus enters each lane on M6 at the west edge, crosses
+  the macro band on M6 tracks between the power straps, meets its register
+  stage in a channel and leaves at the same height on the east edge, so the
+  pins of neighbouring lanes face each other. At the 64 nm M6 pitch the bus
+  needs 17.4 um of tracks, about a fifth of the 84 um band.
+
+Die
+  Four lanes make the die 400 um wide. The top strip runs along the north
+  side above the lanes, so the die is 125 um of lanes plus the strip, and
+  with sides in multiples of 50 um the first estimate is 400 x 200 um with a
+  strip of about 75 um. The egress and its eight queue macros sit in the
+  middle of the strip, above lanes 1 and 2, under the ``up_*`` pins. Parser,
+  pending queue, expander and slice table sit to the west, the register
+  block and MBIST to the east, each under its own pins.
+
+Pins
+  The 141 IQ pins of lane ``L`` lie on the south edge under lane ``L``, at
+  about 0.65 um spacing. ``dl_west`` and ``dl_east`` lie on the side edges at
+  the height of the lanes' pass-through tracks. C-plane, U-plane, register
+  port, timing strobe and test pins lie on the north edge, about 520 pins on
+  400 um.
+
+Layers
+  Lanes route on M1 to M6, top signals go up to M7, and M8 and M9 carry
+  power.
+
+Power grid
+----------
+
+The bumps sit at 50 um pitch over the whole die, at ``(25 + 50i, 25 + 50j)``
+um, with VDD where ``i + j`` is even and VSS where it is odd. The 400 x 200 um
+die has 32 bumps, 16 of each rail. M9 (vertical) and M8 (horizontal) carry
+interleaved VDD and VSS straps, fine enough that each 16 um bump footprint
+covers several straps of its own rail, and a bump joins only those. The
+sign-off sources are the points of those straps under each bump. M7 straps
+over the lanes land by via stacks on the lanes' M6 straps, at a pitch that
+divides the 100 um lane pitch.
+
+The lane grid is M1 and M2 rails, M5 and M6 straps and M4 to M5 connections to
+the macros. Its M6 pitch is the same over the macro band as elsewhere, with the
+pass-through on the tracks between straps, so the grid does not thin where
+the bus crosses. The lane's supply pins are its M6 straps, but its own IR run
+is fed only at the sites where the top's M7 stacks land, so the drop along M6
+between landings counts in the lane's share.
+
+Power
+  Our first estimate of peak power is 46 mW a lane, 25.5 mW of it in four
+  256x128 macros at 6 mW and one small macro at 1.5 mW, and 29 mW for the
+  top, 15 mW of it in ten small macros. That is 213 mW in all, 266 mW at 1.25
+  times, 2.7 W/mm2 over the die and 4 W/mm2 over a lane.
+
+IR budget
+  The limit is 3% per rail at 1.25 times peak power. Static drop is linear in
+  current, so sign-off measures 2.4% at peak power. The drops of the two
+  levels add, and we share them as 1.8% for the top (bumps to the lanes' pins
+  and the top's own cells) and 0.6% for the lane (its pins to its cells).
+
+M7 landings
+  The drop along a lane's M6 straps between landings grows with the square of
+  the landing pitch. The review put it at about 0.5% for a 25 um pitch, which
+  would leave the lane almost nothing, so we land M7 every 12.5 um, which
+  gives about 0.13%.
+
+Current
+  At 0.63 V, 1.25 times peak power is about 420 mA, 26 mA for each VDD bump
+  on average. A lane's 100 um column holds four VDD bumps for its own 91 mA
+  and its share of the top.
+
+Timing budgets
+--------------
+
+The period is 813.8 ps with 25 ps setup and 8 ps hold uncertainty and 5% OCV,
+at SS, 0.63 V and 100 C for setup and at SS and FF for hold. SLVT cells are
+capped at 25% of the cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - External delay
+     - Left inside the block
+   * - ``iqN_*``
+     - 325 ps
+     - 463.8 ps
+   * - ``cp_*``, ``up_*``
+     - 370 ps
+     - 418.8 ps
+   * - ``dl_west``, ``dl_east``
+     - 410 ps
+     - 378.8 ps
+   * - ``tim_*``
+     - 440 ps
+     - 348.8 ps
+   * - ``reg_*``
+     - 4 ns
+     - 5,975 ps of the 10 ns period
+
+Every lane port except ``dl_*`` has a register next to its pin, and the top
+registers what it sends to and takes from the lanes. The lane's constraints
+give each registered port an external delay of half the period, 407 ps, so the
+top keeps at least that for its wire and register. The IQ pins reach their
+lane registers straight from the south edge, so the lane's IQ budget is the
+top's 325 ps plus a few picoseconds of wire.
+
+The paths we expect to bind are these:
+
+- map read to boundary register, 240 ps of derated SRAM access and up to
+  227 ps of output slew before the 16:1 select and the compare,
+- the compressor's largest-magnitude tree and shifters, where power density
+  also peaks,
+- the packer's and the framer's byte alignment (the 256-bit aligner),
+- the egress movers' 4:1 selection of 256-bit words.
+
+Each is pipelined in RTL until placed slack at the slow corner is within 5% of
+the period (about 41 ps), and the lane latency keeps 3 cycles of margin for
+that.
+
+Sign-off levels
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells estimated
+     - ``cells`` in the limits
+     - IR share
+     - Goals
+   * - ``ulfh_lane``
+     - 22,000
+     - 44,000
+     - 0.6%
+     - ``bench_prb_cycles * bench_columns`` at most 12, lane latency at most 12
+   * - ``ulfh_top``
+     - 15,000
+     - 30,000
+     - 1.8%
+     - Full-load figure at most 100
+
+The limits' ``cells`` is twice the estimate, because synthesis settings alone
+move the count by half, and the size check allows 1.5 times it. We hold the
+estimate with our own count and set ``COLUMNS`` to come nearest it.

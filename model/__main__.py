@@ -1,0 +1,5 @@
+import sys
+
+from model.ulfh_model import main
+
+sys.exit(main())
