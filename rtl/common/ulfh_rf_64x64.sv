@@ -22,93 +22,56 @@ module ulfh_rf_64x64 (
     output logic        bist_fail
 );
 
-    // MARCH C- ENGINE
-    // The engine runs in clk_core and hands each write to the clk_reg port through a toggle handshake, so the macro keeps one clock per port.
-    typedef enum logic [2:0] {
-        IDLE,
-        READ,
-        COMPARE,
-        WRITE,
-        WRITE_WAIT,
-        NEXT
-    } march_t;
+    // TEST ENGINE
+    // The engine runs in clk_core and holds each write until the clk_reg port has taken it through a toggle handshake, so the macro keeps one clock per port.
+    logic        bist_read;
+    logic        bist_write;
+    logic [5:0]  bist_addr;
+    logic [63:0] bist_wdata;
+    logic        write_request;
+    logic        write_ack;
+    logic        write_done;
+    logic        write_busy;
+    logic        write_taken;
+    logic [5:0]  held_address;
+    logic [63:0] held_data;
 
-    march_t     march;
-    logic [2:0] element;
-    logic [5:0] address;
-    logic       write_request;
-    logic       write_ack;
-    logic       write_done;
-    logic       held_bit;
-    logic [5:0] held_address;
-    logic       expect_bit;
-    logic       element_reads;
-    logic       element_writes;
-    logic       going_down;
-    logic       last_address;
+    ulfh_mbist_march #(
+        .ADDR_WIDTH (6),
+        .DATA_WIDTH (64)
+    ) u_march (
+        .clk       (clk_core),
+        .rst_n     (rst_n),
+        .start     (bist_start && bist_mode),
+        .hold      (bist_write && !write_taken),
+        .done      (bist_done),
+        .fail      (bist_fail),
+        .mem_read  (bist_read),
+        .mem_write (bist_write),
+        .mem_addr  (bist_addr),
+        .mem_wdata (bist_wdata),
+        .mem_rdata (rdata)
+    );
 
-    assign element_reads  = (element != 3'd0);
-    assign element_writes = (element != 3'd5);
-    assign going_down     = (element >= 3'd3);
-    assign expect_bit     = (element == 3'd2) || (element == 3'd4);
-    assign last_address   = going_down ? (address == 6'd0) : (address == 6'd63);
-
+    // WRITE HANDOFF (clk_core)
     always_ff @(posedge clk_core) begin
         if (!rst_n) begin
-            march         <= IDLE;
-            element       <= 3'd0;
-            address       <= 6'd0;
             write_request <= 1'b0;
-            held_bit      <= 1'b0;
+            write_busy    <= 1'b0;
+            write_taken   <= 1'b0;
             held_address  <= 6'd0;
-            bist_done     <= 1'b0;
-            bist_fail     <= 1'b0;
+            held_data     <= 64'd0;
         end else begin
-            case (march)
-                IDLE: begin
-                    if (bist_start && bist_mode) begin
-                        element   <= 3'd0;
-                        address   <= 6'd0;
-                        bist_done <= 1'b0;
-                        bist_fail <= 1'b0;
-                        march     <= WRITE;
-                    end
-                end
-                READ: begin
-                    march <= COMPARE;
-                end
-                COMPARE: begin
-                    if (rdata != {64{expect_bit}})
-                        bist_fail <= 1'b1;
-                    march <= element_writes ? WRITE : NEXT;
-                end
-                WRITE: begin
-                    held_bit      <= (element == 3'd1) || (element == 3'd3);
-                    held_address  <= address;
-                    write_request <= ~write_request;
-                    march         <= WRITE_WAIT;
-                end
-                WRITE_WAIT: begin
-                    if (write_ack == write_request)
-                        march <= NEXT;
-                end
-                NEXT: begin
-                    if (!last_address) begin
-                        address <= going_down ? address - 6'd1 : address + 6'd1;
-                        march   <= element_reads ? READ : WRITE;
-                    end else if (element == 3'd5) begin
-                        bist_done <= 1'b1;
-                        march     <= IDLE;
-                    end else begin
-                        element <= element + 3'd1;
-                        address <= (element >= 3'd2) ? 6'd63 : 6'd0;
-                        march   <= READ;
-                    end
-                end
-                default: march <= IDLE;
-            endcase
-            if (!bist_mode)
-                march <= IDLE;
+            write_taken <= 1'b0;
+            if (bist_mode && bist_write && !write_busy && !write_taken) begin
+                held_address  <= bist_addr;
+                held_data     <= bist_wdata;
+                write_request <= ~write_request;
+                write_busy    <= 1'b1;
+            end else if (write_busy && (write_ack == write_request)) begin
+                write_busy  <= 1'b0;
+                write_taken <= 1'b1;
+            end
         end
     end
 
@@ -119,7 +82,7 @@ module ulfh_rf_64x64 (
         .q     (write_ack)
     );
 
-    // WRITE HANDSHAKE (clk_reg)
+    // WRITE HANDOFF (clk_reg)
     logic bist_mode_reg;
     logic request_reg;
     logic engine_write;
@@ -153,14 +116,12 @@ module ulfh_rf_64x64 (
     logic [63:0] macro_wdata;
     logic        macro_ren;
     logic [5:0]  macro_raddr;
-    logic        engine_read;
 
-    assign engine_read = (march == READ);
     assign macro_wen   = bist_mode_reg ? engine_write : wen;
     assign macro_waddr = bist_mode_reg ? held_address : waddr;
-    assign macro_wdata = bist_mode_reg ? {64{held_bit}} : wdata;
-    assign macro_ren   = bist_mode ? engine_read : ren;
-    assign macro_raddr = bist_mode ? address : raddr;
+    assign macro_wdata = bist_mode_reg ? held_data : wdata;
+    assign macro_ren   = bist_mode ? bist_read : ren;
+    assign macro_raddr = bist_mode ? bist_addr : raddr;
 
     fakeregfile_64x64 u_macro (
         .wclk      (clk_reg),
