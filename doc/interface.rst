@@ -673,6 +673,11 @@ data 0 and ignores writes.
      - RO, W1C
      - 0
      - [0] ``core_reset_hit``: a core register was accessed during a core reset (write 1 to clear). [1] ``core_in_reset`` (live)
+   * - ``0x0002``
+     - ``CAPS``
+     - RO
+     - ``0x0000_0004``
+     - [3:0] compressor columns of the lanes (REs a cycle)
    * - ``0x0010``
      - ``SLICE_DATA0``
      - RW

@@ -30,6 +30,7 @@ module ulfh_reg_port (
 
   localparam logic [15:0] ADDR_ID          = 16'h0000;
   localparam logic [15:0] ADDR_REG_STATUS  = 16'h0001;
+  localparam logic [15:0] ADDR_CAPS        = 16'h0002;
   localparam logic [15:0] ADDR_SLICE_DATA0 = 16'h0010;
   localparam logic [15:0] ADDR_SLICE_DATA1 = 16'h0011;
   localparam logic [15:0] ADDR_SLICE_WRITE = 16'h0012;
@@ -85,6 +86,7 @@ module ulfh_reg_port (
     case (reg_addr)
       ADDR_ID:          local_rdata = ID_VALUE;
       ADDR_REG_STATUS:  local_rdata = {30'd0, core_down, reset_hit};
+      ADDR_CAPS:        local_rdata = 32'(ulfh_pkg::COLUMNS);
       ADDR_SLICE_DATA0: local_rdata = slice_data0;
       ADDR_SLICE_DATA1: local_rdata = slice_data1;
       default:          local_rdata = 32'd0;
