@@ -69,8 +69,8 @@
     "top": "ulfh_tb",
     "files": [
       "tb/ulfh_tb_pkg.sv",
-      "tb/ulfh_cp_driver.sv",
       "tb/ulfh_iq_driver.sv",
+      "tb/ulfh_cp_driver.sv",
       "tb/ulfh_up_monitor.sv",
       "tb/ulfh_tb.sv"
     ],
@@ -90,7 +90,8 @@
       "+test=strobe",
       "+test=cutthrough",
       "+test=slice_change"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/ulfh_model.py",

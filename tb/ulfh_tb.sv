@@ -1,0 +1,1647 @@
+`timescale 1ns / 1ps
+
+module ulfh_tb;
+
+  import ulfh_tb_pkg::*;
+
+  // CLOCKS AND RESETS
+  real period_ns = 0.8138;
+  real reg_period_ns = 10.0;
+  logic clk_core = 1'b0;
+  logic clk_reg = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_reg_n = 1'b0;
+
+  // PORTS
+  logic [127:0] iq_data [LANES];
+  logic         iq_valid [LANES];
+  logic         iq_first [LANES];
+  logic [4:0]   iq_stream [LANES];
+  logic [3:0]   iq_symbol [LANES];
+  logic         iq_slot [LANES];
+  logic         iq_ready [LANES];
+
+  logic [63:0]  cp_tdata;
+  logic [7:0]   cp_tkeep;
+  logic         cp_tvalid;
+  logic         cp_tlast;
+  logic         cp_tready;
+
+  logic [255:0] up_tdata;
+  logic [31:0]  up_tkeep;
+  logic         up_tvalid;
+  logic         up_tlast;
+  logic         up_tready;
+
+  logic [271:0] dl_west = '0;
+  logic [271:0] dl_east;
+
+  logic         tim_strobe = 1'b0;
+  logic [7:0]   tim_frame = '0;
+  logic [3:0]   tim_subframe = '0;
+  logic [5:0]   tim_slot = '0;
+  logic [3:0]   tim_symbol = '0;
+
+  logic         reg_req = 1'b0;
+  logic         reg_we = 1'b0;
+  logic [15:0]  reg_addr = '0;
+  logic [31:0]  reg_wdata = '0;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+
+  logic [19:0]  scan_out;
+
+  string test_name;
+
+  // DESIGN
+  ulfh_top dut (
+    .clk_core     (clk_core),
+    .clk_reg      (clk_reg),
+    .rst_core_n   (rst_core_n),
+    .rst_reg_n    (rst_reg_n),
+    .iq0_data     (iq_data[0]),
+    .iq0_valid    (iq_valid[0]),
+    .iq0_first    (iq_first[0]),
+    .iq0_stream   (iq_stream[0]),
+    .iq0_symbol   (iq_symbol[0]),
+    .iq0_slot     (iq_slot[0]),
+    .iq0_ready    (iq_ready[0]),
+    .iq1_data     (iq_data[1]),
+    .iq1_valid    (iq_valid[1]),
+    .iq1_first    (iq_first[1]),
+    .iq1_stream   (iq_stream[1]),
+    .iq1_symbol   (iq_symbol[1]),
+    .iq1_slot     (iq_slot[1]),
+    .iq1_ready    (iq_ready[1]),
+    .iq2_data     (iq_data[2]),
+    .iq2_valid    (iq_valid[2]),
+    .iq2_first    (iq_first[2]),
+    .iq2_stream   (iq_stream[2]),
+    .iq2_symbol   (iq_symbol[2]),
+    .iq2_slot     (iq_slot[2]),
+    .iq2_ready    (iq_ready[2]),
+    .iq3_data     (iq_data[3]),
+    .iq3_valid    (iq_valid[3]),
+    .iq3_first    (iq_first[3]),
+    .iq3_stream   (iq_stream[3]),
+    .iq3_symbol   (iq_symbol[3]),
+    .iq3_slot     (iq_slot[3]),
+    .iq3_ready    (iq_ready[3]),
+    .cp_tdata     (cp_tdata),
+    .cp_tkeep     (cp_tkeep),
+    .cp_tvalid    (cp_tvalid),
+    .cp_tlast     (cp_tlast),
+    .cp_tready    (cp_tready),
+    .up_tdata     (up_tdata),
+    .up_tkeep     (up_tkeep),
+    .up_tvalid    (up_tvalid),
+    .up_tlast     (up_tlast),
+    .up_tready    (up_tready),
+    .dl_west      (dl_west),
+    .dl_east      (dl_east),
+    .tim_strobe   (tim_strobe),
+    .tim_frame    (tim_frame),
+    .tim_subframe (tim_subframe),
+    .tim_slot     (tim_slot),
+    .tim_symbol   (tim_symbol),
+    .reg_req      (reg_req),
+    .reg_we       (reg_we),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_ack      (reg_ack),
+    .reg_rdata    (reg_rdata),
+    .scan_en      (1'b0),
+    .test_mode    (1'b0),
+    .scan_in      (20'd0),
+    .scan_out     (scan_out)
+  );
+
+  // DRIVERS AND MONITOR
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_iq
+    ulfh_iq_driver #(
+      .LANE (lane)
+    ) u_driver (
+      .clk    (clk_core),
+      .rst_n  (rst_core_n),
+      .data   (iq_data[lane]),
+      .valid  (iq_valid[lane]),
+      .first  (iq_first[lane]),
+      .stream (iq_stream[lane]),
+      .symbol (iq_symbol[lane]),
+      .slot   (iq_slot[lane]),
+      .ready  (iq_ready[lane])
+    );
+  end
+
+  ulfh_cp_driver u_cp (
+    .clk    (clk_core),
+    .rst_n  (rst_core_n),
+    .tdata  (cp_tdata),
+    .tkeep  (cp_tkeep),
+    .tvalid (cp_tvalid),
+    .tlast  (cp_tlast),
+    .tready (cp_tready)
+  );
+
+  ulfh_up_monitor u_up (
+    .clk    (clk_core),
+    .rst_n  (rst_core_n),
+    .tdata  (up_tdata),
+    .tkeep  (up_tkeep),
+    .tvalid (up_tvalid),
+    .tlast  (up_tlast),
+    .tready (up_tready)
+  );
+
+  // CLOCK GENERATION
+  // The register clock starts a third of a period late so its edges drift across the core's.
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.8138;
+    forever begin
+      #(period_ns / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  initial begin
+    #(reg_period_ns / 3.0);
+    forever begin
+      #(reg_period_ns / 2.0);
+      clk_reg = ~clk_reg;
+    end
+  end
+
+  always @(negedge clk_core)
+    cycle++;
+
+  // SLOT TIMING
+  int  symbol_cycles = 300;
+  bit  timing_run;
+  int  next_slot;
+  int  next_symbol;
+  int  strobe_count;
+  bit  strobe_sent;
+  int  sent_slot;
+  int  sent_symbol;
+
+  bit  strobe_landed;
+
+  // The block takes a strobe from the edge after the one that samples it, so the model
+  // moves on at the falling edge in between.
+  always @(negedge clk_core)
+    if (strobe_landed) begin
+      strobe_landed = 1'b0;
+      if (rst_core_n === 1'b1)
+        model::strobe_taken(sent_slot, sent_symbol);
+    end
+
+  always @(posedge clk_core) begin
+    if (strobe_sent) begin
+      strobe_sent = 1'b0;
+      strobe_landed = 1'b1;
+    end
+    tim_strobe <= 1'b0;
+    if (timing_run) begin
+      strobe_count++;
+      if (strobe_count >= symbol_cycles) begin
+        strobe_count = 0;
+        tim_strobe <= 1'b1;
+        tim_frame <= model::frame_of(next_slot);
+        tim_subframe <= model::subframe_of(next_slot);
+        tim_slot <= model::slot_of(next_slot);
+        tim_symbol <= 4'(next_symbol);
+        strobe_sent = 1'b1;
+        sent_slot = next_slot;
+        sent_symbol = next_symbol;
+        next_symbol++;
+        if (next_symbol == SYMBOLS) begin
+          next_symbol = 0;
+          next_slot++;
+        end
+      end
+    end
+  end
+
+  function automatic int tick_now();
+    return now_slot * SYMBOLS + now_symbol;
+  endfunction
+
+  task automatic wait_tick(int slot, int symbol);
+      while (now_slot < 0 || tick_now() < slot * SYMBOLS + symbol)
+      @(posedge clk_core);
+  endtask
+
+  task automatic start_timing(int slot);
+      next_slot = slot;
+    next_symbol = 0;
+    strobe_count = symbol_cycles - 4;
+    timing_run = 1'b1;
+  endtask
+
+  // PASS-THROUGH
+  // dl_east must equal dl_west four edges earlier through both resets.
+  logic [271:0] dl_history [4];
+  int dl_filled = 0;
+  bit dl_toggle = 1'b0;
+  logic [31:0] dl_seed = 32'h1357_9BDF;
+
+  always @(posedge clk_core) begin
+    if (dl_filled >= 4)
+      model::check(dl_east === dl_history[3], "dl_east is not dl_west four cycles later");
+    for (int i = 3; i > 0; i--)
+      dl_history[i] = dl_history[i - 1];
+    dl_history[0] = dl_west;
+    if (dl_filled < 4)
+      dl_filled++;
+    if (dl_toggle)
+      dl_west <= ~dl_west;
+    else
+      for (int w = 0; w < 9; w++) begin
+        dl_seed = dl_seed ^ (dl_seed << 13);
+        dl_seed = dl_seed ^ (dl_seed >> 17);
+        dl_seed = dl_seed ^ (dl_seed << 5);
+        dl_west[32 * w +: 32] <= dl_seed;
+      end
+  end
+
+  // PORTS HELD IN RESET AND MBIST
+  bit in_mbist;
+
+  // One failure is counted for each stretch of cycles in which a port stays open.
+  bit port_open;
+
+  always @(posedge clk_core) begin
+    logic [3:0] readies;
+    bit open;
+    for (int l = 0; l < LANES; l++)
+      readies[l] = iq_ready[l];
+    open = up_checking && (rst_core_n === 1'b0 || in_mbist)
+           && !(cp_tready === 1'b0 && up_tvalid === 1'b0 && readies === 4'b0000);
+    if (open && !port_open)
+      model::fail($sformatf("ports open in %s: cp_tready %b up_tvalid %b iq_ready %b",
+                            in_mbist ? "MBIST" : "core reset", cp_tready, up_tvalid, readies));
+    port_open = open;
+  end
+
+  // REGISTER PORT
+  bit reg_checking;
+  bit reg_reset_seen;
+
+  bit rdata_stuck;
+
+  always @(posedge clk_reg) begin
+    if (reg_checking && rst_reg_n === 1'b1) begin
+      if (reg_ack !== 1'b1 && reg_rdata !== '0 && !rdata_stuck)
+        model::fail($sformatf("reg_rdata %h without reg_ack", reg_rdata));
+      rdata_stuck = reg_ack !== 1'b1 && reg_rdata !== '0;
+      if (reg_ack === 1'b1)
+        model::check(reg_req === 1'b1, "reg_ack without a request");
+    end
+    if (reg_checking && rst_reg_n === 1'b0) begin
+      if (reg_reset_seen)
+        model::check(reg_ack === 1'b0 && reg_rdata === '0, "register port active in register reset");
+      reg_reset_seen = 1'b1;
+    end else
+      reg_reset_seen = 1'b0;
+  end
+
+  task automatic reg_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, input bit held = 1'b0);
+      int waited;
+    int limit;
+    if (!held) begin
+      @(negedge clk_reg);
+      reg_req = 1'b1;
+      reg_we = write;
+      reg_addr = addr;
+      reg_wdata = wdata;
+    end
+    limit = addr < 16'h0100 ? 4 : 16;
+    waited = 0;
+    do begin
+      @(posedge clk_reg);
+      waited++;
+    end while (reg_ack !== 1'b1 && waited < 64);
+    model::check(reg_ack === 1'b1, $sformatf("no reg_ack for address %h", addr));
+    model::check(waited <= limit, $sformatf("reg_ack for address %h after %0d cycles", addr, waited));
+    rdata = reg_rdata;
+    @(negedge clk_reg);
+    reg_req = 1'b0;
+    reg_we = 1'b0;
+  endtask
+
+  task automatic reg_write(logic [15:0] addr, logic [31:0] value);
+      logic [31:0] unused;
+    reg_access(1'b1, addr, value, unused);
+  endtask
+
+  task automatic reg_read(logic [15:0] addr, output logic [31:0] value);
+      reg_access(1'b0, addr, '0, value);
+  endtask
+
+  task automatic reg_expect(logic [15:0] addr, logic [31:0] value, string what);
+      logic [31:0] got;
+    reg_read(addr, got);
+    model::check(got === value, $sformatf("%s: register %h reads %h, expected %h", what, addr, got, value));
+  endtask
+
+  // CONFIGURATION
+  task automatic write_slice(int index, slice_t entry);
+      reg_write(REG_SLICE_DATA0, entry[31:0]);
+    reg_write(REG_SLICE_DATA1, entry[63:32]);
+    reg_write(REG_SLICE_WRITE, 32'(index));
+    slices[index] = entry;
+  endtask
+
+  // Unused entries go in first, sharing one data pair.
+  task automatic write_all_slices(bit used [64]);
+      reg_write(REG_SLICE_DATA0, '0);
+    reg_write(REG_SLICE_DATA1, '0);
+    for (int i = 0; i < 64; i++)
+      if (!used[i]) begin
+        reg_write(REG_SLICE_WRITE, 32'(i));
+        slices[i] = '0;
+      end
+    for (int i = 0; i < 64; i++)
+      if (used[i])
+        write_slice(i, slices[i]);
+  endtask
+
+  task automatic write_ctrl(bit enable, bit nine, int prbs);
+      reg_write(REG_CTRL, {17'd0, 7'(prbs), 6'd0, nine, enable});
+    enabled = enable;
+    width9 = nine;
+    max_prb = prbs > 64 ? 64 : (prbs < 1 ? 1 : prbs);
+  endtask
+
+  task automatic write_macs();
+      mac_da = 48'h0200_5E10_2030;
+    mac_sa = 48'h0A1B_2C3D_4E5F;
+    reg_write(REG_MAC_DA_HI, {16'd0, mac_da[47:32]});
+    reg_write(REG_MAC_DA_LO, mac_da[31:0]);
+    reg_write(REG_MAC_SA_HI, {16'd0, mac_sa[47:32]});
+    reg_write(REG_MAC_SA_LO, mac_sa[31:0]);
+  endtask
+
+  task automatic wait_core_out_of_reset();
+      logic [31:0] status;
+    int tries;
+    tries = 0;
+    do begin
+      reg_read(REG_STATUS, status);
+      tries++;
+    end while (status[1] !== 1'b0 && tries < 50);
+    model::check(status[1] === 1'b0, "REG_STATUS.core_in_reset stays set");
+  endtask
+
+  // Power-up: both resets from time 0, released together.
+  task automatic power_up();
+      model::core_reset_model();
+    count_known = '{default: 1'b1};
+    repeat (4) @(posedge clk_reg);
+    @(negedge clk_core);
+    rst_reg_n = 1'b1;
+    rst_core_n = 1'b1;
+    reg_checking = 1'b1;
+    repeat (2) @(posedge clk_reg);
+    wait_core_out_of_reset();
+    up_checking = 1'b1;
+    reg_expect(REG_ID, 32'h554C_4648, "ID");
+  endtask
+
+  // Slices 0 to count-1 in use, classes mixed.
+  task automatic setup_slices(int count);
+      bit used [64];
+    for (int i = 0; i < 64; i++) begin
+      used[i] = i < count;
+      slices[i] = model::make_slice(i, (i % 3) != 1);
+    end
+    write_all_slices(used);
+  endtask
+
+  // TRAFFIC HELPERS
+  int cp_pushed;
+
+  task automatic send_cp(cp_frame frame);
+      cp_frames.push_back(frame);
+    cp_pushed++;
+  endtask
+
+  task automatic wait_cp_sent();
+      while (cp_done < cp_pushed)
+      @(posedge clk_core);
+  endtask
+
+  function automatic cp_section_t section(int start_prb, int num_prb, int num_symbol, int id = 7);
+    cp_section_t value;
+    value.start_prb = start_prb;
+    value.num_prb = num_prb;
+    value.num_symbol = num_symbol;
+    value.section_id = id;
+    return value;
+  endfunction
+
+  // Random message of 1 to 4 sections for one slot and carrier
+  function automatic cp_frame random_message(int carrier, int slot, int first_symbol,
+                                             int last_symbol, int slice_count);
+    cp_section_t list [$];
+    int sections;
+    int slice;
+    int start_symbol;
+    slice = int'(model::rand_below(slice_count));
+    start_symbol = first_symbol + int'(model::rand_below(last_symbol - first_symbol + 1));
+    sections = 1 + int'(model::rand_below(4));
+    for (int i = 0; i < sections; i++) begin
+      int start;
+      int count;
+      start = int'(model::rand_below(PRBS));
+      case (model::rand_below(6))
+        0: count = 0;
+        1: count = 1;
+        2: count = 1 + int'(model::rand_below(8));
+        default: count = 1 + int'(model::rand_below(90));
+      endcase
+      list.push_back(section(start, count, 1 + int'(model::rand_below(3)), int'(model::rand_below(4096))));
+    end
+    return model::build_cp(carrier, slice, slot, start_symbol, list, int'(model::rand_below(8)));
+  endfunction
+
+  task automatic queue_iq(int lane, int stream, int symbol, int slot, int start_tick,
+                          int kind = JOB_NORMAL, bit full_scale = 1'b0);
+      iq_job job;
+    job = model::make_job(lane, stream, symbol, slot, full_scale);
+    job.start_tick = start_tick;
+    model::queue_job(job, kind);
+  endtask
+
+  task automatic wait_jobs_done();
+      while (!model::jobs_done())
+      @(posedge clk_core);
+  endtask
+
+  // Waits until every owed packet has come, or the limit passes.
+  task automatic drain(int limit);
+      int quiet;
+    quiet = 0;
+    for (int i = 0; i < limit && quiet < 200; i++) begin
+      @(posedge clk_core);
+      if (model::outstanding(1'b0) == 0 && up_tvalid !== 1'b1 && model::jobs_done())
+        quiet++;
+      else
+        quiet = 0;
+    end
+  endtask
+
+  // COUNTER CHECKS
+  task automatic check_counters();
+      logic [31:0] value;
+    expect_count[CNT_UP_PACKETS] = packets_seen;
+    for (int i = 0; i <= CNT_MAP_TIMEOUT; i++) begin
+      reg_read(REG_CNT_BASE + 16'(i), value);
+      if (count_known[i])
+        model::check(value === 32'(expect_count[i]),
+              $sformatf("counter %h reads %0d, expected %0d", REG_CNT_BASE + 16'(i), value,
+                        expect_count[i]));
+      else
+        model::note($sformatf("counter %h reads %0d", REG_CNT_BASE + 16'(i), value));
+    end
+  endtask
+
+  task automatic read_lane_counters(int lane, output longint values [5]);
+      logic [31:0] value;
+    for (int k = 0; k < 5; k++) begin
+      reg_read(REG_LANE_BASE + 16'(8 * lane + k), value);
+      values[k] = value;
+    end
+  endtask
+
+  // Exact for lanes whose jobs all met an open bank; the stall count is taken at the
+  // top port, so each stall run may differ by the lane's pin registers.
+  task automatic check_lane_counters();
+      longint values [5];
+    for (int l = 0; l < LANES; l++) begin
+      read_lane_counters(l, values);
+      model::note($sformatf("lane %0d counters %0d %0d %0d %0d %0d, bench stalls %0d in %0d runs", l,
+                     values[0], values[1], values[2], values[3], values[4], iq_stalls[l],
+                     iq_stall_runs[l]));
+      if (lane_known[l])
+        for (int k = 0; k < 4; k++)
+          model::check(values[k] == lane_expect[l][k],
+                $sformatf("lane %0d counter %0d reads %0d, expected %0d", l, k, values[k],
+                          lane_expect[l][k]));
+      model::check(values[0] >= lane_received_prbs[l],
+            $sformatf("lane %0d staged %0d PRBs but %0d left in packets", l, values[0],
+                      lane_received_prbs[l]));
+      model::check(3 * (values[LANE_STAGED] + values[LANE_DISCARDED]) + values[LANE_DROPPED]
+              == iq_beats[l],
+            $sformatf("lane %0d counters do not add up to the %0d beats taken", l, iq_beats[l]));
+      model::check(values[LANE_STALLED] >= iq_stalls[l] - 2 * iq_stall_runs[l]
+              && values[LANE_STALLED] <= iq_stalls[l] + 2 * iq_stall_runs[l],
+            $sformatf("lane %0d stall counter %0d against %0d cycles seen", l,
+                      values[LANE_STALLED], iq_stalls[l]));
+    end
+  endtask
+
+  // Clears what a core reset clears in the bench's own tallies.
+  function automatic void forget_counts();
+    for (int l = 0; l < LANES; l++) begin
+      for (int k = 0; k < 5; k++)
+        lane_expect[l][k] = 0;
+      iq_stalls[l] = 0;
+      iq_stall_runs[l] = 0;
+      iq_beats[l] = 0;
+      lane_received_prbs[l] = 0;
+    end
+    packets_seen = 0;
+  endfunction
+
+  // ENDING A RUN
+  task automatic finish_run();
+      int owed;
+    model::drop_optional();
+    owed = model::outstanding(1'b1);
+    model::check(owed == 0, $sformatf("%0d U-plane packets never came", owed));
+    if (owed != 0)
+      for (int l = 0; l < LANES; l++)
+        for (int c = 0; c < 2; c++)
+          if (expected[l][c].size() > 0)
+            model::note($sformatf("lane %0d %s first owed: %s", l, c ? "high" : "low",
+                           model::describe(expected[l][c][0].data)));
+    model::note($sformatf("%0d packets checked, %0d skipped as allowed, %0d cut, %0d checks",
+                   packets_seen, packets_skipped, packets_cut, checks));
+    model::note($sformatf("cp_tready held a beat back in %0d cycles", cp_stalls));
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  endtask
+
+  // WATCHDOG
+  initial begin
+    longint limit;
+    if (!$value$plusargs("watchdog=%d", limit))
+      limit = 400000;
+    while (cycle < limit)
+      @(posedge clk_core);
+    model::fail($sformatf("watchdog after %0d cycles in %s", limit, test_name));
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+  // A run stops early once errors pile up.
+  always @(posedge clk_core)
+    if (errors >= 20000) begin
+      $display("BENCH FAIL too many errors");
+      $finish;
+    end
+
+  // RUN SET-UP
+  task automatic begin_run(int period, int slice_count, bit nine, int prbs);
+      symbol_cycles = period;
+    power_up();
+    write_macs();
+    setup_slices(slice_count);
+    write_ctrl(1'b1, nine, prbs);
+  endtask
+
+  // SLOT PLAN
+  // Each slot carries IQ for one early symbol (mapped from the slot before) and one late
+  // symbol (also mapped by sections sent during the slot itself).
+  int plan_early [int];
+  int plan_late [int];
+
+  function automatic int early_symbol(int slot);
+    if (!plan_early.exists(slot))
+      plan_early[slot] = 1 + int'(model::rand_below(2));
+    return plan_early[slot];
+  endfunction
+
+  function automatic int late_symbol(int slot);
+    if (!plan_late.exists(slot))
+      plan_late[slot] = 8 + int'(model::rand_below(2));
+    return plan_late[slot];
+  endfunction
+
+  // Messages for the coming slot, aimed mostly at the symbols that will carry IQ
+  task automatic send_coming(int slot, int count, int slice_count);
+      for (int c = 0; c < 2; c++)
+      for (int i = 0; i < count; i++) begin
+        int first;
+        case (i % 3)
+          0: first = early_symbol(slot) - int'(model::rand_below(2));
+          1: first = late_symbol(slot) - int'(model::rand_below(3));
+          default: first = int'(model::rand_below(12));
+        endcase
+        send_cp(random_message(c, slot, first, first, slice_count));
+      end
+  endtask
+
+  typedef struct {
+    int  coming;         // messages per carrier for the next slot
+    bit  current;        // sections for this slot's late symbol, sent during it
+    bit  pending;        // sections two slots ahead
+    bit  faults;         // a malformed message, a late one and one for an invalid slice
+    int  kind;           // how this slot's IQ is judged
+    int  lanes;          // lane mask
+    bit  late_iq;        // IQ for the late symbol too
+    int  slice_count;
+  } slot_options_t;
+
+  function automatic slot_options_t default_slot(int slice_count);
+    slot_options_t options;
+    options.coming = 4;
+    options.current = 1'b1;
+    options.pending = 1'b1;
+    options.faults = 1'b1;
+    options.kind = JOB_NORMAL;
+    options.lanes = 4'hF;
+    options.late_iq = 1'b1;
+    options.slice_count = slice_count;
+    return options;
+  endfunction
+
+  // One slot of traffic, from its strobe to the strobe of its late symbol's IQ.
+  task automatic run_slot(int slot, slot_options_t options);
+      wait_tick(slot, early_symbol(slot) + 1);
+    for (int l = 0; l < LANES; l++)
+      if (options.lanes[l])
+        queue_iq(l, int'(model::rand_below(32)), early_symbol(slot), slot, tick_now(), options.kind);
+
+    wait_tick(slot, 4);
+    if (options.current)
+      for (int c = 0; c < 2; c++)
+        send_cp(random_message(c, slot, late_symbol(slot), late_symbol(slot) + 2,
+                               options.slice_count));
+    send_coming(slot + 1, options.coming, options.slice_count);
+    if (options.pending)
+      for (int c = 0; c < 2; c++)
+        send_cp(random_message(c, slot + 2, 0, 11, options.slice_count));
+    if (options.faults) begin
+      cp_frame frame;
+      frame = random_message(int'(model::rand_below(2)), slot + 1, 2, 6, options.slice_count);
+      model::spoil_cp(frame, slot);
+      send_cp(frame);
+      send_cp(random_message(1, slot, 3, 4, options.slice_count));
+      frame = random_message(0, slot + 1, 2, 6, options.slice_count);
+      frame.slice = options.slice_count + int'(model::rand_below(64 - options.slice_count));
+      frame.data[22][4:0] = 5'(frame.slice >> 1);
+      frame.data[23][7] = frame.slice[0];
+      send_cp(frame);
+    end
+    wait_cp_sent();
+
+    wait_tick(slot, late_symbol(slot) + 1);
+    for (int l = 0; l < LANES; l++)
+      if (options.lanes[l] && options.late_iq)
+        queue_iq(l, int'(model::rand_below(32)), late_symbol(slot), slot, tick_now(), options.kind);
+  endtask
+
+  // TRAFFIC
+  task automatic test_traffic();
+      int first;
+    slot_options_t options;
+    first = 40;
+    begin_run(300, 12, 1'b1, 20);
+    up_ready_mode = 2;
+    start_timing(first);
+
+    // The first slot's bank is never filled, so its IQ is dropped.
+    wait_tick(first, 2);
+    for (int l = 0; l < LANES; l++)
+      queue_iq(l, l, 1, first, tick_now(), JOB_DROPPED);
+    wait_tick(first, 4);
+    send_coming(first + 1, 4, 12);
+    send_cp(random_message(0, first + 2, 0, 11, 12));
+    wait_cp_sent();
+
+    options = default_slot(12);
+    for (int slot = first + 1; slot <= first + 4; slot++) begin
+      if (slot == first + 3) begin
+        wait_tick(slot, 0);
+        wait_jobs_done();
+        write_ctrl(1'b1, 1'b0, 64);
+      end
+      if (slot == first + 4)
+        options.pending = 1'b0;
+      run_slot(slot, options);
+    end
+
+    wait_jobs_done();
+    drain(20000);
+    check_counters();
+    check_lane_counters();
+  endtask
+
+  // PEAK WORKLOAD
+  // Two symbols of two streams on every lane, offered back-to-back after both symbols end.
+  task automatic test_workload();
+      bit used [64];
+    int first;
+    longint unsigned start;
+    real per_symbol;
+    iq_job window [$];
+    first = 10;
+    symbol_cycles = 400;
+    power_up();
+    write_macs();
+    for (int i = 0; i < 64; i++) begin
+      used[i] = 1'b1;
+      slices[i] = model::make_slice(i, i % 2);
+    end
+    write_all_slices(used);
+    write_ctrl(1'b1, 1'b1, 52);
+    dl_toggle = 1'b1;
+    up_ready_mode = 0;
+    start_timing(first);
+
+    wait_tick(first, 0);
+    for (int c = 0; c < 2; c++)
+      for (int s = 0; s < 2; s++)
+        for (int g = 0; g < 18; g++) begin
+          cp_section_t list [$];
+          for (int p = 16 * g; p < 16 * g + 16 && p < PRBS; p++)
+            list.push_back(section(p, 1, 1, p));
+          send_cp(model::build_cp(c, (18 * s + g + 32 * c) % 64, first + 1, s, list));
+        end
+    wait_cp_sent();
+
+    for (int l = 0; l < LANES; l++)
+      for (int s = 0; s < 2; s++)
+        for (int stream = 0; stream < 2; stream++) begin
+          iq_job job;
+          job = model::make_job(l, stream, s, first + 1, 1'b1);
+          job.start_tick = (first + 1) * SYMBOLS + 2;
+          model::queue_job(job);
+          window.push_back(job);
+        end
+
+    wait_jobs_done();
+    drain(20000);
+    start = 0;
+    for (int l = 0; l < LANES; l++)
+      foreach (window[i])
+        if (window[i].lane == l && (start == 0 || window[i].first_cycle < start))
+          start = window[i].first_cycle;
+    per_symbol = real'(last_tlast_cycle - start) / 4.0;
+    model::note($sformatf("peak workload: %0d cycles for 4 stream-symbols a lane",
+                   last_tlast_cycle - start));
+    $display("FIGURE full_load_pct %0.1f", 100.0 * per_symbol / (43886.0 / 32.0));
+    check_counters();
+    check_lane_counters();
+  endtask
+
+  // SATURATION
+  task automatic test_saturate();
+      int first;
+    iq_job jobs [3];
+    logic [31:0] caps;
+    cp_section_t list [$];
+    real prb_cycles;
+    first = 10;
+    begin_run(300, 4, 1'b1, 64);
+    up_ready_mode = 0;
+    reg_read(REG_CAPS, caps);
+    model::check(caps[3:0] >= 3 && caps[3:0] <= 6, $sformatf("CAPS columns %0d outside 3 to 6", caps[3:0]));
+    $display("FIGURE columns %0d", caps[3:0]);
+    start_timing(first);
+
+    wait_tick(first, 3);
+    list.push_back(section(0, 0, 3));
+    send_cp(model::build_cp(0, 1, first + 1, 1, list));
+    wait_cp_sent();
+
+    for (int i = 0; i < 3; i++) begin
+      jobs[i] = model::make_job(0, 5, 1 + i, first + 1, 1'b0);
+      jobs[i].start_tick = (first + 1) * SYMBOLS + 4;
+      model::queue_job(jobs[i]);
+    end
+    wait_jobs_done();
+    prb_cycles = real'(jobs[2].first_cycle - jobs[0].first_cycle) / real'(2 * PRBS);
+    $display("FIGURE prb_cycles %0.2f", prb_cycles);
+    drain(5000);
+    check_counters();
+    check_lane_counters();
+  endtask
+
+  // LATENCY
+  // The lane port is out of reach, so the figure is taken at the top ports: from the edge
+  // that takes a section's last IQ beat on iqN_* to the edge at which up_tvalid first
+  // offers its packet, less the two registers that the top puts on a lane's inputs and
+  // outputs. The movers, class queues and framer stay in it, so it is an upper bound.
+  localparam int TOP_PATH = 2;
+
+  task automatic test_latency();
+      int first;
+    cp_section_t list [$];
+    first = 10;
+    begin_run(400, 4, 1'b1, 52);
+    up_ready_mode = 0;
+    start_timing(first);
+
+    wait_tick(first, 3);
+    for (int c = 0; c < 2; c++) begin
+      list.delete();
+      list.push_back(section(5, 1, 1));
+      list.push_back(section(100, 1, 1));
+      list.push_back(section(250, 1, 1));
+      send_cp(model::build_cp(c, 0, first + 1, 1, list));
+      list.delete();
+      list.push_back(section(20, 11, 1));
+      send_cp(model::build_cp(c, 1, first + 1, 1, list));
+      list.delete();
+      list.push_back(section(6, 1, 1));
+      list.push_back(section(272, 1, 1));
+      send_cp(model::build_cp(c, 2, first + 1, 1, list));
+    end
+    wait_cp_sent();
+
+    // One lane at a time, with the FFT pausing after a one-PRB section and after the
+    // first PRB of a longer one.
+    for (int l = 0; l < LANES; l++) begin
+      iq_job job;
+      job = model::make_job(l, 3 * l, 1, first + 1, 1'b0);
+      job.start_tick = (first + 1) * SYMBOLS + 2;
+      job.pauses[5] = 120;
+      job.pauses[20] = 120;
+      model::queue_job(job);
+      wait_jobs_done();
+      drain(2000);
+    end
+    model::note($sformatf("largest port latency %0d cycles over %0d packets", latency_max, latency_count));
+    $display("FIGURE lane_latency %0d", latency_max - TOP_PATH);
+    check_counters();
+    check_lane_counters();
+  endtask
+
+  // OVERLOAD
+  task automatic test_overload();
+      int first;
+    longint values [5];
+    first = 10;
+    begin_run(200, 8, 1'b1, 52);
+    up_ready_mode = 0;
+    start_timing(first);
+
+    wait_tick(first, 0);
+    for (int c = 0; c < 2; c++)
+      for (int k = 0; k < 8; k++) begin
+        cp_section_t list [$];
+        for (int p = k; p < PRBS; p += 8)
+          list.push_back(section(p, 1, 1, p));
+        send_cp(model::build_cp(c, k, first + 1, 1, list));
+      end
+    wait_cp_sent();
+
+    for (int l = 0; l < LANES; l++)
+      for (int stream = 0; stream < 3; stream++)
+        queue_iq(l, stream, 1, first + 1, (first + 1) * SYMBOLS + 2, JOB_OPTIONAL);
+    wait_jobs_done();
+    drain(20000);
+
+    count_known[CNT_DROP_STALE] = 1'b0;
+    check_counters();
+    check_lane_counters();
+    for (int l = 0; l < LANES; l++) begin
+      read_lane_counters(l, values);
+      model::check(iq_stalls[l] > 0, $sformatf("lane %0d never held iq_ready low", l));
+      model::check(values[LANE_DROPPED] > 0, $sformatf("lane %0d dropped no beats at the bank release", l));
+      model::check(values[LANE_CLOSED] == values[LANE_STAGED],
+            $sformatf("lane %0d closed %0d sections for %0d single-PRB sections", l,
+                      values[LANE_CLOSED], values[LANE_STAGED]));
+      model::check(values[LANE_DISCARDED] == 0, $sformatf("lane %0d discarded mapped PRBs", l));
+    end
+  endtask
+
+  // CORE RESET
+  task automatic test_core_reset();
+      int first;
+    int current;
+    slice_t renewed;
+    slice_t kept;
+    logic [31:0] value;
+    cp_section_t list [$];
+    slot_options_t options;
+    first = 20;
+    begin_run(300, 12, 1'b1, 32);
+    up_ready_mode = 0;
+    start_timing(first);
+
+    wait_tick(first, 4);
+    send_coming(first + 1, 4, 12);
+    wait_cp_sent();
+    options = default_slot(12);
+    options.kind = JOB_CUT;
+    options.pending = 1'b0;
+    run_slot(first + 1, options);
+
+    // Reset in mid-traffic: IQ, C-plane and U-plane all busy.
+    wait_tick(first + 1, late_symbol(first + 1) + 2);
+    while (up_tvalid !== 1'b1)
+      @(posedge clk_core);
+    list.delete();
+    for (int i = 0; i < 30; i++)
+      list.push_back(section(9 * i, 3, 1));
+    send_cp(model::build_cp(1, 2, first + 3, 0, list));
+    repeat (12)
+      @(posedge clk_core);
+    @(negedge clk_core);
+    timing_run = 1'b0;
+    rst_core_n = 1'b0;
+    #(period_ns / 8.0);
+    model::check(cp_tready === 1'b0 && up_tvalid === 1'b0, "C-plane or U-plane open at the core reset");
+    for (int l = 0; l < LANES; l++)
+      model::check(iq_ready[l] === 1'b0, $sformatf("iq%0d_ready open at the core reset", l));
+    for (int l = 0; l < LANES; l++)
+      iq_abort[l] = 1'b1;
+    cp_frames.delete();
+    repeat (2)
+      @(posedge clk_core);
+    cp_done = cp_pushed;
+    for (int l = 0; l < LANES; l++)
+      for (int c = 0; c < 2; c++)
+        foreach (expected[l][c][i])
+          expected[l][c][i].may_drop = 1'b1;
+    model::core_reset_model();
+    forget_counts();
+
+    reg_expect(REG_CTRL, 32'h0, "CTRL read in core reset");
+    reg_expect(REG_STATUS, 32'h3, "REG_STATUS in core reset");
+    reg_write(REG_CTRL, 32'h0000_2003);
+    renewed = model::make_slice(9, 1'b1);
+    renewed.vid = 12'hABC;
+    write_slice(9, renewed);
+    repeat (3) @(posedge clk_reg);
+
+    @(negedge clk_reg);
+    rst_core_n = 1'b1;
+    reg_expect(REG_CTRL, 32'h0, "CTRL read in the first cycle after the core reset");
+    for (int l = 0; l < LANES; l++)
+      iq_abort[l] = 1'b0;
+    model::drop_optional();
+    wait_core_out_of_reset();
+    reg_expect(REG_STATUS, 32'h1, "REG_STATUS after the core reset");
+    reg_write(REG_STATUS, 32'h1);
+    reg_expect(REG_STATUS, 32'h0, "REG_STATUS after clearing core_reset_hit");
+    reg_expect(REG_CTRL, 32'h0000_3402, "CTRL after the core reset");
+    reg_expect(REG_MAC_DA_LO, 32'h0, "MAC_DA_LO after the core reset");
+    kept = slices[3];
+    reg_expect(REG_SLICE_READ + 16'd6, kept[31:0], "slice 3 kept through the core reset");
+    reg_expect(REG_SLICE_READ + 16'd18, renewed[31:0], "slice 9 written in the core reset");
+    reg_expect(REG_SLICE_READ + 16'd19, renewed[63:32], "slice 9 written in the core reset");
+    check_counters();
+
+    // Before the first slot strobe nothing is current, so these sections are late.
+    send_cp(random_message(0, next_slot, 3, 5, 12));
+    write_macs();
+    write_ctrl(1'b1, 1'b1, 32);
+    send_cp(random_message(0, next_slot + 1, 3, 5, 12));
+    wait_cp_sent();
+    timing_run = 1'b1;
+
+    // The first slot after the reset has a bank that still holds the old map.
+    while (now_slot < 0)
+      @(posedge clk_core);
+    current = now_slot;
+    model::note($sformatf("first slot after the core reset: %0d", current));
+    wait_tick(current, 2);
+    for (int l = 0; l < LANES; l++)
+      queue_iq(l, l, 1, current, tick_now(), JOB_DROPPED);
+    options = default_slot(12);
+    options.pending = 1'b0;
+    options.lanes = 0;
+    run_slot(current, options);
+    options = default_slot(12);
+    options.pending = 1'b0;
+    options.current = 1'b0;
+    run_slot(current + 1, options);
+    wait_tick(current + 1, 11);
+    for (int l = 0; l < LANES; l++)
+      queue_iq(l, l, 11, current + 1, tick_now());
+
+    wait_jobs_done();
+    drain(20000);
+    check_counters();
+    check_lane_counters();
+  endtask
+
+  // REGISTER RESET
+  task automatic test_reg_reset();
+      int first;
+    logic [31:0] value;
+    slot_options_t options;
+    first = 30;
+    begin_run(300, 12, 1'b1, 40);
+    up_ready_mode = 0;
+    reg_write(REG_SLICE_DATA0, 32'h1234_5678);
+    reg_write(REG_SLICE_DATA1, 32'h0000_9ABC);
+    start_timing(first);
+    wait_tick(first, 4);
+    send_coming(first + 1, 4, 12);
+    wait_cp_sent();
+    options = default_slot(12);
+
+    fork
+      run_slot(first + 1, options);
+      begin
+        // A read held high through the reset is taken as new after it.
+        wait_tick(first + 1, 3);
+        @(negedge clk_reg);
+        reg_req = 1'b1;
+        reg_we = 1'b0;
+        reg_addr = REG_CTRL;
+        @(posedge clk_reg);
+        @(negedge clk_reg);
+        rst_reg_n = 1'b0;
+        repeat (5) @(posedge clk_reg);
+        @(negedge clk_reg);
+        rst_reg_n = 1'b1;
+        reg_access(1'b0, REG_CTRL, '0, value, 1'b1);
+        model::check(value === {17'd0, 7'd40, 6'd0, 2'b11},
+              $sformatf("CTRL held through the register reset reads %h", value));
+        reg_expect(REG_SLICE_DATA0, 32'h0, "SLICE_DATA0 after the register reset");
+        reg_expect(REG_SLICE_DATA1, 32'h0, "SLICE_DATA1 after the register reset");
+        reg_expect(REG_STATUS, 32'h0, "REG_STATUS after the register reset");
+      end
+    join
+
+    options.pending = 1'b0;
+    fork
+      run_slot(first + 2, options);
+      begin
+        // A fresh access in the first cycle after the release.
+        wait_tick(first + 2, 3);
+        @(negedge clk_reg);
+        rst_reg_n = 1'b0;
+        repeat (3) @(posedge clk_reg);
+        @(negedge clk_reg);
+        rst_reg_n = 1'b1;
+        reg_expect(REG_MAC_DA_LO, mac_da[31:0], "MAC_DA_LO in the first cycle after the register reset");
+        reg_expect(REG_SLICE_READ + 16'd10, slices[5][31:0], "slice 5 kept through the register reset");
+        reg_expect(REG_SLICE_READ + 16'd11, slices[5][63:32], "slice 5 kept through the register reset");
+      end
+    join
+
+    wait_jobs_done();
+    drain(20000);
+    check_counters();
+    check_lane_counters();
+  endtask
+
+  // REGISTERS AND MBIST
+  task automatic test_regs();
+      int first;
+    logic [31:0] value;
+    logic [31:0] status;
+    int polls;
+    bit used [64];
+    slot_options_t options;
+    first = 50;
+    symbol_cycles = 300;
+    power_up();
+
+    reg_expect(REG_STATUS, 32'h0, "REG_STATUS after power-up");
+    reg_read(REG_CAPS, value);
+    model::check(value[3:0] >= 3 && value[3:0] <= 6, $sformatf("CAPS reads %h", value));
+    reg_expect(REG_CTRL, 32'h0000_3402, "CTRL reset value");
+    reg_expect(REG_BIST_CTRL, 32'h0, "BIST_CTRL reset value");
+    reg_expect(REG_BIST_STATUS, 32'h0, "BIST_STATUS reset value");
+    reg_expect(REG_BIST_FAIL, 32'h0, "BIST_FAIL reset value");
+    for (int a = 16'h0101; a <= 16'h0104; a++)
+      reg_expect(16'(a), 32'h0, "MAC reset value");
+    check_counters();
+    check_lane_counters();
+
+    // MBIST, directly after the reset with the block idle
+    reg_write(REG_BIST_CTRL, 32'h1);
+    in_mbist = 1'b1;
+    reg_expect(REG_BIST_CTRL, 32'h1, "BIST_CTRL mode");
+    reg_write(REG_BIST_CTRL, 32'h3);
+    reg_expect(REG_BIST_CTRL, 32'h1, "BIST_CTRL start reads 0");
+    polls = 0;
+    do begin
+      reg_read(REG_BIST_STATUS, status);
+      polls++;
+    end while (status[1] !== 1'b1 && polls < 400);
+    model::check(status[1] === 1'b1, "MBIST never done");
+    model::check(status[2] === 1'b0 && status[0] === 1'b0, $sformatf("BIST_STATUS %h at done", status));
+    reg_expect(REG_BIST_FAIL, 32'h0, "BIST_FAIL");
+    model::note($sformatf("MBIST done after %0d polls", polls));
+    reg_write(REG_BIST_CTRL, 32'h0);
+    @(posedge clk_core);
+    in_mbist = 1'b0;
+
+    // Register map
+    reg_expect(16'h0020, 32'h0, "unmapped register-domain address");
+    reg_write(16'h00F0, 32'hFFFF_FFFF);
+    reg_expect(16'h00F0, 32'h0, "unmapped register-domain address after a write");
+    reg_write(16'h0105, 32'hFFFF_FFFF);
+    reg_expect(16'h0105, 32'h0, "unmapped core address after a write");
+    reg_expect(16'h0195, 32'h0, "unmapped lane counter");
+    reg_expect(16'h0189, 32'h0, "unmapped counter");
+    reg_expect(16'h0280, 32'h0, "address after the slice table");
+    reg_expect(16'hFFFF, 32'h0, "top address");
+    reg_expect(REG_SLICE_WRITE, 32'h0, "SLICE_WRITE reads 0");
+
+    reg_write(REG_MAC_DA_HI, 32'h0000_ABCD);
+    reg_write(REG_MAC_DA_LO, 32'h1234_5678);
+    reg_write(REG_MAC_SA_HI, 32'h0000_1357);
+    reg_write(REG_MAC_SA_LO, 32'h9ABC_DEF0);
+    reg_expect(REG_MAC_DA_HI, 32'h0000_ABCD, "MAC_DA_HI");
+    reg_expect(REG_MAC_DA_LO, 32'h1234_5678, "MAC_DA_LO");
+    reg_expect(REG_MAC_SA_HI, 32'h0000_1357, "MAC_SA_HI");
+    reg_expect(REG_MAC_SA_LO, 32'h9ABC_DEF0, "MAC_SA_LO");
+
+    // max_prb saturates at 64 and never stores 0; 273 does not fit the 7-bit field, so
+    // only its low seven bits (17) reach it.
+    reg_write(REG_CTRL, 32'(273 << 8));
+    reg_expect(REG_CTRL, 32'h0000_1100, "CTRL after writing max_prb 273");
+    reg_write(REG_CTRL, 32'h0000_7F00);
+    reg_expect(REG_CTRL, 32'h0000_4000, "CTRL after writing max_prb 127");
+    reg_write(REG_CTRL, 32'h0000_4100);
+    reg_expect(REG_CTRL, 32'h0000_4000, "CTRL after writing max_prb 65");
+    reg_write(REG_CTRL, 32'h0000_4002);
+    reg_expect(REG_CTRL, 32'h0000_4002, "CTRL after writing max_prb 64");
+    reg_write(REG_CTRL, 32'h0000_0001);
+    reg_expect(REG_CTRL, 32'h0000_0101, "CTRL after writing max_prb 0");
+    reg_write(REG_CTRL, 32'h0000_0103);
+    reg_expect(REG_CTRL, 32'h0000_0103, "CTRL after writing max_prb 1");
+    reg_write(REG_CTRL, 32'h0000_3402);
+
+    reg_write(REG_SLICE_DATA0, 32'hA5A5_0F0F);
+    reg_write(REG_SLICE_DATA1, 32'h0000_3C3C);
+    reg_expect(REG_SLICE_DATA0, 32'hA5A5_0F0F, "SLICE_DATA0");
+    reg_expect(REG_SLICE_DATA1, 32'h0000_3C3C, "SLICE_DATA1");
+
+    // Slice table after MBIST, with every entry written and read back through the core
+    for (int i = 0; i < 64; i++) begin
+      used[i] = i < 10 || i == 63;
+      slices[i] = model::make_slice(i, i % 2);
+    end
+    write_all_slices(used);
+    foreach (used[i])
+      if (used[i] || i == 20) begin
+        slice_t entry;
+        entry = slices[i];
+        reg_expect(REG_SLICE_READ + 16'(2 * i), entry[31:0], $sformatf("slice %0d low word", i));
+        reg_expect(REG_SLICE_READ + 16'(2 * i + 1), entry[63:32], $sformatf("slice %0d high word", i));
+      end
+
+    write_macs();
+    write_ctrl(1'b1, 1'b1, 52);
+    start_timing(first);
+
+    // The banks hold March data until the expander clears them.
+    wait_tick(first, 2);
+    for (int l = 0; l < LANES; l++)
+      queue_iq(l, l, 1, first, tick_now(), JOB_DROPPED);
+    wait_tick(first + 1, 2);
+    for (int l = 0; l < LANES; l++)
+      queue_iq(l, l + 4, 1, first + 1, tick_now());
+    wait_tick(first + 1, 4);
+    send_coming(first + 2, 4, 10);
+    wait_cp_sent();
+    wait_jobs_done();
+    options = default_slot(10);
+    run_slot(first + 2, options);
+    options.pending = 1'b0;
+    run_slot(first + 3, options);
+
+    // With enable 0 the block takes and ignores both inputs without counting.
+    wait_jobs_done();
+    wait_tick(first + 4, 1);
+    write_ctrl(1'b0, 1'b1, 52);
+    send_coming(first + 5, 2, 10);
+    for (int l = 0; l < LANES; l++)
+      queue_iq(l, 7, 0, first + 4, tick_now(), JOB_IGNORED);
+    wait_cp_sent();
+    wait_jobs_done();
+    drain(20000);
+    check_counters();
+    check_lane_counters();
+  endtask
+
+  // U-PLANE BACK-PRESSURE
+  // Slots 5118 and 5119 end frame 255, so the age check also crosses the frame wrap.
+  task automatic test_backpressure();
+      int first;
+    int stale;
+    int seen;
+    logic [31:0] value;
+    slot_options_t options;
+    first = 5116;
+    begin_run(250, 12, 1'b1, 52);
+    up_ready_mode = 0;
+    start_timing(first);
+    wait_tick(first, 4);
+    send_coming(first + 1, 3, 12);
+    wait_cp_sent();
+
+    options = default_slot(12);
+    options.coming = 2;
+    options.faults = 1'b0;
+    options.lanes = 0;
+    run_slot(first + 1, options);
+    options.lanes = 4'hF;
+    options.late_iq = 1'b0;
+
+    fork
+      begin
+        wait_tick(first + 2, 0);
+        up_ready_mode = 1;
+        wait_tick(first + 4, 3);
+        up_ready_mode = 0;
+      end
+      begin
+        options.kind = JOB_STALE;
+        run_slot(first + 2, options);
+        options.kind = JOB_NORMAL;
+        run_slot(first + 3, options);
+        run_slot(first + 4, options);
+        options.pending = 1'b0;
+        run_slot(first + 5, options);
+      end
+    join
+
+    wait_jobs_done();
+    drain(20000);
+    count_known[CNT_DROP_STALE] = 1'b0;
+    check_counters();
+    check_lane_counters();
+    reg_read(REG_CNT_BASE + 16'(CNT_DROP_STALE), value);
+    stale = skipped_by_slot.exists(first + 2) ? skipped_by_slot[first + 2] : 0;
+    seen = expected_by_slot[first + 2] - stale;
+    model::note($sformatf("slot %0d: %0d packets, %0d sent, %0d dropped as stale", first + 2,
+                   expected_by_slot[first + 2], seen, value));
+    model::check(value == stale, $sformatf("CNT_DROP_STALE %0d for %0d stale packets missing", value, stale));
+    model::check(seen <= 1, $sformatf("%0d packets of a slot two behind were sent", seen));
+    model::check(packets_skipped == stale, "packets other than the stale slot's went missing");
+  endtask
+
+  // SLOT STROBE
+  task automatic test_strobe();
+      int first;
+    int s1;
+    int s2;
+    int s3;
+    cp_section_t list [$];
+    slot_options_t options;
+    first = 30;
+    s1 = first + 1;
+    s2 = first + 2;
+    s3 = first + 3;
+    begin_run(480, 8, 1'b1, 52);
+    up_ready_mode = 0;
+    start_timing(first);
+
+    // Slot s1 maps symbols 5, 7, 12 and 13 for the IQ that comes after its end.
+    wait_tick(first, 4);
+    for (int c = 0; c < 2; c++) begin
+      list.delete();
+      list.push_back(section(0, 90, 2));
+      list.push_back(section(150, 60, 2));
+      send_cp(model::build_cp(c, 3, s1, 12, list));
+      list.delete();
+      list.push_back(section(40, 200, 1));
+      send_cp(model::build_cp(c, 4, s1, 5, list));
+      send_cp(model::build_cp(c, 5, s1, 7, list));
+    end
+    send_coming(s1, 2, 8);
+    wait_cp_sent();
+    wait_tick(s1, 2);
+    for (int l = 0; l < LANES; l++)
+      queue_iq(l, l, 1, s1, tick_now());
+
+    // Sections for s2 just before and after its strobe, one short message every few cycles.
+    // Those whose cp_tlast is taken after the strobe target a symbol too close and are late.
+    wait_tick(s1, 4);
+    send_coming(s2, 2, 8);
+    wait_cp_sent();
+    wait_tick(s1, 13);
+    repeat (symbol_cycles - 200)
+      @(posedge clk_core);
+    for (int c = 0; c < 2; c++) begin
+      list.delete();
+      for (int i = 0; i < 12; i++)
+        list.push_back(section(200 + 6 * i, 5, 3));
+      send_cp(model::build_cp(c, 6, s2, 0, list));
+    end
+    for (int k = 0; k < 24; k++) begin
+      cp_frame frame;
+      list.delete();
+      list.push_back(section(8 * k, 7, 1));
+      frame = model::build_cp(k % 2, k % 8, s2, 1, list);
+      frame.gap = 2;
+      send_cp(frame);
+    end
+    wait_cp_sent();
+
+    // IQ of s1 after strobe s2, stamped with s1; one stream-symbol straddles the release.
+    for (int l = 0; l < 2; l++)
+      queue_iq(l, 20 + l, 13, s1, s2 * SYMBOLS);
+    queue_iq(3, 23, 12, s1, s2 * SYMBOLS + 1, JOB_CUT);
+
+    // Current-slot sections at least two symbols ahead
+    wait_tick(s2, 0);
+    for (int c = 0; c < 2; c++) begin
+      list.delete();
+      list.push_back(section(120, 40, 1));
+      send_cp(model::build_cp(c, 7, s2, 2, list));
+    end
+    wait_cp_sent();
+    wait_tick(s2, 1);
+    send_coming(s3, 1, 8);
+    wait_cp_sent();
+    wait_tick(s2, 2);
+    for (int c = 0; c < 2; c++) begin
+      list.delete();
+      list.push_back(section(0, 100, 1));
+      send_cp(model::build_cp(c, 1, s2, 4, list));
+      send_cp(model::build_cp(c, 2, s2, 3, list));
+    end
+    wait_cp_sent();
+    for (int l = 0; l < LANES; l++)
+      queue_iq(l, l, 1, s2, s2 * SYMBOLS + 2);
+
+    // IQ of s1 after its bank was released and refilled for s3 is dropped.
+    queue_iq(2, 2, 5, s1, s2 * SYMBOLS + 6, JOB_DROPPED);
+    queue_iq(3, 3, 7, s1, s2 * SYMBOLS + 6, JOB_DROPPED);
+    wait_tick(s2, 5);
+    queue_iq(0, 9, 2, s2, tick_now());
+    queue_iq(1, 9, 4, s2, s2 * SYMBOLS + 6);
+
+    options = default_slot(8);
+    options.pending = 1'b0;
+    options.current = 1'b0;
+    options.coming = 2;
+    run_slot(s3, options);
+    wait_jobs_done();
+    drain(20000);
+    check_counters();
+    check_lane_counters();
+  endtask
+
+  // CUT-THROUGH
+  task automatic test_cutthrough();
+      int first;
+    iq_job slow;
+    iq_job fast;
+    iq_job open;
+    up_packet low;
+    up_packet high;
+    cp_section_t list [$];
+    first = 10;
+    symbol_cycles = 400;
+    power_up();
+    write_macs();
+    setup_slices(4);
+    write_ctrl(1'b1, 1'b1, 64);
+    up_ready_mode = 0;
+    start_timing(first);
+
+    wait_tick(first, 3);
+    list.push_back(section(0, 64, 1));
+    send_cp(model::build_cp(0, 1, first + 1, 1, list));
+    list.delete();
+    list.push_back(section(0, 10, 1));
+    send_cp(model::build_cp(1, 0, first + 1, 1, list));
+    wait_cp_sent();
+
+    // A slow low-class section on lane 0, a quick high-class one on lane 2
+    slow = model::make_job(0, 0, 1, first + 1, 1'b0);
+    slow.start_tick = (first + 1) * SYMBOLS + 2;
+    for (int p = 0; p < 64; p++)
+      slow.pauses[p] = 14;
+    model::queue_job(slow);
+    low = expected[0][0][0];
+    iq_hold[2] = 1'b1;
+    fast = model::make_job(2, 0, 1, first + 1, 1'b0);
+    fast.start_tick = slow.start_tick;
+    model::queue_job(fast);
+    high = expected[2][1][0];
+    while (iq_beats[0] < 30)
+      @(posedge clk_core);
+    iq_hold[2] = 1'b0;
+
+    // Lane 1 stops inside a low-class section until its bank is released.
+    wait_tick(first + 1, 4);
+    list.delete();
+    list.push_back(section(0, 64, 1));
+    send_cp(model::build_cp(0, 1, first + 2, 12, list));
+    wait_cp_sent();
+    open = model::make_job(1, 3, 12, first + 2, 1'b0);
+    open.start_tick = (first + 2) * SYMBOLS + 13;
+    open.pauses[20] = 5 * symbol_cycles;
+    model::queue_job(open, JOB_CUT);
+    open.ends[63].may_drop = 1'b0;
+
+    wait_tick(first + 2, 4);
+    list.delete();
+    list.push_back(section(30, 30, 1));
+    send_cp(model::build_cp(0, 1, first + 3, 1, list));
+    wait_cp_sent();
+    wait_tick(first + 3, 2);
+    queue_iq(0, 4, 1, first + 3, tick_now());
+
+    wait_jobs_done();
+    drain(20000);
+    model::note($sformatf("high section out at %0d, low section's last beat in at %0d",
+                   high.arrival_cycle, low.ready_cycle));
+    model::check(high.arrival_cycle != 0 && high.arrival_cycle < low.ready_cycle,
+          "complete high-class section held behind a low-class cut-through section");
+    model::check(packets_cut == 1, $sformatf("%0d sections cut at the bank release, expected 1", packets_cut));
+    check_counters();
+    check_lane_counters();
+  endtask
+
+  // SLICE CHANGE
+  task automatic test_slice_change();
+      int first;
+    int slot;
+    slice_t renewed;
+    cp_section_t list [$];
+    first = 10;
+    slot = first + 1;
+    begin_run(300, 8, 1'b1, 52);
+    up_ready_mode = 0;
+    start_timing(first);
+
+    wait_tick(first, 4);
+    for (int c = 0; c < 2; c++) begin
+      list.delete();
+      list.push_back(section(30, 61, 1));
+      send_cp(model::build_cp(c, 5, slot, 1, list));
+      list.delete();
+      list.push_back(section(100, 50, 1));
+      send_cp(model::build_cp(c, 6, slot, 1, list));
+    end
+    wait_cp_sent();
+    wait_tick(slot, 2);
+    for (int l = 0; l < LANES; l++)
+      queue_iq(l, l, 1, slot, tick_now());
+
+    // The next slot uses other slices, with IQ running into the rewrite.
+    wait_tick(slot, 4);
+    for (int c = 0; c < 2; c++) begin
+      list.delete();
+      list.push_back(section(0, 140, 1));
+      send_cp(model::build_cp(c, 6, slot + 1, 1, list));
+      send_cp(model::build_cp(c, 6, slot + 1, 12, list));
+      list.delete();
+      list.push_back(section(140, 0, 2));
+      send_cp(model::build_cp(c, 7, slot + 1, 12, list));
+    end
+    wait_cp_sent();
+    wait_tick(slot + 1, 2);
+    for (int l = 0; l < LANES; l++)
+      queue_iq(l, 8 + l, 1, slot + 1, tick_now());
+    for (int l = 0; l < LANES; l++)
+      queue_iq(l, 12 + l, 12, slot + 1, (slot + 1) * SYMBOLS + 13);
+
+    // From strobe slot + 2 slice 5 may change: new class, tag, eAxC and sectionId.
+    wait_tick(slot + 2, 0);
+    renewed = model::make_slice(5, 1'b0);
+    renewed.vid = 12'h5A5;
+    renewed.pcp = 3'd6;
+    renewed.eaxc_high = 9'h1F3;
+    renewed.section_id = 12'h3C7;
+    reg_write(REG_SLICE_DATA0, renewed[31:0]);
+    reg_write(REG_SLICE_DATA1, renewed[63:32]);
+    reg_write(REG_SLICE_WRITE, 32'd5);
+    slices[5] = renewed;
+    reg_expect(REG_SLICE_READ + 16'd10, renewed[31:0], "slice 5 after the rewrite");
+    reg_expect(REG_SLICE_READ + 16'd11, renewed[63:32], "slice 5 after the rewrite");
+
+    wait_tick(slot + 2, 4);
+    for (int c = 0; c < 2; c++) begin
+      list.delete();
+      list.push_back(section(0, 100, 1));
+      send_cp(model::build_cp(c, 5, slot + 3, 1, list));
+      list.delete();
+      list.push_back(section(150, 50, 1));
+      send_cp(model::build_cp(c, 6, slot + 3, 1, list));
+    end
+    wait_cp_sent();
+    wait_tick(slot + 3, 2);
+    for (int l = 0; l < LANES; l++)
+      queue_iq(l, 16 + l, 1, slot + 3, tick_now());
+
+    wait_jobs_done();
+    drain(20000);
+    check_counters();
+    check_lane_counters();
+  endtask
+
+  // TEST SELECTION
+  // One process a test keeps each one's inlined code apart.
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "traffic";
+    verbose = $test$plusargs("verbose");
+    model::note($sformatf("test %s, clk_core %0.4f ns", test_name, period_ns));
+    if (!(test_name inside {"traffic", "workload", "saturate", "latency", "overload",
+                            "core_reset", "reg_reset", "regs", "backpressure", "strobe",
+                            "cutthrough", "slice_change"})) begin
+      model::fail($sformatf("no test named %s", test_name));
+      finish_run();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "traffic") begin
+      test_traffic();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "saturate") begin
+      test_saturate();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "latency") begin
+      test_latency();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "overload") begin
+      test_overload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "core_reset") begin
+      test_core_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "reg_reset") begin
+      test_reg_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "regs") begin
+      test_regs();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "backpressure") begin
+      test_backpressure();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "strobe") begin
+      test_strobe();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "cutthrough") begin
+      test_cutthrough();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "slice_change") begin
+      test_slice_change();
+      finish_run();
+    end
+  end
+
+endmodule
