@@ -43,6 +43,7 @@ module ulfh_reg_port (
   logic [31:0] slice_data0;
   logic [31:0] slice_data1;
   logic [31:0] local_rdata;
+  logic [31:0] rdata_hold;              // read data of the acknowledged access
 
   logic        access_start;
   logic        core_space;
@@ -97,15 +98,15 @@ module ulfh_reg_port (
   always_ff @(posedge clk_reg) begin
     if (!rst_n) begin
       ack_pulse <= 1'b0;
-      reg_rdata <= 32'd0;
+      rdata_hold <= 32'd0;
     end else begin
       ack_pulse <= local_done || reset_done || bridge_done;
       if (local_done) begin
-        reg_rdata <= reg_we ? 32'd0 : local_rdata;
-      end else if (reset_done) begin
-        reg_rdata <= 32'd0;
+        rdata_hold <= reg_we ? 32'd0 : local_rdata;
       end else if (bridge_done) begin
-        reg_rdata <= bridge_we ? 32'd0 : bridge_rdata;
+        rdata_hold <= bridge_we ? 32'd0 : bridge_rdata;
+      end else begin
+        rdata_hold <= 32'd0;
       end
     end
   end
@@ -113,6 +114,7 @@ module ulfh_reg_port (
   // Drop the acknowledge as soon as the register reset asserts, so the port
   // never completes an access while it is in reset.
   assign reg_ack = ack_pulse && rst_n;
+  assign reg_rdata = reg_ack ? rdata_hold : 32'd0;
 
   // REGISTER-DOMAIN REGISTERS
   always_ff @(posedge clk_reg) begin
