@@ -59,6 +59,18 @@ module ulfh_lane #(
   output logic [3:0]   scan_out
 );
 
+  // RESET
+  logic         reset_pin_n;
+  logic         lane_reset_n;
+  logic         input_reset_n;
+  logic         map_reset_n;
+  logic         compress_reset_n;
+  logic         pack_reset_n;
+  logic         port_reset_n;
+  logic [7:0]   side_reset_n;
+  logic         status_reset_n;
+  logic [4:0]   counter_reset_n;
+
   // PIN REGISTERS
   logic [17:0]  slot_id;
   logic [17:0]  prev_slot_id;
@@ -97,6 +109,7 @@ module ulfh_lane #(
 
   // PACKER INPUT
   logic         pack_valid;
+  logic         stage_write;
   logic [255:0] pack_word;
   logic         pack_first;
   logic         pack_last;
@@ -108,7 +121,6 @@ module ulfh_lane #(
   logic         pack_stop;
 
   // STAGING AND DESCRIPTORS
-  logic [8:0]   write_count;
   logic         stage_read;
   logic [7:0]   stage_address;
   logic [255:0] stage_data;
@@ -134,9 +146,25 @@ module ulfh_lane #(
     dl_out <= dl_in;
   end
 
+  // RESET
+  // The reset is registered at its pin like every other lane input, then
+  // copied once per unit so that no one flop drives the whole lane.
+  always_ff @(posedge clk_core) begin
+    reset_pin_n <= rst_n;
+    lane_reset_n <= reset_pin_n;
+    input_reset_n <= reset_pin_n;
+    map_reset_n <= reset_pin_n;
+    compress_reset_n <= reset_pin_n;
+    pack_reset_n <= reset_pin_n;
+    port_reset_n <= reset_pin_n;
+    side_reset_n <= {8{reset_pin_n}};
+    status_reset_n <= reset_pin_n;
+    counter_reset_n <= {5{reset_pin_n}};
+  end
+
   // PIN REGISTERS
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
+    if (!lane_reset_n) begin
       slot_id <= '0;
       prev_slot_id <= '0;
       bank_open <= '0;
@@ -171,7 +199,7 @@ module ulfh_lane #(
     .COLUMNS (COLUMNS)
   ) u_input (
     .clk              (clk_core),
-    .rst_n            (rst_n),
+    .rst_n            (input_reset_n),
     .test_mode        (test_mode),
     .iq_data          (iq_data),
     .iq_valid         (iq_valid),
@@ -180,6 +208,7 @@ module ulfh_lane #(
     .iq_symbol        (iq_symbol),
     .iq_slot          (iq_slot),
     .ready            (ready),
+    .halt             (test_run),
     .slot_id          (slot_id),
     .prev_slot_id     (prev_slot_id),
     .bank_open        (bank_open),
@@ -218,7 +247,7 @@ module ulfh_lane #(
   // MAP
   ulfh_lane_map u_map (
     .clk            (clk_core),
-    .rst_n          (rst_n),
+    .rst_n          (map_reset_n),
     .mw_valid       (mw_valid),
     .mw_bank        (mw_bank),
     .mw_addr        (mw_addr),
@@ -244,7 +273,7 @@ module ulfh_lane #(
     .COLUMNS (COLUMNS)
   ) u_compress (
     .clk             (clk_core),
-    .rst_n           (rst_n),
+    .rst_n           (compress_reset_n),
     .test_mode       (test_mode),
     .beat_data       (beat_data),
     .beat_keep       (beat_keep),
@@ -259,6 +288,7 @@ module ulfh_lane #(
     .transfer_symbol (transfer_symbol),
     .stop            (stop),
     .pack_valid      (pack_valid),
+    .stage_write     (stage_write),
     .pack_word       (pack_word),
     .pack_first      (pack_first),
     .pack_last       (pack_last),
@@ -273,7 +303,7 @@ module ulfh_lane #(
   // PACKER
   ulfh_lane_pack u_pack (
     .clk                (clk_core),
-    .rst_n              (rst_n),
+    .rst_n              (pack_reset_n),
     .pack_valid         (pack_valid),
     .pack_word          (pack_word),
     .pack_first         (pack_first),
@@ -284,7 +314,6 @@ module ulfh_lane #(
     .pack_width9        (pack_width9),
     .pack_symbol        (pack_symbol),
     .pack_stop          (pack_stop),
-    .write_count        (write_count),
     .stage_read         (stage_read),
     .stage_address      (stage_address),
     .stage_data         (stage_data),
@@ -302,7 +331,8 @@ module ulfh_lane #(
   // LANE PORT
   ulfh_lane_port u_port (
     .clk                (clk_core),
-    .rst_n              (rst_n),
+    .rst_n              (port_reset_n),
+    .side_rst_n         (side_reset_n),
     .test_mode          (test_mode),
     .lp_grant           (lp_grant),
     .lp_head_valid      (lp_head_valid),
@@ -329,8 +359,7 @@ module ulfh_lane #(
     .alloc_slot_id      (transfer_slot_id),
     .close_valid        (close_valid),
     .close_length       (close_length),
-    .write_count        (write_count),
-    .stage_busy         (pack_valid),
+    .stage_busy         (stage_write),
     .stage_read         (stage_read),
     .stage_address      (stage_address),
     .stage_data         (stage_data),
@@ -344,7 +373,8 @@ module ulfh_lane #(
   // STATUS
   ulfh_lane_status u_status (
     .clk            (clk_core),
-    .rst_n          (rst_n),
+    .rst_n          (status_reset_n),
+    .counter_rst_n  (counter_reset_n),
     .st_sel         (st_sel),
     .st_data        (st_data),
     .staged_prb     (pack_valid),

@@ -18,6 +18,7 @@ module ulfh_lane_compress #(
   input  logic [3:0]   transfer_symbol,
   input  logic         stop,
   output logic         pack_valid,
+  output logic         stage_write,      // copy of pack_valid for the lane port
   output logic [255:0] pack_word,
   output logic         pack_first,
   output logic         pack_last,
@@ -51,16 +52,24 @@ module ulfh_lane_compress #(
   logic                          shift_busy;
   logic [1:0]                    shift_group;
   logic                          shift_final;
-  logic [COLUMNS-1:0][3:0]       shift_exponent;   // one copy per column
+  logic [COLUMNS-1:0][1:0][3:0]  shift_exponent;   // one copy per sample
   logic                          shift_width9;
   logic [TAG_BITS-1:0]           shift_tag;
   logic [COLUMNS-1:0][1:0][8:0]  mantissa;         // [column][0 I, 1 Q]
+
+  // MANTISSA REGISTER
+  logic                          held_busy;
+  logic [COLUMNS-1:0][1:0][8:0]  held;
+  logic [3:0]                    held_width9;      // one copy per quarter of the string
+  logic [3:0][GROUPS-1:0]        load9;            // [quarter][group]
+  logic [3:0][GROUPS-1:0]        load8;
 
   // PACK REGISTER
   logic                pack_clk;
   logic [215:0]        pack_bits;                  // mantissa string, first bit on the wire at 0
   logic [215:0]        pack_next;
   logic [215:0]        pack_load;
+  logic [215:0]        pack_final;                 // bits of the last group
   logic [3:0]          pack_exponent;
   logic [TAG_BITS-1:0] pack_tag;
   logic [GROUPS:0]     stop_line;
@@ -168,7 +177,7 @@ module ulfh_lane_compress #(
     end else if (transfer) begin
       shift_busy <= 1'b1;
       shift_group <= '0;
-      shift_exponent <= {COLUMNS{exponent}};
+      shift_exponent <= {(2 * COLUMNS){exponent}};
       shift_width9 <= beat_width9;
       shift_tag <= {transfer_first, transfer_last, transfer_prb, transfer_slice, transfer_high, transfer_symbol};
     end else if (shift_busy) begin
@@ -181,22 +190,49 @@ module ulfh_lane_compress #(
   for (genvar c = 0; c < COLUMNS; c++) begin : g_column
     ulfh_lane_mantissa u_in_phase (
       .sample   (shift_data[32*c + 16 +: 16]),
-      .exponent (shift_exponent[c]),
+      .exponent (shift_exponent[c][0]),
       .width9   (shift_width9),
       .mantissa (mantissa[c][0])
     );
 
     ulfh_lane_mantissa u_quadrature (
       .sample   (shift_data[32*c +: 16]),
-      .exponent (shift_exponent[c]),
+      .exponent (shift_exponent[c][1]),
       .width9   (shift_width9),
       .mantissa (mantissa[c][1])
     );
   end
 
+  // MANTISSA REGISTER
+  // The group and width decode is registered beside the mantissas, in four
+  // copies, so each string bit loads from a flop or two.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_busy <= 1'b0;
+      held_width9 <= '0;
+      load9 <= '0;
+      load8 <= '0;
+      held <= '0;
+    end else begin
+      held_busy <= shift_busy;
+      held_width9 <= {4{shift_width9}};
+      for (int q = 0; q < 4; q++) begin
+        for (int g = 0; g < GROUPS; g++) begin
+          load9[q][g] <= shift_busy && shift_width9 && shift_group == 2'(g);
+          load8[q][g] <= shift_busy && !shift_width9 && shift_group == 2'(g);
+        end
+      end
+      if (shift_busy) begin
+        held <= mantissa;
+      end
+    end
+  end
+
   // PACKING
   // Every string bit belongs to one mantissa at each width, so it is written
-  // only in the cycle its group passes and needs just a width select.
+  // only in the cycle its group passes the mantissa register and needs just
+  // a width select. The last group is still in that register when the word
+  // is written, so the staging word takes its bits from there.
   for (genvar k = 0; k < 216; k++) begin : g_bit
     localparam int M9 = k / 9;
     localparam int B9 = 8 - k % 9;
@@ -207,19 +243,23 @@ module ulfh_lane_compress #(
     localparam int G8 = (M8 / 2) / COLUMNS;
     localparam int C8 = (M8 / 2) % COLUMNS;
 
+    localparam int Q = k / 54;
+
     if (k < 192) begin : g_both
-      assign pack_load[k] = shift_busy && shift_group == (shift_width9 ? 2'(G9) : 2'(G8));
-      assign pack_next[k] = shift_width9 ? mantissa[C9][M9 % 2][B9] : mantissa[C8][M8 % 2][B8];
+      assign pack_load[k] = load9[Q][G9] || load8[Q][G8];
+      assign pack_next[k] = held_width9[Q] ? held[C9][M9 % 2][B9] : held[C8][M8 % 2][B8];
+      assign pack_final[k] = held_width9[Q] ? G9 == GROUPS - 1 : G8 == GROUPS - 1;
     end else begin : g_wide
       // Bytes 25 to 27 are cleared in 8-bit PRBs.
-      assign pack_load[k] = shift_busy && shift_group == (shift_width9 ? 2'(G9) : 2'd0);
-      assign pack_next[k] = shift_width9 && mantissa[C9][M9 % 2][B9];
+      assign pack_load[k] = load9[Q][G9] || load8[Q][0];
+      assign pack_next[k] = held_width9[Q] && held[C9][M9 % 2][B9];
+      assign pack_final[k] = held_width9[Q] && G9 == GROUPS - 1;
     end
   end
 
   ulfh_clock_gate u_gate_pack (
     .clk         (clk),
-    .enable      (shift_busy || !rst_n),
+    .enable      (held_busy || !rst_n),
     .test_enable (test_mode),
     .gclk        (pack_clk)
   );
@@ -235,15 +275,17 @@ module ulfh_lane_compress #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pack_valid <= 1'b0;
+      stage_write <= 1'b0;
       pack_exponent <= '0;
       pack_width9 <= 1'b0;
       pack_tag <= '0;
       stop_line <= '0;
     end else begin
       pack_valid <= shift_final;
+      stage_write <= shift_final;
       stop_line <= {stop_line[GROUPS-1:0], stop};
       if (shift_final) begin
-        pack_exponent <= shift_exponent[0];
+        pack_exponent <= shift_exponent[0][0];
         pack_width9 <= shift_width9;
         pack_tag <= shift_tag;
       end
@@ -257,7 +299,7 @@ module ulfh_lane_compress #(
 
   for (genvar j = 1; j < 28; j++) begin : g_byte
     for (genvar b = 0; b < 8; b++) begin : g_bit
-      assign pack_word[8*j + 7 - b] = pack_bits[8*(j - 1) + b];
+      assign pack_word[8*j + 7 - b] = pack_final[8*(j - 1) + b] ? pack_next[8*(j - 1) + b] : pack_bits[8*(j - 1) + b];
     end
   end
 

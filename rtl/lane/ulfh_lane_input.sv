@@ -12,6 +12,7 @@ module ulfh_lane_input #(
   input  logic [3:0]   iq_symbol,
   input  logic         iq_slot,
   output logic         ready,
+  input  logic         halt,
   input  logic [17:0]  slot_id,
   input  logic [17:0]  prev_slot_id,
   input  logic [1:0]   bank_open,
@@ -60,6 +61,8 @@ module ulfh_lane_input #(
   logic [4:0]  in_stream;
   logic [3:0]  in_symbol;
   logic        in_slot;
+  logic        lookup_valid;           // copies of in_valid and in_first for the map
+  logic        lookup_start;
 
   // BEAT POSITION
   logic [1:0]  beat_position;
@@ -77,11 +80,15 @@ module ulfh_lane_input #(
   logic [17:0] symbol_slot_id;
   logic        symbol_width9;
   logic [6:0]  symbol_max_prb;
+  logic        symbol_quiet;           // taken while enable was 0, never counted
   logic [6:0]  prb_limit;
   logic [17:0] stamp;
   logic        open_new;
   logic        open_current;
   logic        stop_now;
+  logic        beat_quiet;
+  logic        lookup_keep;
+  logic        lookup_beat0;
 
   // LOOKUP AND SECTIONS
   logic [7:0]  symbol_base;
@@ -93,10 +100,17 @@ module ulfh_lane_input #(
 
   // BACK-PRESSURE
   logic [8:0]  staging_used;
-  logic [8:0]  staging_used_next;
+  logic [8:0]  staging_used_up;
+  logic [8:0]  staging_used_down;
   logic [6:0]  sections_used;
-  logic [6:0]  sections_used_next;
+  logic [6:0]  sections_used_up;
+  logic [6:0]  sections_used_down;
+  logic        section_taken;
   logic        transfer_before;
+  logic        staging_freed;
+  logic        section_freed;
+  logic        staging_room;
+  logic        section_room;
 
   // BANK IDLE
   logic [1:0]  open_before;
@@ -125,10 +139,14 @@ module ulfh_lane_input #(
       in_stream <= '0;
       in_symbol <= '0;
       in_slot <= 1'b0;
+      lookup_valid <= 1'b0;
+      lookup_start <= 1'b0;
       stalled <= 1'b0;
     end else begin
       in_valid <= iq_valid && ready;
       in_first <= iq_first;
+      lookup_valid <= iq_valid && ready;
+      lookup_start <= iq_first;
       in_stream <= iq_stream;
       in_symbol <= iq_symbol;
       in_slot <= iq_slot;
@@ -155,12 +173,16 @@ module ulfh_lane_input #(
 
   // STREAM-SYMBOL
   // A stream-symbol is taken only if its bank is open at its first beat, and
-  // once a beat is dropped the rest of it is dropped too.
+  // once a beat is dropped the rest of it is dropped too. Enable is sampled
+  // at the first beat; beats of a stream-symbol begun with enable 0 are taken
+  // and thrown away without being counted, and so are stray beats while
+  // enable is 0.
   assign open_new = bank_open[in_slot] && enable;
-  assign open_current = bank_open[symbol_bank] && enable;
+  assign open_current = bank_open[symbol_bank];
   assign stop_now = symbol_active && ((in_valid && in_first) || !open_current);
   assign beat_keep = in_valid && (in_first ? open_new : symbol_active && open_current);
-  assign dropped_beat = in_valid && !beat_keep;
+  assign beat_quiet = in_first ? !enable : (position_known ? symbol_quiet : !enable);
+  assign dropped_beat = in_valid && !beat_keep && !beat_quiet;
   assign stamp = (in_slot == slot_id[0]) ? slot_id : prev_slot_id;
   assign prb_limit = (max_prb > 7'd64) ? 7'd64 : ((max_prb == 7'd0) ? 7'd1 : max_prb);
 
@@ -173,8 +195,10 @@ module ulfh_lane_input #(
       symbol_slot_id <= '0;
       symbol_width9 <= 1'b0;
       symbol_max_prb <= 7'd1;
+      symbol_quiet <= 1'b0;
     end else if (in_valid && in_first) begin
       symbol_active <= open_new;
+      symbol_quiet <= !enable;
       symbol_bank <= in_slot;
       symbol_stream <= in_stream;
       symbol_number <= in_symbol;
@@ -190,11 +214,13 @@ module ulfh_lane_input #(
   // Beat 0 of PRB p reads the field of PRB p+1. The first PRB reads word 0,
   // which holds both its own field and the next one.
   assign symbol_base = {in_symbol, 4'd0} + {3'd0, in_symbol, 1'b0};
-  assign lookup_request = beat_keep && in_beat == 2'd0;
-  assign lookup_bank = in_first ? in_slot : symbol_bank;
-  assign lookup_address = in_first ? symbol_base : next_word;
+  assign lookup_keep = lookup_start ? open_new : symbol_active && open_current;
+  assign lookup_beat0 = lookup_start || beat_position == 2'd0;
+  assign lookup_request = lookup_valid && lookup_keep && lookup_beat0;
+  assign lookup_bank = lookup_start ? in_slot : symbol_bank;
+  assign lookup_address = lookup_start ? symbol_base : next_word;
   assign lookup_index = in_prb[3:0] + 4'd1;
-  assign lookup_first = in_first;
+  assign lookup_first = lookup_start;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -205,7 +231,7 @@ module ulfh_lane_input #(
   end
 
   // SECTION BOUNDARY
-  assign prb_done = beat_keep && in_beat == 2'd2;
+  assign prb_done = in_valid && !in_first && beat_position == 2'd2 && symbol_active && open_current;
   assign transfer = prb_done && prb_field[7];
   assign discarded_prb = prb_done && !prb_field[7];
   assign count = section_open ? section_count + 7'd1 : 7'd1;
@@ -238,21 +264,58 @@ module ulfh_lane_input #(
   // the compressor, so two PRBs of margin are kept in staging and sections.
   // With fewer than four columns the pin cycle two after a transfer is
   // refused, which is the only one that could bring the next beat 2 while
-  // the shift stage is still busy.
-  assign staging_used_next = staging_used + {8'd0, transfer} - {8'd0, staging_free};
-  assign sections_used_next = sections_used + {6'd0, transfer && transfer_first} - {6'd0, section_free};
+  // the shift stage is still busy. Frees from the lane port arrive a cycle
+  // late through a register, which only makes the count cautious, and the
+  // limit compares are made on the registered counts for each step.
+  assign staging_used_up = staging_used + 9'd1;
+  assign staging_used_down = staging_used - 9'd1;
+  assign sections_used_up = sections_used + 7'd1;
+  assign sections_used_down = sections_used - 7'd1;
+  assign section_taken = transfer && transfer_first;
+
+  always_comb begin
+    if (transfer && !staging_freed) begin
+      staging_room = staging_used <= STAGING_LIMIT - 9'd1;
+    end else if (!transfer && staging_freed) begin
+      staging_room = staging_used <= STAGING_LIMIT + 9'd1;
+    end else begin
+      staging_room = staging_used <= STAGING_LIMIT;
+    end
+  end
+
+  always_comb begin
+    if (section_taken && !section_freed) begin
+      section_room = sections_used <= SECTION_LIMIT - 7'd1;
+    end else if (!section_taken && section_freed) begin
+      section_room = sections_used <= SECTION_LIMIT + 7'd1;
+    end else begin
+      section_room = sections_used <= SECTION_LIMIT;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      staging_freed <= 1'b0;
+      section_freed <= 1'b0;
       staging_used <= '0;
       sections_used <= '0;
       transfer_before <= 1'b0;
       ready <= 1'b0;
     end else begin
-      staging_used <= staging_used_next;
-      sections_used <= sections_used_next;
+      staging_freed <= staging_free;
+      section_freed <= section_free;
+      if (transfer && !staging_freed) begin
+        staging_used <= staging_used_up;
+      end else if (!transfer && staging_freed) begin
+        staging_used <= staging_used_down;
+      end
+      if (section_taken && !section_freed) begin
+        sections_used <= sections_used_up;
+      end else if (!section_taken && section_freed) begin
+        sections_used <= sections_used_down;
+      end
       transfer_before <= transfer;
-      ready <= (staging_used_next <= STAGING_LIMIT) && (sections_used_next <= SECTION_LIMIT) && !(PACED && transfer_before);
+      ready <= !halt && staging_room && section_room && !(PACED && transfer_before);
     end
   end
 

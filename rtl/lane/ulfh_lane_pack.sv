@@ -12,7 +12,6 @@ module ulfh_lane_pack (
   input  logic         pack_width9,
   input  logic [3:0]   pack_symbol,
   input  logic         pack_stop,
-  output logic [8:0]   write_count,
   input  logic         stage_read,
   input  logic [7:0]   stage_address,
   output logic [255:0] stage_data,
@@ -30,6 +29,7 @@ module ulfh_lane_pack (
   // OPEN SECTION
   logic        open;
   logic [6:0]  open_count;
+  logic [6:0]  open_count_plus;        // open_count + 1, kept ready
   logic [8:0]  open_prb;
   logic [5:0]  open_slice;
   logic        open_high;
@@ -48,6 +48,7 @@ module ulfh_lane_pack (
   logic [27:0] descriptor;
 
   // MACRO PORTS
+  logic [7:0]  write_count;
   logic        stage_ce;
   logic [7:0]  stage_port_address;
   logic        descriptor_ce;
@@ -57,7 +58,7 @@ module ulfh_lane_pack (
   // A stop closes the open section at its last staged PRB. It never meets a
   // PRB in the same cycle, because the compressor keeps their order.
   assign new_section = pack_valid && pack_first;
-  assign count = new_section ? 7'd1 : open_count + 7'd1;
+  assign count = new_section ? 7'd1 : open_count_plus;
   assign close_valid = (pack_valid && pack_last) || (pack_stop && open);
   assign close_length = pack_valid ? count : open_count;
 
@@ -72,6 +73,7 @@ module ulfh_lane_pack (
     if (!rst_n) begin
       open <= 1'b0;
       open_count <= '0;
+      open_count_plus <= 7'd1;
       open_prb <= '0;
       open_slice <= '0;
       open_high <= 1'b0;
@@ -83,7 +85,8 @@ module ulfh_lane_pack (
       if (pack_valid) begin
         open <= !pack_last;
         open_count <= count;
-        write_count <= write_count + 9'd1;
+        open_count_plus <= count + 7'd1;
+        write_count <= write_count + 8'd1;
       end else if (pack_stop) begin
         open <= 1'b0;
       end
@@ -104,7 +107,7 @@ module ulfh_lane_pack (
   // Packer writes win the single port, and the lane port reads only in the
   // cycles left over.
   assign stage_ce = pack_valid || stage_read;
-  assign stage_port_address = pack_valid ? write_count[7:0] : stage_address;
+  assign stage_port_address = pack_valid ? write_count : stage_address;
 
   ulfh_ram_256x128 u_staging_low (
     .clk        (clk),

@@ -2,6 +2,7 @@
 module ulfh_lane_port (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic [7:0]   side_rst_n,     // one copy per eight entries
   input  logic         test_mode,
   input  logic         lp_grant,
   output logic         lp_head_valid,
@@ -28,7 +29,6 @@ module ulfh_lane_port (
   input  logic [17:0]  alloc_slot_id,
   input  logic         close_valid,
   input  logic [6:0]   close_length,
-  input  logic [8:0]   write_count,
   input  logic         stage_busy,
   output logic         stage_read,
   output logic [7:0]   stage_address,
@@ -61,7 +61,13 @@ module ulfh_lane_port (
   logic [7:0]  close_count;
   logic [7:0]  fetch_count;
   logic [7:0]  fetch_next;
-  logic [7:0]  fetch_distance;
+  logic        fetch_step;
+  logic [7:0]  closed_ahead;           // close_count - fetch_count
+  logic [7:0]  closed_ahead_up;
+  logic [7:0]  closed_ahead_down;
+  logic [7:0]  alloc_ahead;            // alloc_count - fetch_count
+  logic [7:0]  alloc_ahead_up;
+  logic [7:0]  alloc_ahead_down;
   logic        fetch_closed;
   logic        fetch_newest;
   logic        fetch_bypass;
@@ -81,19 +87,35 @@ module ulfh_lane_port (
   section_t    active_next;
   logic [63:0][22:0] side;             // stream and slot ID per section
   logic [22:0] side_read;
+  logic        side_write;
+  logic [5:0]  side_index;
+  logic [22:0] side_data;
 
   // GRANT
   logic        grant;
   logic        offered;
   logic        take;
+  logic        advance;
+  logic        head_close;
+  logic        granted_close;
+  logic        active_close;
 
   // SENDER
   logic [8:0]  read_count;
+  logic [8:0]  unread;                 // PRBs written to staging and not read
   logic [6:0]  sent;
   logic [6:0]  sent_next;
+  logic [6:0]  sent_one;
+  logic [6:0]  sent_two;
   logic        data_ready;
   logic        more;
   logic        read_last;
+  logic        more_next;
+  logic        read_last_next;
+  logic        stay_done;
+  logic [6:0]  stay_length;
+  logic        granted_single;
+  logic        head_single;
   logic        end_beat;
   logic        finish;
 
@@ -110,22 +132,37 @@ module ulfh_lane_port (
   logic        data_clk;
 
   // SIDE FIFO
+  // Entries are written a cycle after the allocation, through a register
+  // that keeps the 64 write enables off the allocation path. They are read
+  // only once the section has closed, long after.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      side_write <= 1'b0;
+      side_index <= '0;
+      side_data <= '0;
+    end else begin
+      side_write <= alloc;
+      side_index <= alloc_count[5:0];
+      side_data <= {alloc_stream, alloc_slot_id};
+    end
+  end
+
   for (genvar i = 0; i < 64; i++) begin : g_side
     logic        side_clk;
     logic [22:0] entry;
 
     ulfh_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((alloc && alloc_count[5:0] == i[5:0]) || !rst_n),
+      .enable      ((side_write && side_index == i[5:0]) || !side_rst_n[i / 8]),
       .test_enable (test_mode),
       .gclk        (side_clk)
     );
 
     always_ff @(posedge side_clk) begin
-      if (!rst_n) begin
+      if (!side_rst_n[i / 8]) begin
         entry <= '0;
       end else begin
-        entry <= {alloc_stream, alloc_slot_id};
+        entry <= side_data;
       end
     end
 
@@ -177,52 +214,88 @@ module ulfh_lane_port (
   // A section still open in the packer comes from the newest record, a
   // closed one from the descriptors, and one allocated in this very cycle is
   // taken as it arrives. The head refills in the cycle it is granted, so
-  // offers keep pace with the grant spacing.
-  assign fetch_distance = close_count - fetch_count;
-  assign fetch_closed = fetch_distance != 8'd0 && !fetch_distance[7];
-  assign fetch_newest = fetch_count + 8'd1 == alloc_count;
-  assign fetch_bypass = alloc && fetch_count == alloc_count;
+  // offers keep pace with the grant spacing. The distances to the close and
+  // allocation pointers are kept as counters of their own, so the fetch
+  // decision needs only small compares.
+  assign fetch_closed = closed_ahead != 8'd0 && !closed_ahead[7];
+  assign fetch_newest = alloc_ahead == 8'd1;
+  assign fetch_bypass = alloc && alloc_ahead == 8'd0;
   assign descriptor_address = fetch_count[5:0];
+  assign fetch_next = fetch_count + {7'd0, fetch_step};
+  assign closed_ahead_up = closed_ahead + 8'd1;
+  assign closed_ahead_down = closed_ahead - 8'd1;
+  assign alloc_ahead_up = alloc_ahead + 8'd1;
+  assign alloc_ahead_down = alloc_ahead - 8'd1;
 
   // SENDER
   // Words at the read pointer belong to the active section, because staging
-  // holds sections in grant order.
+  // holds sections in grant order. Data ready, more and last are registers
+  // prepared a cycle ahead, so the read decision is a few gates from flops.
   assign offered = head.valid && !granted.valid;
   assign take = grant && offered;
-  assign data_ready = write_count != read_count;
-  assign more = !active.done || sent != active.length;
   assign stage_read = active.valid && more && data_ready && !stage_busy;
   assign stage_address = read_count[7:0];
-  assign read_last = active.done && sent + 7'd1 == active.length;
-  assign end_beat = active.valid && active.done && sent == active.length;
+  assign end_beat = active.valid && !more;
   assign finish = (stage_read && read_last) || end_beat;
+  assign advance = finish || !active.valid;
   assign staging_free = stage_read;
   assign section_free = finish;
+
+  // CLOSE MATCH
+  assign head_close = close_valid && head.valid && head.index == close_count[5:0];
+  assign granted_close = close_valid && granted.valid && granted.index == close_count[5:0];
+  assign active_close = close_valid && active.valid && active.index == close_count[5:0];
+
+  // NEXT MORE AND LAST
+  // A section that enters the active record has sent nothing and a closed
+  // section holds at least one PRB, so only its one-PRB case needs a compare.
+  assign sent_one = sent + 7'd1;
+  assign sent_two = sent + 7'd2;
+  assign stay_done = active.done || active_close;
+  assign stay_length = active_close ? close_length : active.length;
+  assign granted_single = granted_close ? close_length == 7'd1 : granted.done && granted.length == 7'd1;
+  assign head_single = head_close ? close_length == 7'd1 : head.done && head.length == 7'd1;
+
+  always_comb begin
+    if (advance && granted.valid) begin
+      more_next = 1'b1;
+      read_last_next = granted_single;
+    end else if (advance && take) begin
+      more_next = 1'b1;
+      read_last_next = head_single;
+    end else if (stage_read) begin
+      more_next = !stay_done || sent_one != stay_length;
+      read_last_next = stay_done && sent_two == stay_length;
+    end else begin
+      more_next = !stay_done || sent != stay_length;
+      read_last_next = stay_done && sent_one == stay_length;
+    end
+  end
 
   // RECORD UPDATE
   always_comb begin
     head_next = head;
     granted_next = granted;
     active_next = active;
-    sent_next = stage_read ? sent + 7'd1 : sent;
-    fetch_next = fetch_count;
+    sent_next = stage_read ? sent_one : sent;
+    fetch_step = 1'b0;
     load_wait_next = 1'b0;
     descriptor_read = 1'b0;
 
-    if (close_valid && head.valid && head.index == close_count[5:0]) begin
+    if (head_close) begin
       head_next.done = 1'b1;
       head_next.length = close_length;
     end
-    if (close_valid && granted.valid && granted.index == close_count[5:0]) begin
+    if (granted_close) begin
       granted_next.done = 1'b1;
       granted_next.length = close_length;
     end
-    if (close_valid && active.valid && active.index == close_count[5:0]) begin
+    if (active_close) begin
       active_next.done = 1'b1;
       active_next.length = close_length;
     end
 
-    if (finish || !active.valid) begin
+    if (advance) begin
       if (granted_next.valid) begin
         active_next = granted_next;
         granted_next.valid = 1'b0;
@@ -242,21 +315,21 @@ module ulfh_lane_port (
 
     if (load_wait) begin
       head_next = stored;
-      fetch_next = fetch_count + 8'd1;
+      fetch_step = 1'b1;
     end else if (!head.valid || take) begin
       if (fetch_closed) begin
         descriptor_read = !close_valid;
         load_wait_next = !close_valid;
       end else if (fetch_newest) begin
         head_next = newest;
-        if (close_valid && close_count == fetch_count) begin
+        if (close_valid && closed_ahead == 8'd0) begin
           head_next.done = 1'b1;
           head_next.length = close_length;
         end
-        fetch_next = fetch_count + 8'd1;
+        fetch_step = 1'b1;
       end else if (fetch_bypass) begin
         head_next = arriving;
-        fetch_next = fetch_count + 8'd1;
+        fetch_step = 1'b1;
       end
     end
   end
@@ -267,23 +340,43 @@ module ulfh_lane_port (
       alloc_count <= '0;
       close_count <= '0;
       fetch_count <= '0;
+      closed_ahead <= '0;
+      alloc_ahead <= '0;
       load_wait <= 1'b0;
       head <= '0;
       granted <= '0;
       active <= '0;
       sent <= '0;
+      more <= 1'b0;
+      read_last <= 1'b0;
       read_count <= '0;
+      unread <= '0;
+      data_ready <= 1'b0;
     end else begin
       grant <= lp_grant;
       alloc_count <= alloc_count + {7'd0, alloc};
       close_count <= close_count + {7'd0, close_valid};
       fetch_count <= fetch_next;
+      if (close_valid && !fetch_step) begin
+        closed_ahead <= closed_ahead_up;
+      end else if (!close_valid && fetch_step) begin
+        closed_ahead <= closed_ahead_down;
+      end
+      if (alloc && !fetch_step) begin
+        alloc_ahead <= alloc_ahead_up;
+      end else if (!alloc && fetch_step) begin
+        alloc_ahead <= alloc_ahead_down;
+      end
       load_wait <= load_wait_next;
       head <= head_next;
       granted <= granted_next;
       active <= active_next;
       sent <= sent_next;
+      more <= more_next;
+      read_last <= read_last_next;
       read_count <= read_count + {8'd0, stage_read};
+      unread <= unread + {8'd0, stage_busy} - {8'd0, stage_read};
+      data_ready <= stage_busy || (stage_read ? unread != 9'd1 : data_ready);
     end
   end
 

@@ -2,6 +2,7 @@
 module ulfh_lane_status (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic [4:0]  counter_rst_n,  // one copy per counter
   input  logic [2:0]  st_sel,
   output logic [31:0] st_data,
   input  logic        staged_prb,
@@ -13,22 +14,43 @@ module ulfh_lane_status (
 
   logic [2:0]  select;
   logic [4:0]  events;
+  logic [15:0] counter_low [5];
+  logic [15:0] counter_high [5];
+  logic [4:0]  low_full;               // the low half wraps on its next event
   logic [31:0] counter [5];
   logic [31:0] selected;
 
-  assign events = {stalled, closed_section, discarded_prb, dropped_beat, staged_prb};
-
-  // COUNTERS
+  // EVENT REGISTER
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int k = 0; k < 5; k++) begin
-        counter[k] <= '0;
-      end
+      events <= '0;
     end else begin
-      for (int k = 0; k < 5; k++) begin
-        counter[k] <= counter[k] + {31'd0, events[k]};
+      events <= {stalled, closed_section, discarded_prb, dropped_beat, staged_prb};
+    end
+  end
+
+  // COUNTERS
+  // Each counter is two halves. The carry into the upper half comes from a
+  // flag kept one event ahead, so both halves step in the same cycle and a
+  // read never sees them apart.
+  for (genvar k = 0; k < 5; k++) begin : g_counter
+    always_ff @(posedge clk) begin
+      if (!counter_rst_n[k]) begin
+        counter_low[k] <= '0;
+        counter_high[k] <= '0;
+        low_full[k] <= 1'b0;
+      end else begin
+        if (events[k]) begin
+          counter_low[k] <= counter_low[k] + 16'd1;
+          low_full[k] <= counter_low[k] == 16'hFFFE;
+        end
+        if (events[k] && low_full[k]) begin
+          counter_high[k] <= counter_high[k] + 16'd1;
+        end
       end
     end
+
+    assign counter[k] = {counter_high[k], counter_low[k]};
   end
 
   // READ PORT
