@@ -22,6 +22,22 @@ module ulfh_ram_256x128 (
   logic [7:0]   macro_addr;
   logic [127:0] macro_wdata;
 
+  // MODE REGISTERS
+  // Mode and start pass a local flop before any use, because the MBIST control drives
+  // thirty wrappers from the far end of the die. Engine and macro select act a cycle late.
+  logic mode;
+  logic start;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mode <= 1'b0;
+      start <= 1'b0;
+    end else begin
+      mode <= bist_mode;
+      start <= bist_start && bist_mode;
+    end
+  end
+
   // TEST ENGINE
   // A start pulse outside test mode is ignored, so a run never checks mission traffic.
   ulfh_mbist_march #(
@@ -30,7 +46,7 @@ module ulfh_ram_256x128 (
   ) u_march (
     .clk       (clk),
     .rst_n     (rst_n),
-    .start     (bist_start && bist_mode),
+    .start     (start),
     .hold      (1'b0),
     .done      (bist_done),
     .fail      (bist_fail),
@@ -42,10 +58,10 @@ module ulfh_ram_256x128 (
   );
 
   // MACRO INPUT SELECT
-  assign macro_ce = bist_mode ? (bist_read || bist_write) : ce;
-  assign macro_we = bist_mode ? bist_write : we;
-  assign macro_addr = bist_mode ? bist_addr : addr;
-  assign macro_wdata = bist_mode ? bist_wdata : wdata;
+  assign macro_ce = mode ? (bist_read || bist_write) : ce;
+  assign macro_we = mode ? bist_write : we;
+  assign macro_addr = mode ? bist_addr : addr;
+  assign macro_wdata = mode ? bist_wdata : wdata;
 
   // MACRO
   fakeram_256x128 u_macro (

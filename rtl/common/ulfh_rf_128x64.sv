@@ -24,6 +24,22 @@ module ulfh_rf_128x64 (
   logic [6:0]  macro_raddr;
   logic [63:0] macro_wdata;
 
+  // MODE REGISTERS
+  // Mode and start pass a local flop before any use, because the MBIST control drives
+  // thirty wrappers from the far end of the die. Engine and macro select act a cycle late.
+  logic mode;
+  logic start;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mode <= 1'b0;
+      start <= 1'b0;
+    end else begin
+      mode <= bist_mode;
+      start <= bist_start && bist_mode;
+    end
+  end
+
   // TEST ENGINE
   // A start pulse outside test mode is ignored, so a run never checks mission traffic.
   ulfh_mbist_march #(
@@ -32,7 +48,7 @@ module ulfh_rf_128x64 (
   ) u_march (
     .clk       (clk),
     .rst_n     (rst_n),
-    .start     (bist_start && bist_mode),
+    .start     (start),
     .hold      (1'b0),
     .done      (bist_done),
     .fail      (bist_fail),
@@ -44,11 +60,11 @@ module ulfh_rf_128x64 (
   );
 
   // MACRO INPUT SELECT
-  assign macro_wen = bist_mode ? bist_write : wen;
-  assign macro_ren = bist_mode ? bist_read : ren;
-  assign macro_waddr = bist_mode ? bist_addr : waddr;
-  assign macro_raddr = bist_mode ? bist_addr : raddr;
-  assign macro_wdata = bist_mode ? bist_wdata : wdata;
+  assign macro_wen = mode ? bist_write : wen;
+  assign macro_ren = mode ? bist_read : ren;
+  assign macro_waddr = mode ? bist_addr : waddr;
+  assign macro_raddr = mode ? bist_addr : raddr;
+  assign macro_wdata = mode ? bist_wdata : wdata;
 
   // MACRO
   // Both ports run on one clock. A read of the address written in the same cycle returns the old word.

@@ -22,6 +22,21 @@ module ulfh_rf_64x64 (
     output logic        bist_fail
 );
 
+    // MODE REGISTERS
+    // Mode and start pass a local flop before any use, as the MBIST control is far away in the top.
+    logic mode;
+    logic start;
+
+    always_ff @(posedge clk_core) begin
+        if (!rst_n) begin
+            mode  <= 1'b0;
+            start <= 1'b0;
+        end else begin
+            mode  <= bist_mode;
+            start <= bist_start && bist_mode;
+        end
+    end
+
     // TEST ENGINE
     // The engine runs in clk_core and holds each write until the clk_reg port has taken it through a toggle handshake, so the macro keeps one clock per port.
     logic        bist_read;
@@ -42,7 +57,7 @@ module ulfh_rf_64x64 (
     ) u_march (
         .clk       (clk_core),
         .rst_n     (rst_n),
-        .start     (bist_start && bist_mode),
+        .start     (start),
         .hold      (bist_write && !write_taken),
         .done      (bist_done),
         .fail      (bist_fail),
@@ -63,7 +78,7 @@ module ulfh_rf_64x64 (
             held_data     <= 64'd0;
         end else begin
             write_taken <= 1'b0;
-            if (bist_mode && bist_write && !write_busy && !write_taken) begin
+            if (mode && bist_write && !write_busy && !write_taken) begin
                 held_address  <= bist_addr;
                 held_data     <= bist_wdata;
                 write_request <= ~write_request;
@@ -90,7 +105,7 @@ module ulfh_rf_64x64 (
     ulfh_sync2 u_mode_sync (
         .clk   (clk_reg),
         .rst_n (rst_reg_n),
-        .d     (bist_mode),
+        .d     (mode),
         .q     (bist_mode_reg)
     );
 
@@ -120,8 +135,8 @@ module ulfh_rf_64x64 (
     assign macro_wen   = bist_mode_reg ? engine_write : wen;
     assign macro_waddr = bist_mode_reg ? held_address : waddr;
     assign macro_wdata = bist_mode_reg ? held_data : wdata;
-    assign macro_ren   = bist_mode ? bist_read : ren;
-    assign macro_raddr = bist_mode ? bist_addr : raddr;
+    assign macro_ren   = mode ? bist_read : ren;
+    assign macro_raddr = mode ? bist_addr : raddr;
 
     fakeregfile_64x64 u_macro (
         .wclk      (clk_reg),

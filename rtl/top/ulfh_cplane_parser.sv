@@ -69,7 +69,7 @@ module ulfh_cplane_parser (
             ready_q      <= 1'b0;
         end else begin
             buffer_count <= buffer_count_next;
-            ready_q      <= (buffer_count_next < 2'd2);
+            ready_q      <= (buffer_count_next < 2'd2) && !bist_mode;
             if (beat_in)
                 buffer_write <= ~buffer_write;
             if (beat_take)
@@ -231,6 +231,38 @@ module ulfh_cplane_parser (
         end
     end
 
+    // MESSAGE CLASS
+    // Every section of a message gets the class of its first section, taken from the slot
+    // distance once that is fresh, so the stores see one class and a held push cannot change it.
+    logic [12:0] ahead;
+    logic        distance_stale;
+    logic        class_known;
+    logic        class_list;
+    logic        class_queue;
+    logic        fresh_list;
+    logic        fresh_queue;
+    logic        on_time;
+    logic        section_list;
+    logic        section_queue;
+
+    assign on_time = ({1'b0, msg_symbol} >= ({1'b0, symbol} + 5'd2));
+
+    always_comb begin
+        fresh_list  = 1'b0;
+        fresh_queue = 1'b0;
+        if (time_valid) begin
+            if (ahead == 13'd0)
+                fresh_list = on_time;
+            else if (ahead == 13'd1)
+                fresh_list = 1'b1;
+            else if (ahead < 13'd2560)
+                fresh_queue = 1'b1;
+        end
+    end
+
+    assign section_list  = class_known ? class_list : fresh_list;
+    assign section_queue = class_known ? class_queue : fresh_queue;
+
     // SECTION STAGE
     logic       s2_valid;
     logic       s2_end;
@@ -242,10 +274,11 @@ module ulfh_cplane_parser (
     logic       s2_move;
     logic       s2_wait;
     logic       s2_active;
+    logic       s3_free;
 
     assign s2_active = msg_enable && msg_ok;
-    assign s2_wait   = s2_valid && !s2_end && s2_active && !slice_ready;
-    assign s2_move   = s2_valid && !s2_wait;
+    assign s2_wait   = s2_valid && !s2_end && s2_active && (!slice_ready || (!class_known && distance_stale));
+    assign s2_move   = s2_valid && !s2_wait && s3_free;
     assign s2_free   = !s2_valid || s2_move;
 
     always_ff @(posedge clk) begin
@@ -265,6 +298,24 @@ module ulfh_cplane_parser (
             s2_start_prb  <= {s1_data[25:24], s1_data[39:32]};
             s2_num_prb    <= s1_data[47:40];
             s2_num_symbol <= s1_data[59:56];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            distance_stale <= 1'b1;
+            class_known    <= 1'b0;
+            class_list     <= 1'b0;
+            class_queue    <= 1'b0;
+        end else begin
+            distance_stale <= s1_move && (s1_beat == 9'd3);
+            if (s2_move && s2_end) begin
+                class_known <= 1'b0;
+            end else if (s2_move && !class_known) begin
+                class_known <= 1'b1;
+                class_list  <= fresh_list;
+                class_queue <= fresh_queue;
+            end
         end
     end
 
@@ -294,7 +345,8 @@ module ulfh_cplane_parser (
     logic        s3_good;
     logic        s3_enable;
     logic        s3_empty;
-    logic        s3_on_time;
+    logic        s3_list;
+    logic        s3_queue;
     logic        s3_slice_valid;
     logic        s3_class;
     logic [8:0]  s3_start_prb;
@@ -308,19 +360,21 @@ module ulfh_cplane_parser (
             s3_good         <= 1'b0;
             s3_enable       <= 1'b0;
             s3_empty        <= 1'b0;
-            s3_on_time      <= 1'b0;
+            s3_list         <= 1'b0;
+            s3_queue        <= 1'b0;
             s3_slice_valid  <= 1'b0;
             s3_class        <= 1'b0;
             s3_start_prb    <= 9'd0;
             s3_prb_count    <= 9'd0;
             s3_symbol_count <= 4'd0;
-        end else begin
+        end else if (s3_free) begin
             s3_valid        <= s2_move;
             s3_end          <= s2_end;
             s3_good         <= s2_good;
             s3_enable       <= s2_enable;
             s3_empty        <= (s2_start_prb > 10'd272) || (s2_num_symbol == 4'd0);
-            s3_on_time      <= ({1'b0, msg_symbol} >= ({1'b0, symbol} + 5'd2));
+            s3_list         <= section_list;
+            s3_queue        <= section_queue;
             s3_slice_valid  <= slice_entry_valid;
             s3_class        <= slice_entry_class;
             s3_start_prb    <= s2_start_prb[8:0];
@@ -330,46 +384,37 @@ module ulfh_cplane_parser (
     end
 
     // TARGET SLOT
-    logic [12:0] ahead;
+    // The header beat feeds the distance directly, so it is ready for the first section.
+    logic [17:0] target_id;
+
+    assign target_id = (s1_move && (s1_beat == 9'd3)) ? {hdr_frame, hdr_subframe, hdr_slot} : msg_slot_id;
 
     ulfh_slot_distance u_distance (
         .clk      (clk),
         .rst_n    (rst_n),
         .from_id  (slot_id),
-        .to_id    (msg_slot_id),
+        .to_id    (target_id),
         .distance (ahead)
     );
 
-    // SECTION CLASS
+    // SECTION DISPATCH
+    // A section for a full immediate list waits here and holds the stages behind it; only
+    // the pending queue drops when full.
     logic section;
-    logic to_list;
-    logic to_queue;
-    logic late;
+    logic section_go;
+    logic writes;
+    logic s3_hold;
 
-    assign section = s3_valid && !s3_end && !bist_mode;
-
-    always_comb begin
-        to_list  = 1'b0;
-        to_queue = 1'b0;
-        late     = 1'b0;
-        if (s3_slice_valid && !s3_empty) begin
-            if (!time_valid)
-                late = 1'b1;
-            else if (ahead == 13'd0)
-                {to_list, late} = s3_on_time ? 2'b10 : 2'b01;
-            else if (ahead == 13'd1)
-                to_list = 1'b1;
-            else if (ahead < 13'd2560)
-                to_queue = 1'b1;
-            else
-                late = 1'b1;
-        end
-    end
+    assign section    = s3_valid && !s3_end && !bist_mode;
+    assign writes     = s3_slice_valid && !s3_empty;
+    assign s3_hold    = section && writes && s3_list && list_full;
+    assign s3_free    = !s3_hold;
+    assign section_go = section && !s3_hold;
 
     assign entry = {msg_slot_id, msg_carrier, msg_slice_id, s3_class, s3_start_prb, s3_prb_count, msg_symbol, s3_symbol_count};
 
-    assign list_push  = section && to_list && !list_full;
-    assign queue_push = section && to_queue && !queue_full;
+    assign list_push  = section && writes && s3_list && !list_full;
+    assign queue_push = section && writes && s3_queue && !queue_full;
 
     // MESSAGE COUNTS
     logic message_end;
@@ -387,10 +432,10 @@ module ulfh_cplane_parser (
             msg_late  <= 8'd0;
             msg_full  <= 8'd0;
             msg_slice <= 8'd0;
-        end else if (section) begin
-            if (late)
+        end else if (section_go) begin
+            if (writes && !s3_list && !s3_queue)
                 msg_late <= msg_late + 8'd1;
-            if ((to_list && list_full) || (to_queue && queue_full))
+            if (writes && s3_queue && queue_full)
                 msg_full <= msg_full + 8'd1;
             if (!s3_slice_valid)
                 msg_slice <= msg_slice + 8'd1;

@@ -18,8 +18,8 @@ module ulfh_immediate_list (
     input  logic        pop
 );
 
-    localparam int DEPTH = 8;
-    localparam int PW = 3;
+    localparam int DEPTH = 16;
+    localparam int PW = 4;
 
     // POINTERS
     // Entries of a message still being parsed stay hidden until its end, so a bad message can be taken back.
@@ -29,10 +29,15 @@ module ulfh_immediate_list (
     logic [PW:0]   stored;
     logic [PW:0]   committed;
     logic          take;
+    logic          spill;
 
     assign take        = pop && head_valid;
     assign full        = (stored == DEPTH[PW:0]);
     assign head_valid  = (committed != '0);
+
+    // A message with more immediate sections than the list holds would wait on itself, as
+    // the parser holds it while the list is full. Its entries are then released early.
+    assign spill = full && !head_valid;
 
     always_ff @(posedge clk) begin
         if (!rst_n || flush) begin
@@ -48,7 +53,7 @@ module ulfh_immediate_list (
                 write_ptr <= commit_ptr;
                 stored    <= committed - {{PW{1'b0}}, take};
                 committed <= committed - {{PW{1'b0}}, take};
-            end else if (commit) begin
+            end else if (commit || spill) begin
                 commit_ptr <= write_ptr;
                 stored     <= stored - {{PW{1'b0}}, take};
                 committed  <= stored - {{PW{1'b0}}, take};

@@ -67,6 +67,22 @@ module ulfh_ingress (
     output logic [1:0]  bist_fail
 );
 
+    // MBIST CONTROL
+    // Mode and start come from the register block at the far end of the strip, so they
+    // pass a local flop before any use here.
+    logic mbist_mode;
+    logic mbist_start;
+
+    always_ff @(posedge clk_core) begin
+        if (!rst_n) begin
+            mbist_mode  <= 1'b0;
+            mbist_start <= 1'b0;
+        end else begin
+            mbist_mode  <= bist_mode;
+            mbist_start <= bist_start;
+        end
+    end
+
     // TIMING
     logic [17:0] next_slot_id;
     logic [3:0]  symbol;
@@ -115,8 +131,8 @@ module ulfh_ingress (
         .clk            (clk_core),
         .rst_n          (rst_n),
         .rst_async_n    (rst_async_n),
-        .enable         (cfg_enable && !bist_mode),
-        .bist_mode      (bist_mode),
+        .enable         (cfg_enable && !mbist_mode),
+        .bist_mode      (mbist_mode),
         .cp_tdata       (cp_tdata),
         .cp_tkeep       (cp_tkeep),
         .cp_tvalid      (cp_tvalid),
@@ -154,7 +170,7 @@ module ulfh_ingress (
         .clk        (clk_core),
         .rst_n      (rst_n),
         .test_mode  (test_mode),
-        .flush      (bist_mode),
+        .flush      (mbist_mode),
         .push       (list_push),
         .push_entry (entry),
         .commit     (store_commit),
@@ -191,8 +207,8 @@ module ulfh_ingress (
         .out_entry      (scan_entry),
         .out_ready      (scan_ready),
         .drop_late      (scan_late),
-        .bist_mode      (bist_mode),
-        .bist_start     (bist_start),
+        .bist_mode      (mbist_mode),
+        .bist_start     (mbist_start),
         .bist_done      (queue_bist_done),
         .bist_fail      (queue_bist_fail)
     );
@@ -204,7 +220,7 @@ module ulfh_ingress (
         .clk           (clk_core),
         .rst_n         (rst_n),
         .test_mode     (test_mode),
-        .bist_mode     (bist_mode),
+        .bist_mode     (mbist_mode),
         .slot_strobe   (slot_strobe),
         .symbol_strobe (symbol_strobe),
         .slot_id       (tm_slot_id),
@@ -256,8 +272,8 @@ module ulfh_ingress (
         .reg_grant   (slice_reg_grant),
         .reg_valid   (slice_reg_valid),
         .read_data   (slice_data),
-        .bist_mode   (bist_mode),
-        .bist_start  (bist_start),
+        .bist_mode   (mbist_mode),
+        .bist_start  (mbist_start),
         .bist_done   (table_bist_done),
         .bist_fail   (table_bist_fail)
     );

@@ -56,23 +56,33 @@ module ulfh_map_expander (
     end
 
     // CREDITS
+    // The credit checks are kept in flops next to their counters, so an issue decision
+    // starts at a register.
     logic [2:0] credit [4];
     logic [3:0] issue;
     logic [3:0] has_credit;
+    logic [3:0] full_credit;
     logic       all_credits;
 
     for (genvar lane = 0; lane < 4; lane++) begin : g_credit
-        assign has_credit[lane] = (credit[lane] != 3'd0);
+        logic [2:0] credit_next;
+
+        assign credit_next = credit[lane] - {2'd0, issue[lane]} + {2'd0, credit_in[lane]};
 
         always_ff @(posedge clk) begin
-            if (!rst_n)
-                credit[lane] <= 3'd4;
-            else
-                credit[lane] <= credit[lane] - {2'd0, issue[lane]} + {2'd0, credit_in[lane]};
+            if (!rst_n) begin
+                credit[lane]      <= 3'd4;
+                has_credit[lane]  <= 1'b1;
+                full_credit[lane] <= 1'b1;
+            end else begin
+                credit[lane]      <= credit_next;
+                has_credit[lane]  <= (credit_next != 3'd0);
+                full_credit[lane] <= (credit_next == 3'd4);
+            end
         end
     end
 
-    assign all_credits = (credit[0] == 3'd4) && (credit[1] == 3'd4) && (credit[2] == 3'd4) && (credit[3] == 3'd4);
+    assign all_credits = &full_credit;
 
     // BANK FLAGS
     // A bank is filled once it has been cleared for the slot in bank_slot, and open while the lanes may look it up.
@@ -94,7 +104,9 @@ module ulfh_map_expander (
     logic       slot_seen;
     logic [1:0] strobes;
     logic       coming_bank;
+    logic [1:0] carrier_idle;
     logic       lanes_idle;
+    logic       timeout_again;
     logic       engine_idle;
     logic       engine_free;
     logic       clear_done;
@@ -102,25 +114,29 @@ module ulfh_map_expander (
     logic       list_stuck;
     logic       current_ready;
 
-    assign coming_bank   = next_slot_id[0];
-    assign lanes_idle    = coming_bank ? &{idle_in[7], idle_in[5], idle_in[3], idle_in[1]} : &{idle_in[6], idle_in[4], idle_in[2], idle_in[0]};
-    assign current_ready = filled[slot_id[0]] && (bank_slot[slot_id[0]] == slot_id);
+    assign coming_bank     = next_slot_id[0];
+    assign carrier_idle[0] = coming_bank ? (idle_in[3] && idle_in[1]) : (idle_in[2] && idle_in[0]);
+    assign carrier_idle[1] = coming_bank ? (idle_in[7] && idle_in[5]) : (idle_in[6] && idle_in[4]);
+    assign lanes_idle      = &carrier_idle;
+    assign current_ready   = filled[slot_id[0]] && (bank_slot[slot_id[0]] == slot_id);
 
     always_ff @(posedge clk) begin
         if (!rst_n || bist_mode) begin
-            phase        <= RUN;
-            slot_seen    <= 1'b0;
-            strobes      <= 2'd0;
-            filled       <= 2'b00;
-            open         <= 2'b00;
-            bank_slot[0] <= 18'd0;
-            bank_slot[1] <= 18'd0;
-            scan_start   <= 1'b0;
-            scan_over    <= 1'b0;
-            map_timeout  <= 1'b0;
+            phase         <= RUN;
+            slot_seen     <= 1'b0;
+            strobes       <= 2'd0;
+            filled        <= 2'b00;
+            open          <= 2'b00;
+            bank_slot[0]  <= 18'd0;
+            bank_slot[1]  <= 18'd0;
+            scan_start    <= 1'b0;
+            scan_over     <= 1'b0;
+            map_timeout   <= 1'b0;
+            timeout_again <= 1'b0;
         end else begin
-            scan_start  <= 1'b0;
-            map_timeout <= 1'b0;
+            scan_start    <= 1'b0;
+            map_timeout   <= timeout_again;
+            timeout_again <= 1'b0;
             if (slot_strobe)
                 slot_seen <= 1'b1;
             case (phase)
@@ -145,8 +161,10 @@ module ulfh_map_expander (
                 RELEASE: begin
                     if (symbol_strobe)
                         strobes <= strobes + 2'd1;
+                    // One time-out pulse for each carrier whose lanes have not reported idle.
                     if (!open[coming_bank] || lanes_idle || (strobes == 2'd2)) begin
                         map_timeout          <= open[coming_bank] && !lanes_idle;
+                        timeout_again        <= open[coming_bank] && !carrier_idle[0] && !carrier_idle[1];
                         open[coming_bank]    <= 1'b0;
                         filled[coming_bank]  <= 1'b0;
                         phase                <= CLEAR;
@@ -325,9 +343,17 @@ module ulfh_map_expander (
         end
     end
 
-    // OUTPUT REGISTERS
+    // REQUEST STAGE
+    // Each word is first built once, then copied into the lanes' output flops a cycle later
+    // under per-lane enables, so no single net fans out from the credit check to all four lanes.
     logic [7:0]  next_addr;
     logic [15:0] next_mask;
+    logic [3:0]  request_lanes;
+    logic        request_bank;
+    logic [7:0]  request_addr;
+    logic [15:0] request_mask;
+    logic [7:0]  request_field;
+    logic        request_clear;
 
     always_comb begin
         next_mask = 16'hFFFF;
@@ -341,6 +367,30 @@ module ulfh_map_expander (
             next_addr = row + {3'd0, word};
     end
 
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            request_lanes <= 4'b0000;
+        else
+            request_lanes <= issue;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            request_bank  <= 1'b0;
+            request_addr  <= 8'd0;
+            request_mask  <= 16'd0;
+            request_field <= 8'd0;
+            request_clear <= 1'b0;
+        end else if (issue != 4'b0000) begin
+            request_bank  <= bank;
+            request_addr  <= next_addr;
+            request_mask  <= next_mask;
+            request_field <= field;
+            request_clear <= (engine == WIPE);
+        end
+    end
+
+    // OUTPUT REGISTERS
     for (genvar lane = 0; lane < 4; lane++) begin : g_out
         logic        gclk;
         logic        load;
@@ -350,7 +400,7 @@ module ulfh_map_expander (
         logic [7:0]  lane_field;
         logic        lane_clear;
 
-        assign load = !rst_n || issue[lane];
+        assign load = !rst_n || request_lanes[lane];
 
         ulfh_clock_gate u_gate (
             .clk         (clk),
@@ -363,7 +413,7 @@ module ulfh_map_expander (
             if (!rst_n)
                 mw_valid[lane] <= 1'b0;
             else
-                mw_valid[lane] <= issue[lane];
+                mw_valid[lane] <= request_lanes[lane];
         end
 
         always_ff @(posedge gclk) begin
@@ -373,12 +423,12 @@ module ulfh_map_expander (
                 lane_mask  <= 16'd0;
                 lane_field <= 8'd0;
                 lane_clear <= 1'b0;
-            end else if (issue[lane]) begin
-                lane_bank  <= bank;
-                lane_addr  <= next_addr;
-                lane_mask  <= next_mask;
-                lane_field <= field;
-                lane_clear <= (engine == WIPE);
+            end else if (request_lanes[lane]) begin
+                lane_bank  <= request_bank;
+                lane_addr  <= request_addr;
+                lane_mask  <= request_mask;
+                lane_field <= request_field;
+                lane_clear <= request_clear;
             end
         end
 
