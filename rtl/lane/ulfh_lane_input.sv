@@ -74,6 +74,9 @@ module ulfh_lane_input #(
 
   // STREAM-SYMBOL
   logic        symbol_active;
+  logic        beat_dropped;
+  logic        abandon;
+  logic [1:0]  abandoned;              // beats of a PRB cut by its bank's release, not yet counted
   logic        symbol_bank;
   logic [4:0]  symbol_stream;
   logic [3:0]  symbol_number;
@@ -182,7 +185,9 @@ module ulfh_lane_input #(
   assign stop_now = symbol_active && ((in_valid && in_first) || !open_current);
   assign beat_keep = in_valid && (in_first ? open_new : symbol_active && open_current);
   assign beat_quiet = in_first ? !enable : (position_known ? symbol_quiet : !enable);
-  assign dropped_beat = in_valid && !beat_keep && !beat_quiet;
+  assign beat_dropped = in_valid && !beat_keep && !beat_quiet;
+  assign abandon = symbol_active && !open_current && !(in_valid && in_first);
+  assign dropped_beat = beat_dropped || (abandoned != 2'd0);
   assign stamp = (in_slot == slot_id[0]) ? slot_id : prev_slot_id;
   assign prb_limit = (max_prb > 7'd64) ? 7'd64 : ((max_prb == 7'd0) ? 7'd1 : max_prb);
 
@@ -207,6 +212,19 @@ module ulfh_lane_input #(
       symbol_max_prb <= prb_limit;
     end else if (!open_current || in_end) begin
       symbol_active <= 1'b0;
+    end
+  end
+
+  // CUT PRB
+  // The beats already taken of a PRB that loses its bank are dropped too.
+  // They are counted one a cycle in cycles without a dropped beat of their own.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      abandoned <= '0;
+    end else if (abandon) begin
+      abandoned <= beat_position;
+    end else if (!beat_dropped && abandoned != 2'd0) begin
+      abandoned <= abandoned - 2'd1;
     end
   end
 
