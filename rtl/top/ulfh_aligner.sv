@@ -18,7 +18,7 @@ module ulfh_aligner (
   // BEAT
   output logic         beat_valid,
   output logic [255:0] beat_data,
-  output logic [31:0]  beat_keep,
+  output logic [5:0]   beat_bytes,    // 1 to 32
   output logic         beat_last
 );
 
@@ -27,10 +27,6 @@ module ulfh_aligner (
 
   function automatic logic [255:0] rotate_bytes(input logic [255:0] word, input logic [4:0] amount);
     return (word << (8 * amount)) | (word >> (256 - 8 * amount));
-  endfunction
-
-  function automatic logic [31:0] keep_bytes(input logic [5:0] count);
-    return (count[5]) ? 32'hFFFF_FFFF : (32'd1 << count[4:0]) - 32'd1;
   endfunction
 
   // STAGE ONE CONTROL
@@ -78,7 +74,7 @@ module ulfh_aligner (
   logic         stage_shift;
   logic         stage_emit;
   logic         stage_last;
-  logic [31:0]  stage_keep;
+  logic [5:0]   stage_bytes;
   logic [2:0]   stage_rotate;
   logic [31:0]  stage_low_mask;
   logic [31:0]  stage_high_mask;
@@ -107,7 +103,7 @@ module ulfh_aligner (
     stage_shift     <= shift;
     stage_emit      <= emit;
     stage_last      <= last;
-    stage_keep      <= keep_bytes(keep_count);
+    stage_bytes     <= keep_count;
     stage_rotate    <= chunk_fill[2:0];
     stage_low_mask  <= low_mask;
     stage_high_mask <= high_mask;
@@ -165,7 +161,7 @@ module ulfh_aligner (
   end
 
   assign beat_valid = stage_valid && stage_emit;
-  assign beat_keep = stage_keep;
+  assign beat_bytes = stage_bytes;
   assign beat_last = stage_last;
 
 endmodule

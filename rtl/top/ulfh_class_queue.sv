@@ -18,9 +18,9 @@ module ulfh_class_queue (
   output logic         desc_full,
   input  logic         desc_fill,
   input  logic [2:0]   desc_fill_index,
-  input  logic [65:0]  desc_fill_data,
+  input  logic [46:0]  desc_fill_data,
   output logic         head_ready,
-  output logic [65:0]  head_desc,
+  output logic [46:0]  head_desc,
   input  logic         head_pop,
 
   // MBIST
@@ -65,7 +65,7 @@ module ulfh_class_queue (
   localparam int DEPTH = 8;
 
   logic [DEPTH-1:0]        entry_ready;
-  logic [DEPTH-1:0][65:0]  entry;
+  logic [DEPTH-1:0][46:0]  entry;
   logic [DEPTH-1:0]        entry_clk;
   logic [2:0]              head;
   logic [3:0]              count;
@@ -78,7 +78,7 @@ module ulfh_class_queue (
       .gclk        (entry_clk[index])
     );
 
-    logic [65:0] fields;
+    logic [46:0] fields;
 
     always_ff @(posedge entry_clk[index]) begin
       fields <= desc_fill_data;
@@ -96,10 +96,6 @@ module ulfh_class_queue (
     end
   end
 
-  logic [2:0] head_next;
-
-  assign head_next = head + 3'(head_pop);
-
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       head      <= 3'd0;
@@ -108,25 +104,39 @@ module ulfh_class_queue (
     end else begin
       if (desc_alloc)
         desc_tail <= desc_tail + 3'd1;
-      head  <= head_next;
+      if (head_pop)
+        head <= head + 3'd1;
       count <= count + 4'(desc_alloc) - 4'(head_pop);
     end
   end
 
   assign desc_full = count == 4'(DEPTH);
 
-  // HEAD REGISTER
-  // The framer sees the head from a register, loaded with the entry that is head
-  // in the next cycle, so its slice request does not pass the list select.
+  // HEAD REGISTERS
+  // The framer sees the head from a register. The entry behind it waits in a second
+  // register, so a pop only picks between two registers and the list select runs on
+  // the head pointer alone.
+  logic [2:0]  second;
+  logic [2:0]  third;
+  logic        fill_head;
+  logic        fill_second;
+  logic        fill_third;
+  logic [46:0] second_desc;
   logic        head_clk;
+
+  assign second = head + 3'd1;
+  assign third = head + 3'd2;
+  assign fill_head = desc_fill && desc_fill_index == head;
+  assign fill_second = desc_fill && desc_fill_index == second;
+  assign fill_third = desc_fill && desc_fill_index == third;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n)
       head_ready <= 1'b0;
-    else if (desc_fill && desc_fill_index == head_next)
-      head_ready <= 1'b1;
+    else if (head_pop)
+      head_ready <= fill_second || entry_ready[second];
     else
-      head_ready <= entry_ready[head_next];
+      head_ready <= fill_head || entry_ready[head];
   end
 
   ulfh_clock_gate u_head_gate (
@@ -137,10 +147,15 @@ module ulfh_class_queue (
   );
 
   always_ff @(posedge head_clk) begin
-    if (desc_fill && desc_fill_index == head_next)
-      head_desc <= desc_fill_data;
-    else
-      head_desc <= entry[head_next];
+    if (head_pop) begin
+      head_desc   <= fill_second ? desc_fill_data : second_desc;
+      second_desc <= fill_third ? desc_fill_data : entry[third];
+    end else begin
+      if (fill_head)
+        head_desc <= desc_fill_data;
+      if (fill_second)
+        second_desc <= desc_fill_data;
+    end
   end
 
 endmodule

@@ -20,7 +20,9 @@ module ulfh_egress (
   input  logic [35:0]  lp_start_prb,
   input  logic [19:0]  lp_stream,
   input  logic [15:0]  lp_symbol,
-  input  logic [71:0]  lp_slot_id,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [71:0]  lp_slot_id,    // slot bits 5:1 are zero
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [23:0]  lp_slice,
   input  logic [3:0]   lp_width9,
 
@@ -53,8 +55,8 @@ module ulfh_egress (
   output logic [7:0]   bist_fail
 );
 
-  localparam int TAG_BITS = 43;     // start PRB, stream, symbol, slot ID, slice, width
-  localparam int DESC_BITS = 66;
+  localparam int TAG_BITS = 38;     // start PRB, stream, symbol, frame, subframe, slot, slice, width
+  localparam int DESC_BITS = 47;
 
   // HEAD REGISTERS
   logic [3:0]   head_valid;
@@ -100,22 +102,22 @@ module ulfh_egress (
     );
 
     logic                last;
-    logic [4:0]          bytes;
+    logic                has_data;
     logic [223:0]        data;
     logic [TAG_BITS-1:0] tag;
 
     always_ff @(posedge beat_clk[lane]) begin
-      last  <= lp_last[lane];
-      bytes <= lp_bytes[5*lane +: 5];
-      data  <= lp_data[224*lane +: 224];
-      tag   <= {lp_start_prb[9*lane +: 9], lp_stream[5*lane +: 5], lp_symbol[4*lane +: 4],
-                lp_slot_id[18*lane +: 18], lp_slice[6*lane +: 6], lp_width9[lane]};
+      last     <= lp_last[lane];
+      has_data <= lp_bytes[5*lane +: 5] != 5'd0;
+      data     <= lp_data[224*lane +: 224];
+      tag      <= {lp_start_prb[9*lane +: 9], lp_stream[5*lane +: 5], lp_symbol[4*lane +: 4],
+                   lp_slot_id[18*lane + 6 +: 12], lp_slot_id[18*lane], lp_slice[6*lane +: 6], lp_width9[lane]};
     end
 
     assign beat_last[lane] = last;
     assign beat_data[lane] = data;
     assign beat_tag[lane] = tag;
-    assign beat_has_data[lane] = bytes != 5'd0;
+    assign beat_has_data[lane] = has_data;
   end
 
   // GRANT SPACING
@@ -325,6 +327,7 @@ module ulfh_egress (
     .head_pop       (head_pop),
     .release_words  (release_words),
     .tm_slot_id     (tm_slot_id),
+    .bist_mode      (bist_mode),
     .slice_rd_req   (slice_rd_req),
     .slice_rd_index (slice_rd_index),
     .slice_rd_grant (slice_rd_grant),

@@ -10,11 +10,14 @@ module ulfh_framer (
   output logic [1:0][6:0]   rd_addr,
   input  logic [1:0][223:0] rd_data,
   input  logic [1:0]        head_ready,
-  input  logic [1:0][65:0]  head_desc,
+  input  logic [1:0][46:0]  head_desc,
   output logic [1:0]        head_pop,
   output logic [1:0][6:0]   release_words,
 
-  input  logic [17:0]       tm_slot_id,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [17:0]       tm_slot_id,       // slot bits 5:1 are zero
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic              bist_mode,
 
   // SLICE TABLE
   output logic              slice_rd_req,
@@ -45,36 +48,31 @@ module ulfh_framer (
   localparam logic [1:0] READY = 2'd3;
 
   // DESCRIPTOR FIELDS
-  logic [1:0][6:0]  head_start;
   logic [1:0][6:0]  head_count;
-  logic [1:0][6:0]  head_span;
   logic [1:0][1:0]  head_lane;
   logic [1:0][8:0]  head_prb;
   logic [1:0][4:0]  head_stream;
   logic [1:0][3:0]  head_symbol;
-  logic [1:0][17:0] head_slot;
+  logic [1:0][12:0] head_slot;      // frame, subframe, slot bit 0
   logic [1:0][5:0]  head_slice;
   logic [1:0]       head_width9;
 
   for (genvar queue = 0; queue < 2; queue++) begin : g_field
-    assign {head_start[queue], head_count[queue], head_span[queue], head_lane[queue], head_prb[queue],
+    assign {head_count[queue], head_lane[queue], head_prb[queue],
             head_stream[queue], head_symbol[queue], head_slot[queue], head_slice[queue],
             head_width9[queue]} = head_desc[queue];
   end
 
   // SECTION CHOICE
-  // The next section is chosen while the current packet is sent. The slice lookup
-  // and the age check both take two cycles and run side by side. A low section that
-  // is ready to go gives way when a high one arrives before its header starts.
+  // The next section is chosen and its slice looked up while the current packet is
+  // sent. A low section that is ready to go gives way when a high one arrives before
+  // its header starts.
   logic [1:0]  prep_state;
   logic        prep_queue;
   logic        pick_queue;
   logic        pick_valid;
   logic        pick_empty;
-  logic        age_queue;
-  logic [12:0] age;
   logic        preempt;
-  logic        stale;
   logic        header_in_stage;
   logic        send_header;
   logic        advance;
@@ -83,16 +81,6 @@ module ulfh_framer (
   assign pick_valid = head_ready != 2'b00;
   assign pick_empty = head_count[pick_queue] == 7'd0;
   assign preempt = prep_state == READY && !prep_queue && head_ready[1];
-  assign age_queue = (prep_state == CHOOSE) ? pick_queue : prep_queue;
-  assign stale = age > 13'd1;
-
-  ulfh_slot_distance u_age (
-    .clk      (clk_core),
-    .rst_n    (rst_n),
-    .from_id  (head_slot[age_queue]),
-    .to_id    (tm_slot_id),
-    .distance (age)
-  );
 
   assign slice_rd_req = prep_state == CHOOSE && pick_valid && !pick_empty;
   assign slice_rd_index = head_slice[pick_queue];
@@ -111,7 +99,7 @@ module ulfh_framer (
         end
         LOOKUP: begin
           if (slice_rd_valid)
-            prep_state <= stale ? CHOOSE : BUILD;
+            prep_state <= BUILD;
         end
         BUILD: begin
           if (!header_in_stage)
@@ -125,24 +113,11 @@ module ulfh_framer (
     end
   end
 
-  // DROPS
-  // Empty sections and sections more than one slot old leave without a packet.
+  // EMPTY SECTIONS
+  // An open section that lost its bank before its first PRB leaves without a packet.
   logic       drop_empty;
-  logic       drop_stale;
-  logic       drop;
-  logic       drop_queue;
 
   assign drop_empty = prep_state == CHOOSE && pick_valid && pick_empty;
-  assign drop_stale = prep_state == LOOKUP && slice_rd_valid && stale;
-  assign drop = drop_empty || drop_stale;
-  assign drop_queue = drop_empty ? pick_queue : prep_queue;
-
-  always_ff @(posedge clk_core) begin
-    if (!rst_n)
-      ev_drop_stale <= 1'b0;
-    else
-      ev_drop_stale <= drop_stale;
-  end
 
   // SLICE ENTRY
   logic [2:0]  slice_pcp;
@@ -168,13 +143,16 @@ module ulfh_framer (
   logic [31:0]  section_field;
   logic [287:0] header_next;
   logic [287:0] header;
+  logic [5:0]   release_left;   // PRBs left at the chunk that lets the packet start
+  logic [5:0]   packet_beats;
   logic         header_clk;
 
   assign count = head_count[prep_queue];
   assign payload = head_width9[prep_queue] ? 16'd14 + 16'(count) * 16'd28 : 16'd14 + 16'(count) * 16'd25;
   assign eaxc = {slice_eaxc, head_lane[prep_queue], head_stream[prep_queue]};
-  assign symbol_field = {head_slot[prep_queue][9:6], head_slot[prep_queue][5:0], 2'd0, head_symbol[prep_queue]};
+  assign symbol_field = {head_slot[prep_queue][4:1], 5'd0, head_slot[prep_queue][0], 2'd0, head_symbol[prep_queue]};
   assign section_field = {slice_section, 2'b00, 1'b0, head_prb[prep_queue], 1'b0, count};
+  assign packet_beats = 6'((payload[10:0] + 11'd53) >> 5);
 
   always_comb begin
     for (int index = 0; index < 6; index++) begin
@@ -197,7 +175,7 @@ module ulfh_framer (
     header_byte[24] = 8'h00;
     header_byte[25] = 8'h80;
     header_byte[26] = 8'h10;
-    header_byte[27] = head_slot[prep_queue][17:10];
+    header_byte[27] = head_slot[prep_queue][12:5];
     header_byte[28] = symbol_field[15:8];
     header_byte[29] = symbol_field[7:0];
     header_byte[30] = section_field[31:24];
@@ -220,8 +198,12 @@ module ulfh_framer (
     .gclk        (header_clk)
   );
 
+  // A packet of n PRBs and b beats may start once its PRB number n + 2 - b is through
+  // the aligner. The chunks fall furthest behind the beats at the tail, and from that
+  // PRB on they reach it in time.
   always_ff @(posedge header_clk) begin
-    header <= header_next;
+    header       <= header_next;
+    release_left <= packet_beats - 6'd1;
   end
 
   // CHUNK SELECT
@@ -230,7 +212,7 @@ module ulfh_framer (
   logic       current_queue;
   logic [6:0] current_addr;
   logic [6:0] current_left;
-  logic [6:0] current_span;
+  logic [5:0] current_release;
   logic [4:0] current_bytes;
   logic [5:0] fill;
   logic       send_prb;
@@ -239,7 +221,7 @@ module ulfh_framer (
   logic [5:0] fill_next;
 
   assign send_prb = current_left != 7'd0;
-  assign send_header = !send_prb && prep_state == READY && !preempt;
+  assign send_header = !send_prb && prep_state == READY && !preempt && stamp_room;
   assign send_flush = !send_prb && !send_header && fill != 6'd0;
   assign fill_end = {1'b0, fill} + {2'd0, current_bytes};
 
@@ -254,29 +236,40 @@ module ulfh_framer (
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      current_queue <= 1'b0;
-      current_addr  <= 7'd0;
-      current_left  <= 7'd0;
-      current_span  <= 7'd0;
-      current_bytes <= 5'd0;
-      fill          <= 6'd0;
+      current_queue   <= 1'b0;
+      current_addr    <= 7'd0;
+      current_left    <= 7'd0;
+      current_release <= 6'd0;
+      current_bytes   <= 5'd0;
+      fill            <= 6'd0;
     end else if (advance) begin
       fill <= fill_next;
       if (send_prb) begin
         current_addr <= current_addr + 7'd1;
         current_left <= current_left - 7'd1;
       end else if (send_header) begin
-        current_queue <= prep_queue;
-        current_addr  <= head_start[prep_queue];
-        current_left  <= count;
-        current_span  <= head_span[prep_queue];
-        current_bytes <= head_width9[prep_queue] ? 5'd28 : 5'd25;
+        current_queue   <= prep_queue;
+        current_addr    <= queue_start[prep_queue];
+        current_left    <= count;
+        current_release <= release_left;
+        current_bytes   <= head_width9[prep_queue] ? 5'd28 : 5'd25;
       end
     end
   end
 
+  // Sections lie in a queue one after another in list order, so each starts where
+  // the one before it ended.
+  logic [1:0][6:0] queue_start;
+
   for (genvar queue = 0; queue < 2; queue++) begin : g_pop
-    assign head_pop[queue] = (advance && send_header && prep_queue == 1'(queue)) || (drop && drop_queue == 1'(queue));
+    assign head_pop[queue] = (advance && send_header && prep_queue == 1'(queue)) || (drop_empty && pick_queue == 1'(queue));
+
+    always_ff @(posedge clk_core) begin
+      if (!rst_n)
+        queue_start[queue] <= 7'd0;
+      else if (head_pop[queue])
+        queue_start[queue] <= queue_start[queue] + head_count[queue];
+    end
   end
 
   // FIRST STAGE
@@ -286,11 +279,12 @@ module ulfh_framer (
   logic       chunk_prb;
   logic       chunk_header;
   logic       chunk_last;
+  logic       chunk_start;
   logic [5:0] chunk_fill;
   logic [4:0] chunk_bytes;
   logic       chunk_queue;
   logic [6:0] chunk_addr;
-  logic [6:0] chunk_span;
+  logic [6:0] chunk_count;
   logic       chunk_release;
 
   always_ff @(posedge clk_core) begin
@@ -299,21 +293,24 @@ module ulfh_framer (
       chunk_prb    <= 1'b0;
       chunk_header <= 1'b0;
       chunk_last   <= 1'b0;
+      chunk_start  <= 1'b0;
       chunk_fill   <= 6'd0;
       chunk_bytes  <= 5'd0;
       chunk_queue  <= 1'b0;
       chunk_addr   <= 7'd0;
-      chunk_span   <= 7'd0;
+      chunk_count  <= 7'd0;
     end else if (advance) begin
       chunk_valid  <= send_prb || send_header || send_flush;
       chunk_prb    <= send_prb;
       chunk_header <= send_header;
       chunk_last   <= current_left == 7'd1;
+      chunk_start  <= send_prb && current_left == {1'b0, current_release};
       chunk_fill   <= fill;
       chunk_bytes  <= current_bytes;
       chunk_queue  <= current_queue;
       chunk_addr   <= current_addr;
-      chunk_span   <= current_span;
+      if (send_header)
+        chunk_count <= count;
     end
   end
 
@@ -323,15 +320,16 @@ module ulfh_framer (
   for (genvar queue = 0; queue < 2; queue++) begin : g_read
     assign rd_en[queue] = advance ? send_prb && current_queue == 1'(queue) : chunk_valid && chunk_prb && chunk_queue == 1'(queue);
     assign rd_addr[queue] = advance ? current_addr : chunk_addr;
-    assign release_words[queue] = ((chunk_release && chunk_queue == 1'(queue)) ? chunk_span : 7'd0)
-                                + ((drop && drop_queue == 1'(queue)) ? head_span[queue] : 7'd0);
+    assign release_words[queue] = ((chunk_release && chunk_queue == 1'(queue)) ? chunk_count : 7'd0)
+                                + ((drop_empty && pick_queue == 1'(queue)) ? head_count[queue] : 7'd0);
   end
 
   // ALIGNER
   logic         beat_valid;
   logic [255:0] beat_data;
-  logic [31:0]  beat_keep;
+  logic [5:0]   beat_bytes;
   logic         beat_last;
+  logic         stage_start;
 
   ulfh_aligner u_aligner (
     .clk_core     (clk_core),
@@ -348,71 +346,201 @@ module ulfh_framer (
     .header       (header),
     .beat_valid   (beat_valid),
     .beat_data    (beat_data),
-    .beat_keep    (beat_keep),
+    .beat_bytes   (beat_bytes),
     .beat_last    (beat_last)
   );
 
-  // OUTPUT
-  // A skid register takes the beat that meets a stall, so up_tready reaches only
-  // the output register and the pipeline stops on a registered flag.
-  logic         out_valid;
-  logic         out_take;
-  logic         out_clk;
-  logic         skid_valid;
-  logic [255:0] skid_data;
-  logic [31:0]  skid_keep;
-  logic         skid_last;
-  logic         skid_clk;
+  always_ff @(posedge clk_core) begin
+    if (!rst_n)
+      stage_start <= 1'b0;
+    else if (advance)
+      stage_start <= chunk_valid && chunk_start;
+  end
 
-  assign advance = !skid_valid;
-  assign out_take = !out_valid || up_tready;
+  // BEAT QUEUE
+  // Chunks bring 25 or 28 bytes a cycle and the port takes 32, so a packet waits
+  // here until enough of it is in to go out without a gap. A 64-PRB packet at 8 bits
+  // needs 12 beats in first, hence 13 entries. The chunks stop on a registered flag
+  // that leaves room for the beat in the aligner.
+  localparam int DEPTH = 13;
+
+  logic [DEPTH-1:0][255:0] queue_data;
+  logic [DEPTH-1:0][5:0]   queue_bytes;
+  logic [DEPTH-1:0]        queue_last;
+  logic [DEPTH-1:0]        queue_clk;
+  logic [3:0]              queue_write;
+  logic [3:0]              queue_read;
+  logic [4:0]              queue_level;
+  logic [4:0]              level_kept;     // level if nothing leaves
+  logic                    push;
+  logic                    pop;
+  logic [3:0]              ready_packets;  // packets allowed to start
+  logic [3:0]              ready_kept;
+  logic                    packet_ready;
+
+  assign push = advance && beat_valid;
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    ulfh_clock_gate u_gate (
+      .clk         (clk_core),
+      .enable      (push && queue_write == 4'(entry)),
+      .test_enable (test_mode),
+      .gclk        (queue_clk[entry])
+    );
+
+    logic [255:0] data;
+    logic [5:0]   bytes;
+    logic         last;
+
+    always_ff @(posedge queue_clk[entry]) begin
+      data  <= beat_data;
+      bytes <= beat_bytes;
+      last  <= beat_last;
+    end
+
+    assign queue_data[entry] = data;
+    assign queue_bytes[entry] = bytes;
+    assign queue_last[entry] = last;
+  end
+
+  assign level_kept = queue_level + 5'(push);
+  assign packet_ready = ready_packets != 4'd0;
+  assign ready_kept = ready_packets + 4'(advance && stage_start);
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      out_valid  <= 1'b0;
-      skid_valid <= 1'b0;
-    end else if (out_take) begin
-      out_valid  <= skid_valid || beat_valid;
-      skid_valid <= 1'b0;
-    end else if (beat_valid && advance) begin
-      skid_valid <= 1'b1;
+      queue_write <= 4'd0;
+      queue_read  <= 4'd0;
+      queue_level <= 5'd0;
+      advance     <= 1'b1;
+    end else begin
+      if (push)
+        queue_write <= (queue_write == 4'(DEPTH - 1)) ? 4'd0 : queue_write + 4'd1;
+      if (pop)
+        queue_read <= (queue_read == 4'(DEPTH - 1)) ? 4'd0 : queue_read + 4'd1;
+      queue_level <= pop ? level_kept - 5'd1 : level_kept;
+      advance     <= pop || queue_level < 5'(push ? DEPTH - 1 : DEPTH);
     end
+  end
+
+  // SLOT STAMPS
+  // One entry per packet from its header chunk to its start, so the age check does
+  // not wait for the wide select of the beat queue. A packet has at least two beats,
+  // so eight entries cover a full beat queue and the packet still in the aligner.
+  logic [7:0][12:0] stamp;
+  logic [2:0]       stamp_write;
+  logic [2:0]       stamp_read;
+  logic [3:0]       stamp_level;
+  logic             stamp_room;
+  logic             stamp_pop;
+  logic [3:0]       stamps_kept;
+
+  assign stamp_room = stamp_level != 4'd8;
+  assign stamps_kept = stamp_level + 4'(advance && send_header);
+
+  for (genvar entry = 0; entry < 8; entry++) begin : g_stamp
+    always_ff @(posedge clk_core) begin
+      if (advance && send_header && stamp_write == 3'(entry))
+        stamp[entry] <= head_slot[prep_queue];
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      stamp_write <= 3'd0;
+      stamp_read  <= 3'd0;
+      stamp_level <= 4'd0;
+    end else begin
+      if (advance && send_header)
+        stamp_write <= stamp_write + 3'd1;
+      if (stamp_pop)
+        stamp_read <= stamp_read + 3'd1;
+      stamp_level <= stamp_pop ? stamps_kept - 4'd1 : stamps_kept;
+    end
+  end
+
+  // AGE CHECK
+  // Made as the packet's first beat is about to be offered. Only a packet already
+  // on up_* may go out late.
+  logic [255:0] head_data;
+  logic         head_last;
+  logic [12:0]  slot_now;
+  logic [12:0]  slot_before;
+  logic         head_stale;
+
+  assign head_data = queue_data[queue_read];
+  assign head_last = queue_last[queue_read];
+  assign slot_now = {tm_slot_id[17:6], tm_slot_id[0]};
+
+  always_comb begin
+    if (slot_now[0])
+      slot_before = {slot_now[12:1], 1'b0};
+    else if (slot_now[4:1] != 4'd0)
+      slot_before = {slot_now[12:5], slot_now[4:1] - 4'd1, 1'b1};
+    else
+      slot_before = {slot_now[12:5] - 8'd1, 4'd9, 1'b1};
+  end
+
+  assign head_stale = stamp[stamp_read] != slot_now && stamp[stamp_read] != slot_before;
+
+  // PACKET START
+  localparam logic [1:0] WAIT = 2'd0;
+  localparam logic [1:0] SEND = 2'd1;
+  localparam logic [1:0] SKIP = 2'd2;
+
+  logic [1:0] head_state;
+  logic       have_beat;
+  logic       out_valid;
+  logic       out_take;
+  logic       out_clk;
+  logic       start;
+  logic       skip;
+  logic       load;
+
+  assign have_beat = queue_level != 5'd0 && !bist_mode;
+  assign out_take = !out_valid || up_tready;
+  assign start = head_state == WAIT && have_beat && packet_ready;
+  assign skip = (start && head_stale) || (head_state == SKIP && have_beat);
+  assign load = have_beat && out_take && ((start && !head_stale) || head_state == SEND);
+  assign pop = skip || load;
+  assign stamp_pop = start && (head_stale || out_take);
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      head_state    <= WAIT;
+      ready_packets <= 4'd0;
+      ev_drop_stale <= 1'b0;
+    end else begin
+      if (pop)
+        head_state <= head_last ? WAIT : skip ? SKIP : SEND;
+      ready_packets <= stamp_pop ? ready_kept - 4'd1 : ready_kept;
+      ev_drop_stale <= start && head_stale;
+    end
+  end
+
+  // OUTPUT REGISTER
+  always_ff @(posedge clk_core) begin
+    if (!rst_n)
+      out_valid <= 1'b0;
+    else if (out_take)
+      out_valid <= load;
   end
 
   ulfh_clock_gate u_out_gate (
     .clk         (clk_core),
-    .enable      (out_take && (skid_valid || beat_valid)),
+    .enable      (load),
     .test_enable (test_mode),
     .gclk        (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    if (skid_valid) begin
-      up_tdata <= skid_data;
-      up_tkeep <= skid_keep;
-      up_tlast <= skid_last;
-    end else begin
-      up_tdata <= beat_data;
-      up_tkeep <= beat_keep;
-      up_tlast <= beat_last;
-    end
-  end
-
-  ulfh_clock_gate u_skid_gate (
-    .clk         (clk_core),
-    .enable      (!out_take && beat_valid && advance),
-    .test_enable (test_mode),
-    .gclk        (skid_clk)
-  );
-
-  always_ff @(posedge skid_clk) begin
-    skid_data <= beat_data;
-    skid_keep <= beat_keep;
-    skid_last <= beat_last;
+    up_tdata <= head_data;
+    up_tkeep <= queue_bytes[queue_read][5] ? 32'hFFFF_FFFF : (32'd1 << queue_bytes[queue_read][4:0]) - 32'd1;
+    up_tlast <= head_last;
   end
 
   // A core reset cuts a packet in flight from the cycle it asserts.
-  assign up_tvalid = out_valid && rst_async_n;
+  assign up_tvalid = out_valid && rst_async_n && !bist_mode;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n)

@@ -22,7 +22,7 @@ module ulfh_mover #(
   input  logic [3:0]         beat_has_data,
   input  logic [3:0]         beat_last,
   input  logic [3:0][223:0]  beat_data,
-  input  logic [3:0][42:0]   beat_tag,
+  input  logic [3:0][37:0]   beat_tag,
 
   // CLASS QUEUE
   output logic               wr_en,
@@ -33,7 +33,7 @@ module ulfh_mover #(
   input  logic               desc_full,
   output logic               desc_fill,
   output logic [2:0]         desc_fill_index,
-  output logic [65:0]        desc_fill_data,
+  output logic [46:0]        desc_fill_data,
   input  logic [6:0]         release_words
 );
 
@@ -41,6 +41,7 @@ module ulfh_mover #(
   localparam logic [7:0] OPEN_WORDS = 8'd64;
   localparam int HOLD_BITS = $clog2(LEAD + 1);
   localparam int POINTER_BITS = (LEAD > 1) ? $clog2(LEAD) : 1;
+  localparam int COPIES = 4;        // select registers per 224-bit word
 
   // SLOTS
   // A slot follows one granted section until its last word is in the queue.
@@ -49,12 +50,11 @@ module ulfh_mover #(
   logic [1:0]       slot_ended;       // last beat taken
   logic [1:0][1:0]  slot_lane;
   logic [1:0][6:0]  slot_base;
-  logic [1:0][6:0]  slot_len;
   logic [1:0][6:0]  slot_left;        // data beats still to come, 0 when open
   logic [1:0][6:0]  slot_arrived;     // data beats taken
-  logic [1:0][6:0]  slot_written;
+  logic [1:0][6:0]  slot_issued;      // words sent towards the queue
   logic [1:0][2:0]  slot_desc;
-  logic [1:0][42:0] slot_tag;
+  logic [1:0][37:0] slot_tag;
   logic             slot_older;       // the older slot while both are active
 
   logic [7:0]       used;             // words granted and not yet released
@@ -161,7 +161,6 @@ module ulfh_mover #(
   logic [1:0]         arrive;
   logic [1:0]         finish;
   logic [1:0][6:0]    beat_addr;
-  logic [1:0][223:0]  slot_data;
   logic [1:0][6:0]    final_count;
 
   assign wants[0] = slot_active[0] && !slot_ended[0] && beat_valid[slot_lane[0]];
@@ -173,7 +172,6 @@ module ulfh_mover #(
     assign arrive[slot] = take[slot] && beat_has_data[slot_lane[slot]];
     assign finish[slot] = take[slot] && beat_last[slot_lane[slot]];
     assign beat_addr[slot] = slot_base[slot] + slot_arrived[slot];
-    assign slot_data[slot] = beat_data[slot_lane[slot]];
     assign final_count[slot] = slot_arrived[slot] + 7'(arrive[slot]);
   end
 
@@ -196,7 +194,7 @@ module ulfh_mover #(
   // SLOT UPDATE
   logic [1:0] complete_slot;
   logic       fill_slot;
-  logic [1:0] written_now;
+  logic [1:0] written_soon;
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_slot
     always_ff @(posedge clk_core) begin
@@ -206,10 +204,9 @@ module ulfh_mover #(
         slot_ended[slot]   <= 1'b0;
         slot_lane[slot]    <= 2'd0;
         slot_base[slot]    <= 7'd0;
-        slot_len[slot]     <= 7'd0;
         slot_left[slot]    <= 7'd0;
         slot_arrived[slot] <= 7'd0;
-        slot_written[slot] <= 7'd0;
+        slot_issued[slot]  <= 7'd0;
         slot_desc[slot]    <= 3'd0;
         slot_wait[slot]    <= 3'd0;
       end else if (granted && new_slot == 1'(slot)) begin
@@ -218,10 +215,9 @@ module ulfh_mover #(
         slot_ended[slot]   <= 1'b0;
         slot_lane[slot]    <= grant_lane;
         slot_base[slot]    <= alloc_pointer;
-        slot_len[slot]     <= grant_len;
         slot_left[slot]    <= grant_open ? 7'd0 : grant_len;
         slot_arrived[slot] <= 7'd0;
-        slot_written[slot] <= 7'd0;
+        slot_issued[slot]  <= 7'd0;
         slot_desc[slot]    <= desc_tail;
         slot_wait[slot]    <= 3'(FIRST_BEAT);
       end else begin
@@ -239,14 +235,9 @@ module ulfh_mover #(
         end
         if (arrive[slot])
           slot_arrived[slot] <= slot_arrived[slot] + 7'd1;
-        if (written_now[slot])
-          slot_written[slot] <= slot_written[slot] + 7'd1;
+        if (written_soon[slot])
+          slot_issued[slot] <= slot_issued[slot] + 7'd1;
       end
-    end
-
-    always_ff @(posedge clk_core) begin
-      if (finish[slot])
-        slot_tag[slot] <= beat_tag[slot_lane[slot]];
     end
   end
 
@@ -258,8 +249,15 @@ module ulfh_mover #(
   end
 
   // SPACE
+  // A grant reaches the space count and the allocation pointer a cycle late, to keep
+  // the lane choice off their adders. A second grant cannot follow at once, because
+  // the new slot still waits for its first beat. The unused part of an open section
+  // also comes back a cycle late, which only delays a grant.
   logic [7:0] grant_words;
   logic [7:0] trim_words;
+  logic [7:0] granted_words;
+  logic [6:0] granted_step;
+  logic [7:0] trimmed_words;
 
   assign grant_words = !granted ? 8'd0 : grant_open ? OPEN_WORDS : {1'b0, grant_len};
   assign trim_words = open_end ? OPEN_WORDS - {1'b0, open_count} : 8'd0;
@@ -268,16 +266,71 @@ module ulfh_mover #(
     if (!rst_n) begin
       used          <= 8'd0;
       alloc_pointer <= 7'd0;
+      granted_words <= 8'd0;
+      granted_step  <= 7'd0;
+      trimmed_words <= 8'd0;
       rr_last       <= 2'd3;
     end else begin
-      used <= used + grant_words - trim_words - {1'b0, release_words};
-      if (granted && !grant_open)
-        alloc_pointer <= alloc_pointer + grant_len;
-      else if (open_end)
-        alloc_pointer <= alloc_pointer + open_count;
+      granted_words <= grant_words;
+      granted_step  <= (granted && !grant_open) ? grant_len : 7'd0;
+      trimmed_words <= trim_words;
+      used          <= used + granted_words - trimmed_words - {1'b0, release_words};
+      alloc_pointer <= alloc_pointer + granted_step + (open_end ? open_count : 7'd0);
       if (granted)
         rr_last <= grant_lane;
     end
+  end
+
+  // SLOT WORDS
+  // Each slot registers the beat of its lane through a one-hot select that is set at
+  // the grant, in copies of 56 bits each. Control runs a cycle ahead of this data,
+  // so the queue write below only picks among registers.
+  logic [1:0][COPIES-1:0][3:0] slot_pick;
+  logic [1:0]                  slot_clk;
+  logic [1:0][223:0]           slot_word;
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_word
+    always_ff @(posedge clk_core) begin
+      if (!rst_n)
+        slot_pick[slot] <= '0;
+      else if (granted && new_slot == 1'(slot))
+        slot_pick[slot] <= {COPIES{grant}};
+    end
+
+    ulfh_clock_gate u_gate (
+      .clk         (clk_core),
+      .enable      (take[slot]),
+      .test_enable (test_mode),
+      .gclk        (slot_clk[slot])
+    );
+
+    for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy
+      localparam int WIDTH = 224 / COPIES;
+
+      logic [WIDTH-1:0] picked;
+      logic [WIDTH-1:0] stored;
+
+      always_comb begin
+        picked = '0;
+        for (int lane = 0; lane < 4; lane++)
+          picked = picked | (beat_data[lane][WIDTH*copy +: WIDTH] & {WIDTH{slot_pick[slot][copy][lane]}});
+      end
+
+      always_ff @(posedge slot_clk[slot]) begin
+        stored <= picked;
+      end
+
+      assign slot_word[slot][WIDTH*copy +: WIDTH] = stored;
+    end
+
+    // The tag is the same on every beat of a section.
+    logic [37:0] tag;
+
+    always_ff @(posedge slot_clk[slot]) begin
+      tag <= beat_tag[slot_lane[slot]];
+    end
+
+    assign slot_tag[slot] = tag;
   end
 
   // HOLD BUFFER
@@ -287,27 +340,46 @@ module ulfh_mover #(
   // which the grant condition holds to LEAD.
   logic                   push;
   logic                   pop;
-  logic [LEAD-1:0]        hold_clk;
+  logic [LEAD-1:0]        hold_addr_clk;
+  logic [LEAD-1:0]        hold_data_clk;
   logic [LEAD-1:0][6:0]   hold_addr;
   logic [LEAD-1:0][223:0] hold_data;
+  logic [LEAD-1:0]        hold_load;      // a cycle after the push, with the slot word
 
   assign push = arrive[0] && arrive[1];
   assign pop = !arrive[0] && !arrive[1] && hold_level != '0;
 
   for (genvar entry = 0; entry < LEAD; entry++) begin : g_hold
-    ulfh_clock_gate u_gate (
+    ulfh_clock_gate u_addr_gate (
       .clk         (clk_core),
       .enable      (push && hold_write == POINTER_BITS'(entry)),
       .test_enable (test_mode),
-      .gclk        (hold_clk[entry])
+      .gclk        (hold_addr_clk[entry])
+    );
+
+    ulfh_clock_gate u_data_gate (
+      .clk         (clk_core),
+      .enable      (hold_load[entry]),
+      .test_enable (test_mode),
+      .gclk        (hold_data_clk[entry])
     );
 
     logic [6:0]   addr;
     logic [223:0] data;
 
-    always_ff @(posedge hold_clk[entry]) begin
+    always_ff @(posedge hold_addr_clk[entry]) begin
       addr <= beat_addr[1];
-      data <= slot_data[1];
+    end
+
+    always_ff @(posedge hold_data_clk[entry]) begin
+      data <= slot_word[1];
+    end
+
+    always_ff @(posedge clk_core) begin
+      if (!rst_n)
+        hold_load[entry] <= 1'b0;
+      else
+        hold_load[entry] <= push && hold_write == POINTER_BITS'(entry);
     end
 
     assign hold_addr[entry] = addr;
@@ -328,17 +400,49 @@ module ulfh_mover #(
     end
   end
 
-  // WRITE REGISTER
-  // One registered 4:1 word select per slot, then one queue write a cycle.
-  logic         write_next;
-  logic         write_clk;
-  logic         wr_slot;
+  // WRITE CHOICE
+  // Decided from the beat controls, one cycle before the words are in registers.
+  logic                           write_next;
+  logic                           send_valid;
+  logic [6:0]                     send_addr;
+  logic [COPIES-1:0][LEAD+1:0]    send_pick;   // slot 0, slot 1, then hold entries
+  logic [LEAD+1:0]                pick_next;
+  logic [6:0]                     addr_next;
 
   assign write_next = arrive[0] || arrive[1] || pop;
 
+  always_comb begin
+    pick_next = '0;
+    if (arrive[0]) begin
+      pick_next[0] = 1'b1;
+      addr_next = beat_addr[0];
+    end else if (arrive[1]) begin
+      pick_next[1] = 1'b1;
+      addr_next = beat_addr[1];
+    end else begin
+      pick_next[2 + 32'(hold_read)] = pop;
+      addr_next = hold_addr[hold_read];
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      send_valid <= 1'b0;
+      send_addr  <= 7'd0;
+      send_pick  <= '0;
+    end else begin
+      send_valid <= write_next;
+      send_addr  <= addr_next;
+      send_pick  <= {COPIES{pick_next}};
+    end
+  end
+
+  // WRITE REGISTER
+  logic write_clk;
+
   ulfh_clock_gate u_write_gate (
     .clk         (clk_core),
-    .enable      (write_next),
+    .enable      (send_valid),
     .test_enable (test_mode),
     .gclk        (write_clk)
   );
@@ -347,34 +451,35 @@ module ulfh_mover #(
     if (!rst_n)
       wr_en <= 1'b0;
     else
-      wr_en <= write_next;
+      wr_en <= send_valid;
   end
 
-  always_ff @(posedge write_clk) begin
-    if (arrive[0]) begin
-      wr_addr <= beat_addr[0];
-      wr_slot <= 1'b0;
-      wr_data <= slot_data[0];
-    end else if (arrive[1]) begin
-      wr_addr <= beat_addr[1];
-      wr_slot <= 1'b1;
-      wr_data <= slot_data[1];
-    end else begin
-      wr_addr <= hold_addr[hold_read];
-      wr_slot <= 1'b1;
-      wr_data <= hold_data[hold_read];
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_write
+    localparam int WIDTH = 224 / COPIES;
+
+    logic [WIDTH-1:0] chosen;
+
+    always_comb begin
+      chosen = (slot_word[0][WIDTH*copy +: WIDTH] & {WIDTH{send_pick[copy][0]}})
+             | (slot_word[1][WIDTH*copy +: WIDTH] & {WIDTH{send_pick[copy][1]}});
+      for (int entry = 0; entry < LEAD; entry++)
+        chosen = chosen | (hold_data[entry][WIDTH*copy +: WIDTH] & {WIDTH{send_pick[copy][2 + entry]}});
+    end
+
+    always_ff @(posedge write_clk) begin
+      wr_data[WIDTH*copy +: WIDTH] <= chosen;
     end
   end
 
-  assign written_now[0] = wr_en && !wr_slot;
-  assign written_now[1] = wr_en && wr_slot;
+  always_ff @(posedge write_clk) begin
+    wr_addr <= send_addr;
+  end
 
   // DESCRIPTOR
-  // A section's descriptor is filled in the cycle its last word is written, one a
-  // cycle, the older slot first. That cycle is found one cycle ahead, to keep the
-  // count compare off the grant path.
-  logic [6:0] fill_span;
-  logic [1:0] written_soon;
+  // A section's descriptor is filled once its last word is sent, one a cycle, the
+  // older slot first. The framer reads a word at least four cycles after the fill,
+  // well after the two register stages above have written it. The count compare is
+  // made one cycle ahead, to keep it off the grant path.
   logic [1:0] complete_soon;
 
   assign written_soon[0] = arrive[0];
@@ -383,7 +488,7 @@ module ulfh_mover #(
   for (genvar slot = 0; slot < 2; slot++) begin : g_complete
     assign complete_soon[slot] = slot_active[slot] && !(desc_fill && fill_slot == 1'(slot))
                               && (slot_ended[slot] || finish[slot])
-                              && slot_written[slot] + 7'(written_now[slot]) + 7'(written_soon[slot])
+                              && slot_issued[slot] + 7'(written_soon[slot])
                                  == slot_arrived[slot] + 7'(arrive[slot]);
 
     always_ff @(posedge clk_core) begin
@@ -399,8 +504,7 @@ module ulfh_mover #(
   assign staying[0] = slot_active[0] && !(desc_fill && !fill_slot);
   assign staying[1] = slot_active[1] && !(desc_fill && fill_slot);
   assign desc_fill_index = slot_desc[fill_slot];
-  assign fill_span = slot_open[fill_slot] ? slot_arrived[fill_slot] : slot_len[fill_slot];
-  assign desc_fill_data = {slot_base[fill_slot], slot_arrived[fill_slot], fill_span, slot_lane[fill_slot], slot_tag[fill_slot]};
+  assign desc_fill_data = {slot_arrived[fill_slot], slot_lane[fill_slot], slot_tag[fill_slot]};
 
   // CHECKS
   hold_bound : assert property (@(posedge clk_core) disable iff (!rst_n) !(push && hold_level == HOLD_BITS'(LEAD)));
