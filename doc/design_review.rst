@@ -60,7 +60,7 @@ from a second pass over the bank release, the slot stamp and the egress.
      - A ``max_prb`` above the class queue's capacity deadlocked the egress, because a 273-PRB section never fits 4 KB.
      - medium
      - ``max_prb`` saturates at 64, one PRB a queue word in 128 words.
-     - ``+test=regs`` (a write of 127, the field's largest value, reads 64) and ``+test=saturate`` at ``max_prb`` 64
+     - ``+test=regs`` (a write of 273 reads 64) and ``+test=saturate`` at ``max_prb`` 64
      - open
    * - R8
      - Only the slot parity travelled with the data, so after long U-plane back-pressure the framer put slot N+2's ID on slot N's data.

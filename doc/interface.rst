@@ -697,7 +697,7 @@ data 0 and ignores writes.
      - ``CTRL``
      - RW
      - ``0x0000_3402``
-     - [0] ``enable``. [1] ``width9`` (1: 9-bit, 0: 8-bit mantissas). [14:8] ``max_prb``; a write above 64 stores 64 and a write of 0 stores 1
+     - [0] ``enable``. [1] ``width9`` (1: 9-bit, 0: 8-bit mantissas). [16:8] ``max_prb``; a write above 64 stores 64 (273 reads back as 64) and a write of 0 stores 1
    * - ``0x0101``
      - ``MAC_DA_HI``
      - RW

@@ -110,7 +110,7 @@ Bench runs
      - R6
    * - ``+test=regs``
      - Every register, reset values, read and write, W1C, unmapped
-       addresses. ``CTRL.max_prb`` writes of 0, 64 and 127. MBIST sequence
+       addresses. ``CTRL.max_prb`` writes of 0, 64, 127 and 273. MBIST sequence
      - Values as the register map. ``max_prb`` reads 1, 64 and 64. MBIST
        passes and ``BIST_FAIL`` is 0
      - R7

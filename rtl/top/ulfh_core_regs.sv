@@ -196,10 +196,10 @@ module ulfh_core_regs (
 
   always_comb begin
     max_prb_written = access_wdata[14:8];
-    if (access_wdata[14:8] > MAX_PRB_LIMIT) begin
+    if (access_wdata[16:8] > {2'd0, MAX_PRB_LIMIT}) begin
       max_prb_written = MAX_PRB_LIMIT;
     end
-    if (access_wdata[14:8] == 7'd0) begin
+    if (access_wdata[16:8] == 9'd0) begin
       max_prb_written = 7'd1;
     end
   end
@@ -261,7 +261,7 @@ module ulfh_core_regs (
 
   // READ MULTIPLEXER
   always_comb begin
-    register_value[SEL_CTRL] = {17'd0, cfg_max_prb, 6'd0, cfg_width9, cfg_enable};
+    register_value[SEL_CTRL] = {15'd0, 2'd0, cfg_max_prb, 6'd0, cfg_width9, cfg_enable};
     register_value[SEL_MAC_DA_HI] = {16'd0, cfg_mac_da[47:32]};
     register_value[SEL_MAC_DA_LO] = cfg_mac_da[31:0];
     register_value[SEL_MAC_SA_HI] = {16'd0, cfg_mac_sa[47:32]};
