@@ -629,6 +629,12 @@ except on the last beat, where it marks the ``(36 + nB) mod 32`` valid bytes
 (all 32 if that is 0). ``CNT_UP_PACKETS`` counts packets whose last beat has
 been taken.
 
+When the egress is idle (queues empty, ``up_tready`` high), the first beat of
+a single-PRB section's packet is offered on ``up_*`` exactly 12 cycles after
+the cycle in which the section's only beat (``lp_valid`` with ``lp_last``) is
+at the lane's ``lp_*`` pins. The testbench takes these 12 cycles off its
+port-to-port figure to measure the lane latency.
+
 Register port
 -------------
 
@@ -789,7 +795,8 @@ data 0 and ignores writes.
      -
      - Slice ``i`` bits [31:0] and [63:32], read from the table's core port
 
-Counters are 32 bits, wrap, and are cleared only by a core reset.
+Counters are 32 bits, wrap, and are cleared only by a core reset. A counter shows an event within 16 ``clk_core`` cycles of it, so software and the
+testbench read counters at least 16 cycles after the last event they expect.
 
 Slice entry: [0] valid, [1] class (1 is high), [4:2] VLAN PCP, [16:5] VLAN
 VID, [25:17] eAxC bits [15:7] (DU port and band sector), [37:26] U-plane
