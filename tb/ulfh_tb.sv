@@ -9,8 +9,8 @@ module ulfh_tb;
   real reg_period_ns = 10.0;
   logic clk_core = 1'b0;
   logic clk_reg = 1'b0;
-  logic rst_core_n = 1'b0;
-  logic rst_reg_n = 1'b0;
+  logic rst_core_n;
+  logic rst_reg_n;
 
   // PORTS
   logic [127:0] iq_data [LANES];
@@ -175,6 +175,14 @@ module ulfh_tb;
   always @(negedge clk_core)
     cycle++;
 
+  // Both resets fall just after time 0 rather than start low. A level held from time 0 gives
+  // no edge, so flops with an asynchronous reset would stay unknown until their first clock.
+  initial begin
+    #0.1;
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
+  end
+
   // SLOT TIMING
   int  symbol_cycles = 300;
   bit  timing_run;
@@ -228,12 +236,12 @@ module ulfh_tb;
   endfunction
 
   task automatic wait_tick(int slot, int symbol);
-      while (now_slot < 0 || tick_now() < slot * SYMBOLS + symbol)
+    while (now_slot < 0 || tick_now() < slot * SYMBOLS + symbol)
       @(posedge clk_core);
   endtask
 
   task automatic start_timing(int slot);
-      next_slot = slot;
+    next_slot = slot;
     next_symbol = 0;
     strobe_count = symbol_cycles - 4;
     timing_run = 1'b1;
@@ -267,6 +275,20 @@ module ulfh_tb;
 
   // PORTS HELD IN RESET AND MBIST
   bit in_mbist;
+
+  // The mode changes at some cycle inside the access that writes it, so the ports are checked
+  // closed from the acknowledge of the write that sets it to the request of the write that
+  // clears it. A core reset clears the mode.
+  always @(posedge reg_ack)
+    if (reg_req === 1'b1 && reg_we === 1'b1 && reg_addr === REG_BIST_CTRL && reg_wdata[0] === 1'b1)
+      in_mbist = 1'b1;
+
+  always @(posedge reg_req)
+    if (reg_we === 1'b1 && reg_addr === REG_BIST_CTRL && reg_wdata[0] !== 1'b1)
+      in_mbist = 1'b0;
+
+  always @(negedge rst_core_n)
+    in_mbist = 1'b0;
 
   // One failure is counted for each stretch of cycles in which a port stays open.
   bit port_open;
@@ -308,14 +330,14 @@ module ulfh_tb;
 
   task automatic reg_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, input bit held = 1'b0);
-      int waited;
+    int waited;
     int limit;
     if (!held) begin
       @(negedge clk_reg);
-      reg_req = 1'b1;
       reg_we = write;
       reg_addr = addr;
       reg_wdata = wdata;
+      reg_req = 1'b1;
     end
     limit = addr < 16'h0100 ? 4 : 16;
     waited = 0;
@@ -332,23 +354,23 @@ module ulfh_tb;
   endtask
 
   task automatic reg_write(logic [15:0] addr, logic [31:0] value);
-      logic [31:0] unused;
+    logic [31:0] unused;
     reg_access(1'b1, addr, value, unused);
   endtask
 
   task automatic reg_read(logic [15:0] addr, output logic [31:0] value);
-      reg_access(1'b0, addr, '0, value);
+    reg_access(1'b0, addr, '0, value);
   endtask
 
   task automatic reg_expect(logic [15:0] addr, logic [31:0] value, string what);
-      logic [31:0] got;
+    logic [31:0] got;
     reg_read(addr, got);
     model::check(got === value, $sformatf("%s: register %h reads %h, expected %h", what, addr, got, value));
   endtask
 
   // CONFIGURATION
   task automatic write_slice(int index, slice_t entry);
-      reg_write(REG_SLICE_DATA0, entry[31:0]);
+    reg_write(REG_SLICE_DATA0, entry[31:0]);
     reg_write(REG_SLICE_DATA1, entry[63:32]);
     reg_write(REG_SLICE_WRITE, 32'(index));
     slices[index] = entry;
@@ -356,7 +378,7 @@ module ulfh_tb;
 
   // Unused entries go in first, sharing one data pair.
   task automatic write_all_slices(bit used [64]);
-      reg_write(REG_SLICE_DATA0, '0);
+    reg_write(REG_SLICE_DATA0, '0);
     reg_write(REG_SLICE_DATA1, '0);
     for (int i = 0; i < 64; i++)
       if (!used[i]) begin
@@ -369,14 +391,14 @@ module ulfh_tb;
   endtask
 
   task automatic write_ctrl(bit enable, bit nine, int prbs);
-      reg_write(REG_CTRL, {17'd0, 7'(prbs), 6'd0, nine, enable});
+    reg_write(REG_CTRL, {15'd0, 9'(prbs), 6'd0, nine, enable});
     enabled = enable;
     width9 = nine;
     max_prb = prbs > 64 ? 64 : (prbs < 1 ? 1 : prbs);
   endtask
 
   task automatic write_macs();
-      mac_da = 48'h0200_5E10_2030;
+    mac_da = 48'h0200_5E10_2030;
     mac_sa = 48'h0A1B_2C3D_4E5F;
     reg_write(REG_MAC_DA_HI, {16'd0, mac_da[47:32]});
     reg_write(REG_MAC_DA_LO, mac_da[31:0]);
@@ -385,7 +407,7 @@ module ulfh_tb;
   endtask
 
   task automatic wait_core_out_of_reset();
-      logic [31:0] status;
+    logic [31:0] status;
     int tries;
     tries = 0;
     do begin
@@ -397,7 +419,7 @@ module ulfh_tb;
 
   // Power-up: both resets from time 0, released together.
   task automatic power_up();
-      model::core_reset_model();
+    model::core_reset_model();
     count_known = '{default: 1'b1};
     repeat (4) @(posedge clk_reg);
     @(negedge clk_core);
@@ -412,7 +434,7 @@ module ulfh_tb;
 
   // Slices 0 to count-1 in use, classes mixed.
   task automatic setup_slices(int count);
-      bit used [64];
+    bit used [64];
     for (int i = 0; i < 64; i++) begin
       used[i] = i < count;
       slices[i] = model::make_slice(i, (i % 3) != 1);
@@ -424,12 +446,12 @@ module ulfh_tb;
   int cp_pushed;
 
   task automatic send_cp(cp_frame frame);
-      cp_frames.push_back(frame);
+    cp_frames.push_back(frame);
     cp_pushed++;
   endtask
 
   task automatic wait_cp_sent();
-      while (cp_done < cp_pushed)
+    while (cp_done < cp_pushed)
       @(posedge clk_core);
   endtask
 
@@ -469,20 +491,20 @@ module ulfh_tb;
 
   task automatic queue_iq(int lane, int stream, int symbol, int slot, int start_tick,
                           int kind = JOB_NORMAL, bit full_scale = 1'b0);
-      iq_job job;
+    iq_job job;
     job = model::make_job(lane, stream, symbol, slot, full_scale);
     job.start_tick = start_tick;
     model::queue_job(job, kind);
   endtask
 
   task automatic wait_jobs_done();
-      while (!model::jobs_done())
+    while (!model::jobs_done())
       @(posedge clk_core);
   endtask
 
   // Waits until every owed packet has come, or the limit passes.
   task automatic drain(int limit);
-      int quiet;
+    int quiet;
     quiet = 0;
     for (int i = 0; i < limit && quiet < 200; i++) begin
       @(posedge clk_core);
@@ -494,8 +516,30 @@ module ulfh_tb;
   endtask
 
   // COUNTER CHECKS
+  localparam int COUNTER_LAG = 16;   // cycles a counter may take to show an event
+
+  // Anything on the inputs or up_* may be counted, a strobe from the cycle after it.
+  always @(posedge clk_core) begin
+    bit busy;
+    busy = tim_strobe === 1'b1 || cp_tvalid === 1'b1 || up_tvalid === 1'b1;
+    for (int l = 0; l < LANES; l++)
+      busy |= iq_valid[l] === 1'b1;
+    if (busy)
+      last_event_cycle = cycle + 1;
+  end
+
+  // Strobes stop first, since the strobe of symbol 2 of any slot can time a bank out in the
+  // middle of the reads.
+  task automatic settle_counters();
+    timing_run = 1'b0;
+    do
+      @(posedge clk_core);
+    while (strobe_sent || strobe_landed || cycle < last_event_cycle + COUNTER_LAG);
+  endtask
+
   task automatic check_counters();
-      logic [31:0] value;
+    logic [31:0] value;
+    settle_counters();
     expect_count[CNT_UP_PACKETS] = packets_seen;
     for (int i = 0; i <= CNT_MAP_TIMEOUT; i++) begin
       reg_read(REG_CNT_BASE + 16'(i), value);
@@ -509,7 +553,8 @@ module ulfh_tb;
   endtask
 
   task automatic read_lane_counters(int lane, output longint values [5]);
-      logic [31:0] value;
+    logic [31:0] value;
+    settle_counters();
     for (int k = 0; k < 5; k++) begin
       reg_read(REG_LANE_BASE + 16'(8 * lane + k), value);
       values[k] = value;
@@ -519,7 +564,7 @@ module ulfh_tb;
   // Exact for lanes whose jobs all met an open bank; the stall count is taken at the
   // top port, so each stall run may differ by the lane's pin registers.
   task automatic check_lane_counters();
-      longint values [5];
+    longint values [5];
     for (int l = 0; l < LANES; l++) begin
       read_lane_counters(l, values);
       model::note($sformatf("lane %0d counters %0d %0d %0d %0d %0d, bench stalls %0d in %0d runs", l,
@@ -558,7 +603,7 @@ module ulfh_tb;
 
   // ENDING A RUN
   task automatic finish_run();
-      int owed;
+    int owed;
     model::drop_optional();
     owed = model::outstanding(1'b1);
     model::check(owed == 0, $sformatf("%0d U-plane packets never came", owed));
@@ -599,7 +644,7 @@ module ulfh_tb;
 
   // RUN SET-UP
   task automatic begin_run(int period, int slice_count, bit nine, int prbs);
-      symbol_cycles = period;
+    symbol_cycles = period;
     power_up();
     write_macs();
     setup_slices(slice_count);
@@ -626,7 +671,7 @@ module ulfh_tb;
 
   // Messages for the coming slot, aimed mostly at the symbols that will carry IQ
   task automatic send_coming(int slot, int count, int slice_count);
-      for (int c = 0; c < 2; c++)
+    for (int c = 0; c < 2; c++)
       for (int i = 0; i < count; i++) begin
         int first;
         case (i % 3)
@@ -664,7 +709,7 @@ module ulfh_tb;
 
   // One slot of traffic, from its strobe to the strobe of its late symbol's IQ.
   task automatic run_slot(int slot, slot_options_t options);
-      wait_tick(slot, early_symbol(slot) + 1);
+    wait_tick(slot, early_symbol(slot) + 1);
     for (int l = 0; l < LANES; l++)
       if (options.lanes[l])
         queue_iq(l, int'(model::rand_below(32)), early_symbol(slot), slot, tick_now(), options.kind);
@@ -700,7 +745,7 @@ module ulfh_tb;
 
   // TRAFFIC
   task automatic test_traffic();
-      int first;
+    int first;
     slot_options_t options;
     first = 40;
     begin_run(300, 12, 1'b1, 20);
@@ -737,7 +782,7 @@ module ulfh_tb;
   // PEAK WORKLOAD
   // Two symbols of two streams on every lane, offered back-to-back after both symbols end.
   task automatic test_workload();
-      bit used [64];
+    bit used [64];
     int first;
     longint unsigned start;
     real per_symbol;
@@ -794,7 +839,7 @@ module ulfh_tb;
 
   // SATURATION
   task automatic test_saturate();
-      int first;
+    int first;
     iq_job jobs [3];
     logic [31:0] caps;
     cp_section_t list [$];
@@ -826,59 +871,86 @@ module ulfh_tb;
   endtask
 
   // LATENCY
-  // The lane port is out of reach, so the figure is taken at the top ports: from the edge
-  // that takes a section's last IQ beat on iqN_* to the edge at which up_tvalid first
-  // offers its packet, less the two registers that the top puts on a lane's inputs and
-  // outputs. The movers, class queues and framer stay in it, so it is an upper bound.
-  localparam int TOP_PATH = 2;
+  // lp_* is inside the top, so the figure is taken from the ports. iqN_* are the lane's own
+  // pins, and an idle egress offers a single-PRB section's packet on up_* EGRESS_CYCLES after
+  // its one beat sits on lp_*. The lane latency of such a PRB is the cycle up_tvalid rises
+  // with its packet, less the cycle its last IQ beat is taken and less EGRESS_CYCLES, so
+  // every timed PRB is followed by a pause or unmapped PRBs that let its packet leave first.
+  localparam int EGRESS_CYCLES = 12;
 
   task automatic test_latency();
-      int first;
+    int first;
+    int owner [PRBS];     // slice of each mapped PRB, -1 where unmapped
     cp_section_t list [$];
     first = 10;
-    begin_run(400, 4, 1'b1, 52);
+    begin_run(800, 4, 1'b1, 52);
     up_ready_mode = 0;
     start_timing(first);
 
+    // Map
+    foreach (owner[p])
+      owner[p] = -1;
+    owner[5] = 0;
+    owner[6] = 2;
+    for (int p = 20; p <= 30; p++)
+      owner[p] = 1;
+    owner[100] = 0;
+    for (int p = 150; p < 162; p++)
+      owner[p] = p % 4;
+    owner[250] = 0;
+    owner[272] = 2;
+
     wait_tick(first, 3);
-    for (int c = 0; c < 2; c++) begin
-      list.delete();
-      list.push_back(section(5, 1, 1));
-      list.push_back(section(100, 1, 1));
-      list.push_back(section(250, 1, 1));
-      send_cp(model::build_cp(c, 0, first + 1, 1, list));
-      list.delete();
-      list.push_back(section(20, 11, 1));
-      send_cp(model::build_cp(c, 1, first + 1, 1, list));
-      list.delete();
-      list.push_back(section(6, 1, 1));
-      list.push_back(section(272, 1, 1));
-      send_cp(model::build_cp(c, 2, first + 1, 1, list));
-    end
+    for (int c = 0; c < 2; c++)
+      for (int k = 0; k < 4; k++) begin
+        list.delete();
+        for (int p = 0; p < PRBS; p++)
+          if (owner[p] == k) begin
+            if (p > 0 && owner[p - 1] == k)
+              list[list.size() - 1].num_prb++;
+            else
+              list.push_back(section(p, 1, 1, p));
+          end
+        send_cp(model::build_cp(c, k, first + 1, 1, list));
+      end
     wait_cp_sent();
 
-    // One lane at a time, with the FFT pausing after a one-PRB section and after the
-    // first PRB of a longer one.
+    // IQ, one lane at a time
+    // The pause after PRB 20 opens an 11-PRB section in cut-through; its packet is checked
+    // but not timed, since the egress figure holds for single-PRB sections only.
     for (int l = 0; l < LANES; l++) begin
       iq_job job;
       job = model::make_job(l, 3 * l, 1, first + 1, 1'b0);
       job.start_tick = (first + 1) * SYMBOLS + 2;
-      job.pauses[5] = 120;
-      job.pauses[20] = 120;
+      job.pauses[5] = 100;
+      job.pauses[20] = 100;
+      for (int p = 150; p < 162; p++)
+        job.pauses[p] = 40;
+      job.pauses[250] = 100;
       model::queue_job(job);
+      foreach (job.ends[p])
+        if (job.ends[p] != null && job.ends[p].prbs == 1) begin
+          job.ends[p].timed = 1'b1;
+          timed_count++;
+        end
       wait_jobs_done();
       drain(2000);
     end
-    model::note($sformatf("largest port latency %0d cycles over %0d packets", latency_max, latency_count));
-    $display("FIGURE lane_latency %0d", latency_max - TOP_PATH);
+
+    model::check(latency_count == timed_count,
+                 $sformatf("%0d of %0d single-PRB packets timed", latency_count, timed_count));
+    model::note($sformatf("largest port-to-port latency %0d cycles over %0d single-PRB packets",
+                          latency_max, latency_count));
+    $display("FIGURE lane_latency %0d", latency_max - EGRESS_CYCLES);
     check_counters();
     check_lane_counters();
   endtask
 
   // OVERLOAD
   task automatic test_overload();
-      int first;
+    int first;
     longint values [5];
+    logic [31:0] value;
     first = 10;
     begin_run(200, 8, 1'b1, 52);
     up_ready_mode = 0;
@@ -912,11 +984,13 @@ module ulfh_tb;
                       values[LANE_CLOSED], values[LANE_STAGED]));
       model::check(values[LANE_DISCARDED] == 0, $sformatf("lane %0d discarded mapped PRBs", l));
     end
+    reg_read(REG_CNT_BASE + 16'(CNT_MAP_TIMEOUT), value);
+    model::check(value > 0, "no bank released by time-out under overload");
   endtask
 
   // CORE RESET
   task automatic test_core_reset();
-      int first;
+    int first;
     int current;
     slice_t renewed;
     slice_t kept;
@@ -961,7 +1035,7 @@ module ulfh_tb;
     cp_done = cp_pushed;
     for (int l = 0; l < LANES; l++)
       for (int c = 0; c < 2; c++)
-        foreach (expected[l][c][i])
+        for (int i = 0; i < expected[l][c].size(); i++)
           expected[l][c][i].may_drop = 1'b1;
     model::core_reset_model();
     forget_counts();
@@ -1028,7 +1102,7 @@ module ulfh_tb;
 
   // REGISTER RESET
   task automatic test_reg_reset();
-      int first;
+    int first;
     logic [31:0] value;
     slot_options_t options;
     first = 30;
@@ -1058,7 +1132,7 @@ module ulfh_tb;
         @(negedge clk_reg);
         rst_reg_n = 1'b1;
         reg_access(1'b0, REG_CTRL, '0, value, 1'b1);
-        model::check(value === {17'd0, 7'd40, 6'd0, 2'b11},
+        model::check(value === {15'd0, 9'd40, 6'd0, 2'b11},
               $sformatf("CTRL held through the register reset reads %h", value));
         reg_expect(REG_SLICE_DATA0, 32'h0, "SLICE_DATA0 after the register reset");
         reg_expect(REG_SLICE_DATA1, 32'h0, "SLICE_DATA1 after the register reset");
@@ -1091,7 +1165,7 @@ module ulfh_tb;
 
   // REGISTERS AND MBIST
   task automatic test_regs();
-      int first;
+    int first;
     logic [31:0] value;
     logic [31:0] status;
     int polls;
@@ -1115,7 +1189,7 @@ module ulfh_tb;
 
     // MBIST, directly after the reset with the block idle
     reg_write(REG_BIST_CTRL, 32'h1);
-    in_mbist = 1'b1;
+    model::check(in_mbist, "BIST_CTRL write not seen on the register port");
     reg_expect(REG_BIST_CTRL, 32'h1, "BIST_CTRL mode");
     reg_write(REG_BIST_CTRL, 32'h3);
     reg_expect(REG_BIST_CTRL, 32'h1, "BIST_CTRL start reads 0");
@@ -1129,8 +1203,6 @@ module ulfh_tb;
     reg_expect(REG_BIST_FAIL, 32'h0, "BIST_FAIL");
     model::note($sformatf("MBIST done after %0d polls", polls));
     reg_write(REG_BIST_CTRL, 32'h0);
-    @(posedge clk_core);
-    in_mbist = 1'b0;
 
     // Register map
     reg_expect(16'h0020, 32'h0, "unmapped register-domain address");
@@ -1153,10 +1225,9 @@ module ulfh_tb;
     reg_expect(REG_MAC_SA_HI, 32'h0000_1357, "MAC_SA_HI");
     reg_expect(REG_MAC_SA_LO, 32'h9ABC_DEF0, "MAC_SA_LO");
 
-    // max_prb saturates at 64 and never stores 0; 273 does not fit the 7-bit field, so
-    // only its low seven bits (17) reach it.
+    // CTRL.max_prb limits
     reg_write(REG_CTRL, 32'(273 << 8));
-    reg_expect(REG_CTRL, 32'h0000_1100, "CTRL after writing max_prb 273");
+    reg_expect(REG_CTRL, 32'h0000_4000, "CTRL after writing max_prb 273");
     reg_write(REG_CTRL, 32'h0000_7F00);
     reg_expect(REG_CTRL, 32'h0000_4000, "CTRL after writing max_prb 127");
     reg_write(REG_CTRL, 32'h0000_4100);
@@ -1165,6 +1236,8 @@ module ulfh_tb;
     reg_expect(REG_CTRL, 32'h0000_4002, "CTRL after writing max_prb 64");
     reg_write(REG_CTRL, 32'h0000_0001);
     reg_expect(REG_CTRL, 32'h0000_0101, "CTRL after writing max_prb 0");
+    reg_write(REG_CTRL, 32'h0000_1B02);
+    reg_expect(REG_CTRL, 32'h0000_1B02, "CTRL after writing max_prb 27");
     reg_write(REG_CTRL, 32'h0000_0103);
     reg_expect(REG_CTRL, 32'h0000_0103, "CTRL after writing max_prb 1");
     reg_write(REG_CTRL, 32'h0000_3402);
@@ -1225,7 +1298,7 @@ module ulfh_tb;
   // U-PLANE BACK-PRESSURE
   // Slots 5118 and 5119 end frame 255, so the age check also crosses the frame wrap.
   task automatic test_backpressure();
-      int first;
+    int first;
     int stale;
     int seen;
     logic [31:0] value;
@@ -1281,7 +1354,7 @@ module ulfh_tb;
 
   // SLOT STROBE
   task automatic test_strobe();
-      int first;
+    int first;
     int s1;
     int s2;
     int s3;
@@ -1384,7 +1457,7 @@ module ulfh_tb;
 
   // CUT-THROUGH
   task automatic test_cutthrough();
-      int first;
+    int first;
     iq_job slow;
     iq_job fast;
     iq_job open;
@@ -1457,7 +1530,7 @@ module ulfh_tb;
 
   // SLICE CHANGE
   task automatic test_slice_change();
-      int first;
+    int first;
     int slot;
     slice_t renewed;
     cp_section_t list [$];

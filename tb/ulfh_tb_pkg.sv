@@ -108,6 +108,7 @@ package ulfh_tb_pkg;
     int  prbs;
     bit  may_drop;         // may be missing, as stale or after its bank's release
     bit  may_cut;          // may end early, at its bank's release
+    bit  timed;            // single-PRB section whose port latency is taken
     longint unsigned ready_cycle = 0;  // edge that took the last beat of its last PRB
     longint unsigned arrival_cycle = 0;   // edge at which its first beat was offered
   endclass
@@ -161,6 +162,7 @@ package ulfh_tb_pkg;
   int cp_done;
   longint cp_stalls;
   longint unsigned last_tlast_cycle;
+  longint unsigned last_event_cycle;   // last cycle with anything a counter may count
   int up_ready_mode;
   bit up_checking;
 
@@ -171,6 +173,7 @@ package ulfh_tb_pkg;
   int latency_max = -1;
   longint unsigned last_packet_cycle;
   int latency_count;
+  int timed_count;
 
   int reported [string];
   bit verbose;
@@ -747,7 +750,7 @@ package ulfh_tb_pkg;
       found_index = -1;
       kind = 0;
       for (int c = 1; c >= 0 && found_class < 0; c--)
-        foreach (expected[lane][c][i]) begin
+        for (int i = 0; i < expected[lane][c].size(); i++) begin
           kind = match_packet(expected[lane][c][i], got);
           if (kind != 0) begin
             found_class = c;
@@ -797,12 +800,17 @@ package ulfh_tb_pkg;
       if (kind == 2)
         packets_cut++;
       checks++;
-      if (packet.ready_cycle != 0 && start_cycle > packet.ready_cycle) begin
+      if (packet.timed) begin
         int latency;
-        latency = int'(start_cycle - packet.ready_cycle);
+        latency = int'(start_cycle) - int'(packet.ready_cycle);
+        check(packet.ready_cycle != 0 && latency > 0,
+              $sformatf("packet from PRB %0d of lane %0d offered %0d cycles after its last beat",
+                        packet.start_prb, lane, latency));
         latency_count++;
         if (latency > latency_max)
           latency_max = latency;
+        if (verbose)
+          note($sformatf("lane %0d PRB %0d: %0d cycles port to port", lane, packet.start_prb, latency));
       end
     endfunction
 
@@ -812,7 +820,7 @@ package ulfh_tb_pkg;
       total = 0;
       for (int l = 0; l < LANES; l++)
         for (int c = 0; c < 2; c++)
-          foreach (expected[l][c][i])
+          for (int i = 0; i < expected[l][c].size(); i++)
             if (include_optional || !expected[l][c][i].may_drop)
               total++;
       return total;
