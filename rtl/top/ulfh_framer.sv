@@ -48,6 +48,8 @@ module ulfh_framer (
   localparam logic [1:0] READY = 2'd3;
 
   // DESCRIPTOR FIELDS
+  logic [1:0][6:0]  queue_start;      // first word of each queue's head section
+  logic             stamp_room;
   logic [1:0][6:0]  head_count;
   logic [1:0][1:0]  head_lane;
   logic [1:0][8:0]  head_prb;
@@ -259,7 +261,6 @@ module ulfh_framer (
 
   // Sections lie in a queue one after another in list order, so each starts where
   // the one before it ended.
-  logic [1:0][6:0] queue_start;
 
   for (genvar queue = 0; queue < 2; queue++) begin : g_pop
     assign head_pop[queue] = (advance && send_header && prep_queue == 1'(queue)) || (drop_empty && pick_queue == 1'(queue));
@@ -431,7 +432,6 @@ module ulfh_framer (
   logic [2:0]       stamp_write;
   logic [2:0]       stamp_read;
   logic [3:0]       stamp_level;
-  logic             stamp_room;
   logic             stamp_pop;
   logic [3:0]       stamps_kept;
 
