@@ -99,7 +99,8 @@
     "fakeram_256x128",
     "fakeram7_64x28",
     "fakeregfile_128x64",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "ulfh_lane"
   ],
   "platform": "asap7",
   "flow": {

@@ -1,0 +1,156 @@
+BUILD := build
+LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+PYTHON ?= python3
+
+include tools/tools.mk
+
+LANE := ulfh_lane
+TOP := ulfh_top
+
+# Packages come first, as their users import them.
+PACKAGE_RTL := $(sort $(wildcard rtl/*_pkg.sv rtl/*/*_pkg.sv))
+COMMON_RTL := $(PACKAGE_RTL) $(filter-out $(PACKAGE_RTL),$(sort $(wildcard rtl/common/*.sv)))
+LANE_RTL := $(COMMON_RTL) $(filter-out $(PACKAGE_RTL),$(sort $(wildcard rtl/lane/*.sv)))
+TOP_RTL := $(COMMON_RTL) $(filter-out $(PACKAGE_RTL),$(sort $(wildcard rtl/top/*.sv) $(wildcard rtl/lane/*.sv)))
+
+ulfh_lane_RTL := $(LANE_RTL)
+ulfh_lane_MACROS := fakeram_256x128 fakeram7_64x28
+ulfh_lane_BOXES :=
+ulfh_lane_CLOCKS := clk_core
+ulfh_top_RTL := $(TOP_RTL)
+ulfh_top_MACROS := fakeregfile_128x64 fakeregfile_64x64
+ulfh_top_BOXES := ulfh_lane
+ulfh_top_CLOCKS := clk_core clk_reg
+
+FLOW_COMMON := flow/open.tcl
+LANE_VIEWS := $(BUILD)/$(LANE)/$(LANE).lef $(foreach corner,SS TT FF,$(BUILD)/$(LANE)/$(LANE)_$(corner).lib)
+STAGES := floorplan scan pdn pins stitch place
+
+.PHONY: all place synth-lane synth-top lane-views ci-flow check-floorplan check-floorplan-case \
+  lane-checks lane-equivalence lane-early top-early images FORCE
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+all: place
+
+# CONTENT STAMPS
+# A stage's stamp holds the sums of all its inputs and changes only when one of them
+# does, so a stage runs again only on new content, never on a newer date alone.
+define stamp
+@mkdir -p $(@D)
+@sha256sum $(filter-out FORCE,$^) > $@.$$$$ && if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+endef
+
+# SYNTHESIS
+$(BUILD)/%/1_synth.sum: FORCE tools/synth.tcl tools/tools.mk constraints/%.func.sdc constraints/%.common.sdc
+	$(stamp)
+$(BUILD)/ulfh_lane/1_synth.sum: $(LANE_RTL)
+$(BUILD)/ulfh_top/1_synth.sum: $(TOP_RTL)
+
+$(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.sum
+	$(call synthesize,$*,$($*_RTL),constraints/$*.func.sdc,$($*_MACROS),$($*_BOXES))
+	@grep -h FLOW-040 $(BUILD)/$*/1_synth.log
+
+synth-lane: $(BUILD)/$(LANE)/1_synth.v
+synth-top: $(BUILD)/$(TOP)/1_synth.v
+
+# LAYOUT STAGES
+# $(call layout_stage,LEVEL,STAGE,SCRIPT,INPUT,OUTPUT,ENVIRONMENT)
+define layout_stage
+$(BUILD)/$(1)/$(5).sum: FORCE $(BUILD)/$(1)/$(4) flow/$(3) $(FLOW_COMMON) flow/$(1).vars.tcl \
+    constraints/$(1).func.sdc constraints/$(1).common.sdc $(if $(filter $(TOP),$(1)),$(LANE_VIEWS))
+	$$(stamp)
+
+$(BUILD)/$(1)/$(5).odb: $(BUILD)/$(1)/$(5).sum
+	$$(call layout,$(1),flow/$(3),$(BUILD)/$(1)/$(5).log,$(6))
+	@grep -h -E '^(FLOORPLAN|SCAN|PLACE)' $(BUILD)/$(1)/$(5).log || true
+
+$(if $(filter $(LANE),$(1)),lane,top)-$(2): $(BUILD)/$(1)/$(5).odb
+endef
+
+define level_stages
+$(call layout_stage,$(1),floorplan,floorplan.tcl,1_synth.v,2_floorplan)
+$(call layout_stage,$(1),scan,scan.tcl,2_floorplan.odb,3_scan,SCAN_STEP=swap)
+$(call layout_stage,$(1),pdn,pdn.tcl,3_scan.odb,4_pdn)
+$(call layout_stage,$(1),pins,pins.tcl,4_pdn.odb,5_pins)
+$(call layout_stage,$(1),stitch,scan.tcl,5_pins.odb,6_stitch,SCAN_STEP=stitch)
+$(call layout_stage,$(1),place,place.tcl,6_stitch.odb,8_place)
+endef
+
+$(eval $(call level_stages,$(LANE)))
+$(eval $(call level_stages,$(TOP)))
+
+.PHONY: $(foreach stage,$(STAGES),lane-$(stage) top-$(stage))
+
+$(BUILD)/%/8_place.def $(BUILD)/%/8_place.v $(BUILD)/%/7_global.def: $(BUILD)/%/8_place.odb
+	@test -f $@
+
+# LANE VIEWS
+# The top takes the lane as a hardened block, by an abstract and a timing model of its
+# placed database.
+$(BUILD)/$(LANE)/views.sum: FORCE $(BUILD)/$(LANE)/8_place.odb flow/views.tcl $(FLOW_COMMON) \
+    constraints/$(LANE).func.sdc constraints/$(LANE).common.sdc
+	$(stamp)
+
+$(LANE_VIEWS) &: $(BUILD)/$(LANE)/views.sum
+	$(foreach corner,FF TT SS,$(call layout,$(LANE),flow/views.tcl,$(BUILD)/$(LANE)/views_$(corner).log,CORNER=$(corner)) &&) true
+
+lane-views: $(LANE_VIEWS)
+
+place: lane-place top-place
+
+# CI
+# The lane through placement, held to its constraints, macros and supply, then the last
+# netlist proved equal to the RTL.
+$(BUILD)/%/check.sum: FORCE $(BUILD)/%/8_place.odb flow/check.tcl $(FLOW_COMMON) constraints/%.func.sdc constraints/%.common.sdc
+	$(stamp)
+
+$(BUILD)/%/check.log: $(BUILD)/%/check.sum
+	$(call layout,$*,flow/check.tcl,$@.new,CHECK_STAGE=8_place) || (cat $@.new; exit 1)
+	@$(call unmatched_constraints,$@.new) || (echo "constraints name objects that do not exist"; exit 1)
+	@mv $@.new $@
+	@grep -h '^CHECK' $@
+
+lane-checks: $(BUILD)/$(LANE)/check.log
+
+lane-equivalence: $(BUILD)/$(LANE)/8_place.v
+	$(call equivalence,$(LANE),$<,$(LANE_RTL),$(ulfh_lane_MACROS),$(ulfh_lane_BOXES),$(ulfh_lane_CLOCKS))
+
+ci-flow: lane-checks lane-equivalence check-floorplan check-floorplan-case
+
+# FLOORPLAN CHECKS
+check-floorplan: $(BUILD)/$(LANE)/8_place.def $(BUILD)/$(TOP)/8_place.def
+	$(PYTHON) flow/check_floorplan.py --level $(LANE) --def $(BUILD)/$(LANE)/8_place.def --vars flow/$(LANE).vars.tcl
+	$(PYTHON) flow/check_floorplan.py --level $(TOP) --def $(BUILD)/$(TOP)/8_place.def --vars flow/$(TOP).vars.tcl
+
+# The kept bad case must fail the check, so a check that passes everything shows here.
+check-floorplan-case:
+	@mkdir -p $(BUILD)
+	@if $(PYTHON) flow/check_floorplan.py --level $(LANE) --def tests/cases/floorplan_bad/ulfh_lane.def \
+	    --vars flow/$(LANE).vars.tcl > $(BUILD)/check_floorplan_case.log 2>&1; then \
+	  echo "the bad floorplan case passed"; exit 1; \
+	else \
+	  grep FAIL $(BUILD)/check_floorplan_case.log; \
+	fi
+
+# SIGN-OFF, EARLY
+lane-early: $(BUILD)/$(LANE)/8_place.def
+	signoff run signoff/$(LANE).toml --early $< --out $(BUILD)/signoff/$(LANE).early
+
+top-early: $(BUILD)/$(TOP)/8_place.def
+	signoff run signoff/$(TOP).toml --early $< --out $(BUILD)/signoff/$(TOP).early
+
+# PICTURES
+$(BUILD)/%/image.sum: FORCE $(BUILD)/%/8_place.def flow/image.tcl
+	$(stamp)
+
+doc/images/%.png: $(BUILD)/%/image.sum
+	@mkdir -p $(@D)
+	LEVEL=$* BUILD_ROOT=$(BUILD) IMAGE_DEF=$(BUILD)/$*/8_place.def IMAGE_FILE=$(BUILD)/$*/image.png IMAGE_HIDDEN_LAYERS="M1 M2 M3 M4 $(if $(filter $(TOP),$*),M5 M6 M8 M9)" \
+	  IMAGE_RESOLUTION=$(if $(filter $(TOP),$*),0.6,0.3) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/image.tcl > $(BUILD)/$*/image.log 2>&1
+	cp $(BUILD)/$*/image.png $@
+
+images: doc/images/$(LANE).png doc/images/$(TOP).png
+
+FORCE:

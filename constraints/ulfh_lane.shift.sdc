@@ -1,0 +1,23 @@
+# CLOCKS
+create_clock -name clk_core -period 10000 [get_ports clk_core]
+set_clock_uncertainty -setup 25 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# TEST PINS
+# Scan shift: every flop takes SI, and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+source constraints/ulfh_lane.common.sdc
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk_core]
+
+# PORTS
+# The tester's budget at 100 MHz: 4 ns of the 10 ns period outside the lane.
+set tester_share 4000
+set inputs [delete_from_list [all_inputs -no_clocks] [get_ports {scan_en test_mode}]]
+set_input_delay {*}$outside -max $tester_share $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max $tester_share [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

@@ -1,0 +1,42 @@
+# CLOCKS
+create_clock -name clk_core -period 10000 [get_ports clk_core]
+create_clock -name clk_reg -period 10000 [get_ports clk_reg]
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# TEST PINS
+# Scan shift: every flop takes SI, every clock gate is open, and the resets come straight
+# from their ports.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+source constraints/ulfh_top.common.sdc
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk_core]
+set outside_reg [at_mean_arrival clk_reg]
+
+# PORTS
+# The tester's budget at 100 MHz: 4 ns of the 10 ns period outside the block. The
+# register port, its reset and the register chain (19) are on clk_reg, all else on clk_core.
+set tester_share 4000
+set reg_side [get_ports {reg_req reg_we reg_addr* reg_wdata* rst_reg_n scan_in[19]}]
+set core_side [delete_from_list [all_inputs -no_clocks] [concat $reg_side [get_ports {scan_en test_mode}]]]
+set_input_delay {*}$outside -max $tester_share $core_side
+set_input_delay {*}$outside -min 0 $core_side
+set_input_delay {*}$outside_reg -max $tester_share $reg_side
+set_input_delay {*}$outside_reg -min 0 $reg_side
+set reg_out [get_ports {reg_ack reg_rdata* scan_out[19]}]
+set core_out [delete_from_list [all_outputs] $reg_out]
+set_output_delay {*}$outside -max $tester_share $core_out
+set_output_delay {*}$outside -min 0 $core_out
+set_output_delay {*}$outside_reg -max $tester_share $reg_out
+set_output_delay {*}$outside_reg -min 0 $reg_out
+
+# CLOCK CROSSINGS
+# Functional crossings stay bounded in shift, at the shift period.
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk_reg] -to [get_clocks clk_core]
+# The two clocks have no phase relation, so a hold check between them means nothing.
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]

@@ -1,0 +1,103 @@
+{
+  "top": "ulfh_lane",
+  "files": [
+    "rtl/ulfh_pkg.sv",
+    "rtl/common/ulfh_clock_gate.sv",
+    "rtl/common/ulfh_mbist_march.sv",
+    "rtl/common/ulfh_ram_256x128.sv",
+    "rtl/common/ulfh_ram_64x28.sv",
+    "rtl/common/ulfh_reset_sync.sv",
+    "rtl/common/ulfh_rf_128x64.sv",
+    "rtl/common/ulfh_rf_64x64.sv",
+    "rtl/common/ulfh_sync2.sv",
+    "rtl/lane/ulfh_lane.sv",
+    "rtl/lane/ulfh_lane_compress.sv",
+    "rtl/lane/ulfh_lane_input.sv",
+    "rtl/lane/ulfh_lane_mantissa.sv",
+    "rtl/lane/ulfh_lane_map.sv",
+    "rtl/lane/ulfh_lane_pack.sv",
+    "rtl/lane/ulfh_lane_port.sv",
+    "rtl/lane/ulfh_lane_status.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.8138,
+      "target_ns": 0.8138
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "ulfh_tb",
+    "files": [
+      "rtl/top/ulfh_aligner.sv",
+      "rtl/top/ulfh_bist_ctrl.sv",
+      "rtl/top/ulfh_class_queue.sv",
+      "rtl/top/ulfh_core_regs.sv",
+      "rtl/top/ulfh_cplane_parser.sv",
+      "rtl/top/ulfh_egress.sv",
+      "rtl/top/ulfh_event_drain.sv",
+      "rtl/top/ulfh_framer.sv",
+      "rtl/top/ulfh_immediate_list.sv",
+      "rtl/top/ulfh_ingress.sv",
+      "rtl/top/ulfh_map_expander.sv",
+      "rtl/top/ulfh_mover.sv",
+      "rtl/top/ulfh_pending_queue.sv",
+      "rtl/top/ulfh_reg_bridge.sv",
+      "rtl/top/ulfh_reg_port.sv",
+      "rtl/top/ulfh_regs.sv",
+      "rtl/top/ulfh_reset_gen.sv",
+      "rtl/top/ulfh_slice_table.sv",
+      "rtl/top/ulfh_slot_distance.sv",
+      "rtl/top/ulfh_timing.sv",
+      "rtl/top/ulfh_top.sv",
+      "tb/ulfh_tb_pkg.sv",
+      "tb/ulfh_cp_driver.sv",
+      "tb/ulfh_iq_driver.sv",
+      "tb/ulfh_up_monitor.sv",
+      "tb/ulfh_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_lane0",
+    "plusargs": [
+      "+test=traffic",
+      "+test=workload",
+      "+test=saturate",
+      "+test=latency",
+      "+test=overload",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=regs",
+      "+test=backpressure",
+      "+test=strobe",
+      "+test=cutthrough",
+      "+test=slice_change"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": null,
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x28"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/ulfh_lane.vars.tcl",
+    "sdc": [
+      "constraints/ulfh_lane.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,190 @@
+source flow/open.tcl
+
+# DESIGN
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $macro_masters {
+  read_lef $platform/lef/$macro.lef
+}
+foreach block [expr {[info exists block_masters] ? $block_masters : {}}] {
+  read_lef $::env(BUILD_ROOT)/$block/$block.lef
+}
+read_verilog $build/1_synth.v
+link_design $level
+read_sdc constraints/$level.func.sdc
+source $platform/setRC.tcl
+
+set block [ord::get_db_block]
+set site_width 0.054
+set row_height 0.27
+
+# CELL AREA
+# Counted as placed: every DFFHQN by the area of its SDFH twin, which the scan step puts in.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    continue
+  }
+  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> size vt]} {
+    set master [[ord::get_db] findMaster SDFHx${size}_ASAP7_75t_$vt]
+  }
+  set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+# OUTLINE
+if {$level eq "ulfh_lane"} {
+  # The lane's height follows from its utilization. Taps stand in a checkerboard, one
+  # per twice tap_distance on every other row, with an end cap at each end of every row
+  # piece; the macro band cuts each of its rows into three pieces.
+  set core_width [expr {$die_width - 2 * $core_margin}]
+  set tap_area [expr {0.108 * $row_height}]
+  set taps_per_um [expr {($core_width / (4 * $tap_distance) + 2) / $row_height}]
+  set band_taps_per_um [expr {4 / $row_height}]
+  set band_height [expr {84.0 + 2 * $macro_halo}]
+  set free_area [expr {($cell_area + $band_height * $band_taps_per_um * $tap_area) / $cell_utilization}]
+  set core_height [expr {($free_area + $macro_area) / ($core_width - $taps_per_um * $tap_area / $cell_utilization)}]
+  set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+  set die_height [expr {$core_height + 2 * $core_margin}]
+} else {
+  set core_width [expr {$die_width - 2 * $core_margin}]
+  set core_height [expr {$die_height - 2 * $core_margin}]
+}
+puts "FLOORPLAN die [format %.3f $die_width] x [format %.3f $die_height] um, cells [format %.1f $cell_area] um2, macros [format %.1f $macro_area] um2"
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $platform/openRoad/make_tracks.tcl
+
+set core_left $core_margin
+set core_right [expr {$die_width - $core_margin}]
+set core_bottom $core_margin
+set core_top [expr {$die_height - $core_margin}]
+
+# MACROS
+if {$level eq "ulfh_lane"} {
+  # Map banks and staging halves stand upright in one band. Each pair faces a shared
+  # channel with its pins (MY on the west, R0 on the east), and the gap between the
+  # pairs takes the pass-through register stage.
+  set map_banks {}
+  set staging {}
+  foreach inst [instances_of fakeram_256x128] {
+    if {[string match $map_bank_pattern [$inst getName]]} {
+      lappend map_banks $inst
+    } else {
+      lappend staging $inst
+    }
+  }
+  set ram_width [microns [[[lindex $map_banks 0] getMaster] getWidth]]
+  set ram_height [microns [[[lindex $map_banks 0] getMaster] getHeight]]
+  set pair_width [expr {2 * $ram_width + $macro_channel}]
+  set middle_gap [expr {$core_right - $core_left - 2 * $pair_width}]
+  set beside_band [expr {$core_top - $core_bottom - $ram_height}]
+  set band_bottom [expr {$core_bottom + round($beside_band * $band_low_share / $row_height) * $row_height}]
+
+  set x $core_left
+  foreach pair [list $map_banks $staging] {
+    lassign $pair west east
+    place_macro -macro_name [$west getName] -location [list $x $band_bottom] -orientation MY -exact
+    place_macro -macro_name [$east getName] -location [list [expr {$x + $ram_width + $macro_channel}] $band_bottom] -orientation R0 -exact
+    set x [expr {$x + $pair_width + $middle_gap}]
+  }
+
+  # The descriptor macro sits in the band above, next to the north pins.
+  set descriptors [lindex [instances_of fakeram7_64x28] 0]
+  set descriptor_width [microns [[$descriptors getMaster] getWidth]]
+  set descriptor_height [microns [[$descriptors getMaster] getHeight]]
+  set x [expr {round(($die_width - $descriptor_width) / 2 / $site_width) * $site_width}]
+  set y [expr {$core_top - $descriptor_height - $descriptor_gap}]
+  place_macro -macro_name [$descriptors getName] -location [list $x $y] -orientation R0 -exact
+} else {
+  # Lanes follow the pass-through from west to east, on the lane pitch.
+  set lanes {}
+  set net [[$block findBTerm dl_west[0]] getNet]
+  while {1} {
+    set next {}
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getInst] getMaster] eq [[ord::get_db] findMaster ulfh_lane] && [[$iterm getMTerm] getName] eq "dl_in\[0\]"} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq ""} break
+    lappend lanes $next
+    set net [[$next findITerm dl_out\[0\]] getNet]
+  }
+  foreach lane $lanes {
+    set x [expr {$lane_west + $lane_pitch * [lsearch $lanes $lane]}]
+    place_macro -macro_name [$lane getName] -location [list $x $core_bottom] -orientation R0 -exact
+  }
+
+  # The channels beside the lanes stay plain: only repair buffers may stand there.
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set edges [list [expr {round($core_left * $dbu)}]]
+  foreach lane $lanes {
+    lappend edges [[$lane getBBox] xMin] [[$lane getBBox] xMax]
+  }
+  lappend edges [expr {round($core_right * $dbu)}]
+  set lane_top [[[lindex $lanes 0] getBBox] yMax]
+  foreach {left right} $edges {
+    if {$right > $left} {
+      set channel [odb::dbBlockage_create $block $left [expr {round($core_bottom * $dbu)}] $right $lane_top]
+      $channel setSoft
+    }
+  }
+
+  # The two class queues stand in pairs above the middle lanes, pins facing a shared
+  # channel; the pending queue and the slice table stand in the west of the strip.
+  set queues {}
+  set pending {}
+  foreach inst [instances_of fakeregfile_128x64] {
+    if {[string match $pending_pattern [$inst getName]]} {
+      lappend pending $inst
+    } else {
+      lappend queues $inst
+    }
+  }
+  set queue_width [microns [[[lindex $queues 0] getMaster] getWidth]]
+  set queue_height [microns [[[lindex $queues 0] getMaster] getHeight]]
+  set y [expr {$core_top - $queue_height - $strip_pin_rows}]
+  set x [expr {$queue_center - 2 * $queue_pair_pitch + ($queue_pair_pitch - 2 * $queue_width - $queue_channel) / 2}]
+  foreach {west east} $queues {
+    set x [expr {round($x / $site_width) * $site_width}]
+    place_macro -macro_name [$west getName] -location [list $x $y] -orientation MY -exact
+    place_macro -macro_name [$east getName] -location [list [expr {$x + $queue_width + $queue_channel}] $y] -orientation R0 -exact
+    set x [expr {$x + $queue_pair_pitch}]
+  }
+  set x $ingress_macro_x
+  foreach inst [concat $pending [instances_of fakeregfile_64x64]] {
+    set height [microns [[$inst getMaster] getHeight]]
+    place_macro -macro_name [$inst getName] -location [list $x [expr {$core_top - $height - $strip_pin_rows}]] -orientation R0 -exact
+    set x [expr {$x + [microns [[$inst getMaster] getWidth]] + $ingress_macro_gap}]
+  }
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# TAPS
+tapcell -distance $tap_distance \
+  -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+set tap_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_WELLTAP ENDCAP}} {
+    set tap_area [expr {$tap_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+}
+set utilization [expr {100 * ($cell_area + $tap_area) / ($core_width * $core_height - $macro_area)}]
+puts "FLOORPLAN utilization [format %.1f $utilization]% (cells and taps over the core outside the macros)"
+
+save_stage 2_floorplan

@@ -1,0 +1,109 @@
+source flow/open.tcl
+load_stage 4_pdn
+set block [ord::get_db_block]
+
+proc ports_matching {patterns} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+        break
+      }
+    }
+  }
+  return $names
+}
+
+if {$level eq "ulfh_lane"} {
+  # PASS-THROUGH
+  # dl_in and dl_out share heights on M6 over the macro band, on the tracks between the
+  # power straps, so neighbouring lanes face each other across the channel.
+  set band_low 1e9
+  set band_high 0
+  foreach inst [instances_of fakeram_256x128] {
+    set box [$inst getBBox]
+    set band_low [expr {min($band_low, [microns [$box yMin]])}]
+    set band_high [expr {max($band_high, [microns [$box yMax]])}]
+  }
+  set blocked {}
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq $passthrough_layer} {
+          lappend blocked [list [expr {[microns [$box yMin]] - $passthrough_clearance}] [expr {[microns [$box yMax]] + $passthrough_clearance}]]
+        }
+      }
+    }
+  }
+  set track_grid [[$block findTrackGrid [[ord::get_db_tech] findLayer $passthrough_layer]] getGridY]
+  set tracks {}
+  foreach y $track_grid {
+    set y [microns $y]
+    if {$y < $band_low || $y > $band_high} continue
+    set free 1
+    foreach range $blocked {
+      if {$y > [lindex $range 0] && $y < [lindex $range 1]} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      lappend tracks $y
+    }
+  }
+  set bits [llength [ports_matching {dl_in*}]]
+  set step [expr {double([llength $tracks]) / $bits}]
+  set width [microns [[$block getDieArea] xMax]]
+  for {set i 0} {$i < $bits} {incr i} {
+    set y [lindex $tracks [expr {int($i * $step)}]]
+    place_pin -pin_name dl_in\[$i\] -layer $passthrough_layer -location [list 0 $y] -force_to_die_boundary
+    place_pin -pin_name dl_out\[$i\] -layer $passthrough_layer -location [list $width $y] -force_to_die_boundary
+  }
+
+  # EDGES
+  # IQ comes from the FFT below; all other ports face the top's strip in the north.
+  set_io_pin_constraint -pin_names [ports_matching {iq_*}] -region bottom:*
+  set_io_pin_constraint -pin_names [ports_matching {lp_* mw_* tm_* cfg_* st_* bist_* scan_* test_mode clk_core rst_*}] -region top:*
+} else {
+  # PASS-THROUGH
+  # dl_west and dl_east stand at the heights of the outer lanes' dl pins.
+  set width [microns [[$block getDieArea] xMax]]
+  foreach {port pin} {dl_west dl_in dl_east dl_out} {
+    foreach bterm [$block getBTerms] {
+      if {![regexp "^$port\\\[(\\d+)\\\]\$" [$bterm getName] -> bit]} continue
+      foreach iterm [[$bterm getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "$pin\[$bit\]"} {
+          set box [$iterm getBBox]
+          set y [expr {([microns [$box yMin]] + [microns [$box yMax]]) / 2}]
+          set x [expr {$port eq "dl_west" ? 0 : $width}]
+          place_pin -pin_name [$bterm getName] -layer $passthrough_layer -location [list $x $y] -force_to_die_boundary
+        }
+      }
+    }
+  }
+
+  # SOUTH
+  # The IQ ports of each lane stand under that lane.
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^iq(\d)_data\[0\]$} [$bterm getName] -> lane]} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq "ulfh_lane"} {
+        set box [[$iterm getInst] getBBox]
+        set region bottom:[microns [$box xMin]]-[microns [$box xMax]]
+      }
+    }
+    set_io_pin_constraint -pin_names [ports_matching iq${lane}_*] -region $region
+  }
+
+  # NORTH
+  # Each group of ports stands over the unit that serves it.
+  foreach {patterns span} $north_regions {
+    set_io_pin_constraint -pin_names [ports_matching $patterns] -region top:[join $span -]
+  }
+  set_io_pin_constraint -pin_names [ports_matching {clk_* rst_* scan_* test_mode}] -region top:*
+}
+
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+save_stage 5_pins

@@ -1,0 +1,45 @@
+source flow/open.tcl
+load_stage 6_stitch
+set block [ord::get_db_block]
+
+set_routing_layers -signal $routing_layers -clock $clock_layers
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* ICG*}
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density -skip_io -skip_initial_place
+save_stage 7_global 1
+
+# DESIGN RULES
+# Case analysis holds scan_en and test_mode in mission mode, so their nets are buffered
+# only when asked for.
+estimate_parasitics -placement
+repair_design -case_ports
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# REPORTS
+set reports $build/reports
+file mkdir $reports
+report_design_area
+report_worst_slack -max -digits 1 > $reports/8_place_slack.txt
+report_tns -digits 1 >> $reports/8_place_slack.txt
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format end -digits 1 >> $reports/8_place_slack.txt
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/8_place_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/8_place_limits.txt
+
+# THRESHOLD MIX
+# SLVT may make up at most a quarter of the cells.
+set flavours [dict create R 0 L 0 SL 0]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE" && [regexp {_75t_(R|L|SL)$} [[$inst getMaster] getName] -> flavour]} {
+    dict incr flavours $flavour
+  }
+}
+set cells [tcl::mathop::+ {*}[dict values $flavours]]
+puts "PLACE $cells cells: RVT [dict get $flavours R], LVT [dict get $flavours L], SLVT [dict get $flavours SL] ([format %.1f [expr {100.0 * [dict get $flavours SL] / $cells}]]%)"
+
+save_stage 8_place 1
+write_verilog $build/8_place.v

@@ -1,0 +1,60 @@
+# SYNTHESIS
+set macro_masters {fakeregfile_128x64 fakeregfile_64x64}
+set block_masters {ulfh_lane}
+
+# FLOORPLAN
+set die_width 400.0
+set die_height 200.0
+set core_margin 1.08
+set macro_halo 1.0
+set lane_west 4.0                   ;# leaves 8 um channels at the 100 um lane pitch
+set lane_pitch 100.0
+set pending_pattern {u_ingress.*}    ;# the fakeregfile_128x64 of the pending queue; the rest are class queues
+set queue_center 200.0              ;# the egress stands over lanes 1 and 2
+set queue_pair_pitch 40.0
+set queue_channel 6.0
+set strip_pin_rows 6.48             ;# rows between the strip's macros and the north edge
+set ingress_macro_x 30.0
+set ingress_macro_gap 12.0
+set tap_distance 25.0
+
+# POWER GRID
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 5.4
+set m5_offset 1.35
+set m6_width 0.288
+set m6_pitch 5.4
+set m6_offset 0.96
+set m7_width 0.544
+set m7_pitch 10.0                   ;# ten pairs a lane pitch
+set m7_offset 1.5
+set bump_pitch 50.0
+set bump_strap_width 1.5
+set bump_strap_pitch 5.0            ;# three straps of each rail under a 16 um bump
+set m8_offset 1.0
+set m9_offset 1.0
+set grid_pin_layers {}
+
+# PINS
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+set passthrough_layer M6
+set north_regions {
+  {cp_* tim_*} {20 100}
+  {up_*} {100 300}
+  {reg_*} {300 380}
+}
+
+# SCAN
+set scan_chains {{clk_core 16} {clk_core 17} {clk_core 18} {clk_reg 19}}   ;# clock and scan port of each chain
+set scan_enable scan_en
+set scan_band 10.0
+
+# PLACEMENT
+set place_density 0.55
+set routing_layers M1-M7
+set clock_layers M4-M7
+
+# CHECKS
+set asynchronous_inputs {rst_core_n rst_reg_n}   ;# bounded by set_max_delay, with no input delay
