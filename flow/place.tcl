@@ -15,6 +15,10 @@ save_stage 7_global 1
 estimate_parasitics -placement
 repair_design -case_ports
 
+# SETUP REPAIR
+# Clocks are still ideal here, so this judges the logic and the floorplan, not the tree.
+repair_timing -setup -skip_last_gasp
+
 # DETAILED PLACEMENT
 detailed_placement
 check_placement -verbose
