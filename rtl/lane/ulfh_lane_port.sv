@@ -61,6 +61,7 @@ module ulfh_lane_port (
   logic [7:0]  close_count;
   logic [7:0]  fetch_count;
   logic [7:0]  fetch_next;
+  logic [63:0] fetch_select;           // one-hot copy of fetch_count[5:0]
   logic        fetch_step;
   logic [7:0]  closed_ahead;           // close_count - fetch_count
   logic [7:0]  closed_ahead_up;
@@ -87,6 +88,7 @@ module ulfh_lane_port (
   section_t    active_next;
   logic [63:0][22:0] side;             // stream and slot ID per section
   logic [22:0] side_read;
+  logic [22:0] side_held;              // side entry at the fetch pointer, a cycle late
   logic        side_write;
   logic [5:0]  side_index;
   logic [22:0] side_data;
@@ -169,7 +171,32 @@ module ulfh_lane_port (
     assign side[i] = entry;
   end
 
-  assign side_read = side[fetch_count[5:0]];
+  // SIDE READ
+  // The entry is taken every cycle through a one-hot select, so a descriptor
+  // read finds it in a register when the head loads. The fetch pointer holds
+  // still between the read and the load, and the entry was written long before.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_select <= 64'd1;
+    end else if (fetch_step) begin
+      fetch_select <= {fetch_select[62:0], fetch_select[63]};
+    end
+  end
+
+  always_comb begin
+    side_read = '0;
+    for (int i = 0; i < 64; i++) begin
+      side_read = side_read | (side[i] & {23{fetch_select[i]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      side_held <= '0;
+    end else begin
+      side_held <= side_read;
+    end
+  end
 
   // SECTION SOURCES
   always_comb begin
@@ -196,8 +223,8 @@ module ulfh_lane_port (
     stored.slice = descriptor_data[21:16];
     stored.symbol = descriptor_data[27:24];
     stored.width9 = descriptor_data[23];
-    stored.stream = side_read[22:18];
-    stored.slot_id = side_read[17:0];
+    stored.stream = side_held[22:18];
+    stored.slot_id = side_held[17:0];
   end
 
   always_ff @(posedge clk) begin
