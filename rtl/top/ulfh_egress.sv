@@ -58,6 +58,18 @@ module ulfh_egress (
   localparam int TAG_BITS = 38;     // start PRB, stream, symbol, frame, subframe, slot, slice, width
   localparam int DESC_BITS = 47;
 
+  // CORE RESET STAGE
+  logic [5:0] core_rst_n;   // egress, high mover, low mover, class queues 0 and 1, framer
+
+  ulfh_reset_stage #(
+    .COPIES(6)
+  ) u_reset_stage (
+    .clk_core  (clk_core),
+    .test_mode (test_mode),
+    .rst_in_n  (rst_n),
+    .rst_n     (core_rst_n)
+  );
+
   // HEAD REGISTERS
   logic [3:0]   head_valid;
   logic [3:0]   head_class;
@@ -65,7 +77,7 @@ module ulfh_egress (
   logic [27:0]  head_len;
 
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
+    if (!core_rst_n[0]) begin
       head_valid <= '0;
       head_class <= '0;
       head_done  <= '0;
@@ -87,7 +99,7 @@ module ulfh_egress (
   logic [3:0]                 beat_has_data;
 
   always_ff @(posedge clk_core) begin
-    if (!rst_n)
+    if (!core_rst_n[0])
       beat_valid <= '0;
     else
       beat_valid <= lp_valid;
@@ -132,7 +144,7 @@ module ulfh_egress (
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_holdoff
     always_ff @(posedge clk_core) begin
-      if (!rst_n)
+      if (!core_rst_n[0])
         holdoff[lane] <= 3'd0;
       else if (grant_any[lane])
         holdoff[lane] <= 3'd4;
@@ -144,7 +156,7 @@ module ulfh_egress (
   end
 
   always_ff @(posedge clk_core) begin
-    if (!rst_n)
+    if (!core_rst_n[0])
       lp_grant <= '0;
     else
       lp_grant <= grant_any;
@@ -176,7 +188,7 @@ module ulfh_egress (
     assign count_next = owner_count[lane] + 3'(push) - 3'(pop);
 
     always_ff @(posedge clk_core) begin
-      if (!rst_n) begin
+      if (!core_rst_n[0]) begin
         owner[lane]       <= '0;
         owner_write[lane] <= '0;
         owner_read[lane]  <= '0;
@@ -217,7 +229,7 @@ module ulfh_egress (
     .CLASS(1'b1)
   ) u_mover_high (
     .clk_core        (clk_core),
-    .rst_n           (rst_n),
+    .rst_n           (core_rst_n[1]),
     .test_mode       (test_mode),
     .head_valid      (head_valid),
     .head_class      (head_class),
@@ -247,7 +259,7 @@ module ulfh_egress (
     .CLASS(1'b0)
   ) u_mover_low (
     .clk_core        (clk_core),
-    .rst_n           (rst_n),
+    .rst_n           (core_rst_n[2]),
     .test_mode       (test_mode),
     .head_valid      (head_valid),
     .head_class      (head_class),
@@ -286,7 +298,7 @@ module ulfh_egress (
   for (genvar class_index = 0; class_index < 2; class_index++) begin : g_queue
     ulfh_class_queue u_queue (
       .clk_core        (clk_core),
-      .rst_n           (rst_n),
+      .rst_n           (core_rst_n[3 + class_index]),
       .test_mode       (test_mode),
       .wr_en           (wr_en[class_index]),
       .wr_addr         (wr_addr[class_index]),
@@ -316,7 +328,7 @@ module ulfh_egress (
   // FRAMER
   ulfh_framer u_framer (
     .clk_core       (clk_core),
-    .rst_n          (rst_n),
+    .rst_n          (core_rst_n[5]),
     .rst_async_n    (rst_async_n),
     .test_mode      (test_mode),
     .rd_en          (rd_en),

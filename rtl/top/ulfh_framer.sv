@@ -431,18 +431,33 @@ module ulfh_framer (
   logic [7:0][12:0] stamp;
   logic [2:0]       stamp_write;
   logic [2:0]       stamp_read;
+  logic [2:0]       stamp_read_next;
   logic [3:0]       stamp_level;
   logic             stamp_pop;
+  logic             stamp_push;
   logic [3:0]       stamps_kept;
+  logic [12:0]      head_stamp;     // stamp[stamp_read], kept in its own register
 
   assign stamp_room = stamp_level != 4'd8;
-  assign stamps_kept = stamp_level + 4'(advance && send_header);
+  assign stamp_push = advance && send_header;
+  assign stamps_kept = stamp_level + 4'(stamp_push);
+  assign stamp_read_next = stamp_read + 3'(stamp_pop);
 
   for (genvar entry = 0; entry < 8; entry++) begin : g_stamp
     always_ff @(posedge clk_core) begin
-      if (advance && send_header && stamp_write == 3'(entry))
+      if (stamp_push && stamp_write == 3'(entry))
         stamp[entry] <= head_slot[prep_queue];
     end
+  end
+
+  // HEAD STAMP
+  // The age check reads this copy and not the eight-way select. An entry written
+  // in the cycle it becomes the head is taken from the write.
+  always_ff @(posedge clk_core) begin
+    if (stamp_push && stamp_write == stamp_read_next)
+      head_stamp <= head_slot[prep_queue];
+    else
+      head_stamp <= stamp[stamp_read_next];
   end
 
   always_ff @(posedge clk_core) begin
@@ -451,10 +466,9 @@ module ulfh_framer (
       stamp_read  <= 3'd0;
       stamp_level <= 4'd0;
     end else begin
-      if (advance && send_header)
+      if (stamp_push)
         stamp_write <= stamp_write + 3'd1;
-      if (stamp_pop)
-        stamp_read <= stamp_read + 3'd1;
+      stamp_read <= stamp_read_next;
       stamp_level <= stamp_pop ? stamps_kept - 4'd1 : stamps_kept;
     end
   end
@@ -481,7 +495,7 @@ module ulfh_framer (
       slot_before = {slot_now[12:5] - 8'd1, 4'd9, 1'b1};
   end
 
-  assign head_stale = stamp[stamp_read] != slot_now && stamp[stamp_read] != slot_before;
+  assign head_stale = head_stamp != slot_now && head_stamp != slot_before;
 
   // PACKET START
   localparam logic [1:0] WAIT = 2'd0;

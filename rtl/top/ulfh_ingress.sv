@@ -67,6 +67,18 @@ module ulfh_ingress (
     output logic [1:0]  bist_fail
 );
 
+    // CORE RESET STAGE
+    logic [6:0] core_rst_n;   // ingress, timing, parser, list, pending queue, expander, slice table
+
+    ulfh_reset_stage #(
+        .COPIES(7)
+    ) u_reset_stage (
+        .clk_core  (clk_core),
+        .test_mode (test_mode),
+        .rst_in_n  (rst_n),
+        .rst_n     (core_rst_n)
+    );
+
     // MBIST CONTROL
     // Mode and start come from the register block at the far end of the strip, so they
     // pass a local flop before any use here.
@@ -74,7 +86,7 @@ module ulfh_ingress (
     logic mbist_start;
 
     always_ff @(posedge clk_core) begin
-        if (!rst_n) begin
+        if (!core_rst_n[0]) begin
             mbist_mode  <= 1'b0;
             mbist_start <= 1'b0;
         end else begin
@@ -92,7 +104,7 @@ module ulfh_ingress (
 
     ulfh_timing u_timing (
         .clk           (clk_core),
-        .rst_n         (rst_n),
+        .rst_n         (core_rst_n[1]),
         .tim_strobe    (tim_strobe),
         .tim_frame     (tim_frame),
         .tim_subframe  (tim_subframe),
@@ -129,7 +141,7 @@ module ulfh_ingress (
 
     ulfh_cplane_parser u_parser (
         .clk            (clk_core),
-        .rst_n          (rst_n),
+        .rst_n          (core_rst_n[2]),
         .rst_async_n    (rst_async_n),
         .enable         (cfg_enable && !mbist_mode),
         .bist_mode      (mbist_mode),
@@ -168,7 +180,7 @@ module ulfh_ingress (
 
     ulfh_immediate_list u_list (
         .clk        (clk_core),
-        .rst_n      (rst_n),
+        .rst_n      (core_rst_n[3]),
         .test_mode  (test_mode),
         .flush      (mbist_mode),
         .push       (list_push),
@@ -193,7 +205,7 @@ module ulfh_ingress (
 
     ulfh_pending_queue u_queue (
         .clk            (clk_core),
-        .rst_n          (rst_n),
+        .rst_n          (core_rst_n[4]),
         .test_mode      (test_mode),
         .push           (queue_push),
         .push_entry     (entry),
@@ -218,7 +230,7 @@ module ulfh_ingress (
 
     ulfh_map_expander u_expander (
         .clk           (clk_core),
-        .rst_n         (rst_n),
+        .rst_n         (core_rst_n[5]),
         .test_mode     (test_mode),
         .bist_mode     (mbist_mode),
         .slot_strobe   (slot_strobe),
@@ -252,7 +264,7 @@ module ulfh_ingress (
 
     ulfh_slice_table u_slice_table (
         .clk_core    (clk_core),
-        .rst_n       (rst_n),
+        .rst_n       (core_rst_n[6]),
         .clk_reg     (clk_reg),
         .rst_reg_n   (rst_reg_n),
         .test_mode   (test_mode),
@@ -295,34 +307,34 @@ module ulfh_ingress (
 
     ulfh_event_drain u_section_events (
         .clk   (clk_core),
-        .rst_n (rst_n),
+        .rst_n (core_rst_n[0]),
         .add   (sections_add),
         .pulse (ev_cp_section)
     );
 
     ulfh_event_drain u_late_events (
         .clk   (clk_core),
-        .rst_n (rst_n),
+        .rst_n (core_rst_n[0]),
         .add   (late_add),
         .pulse (ev_drop_late)
     );
 
     ulfh_event_drain u_full_events (
         .clk   (clk_core),
-        .rst_n (rst_n),
+        .rst_n (core_rst_n[0]),
         .add   (full_add),
         .pulse (ev_drop_full)
     );
 
     ulfh_event_drain u_slice_events (
         .clk   (clk_core),
-        .rst_n (rst_n),
+        .rst_n (core_rst_n[0]),
         .add   (slice_add),
         .pulse (ev_drop_slice)
     );
 
     always_ff @(posedge clk_core) begin
-        if (!rst_n) begin
+        if (!core_rst_n[0]) begin
             ev_cp_msg   <= 1'b0;
             ev_drop_bad <= 1'b0;
         end else begin

@@ -507,6 +507,8 @@ module ulfh_mover #(
   assign desc_fill_data = {slot_arrived[fill_slot], slot_lane[fill_slot], slot_tag[fill_slot]};
 
   // CHECKS
-  hold_bound : assert property (@(posedge clk_core) disable iff (!rst_n) !(push && hold_level == HOLD_BITS'(LEAD)));
+  // The staged reset is unknown for its first cycles in a four-state simulation, so
+  // the check waits for a known release.
+  hold_bound : assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) !(push && hold_level == HOLD_BITS'(LEAD)));
 
 endmodule

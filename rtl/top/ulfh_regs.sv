@@ -5,6 +5,7 @@ module ulfh_regs (
   input  logic         rst_n,            // core reset, clk_core
   input  logic         rst_reg_n,        // register reset, clk_reg
   input  logic         core_up_reg,      // clk_reg, low while the core is in reset
+  input  logic         test_mode,
 
   // REGISTER PORT
   input  logic         reg_req,
@@ -76,6 +77,18 @@ module ulfh_regs (
   logic [2:0]  bist_status;
   logic [29:0] bist_fail;
 
+  // CORE RESET STAGE
+  logic [2:0]  core_rst_n;              // bridge, core registers, MBIST control
+
+  ulfh_reset_stage #(
+    .COPIES(3)
+  ) u_reset_stage (
+    .clk_core  (clk_core),
+    .test_mode (test_mode),
+    .rst_in_n  (rst_n),
+    .rst_n     (core_rst_n)
+  );
+
   // REGISTER DOMAIN
   ulfh_reg_port u_port (
     .clk_reg        (clk_reg),
@@ -101,7 +114,7 @@ module ulfh_regs (
   // CORE DOMAIN
   ulfh_reg_bridge u_bridge (
     .clk_core     (clk_core),
-    .rst_n        (rst_n),
+    .rst_n        (core_rst_n[0]),
     .bridge_req   (bridge_req),
     .bridge_we    (bridge_we),
     .bridge_addr  (bridge_addr),
@@ -118,7 +131,7 @@ module ulfh_regs (
 
   ulfh_core_regs u_core (
     .clk_core        (clk_core),
-    .rst_n           (rst_n),
+    .rst_n           (core_rst_n[1]),
     .access_valid    (access_valid),
     .access_we       (access_we),
     .access_addr     (access_addr),
@@ -155,7 +168,7 @@ module ulfh_regs (
 
   ulfh_bist_ctrl u_bist (
     .clk_core     (clk_core),
-    .rst_n        (rst_n),
+    .rst_n        (core_rst_n[2]),
     .write        (bist_write),
     .wdata        (bist_wdata),
     .bist_mode    (bist_mode),

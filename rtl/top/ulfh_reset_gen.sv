@@ -6,19 +6,21 @@ module ulfh_reset_gen (
   input  logic rst_reg_n,
   input  logic test_mode,
 
-  output logic core_rst_n,         // clk_core, synchronous use
-  output logic core_rst_async_n,   // asserted with rst_core_n, released with core_rst_n
+  output logic core_rst_n,         // clk_core, to the reset stages of the units
+  output logic core_rst_async_n,   // asserted with rst_core_n, released with the staged resets
   output logic reg_rst_n,          // clk_reg, synchronous use
   output logic core_up_reg         // clk_reg, low from core reset assertion until its release is synchronized
 );
 
   localparam int STRETCH_CYCLES = 64;
+  localparam int STAGES = 2;         // reset stages between here and the unit flops
 
-  logic       core_sync_n;
-  logic       reg_sync_n;
-  logic       core_up_sync;
-  logic [5:0] stretch_count;
-  logic       core_released;
+  logic              core_sync_n;
+  logic              reg_sync_n;
+  logic              core_up_sync;
+  logic [5:0]        stretch_count;
+  logic              core_released;
+  logic [STAGES-1:0] release_delay;
 
   // SYNCHRONIZERS
   ulfh_reset_sync u_core_sync (
@@ -56,10 +58,21 @@ module ulfh_reset_gen (
     end
   end
 
+  // RELEASE DELAY
+  // The units take the reset through two register stages. The asynchronous form
+  // is released as late as they are, so no port takes a transfer while the logic
+  // behind it is still held.
+  always_ff @(posedge clk_core) begin
+    if (!core_sync_n)
+      release_delay <= '0;
+    else
+      release_delay <= {release_delay[STAGES-2:0], core_released};
+  end
+
   // OUTPUTS
   // Scan takes every reset straight from its port.
   assign core_rst_n = test_mode ? rst_core_n : core_released;
-  assign core_rst_async_n = test_mode ? rst_core_n : (core_sync_n & core_released);
+  assign core_rst_async_n = test_mode ? rst_core_n : (core_sync_n & release_delay[STAGES-1]);
   assign reg_rst_n = test_mode ? rst_reg_n : reg_sync_n;
   assign core_up_reg = test_mode ? rst_core_n : core_up_sync;
 

@@ -85,6 +85,8 @@ module ulfh_top (
   logic         core_rst_async_n;
   logic         reg_rst_n;
   logic         core_up_reg;
+  logic [6:0]   unit_rst_n;     // registers, ingress, egress, lanes 0 to 3
+  logic [3:0]   lane_rst_n;
 
   // TIMING AND MAP WRITES
   logic [17:0]  tm_slot_id;
@@ -179,11 +181,34 @@ module ulfh_top (
     .core_up_reg      (core_up_reg)
   );
 
+  // RESET DISTRIBUTION
+  // The core reset reaches the flops of the strip through two register stages:
+  // one copy a unit here and one a submodule inside it. The lanes take their
+  // second stage here and register it once more at their pins.
+  ulfh_reset_stage #(
+    .COPIES(7)
+  ) u_reset_stage (
+    .clk_core  (clk_core),
+    .test_mode (test_mode),
+    .rst_in_n  (core_rst_n),
+    .rst_n     (unit_rst_n)
+  );
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane_reset
+    ulfh_reset_stage u_stage (
+      .clk_core  (clk_core),
+      .test_mode (test_mode),
+      .rst_in_n  (unit_rst_n[3 + lane]),
+      .rst_n     (lane_rst_n[lane +: 1])
+    );
+  end
+
   // REGISTER BLOCK
   ulfh_regs u_regs (
     .clk_core          (clk_core),
     .clk_reg           (clk_reg),
-    .rst_n             (core_rst_n),
+    .rst_n             (unit_rst_n[0]),
+    .test_mode         (test_mode),
     .rst_reg_n         (reg_rst_n),
     .core_up_reg       (core_up_reg),
     .reg_req           (reg_req),
@@ -230,7 +255,7 @@ module ulfh_top (
   ulfh_ingress u_ingress (
     .clk_core        (clk_core),
     .clk_reg         (clk_reg),
-    .rst_n           (core_rst_n),
+    .rst_n           (unit_rst_n[1]),
     .rst_async_n     (core_rst_async_n),
     .rst_reg_n       (reg_rst_n),
     .test_mode       (test_mode),
@@ -285,7 +310,7 @@ module ulfh_top (
   // EGRESS
   ulfh_egress u_egress (
     .clk_core       (clk_core),
-    .rst_n          (core_rst_n),
+    .rst_n          (unit_rst_n[2]),
     .rst_async_n    (core_rst_async_n),
     .test_mode      (test_mode),
     .lp_head_valid  (lp_head_valid),
@@ -331,7 +356,7 @@ module ulfh_top (
   /* verilator lint_off PINCONNECTEMPTY */
   ulfh_lane u_lane0 (
     .clk_core        (clk_core),
-    .rst_n           (core_rst_n),
+    .rst_n           (lane_rst_n[0]),
     .rst_async_n     (core_rst_async_n),
     .iq_data         (iq0_data),
     .iq_valid        (iq0_valid),
@@ -385,7 +410,7 @@ module ulfh_top (
 
   ulfh_lane u_lane1 (
     .clk_core        (clk_core),
-    .rst_n           (core_rst_n),
+    .rst_n           (lane_rst_n[1]),
     .rst_async_n     (core_rst_async_n),
     .iq_data         (iq1_data),
     .iq_valid        (iq1_valid),
@@ -439,7 +464,7 @@ module ulfh_top (
 
   ulfh_lane u_lane2 (
     .clk_core        (clk_core),
-    .rst_n           (core_rst_n),
+    .rst_n           (lane_rst_n[2]),
     .rst_async_n     (core_rst_async_n),
     .iq_data         (iq2_data),
     .iq_valid        (iq2_valid),
@@ -493,7 +518,7 @@ module ulfh_top (
 
   ulfh_lane u_lane3 (
     .clk_core        (clk_core),
-    .rst_n           (core_rst_n),
+    .rst_n           (lane_rst_n[3]),
     .rst_async_n     (core_rst_async_n),
     .iq_data         (iq3_data),
     .iq_valid        (iq3_valid),
