@@ -27,6 +27,7 @@ LANE_VIEWS := $(BUILD)/$(LANE)/$(LANE).lef $(foreach corner,SS TT FF,$(BUILD)/$(
 STAGES := floorplan scan pdn pins stitch place
 
 .PHONY: all place synth-lane synth-top lane-views ci-flow check-floorplan check-floorplan-case \
+  test model-test signoff-ci \
   lane-checks lane-equivalence lane-early top-early images FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -117,6 +118,17 @@ lane-equivalence: $(BUILD)/$(LANE)/8_place.v
 	$(call equivalence,$(LANE),$<,$(LANE_RTL),$(ulfh_lane_MACROS),$(ulfh_lane_BOXES),$(ulfh_lane_CLOCKS))
 
 ci-flow: lane-checks lane-equivalence check-floorplan check-floorplan-case
+
+# TEST
+# What CI runs at every landing: the model's tests, the bench and its mutants, the lane
+# through placement with its checks and equivalence, and both levels' early sign-off.
+test: model-test signoff-ci ci-flow lane-early top-early
+
+model-test:
+	$(PYTHON) -m pytest -q model
+
+signoff-ci:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/$(TOP).ci
 
 # FLOORPLAN CHECKS
 check-floorplan: $(BUILD)/$(LANE)/8_place.def $(BUILD)/$(TOP)/8_place.def
