@@ -132,8 +132,8 @@ signoff-ci:
 
 # FLOORPLAN CHECKS
 check-floorplan: $(BUILD)/$(LANE)/8_place.def $(BUILD)/$(TOP)/8_place.def
-	$(PYTHON) flow/check_floorplan.py --level $(LANE) --def $(BUILD)/$(LANE)/8_place.def --vars flow/$(LANE).vars.tcl
-	$(PYTHON) flow/check_floorplan.py --level $(TOP) --def $(BUILD)/$(TOP)/8_place.def --vars flow/$(TOP).vars.tcl
+	$(PYTHON) flow/check_floorplan.py --level $(LANE) --def $(BUILD)/$(LANE)/8_place.def --vars flow/$(LANE).vars.tcl --build $(BUILD)
+	$(PYTHON) flow/check_floorplan.py --level $(TOP) --def $(BUILD)/$(TOP)/8_place.def --vars flow/$(TOP).vars.tcl --build $(BUILD)
 
 # The kept bad case must fail the check, so a check that passes everything shows here.
 check-floorplan-case:

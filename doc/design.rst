@@ -426,13 +426,13 @@ Clocks, resets and modes
      - Constraints
      - What changes
    * - ``func``
-     - ``constraints/func.sdc``
+     - ``constraints/LEVEL.func.sdc``
      - Mission clocks and port budgets
    * - ``shift``
-     - ``constraints/shift.sdc``
+     - ``constraints/LEVEL.shift.sdc``
      - ``scan_en`` and ``test_mode`` at 1, both clock ports at 10 ns
    * - ``mbist``
-     - ``constraints/mbist.sdc``
+     - ``constraints/LEVEL.mbist.sdc``
      - MBIST selected by case analysis on its mode register, clocks as in
        ``func``
 
@@ -446,6 +446,16 @@ reset at all, and the gating of ``cp_tready``, every ``iqN_ready`` and
 that no port takes a transfer from the first moment of a reset. Each lane gets
 that form on ``rst_async_n`` for its ready. What each reset does at the ports
 is given in the interface specification.
+
+The synchronized core reset reaches its flops through registered copies, one
+per unit in ``ulfh_top`` and one per submodule inside each unit, and the lanes
+register it once more at their pins. A single reset net would otherwise fan
+out to about 15,000 flops across the 400 um top strip in one cycle. The
+synchronous reset therefore takes effect three cycles after the asynchronous
+assertion, and the release of ``rst_async_n`` is delayed by the same two
+stages so that no port opens while the logic behind it is still held. In
+``test_mode`` every stage passes the reset straight through, so scan controls
+every reset from its port.
 
 Crossings between the domains are two-stage synchronizers for single bits
 and handshakes with held data for words. The bridge's core half acts only on a

@@ -112,6 +112,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--vars", required=True)
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--build", default="build")
     parser.add_argument("--utilization_tolerance", type=float, default=3.0)
     arguments = parser.parse_args()
 
@@ -119,8 +120,11 @@ def main():
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
     lefs = [os.path.join(platform, "asap7sc7p5t_28_%s_1x_220121a.lef" % vt) for vt in ("R", "L", "SL")]
     lefs += [os.path.join(platform, macro + ".lef") for macro in settings["macro_masters"].split()]
-    lefs += [os.path.join("build", block, block + ".lef") for block in settings.get("block_masters", "").split()]
-    sizes = read_lef_sizes([path for path in lefs + arguments.lef if os.path.exists(path)])
+    lefs += [os.path.join(arguments.build, block, block + ".lef") for block in settings.get("block_masters", "").split()]
+    missing = [path for path in lefs + arguments.lef if not os.path.exists(path)]
+    if missing:
+        sys.exit("FAIL missing LEF: %s" % " ".join(missing))
+    sizes = read_lef_sizes(lefs + arguments.lef)
 
     die, components, pins, nets, supply_layers = read_def(arguments.def_file)
     report = Report()
