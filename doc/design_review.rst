@@ -5,7 +5,8 @@ The plan was reviewed before any design work by reviewers who had no part in
 it and worked concrete cases through it. Each row keeps the failing case, its
 severity, the fix now in the design or the reason for none, and the testbench
 run or sign-off item that covers it. A row is closed when that run exists and
-passes, so every row is open at this point.
+passes. The status below is that of the runs on the commit named in the
+README.
 
 Rows R1 to R17 came from the first review of the plan. Rows R18 to R22 came
 from a second pass over the bank release, the slot stamp and the egress.
@@ -25,79 +26,79 @@ from a second pass over the bank release, the slot stamp and the egress.
      - high
      - One PRB per staging word with its byte count on ``lp_*``, and the framer packs at a running byte offset. The map lookup runs one PRB ahead. The chain is 9 cycles at 4 columns.
      - ``+test=latency`` (``FIGURE lane_latency``), including a pause after a section's first PRB
-     - open
+     - closed
    * - R2
      - Sections for slot N still in the immediate list at strobe N were written into slot N+1's bank. A section for slot N with start symbol 10 that arrived after strobe N was dropped, although O-RAN allows it.
      - high
      - List entries carry their slot. Current-slot sections at least two symbols ahead go into the in-use bank in idle lookup cycles, and the strobe first finishes the slot just begun.
      - ``+test=strobe``
-     - open
+     - closed
    * - R3
      - A low-class section in cut-through held the only mover, so a complete high-class section on another lane waited about 155 cycles with the port idle.
      - high
      - One mover per class queue. A cut-through section holds only its own class's mover.
      - ``+test=cutthrough``
-     - open
+     - closed
    * - R4
      - Map banks were not cleared after reset or MBIST. At power-up or after a core reset in mid-traffic, random or March data in the next slot's bank sent PRBs out under wrong slices.
      - high
      - A flag per bank, cleared by reset and at the end of MBIST and set by the expander's clear. IQ for a bank that is not ready is dropped and counted.
      - ``+test=core_reset`` (reset in mid-traffic, and MBIST followed by traffic), checking that no packet carries an unmapped PRB
-     - open
+     - closed
    * - R5
      - A core reset alone let ports transfer. Registered ``cp_tready`` and ``iqN_ready`` took one or two beats after the reset asserted, ``up_tvalid`` dropped in mid-packet, and reset pass-through flops corrupted the downlink.
      - medium
      - Ready and valid forced low by the asynchronously asserted reset, which the lanes get too. A packet in flight is cut and the MAC drops it. The pass-through has no reset.
      - ``+test=core_reset`` with assertions on every port and on ``dl_east``
-     - open
+     - closed
    * - R6
      - A core reset against a register access ended either way. A short reset pulse was missed by ``clk_reg``, or a write was both flagged and applied.
      - medium
      - Core reset stretched to four ``clk_reg`` periods. The register-domain flag runs from the asynchronous assertion to the synchronized release, and the bridge's core half takes only a fresh request.
      - ``+test=core_reset`` and ``+test=reg_reset``, with an access in flight and one in the first cycle after each reset ends
-     - open
+     - closed
    * - R7
      - A ``max_prb`` above the class queue's capacity deadlocked the egress, because a 273-PRB section never fits 4 KB.
      - medium
      - ``max_prb`` saturates at 64, one PRB a queue word in 128 words.
      - ``+test=regs`` (a write of 273 reads 64) and ``+test=saturate`` at ``max_prb`` 64
-     - open
+     - closed
    * - R8
      - Only the slot parity travelled with the data, so after long U-plane back-pressure the framer put slot N+2's ID on slot N's data.
      - medium
      - The full slot ID is stamped at the lane input and carried. Sections more than one slot old are dropped and counted.
      - ``+test=backpressure``, holding ``up_tready`` low for more than a slot
-     - open
+     - closed
    * - R9
      - Merged U-plane sections had no valid sectionId, since 16 C-plane sections could become one U-plane section.
      - medium
      - The sectionId is the slice's own, from the slice table, as the interface specification states.
      - Every run, comparing each packet header with the model. ``+test=traffic`` first
-     - open
+     - closed
    * - R10
      - "Change a slice entry only while unused" failed. Slot N's last symbol is framed during slot N+1, and a read can meet the write in the two-clock RAM.
      - medium
      - An entry may change from the strobe of slot N+2 on, where N is the last slot that maps it.
      - ``+test=slice_change``, rewriting an entry at that boundary
-     - open
+     - closed
    * - R11
      - Single-port staging reads and writes collided (18 accesses in 14 cycles), and the egress fit at 4 PRBs a section had no margin (99.75%).
      - medium
      - Packer writes first, with gaps allowed on ``lp_*``. The fit is stated for sections of 5 PRBs or more (95.7%).
      - ``+test=workload`` (``FIGURE full_load_pct``, goal 100)
-     - open
+     - closed
    * - R12
      - Dead cycles between sections on the move from lane to queue. A grant round trip of 3 to 4 cycles per section put full load at 120 to 160%.
      - medium
      - The head section's length is on ``lp_*`` and the next grant is issued before the current section's last PRB, leaving at most one dead cycle.
      - ``+test=workload``
-     - open
+     - closed
    * - R13
      - Overload with single-PRB sections of changing slices was given as 2.3 times the port (it is 1.59), and the resulting loss of slot data at the bank release was not stated.
      - medium
      - Figure corrected. The specification states the drop and its counter.
      - ``+test=overload``, checking the counters
-     - open
+     - closed
    * - R14
      - The lane's IR run fed at all of its M6 straps treated them as ideal, so the drop along M6 between the top's M7 landings (about 0.5% at 25 um) was in neither analysis.
      - medium
@@ -115,19 +116,19 @@ from a second pass over the bank release, the slot stamp and the egress.
      - low
      - The design states that ``cells`` in the limits is twice the estimate and that the size check allows 1.5 times it.
      - Sign-off ``size``
-     - open
+     - closed
    * - R17
      - Utilization measured as standard cells over the core outside the macros disagrees with sign-off's ``utilisation_pct``, which counts the macros.
      - medium
      - None. The macros are about half of a lane, so their share says nothing of cell density. The design defines the figure, our script measures it, and the sign-off figure is recorded beside it.
      - Utilization check in CI, tried once on a bad input
-     - open
+     - closed
    * - R18
      - IQ of slot N-1 that came after its bank's release was looked up in the same bank, now partly filled for slot N+1, and went out under slot N+1's slices.
      - high
      - A bank is opened to lookups only at its own slot's strobe, with a separate filled flag for the expander. IQ for a bank that is not open is dropped and counted.
      - ``+test=strobe``
-     - open
+     - closed
    * - R19
      - With every slice in one class at full load, one mover has to read all four lanes, but a lane that is compressing gives it at most two PRBs in three cycles (up to 119% of the period).
      - medium
@@ -139,13 +140,13 @@ from a second pass over the bank release, the slot stamp and the egress.
      - medium
      - The lane stamps the current slot ID when ``iq_slot`` matches the current parity, and the previous slot ID otherwise.
      - ``+test=strobe``
-     - open
+     - closed
    * - R21
      - A section open when its bank was released never received its last PRB, so its length never became final and the section held its class's mover for good.
      - high
      - The section is closed at its last staged PRB with its true count, and the lane port ends it with a beat of ``lp_bytes`` 0 and ``lp_last`` 1 if its last PRB has already gone.
-     - ``+test=backpressure`` (a release during a section)
-     - open
+     - ``+test=cutthrough`` (a section cut at its bank release)
+     - closed
    * - R22
      - O-RAN counts ``ecpriSeqid`` per eAxC. The block sends 8,192 eAxCs and has no counter for them.
      - medium

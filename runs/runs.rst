@@ -1,0 +1,91 @@
+Runs
+====
+
+One row per level and run. Timing is at the slow corner (SS, 0.63 V, 100 C)
+with 5% OCV, a 10% derate on the macros and 25 ps of setup uncertainty. Up to
+run 3 the clocks are ideal, so hold is not judged. Cell area is the placed
+design area without macros. The flow scripts of runs 1 and 2 were the ones
+first committed in ``37e13d4``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells (synthesis / placed)
+     - Record
+   * - 1
+     - ``f7fa98d``
+     - ``ulfh_lane``
+     - placement
+     - -493.1
+     - -485.9
+     - not run
+     - 0 (trial global route)
+     - not run
+     - 13,784 / not kept
+     - ``001-first-placement.rst``
+   * - 1
+     - ``f7fa98d``
+     - ``ulfh_top``
+     - placement
+     - -674.2 (reset ports left out)
+     - not kept
+     - not run
+     - 0 (trial global route)
+     - not run
+     - 35,361 / not kept
+     - ``001-first-placement.rst``
+   * - 2
+     - ``2353e22``
+     - ``ulfh_lane``
+     - placement
+     - -322.1
+     - -4.53
+     - not run
+     - not run
+     - not run
+     - 14,153 / 14,455
+     - ``002-pipelining.rst``
+   * - 2
+     - ``2353e22``
+     - ``ulfh_top``
+     - placement
+     - -338.8
+     - -207.8
+     - not run
+     - not run
+     - not run
+     - 42,921 / 46,208
+     - ``002-pipelining.rst``
+   * - 3
+     - ``ac7b3da``
+     - ``ulfh_lane``
+     - placement
+     - +37.6
+     - 0
+     - not run
+     - not run
+     - not run
+     - 14,350 / 14,738
+     - ``003-placed-timing-met.rst``
+   * - 3
+     - ``ac7b3da``
+     - ``ulfh_top``
+     - placement
+     - +42.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - 43,118 / 49,305
+     - ``003-placed-timing-met.rst``
+
+The bench runs that decided something are in ``004-bench.rst``.
