@@ -877,6 +877,7 @@ module ulfh_tb;
   // with its packet, less the cycle its last IQ beat is taken and less EGRESS_CYCLES, so
   // every timed PRB is followed by a pause or unmapped PRBs that let its packet leave first.
   localparam int EGRESS_CYCLES = 12;
+  localparam int LANE_LATENCY_LIMIT = 12;
 
   task automatic test_latency();
     int first;
@@ -894,6 +895,8 @@ module ulfh_tb;
     owner[6] = 2;
     for (int p = 20; p <= 30; p++)
       owner[p] = 1;
+    owner[40] = 3;
+    owner[41] = 1;
     owner[100] = 0;
     for (int p = 150; p < 162; p++)
       owner[p] = p % 4;
@@ -917,19 +920,22 @@ module ulfh_tb;
 
     // IQ, one lane at a time
     // The pause after PRB 20 opens an 11-PRB section in cut-through; its packet is checked
-    // but not timed, since the egress figure holds for single-PRB sections only.
+    // but not timed, since the egress figure holds for single-PRB sections only. PRBs 40
+    // and 41 are back-to-back sections, so the second is allocated while the first is still
+    // offered; they share the port and are not timed, but the PRBs after them are.
     for (int l = 0; l < LANES; l++) begin
       iq_job job;
       job = model::make_job(l, 3 * l, 1, first + 1, 1'b0);
       job.start_tick = (first + 1) * SYMBOLS + 2;
       job.pauses[5] = 100;
       job.pauses[20] = 100;
+      job.pauses[41] = 100;
       for (int p = 150; p < 162; p++)
         job.pauses[p] = 40;
       job.pauses[250] = 100;
       model::queue_job(job);
       foreach (job.ends[p])
-        if (job.ends[p] != null && job.ends[p].prbs == 1) begin
+        if (job.ends[p] != null && job.ends[p].prbs == 1 && !(p inside {40, 41})) begin
           job.ends[p].timed = 1'b1;
           timed_count++;
         end
@@ -942,6 +948,9 @@ module ulfh_tb;
     model::note($sformatf("largest port-to-port latency %0d cycles over %0d single-PRB packets",
                           latency_max, latency_count));
     $display("FIGURE lane_latency %0d", latency_max - EGRESS_CYCLES);
+    model::check(latency_max - EGRESS_CYCLES <= LANE_LATENCY_LIMIT,
+                 $sformatf("lane latency %0d cycles, above %0d", latency_max - EGRESS_CYCLES,
+                           LANE_LATENCY_LIMIT));
     check_counters();
     check_lane_counters();
   endtask
@@ -1261,6 +1270,9 @@ module ulfh_tb;
         reg_expect(REG_SLICE_READ + 16'(2 * i + 1), entry[63:32], $sformatf("slice %0d high word", i));
       end
 
+    // The MBIST result stands after the mode is left, through traffic
+    check_bist_result("after MBIST mode");
+
     write_macs();
     write_ctrl(1'b1, 1'b1, 52);
     start_timing(first);
@@ -1291,8 +1303,16 @@ module ulfh_tb;
     wait_cp_sent();
     wait_jobs_done();
     drain(20000);
+    check_bist_result("after traffic");
     check_counters();
     check_lane_counters();
+  endtask
+
+  task automatic check_bist_result(string when);
+    logic [31:0] value;
+    reg_read(REG_BIST_STATUS, value);
+    model::check(value[2] === 1'b0, $sformatf("BIST_STATUS %h %s", value, when));
+    reg_expect(REG_BIST_FAIL, 32'h0, $sformatf("BIST_FAIL %s", when));
   endtask
 
   // U-PLANE BACK-PRESSURE
@@ -1358,6 +1378,7 @@ module ulfh_tb;
     int s1;
     int s2;
     int s3;
+    longint stalls_before;
     cp_section_t list [$];
     slot_options_t options;
     first = 30;
@@ -1390,7 +1411,31 @@ module ulfh_tb;
     // Those whose cp_tlast is taken after the strobe target a symbol too close and are late.
     wait_tick(s1, 4);
     send_coming(s2, 2, 8);
+    for (int c = 0; c < 2; c++) begin
+      list.delete();
+      list.push_back(section(10, 120, 1));
+      send_cp(model::build_cp(c, 4, s2, 13, list));
+    end
     wait_cp_sent();
+
+    // Pending queue past its 128 entries: one message of 140 single-PRB sections for s3,
+    // then one that finds the queue full. The sections that do not fit cover PRBs that
+    // nothing else maps, so a wrong cut shows in the packets.
+    stalls_before = cp_stalls;
+    list.delete();
+    for (int i = 0; i < 140; i++)
+      list.push_back(section(i < 136 ? 2 * i : 2 * (i - 136) + 1, 1, 1, i));
+    send_cp(model::build_cp(0, 2, s3, early_symbol(s3), list));
+    list.delete();
+    for (int i = 0; i < 3; i++)
+      list.push_back(section(40 * i, 20, 1));
+    send_cp(model::build_cp(1, 2, s3, early_symbol(s3), list));
+    wait_cp_sent();
+    model::check(pending_slots.size() == PENDING_DEPTH,
+                 $sformatf("pending queue model holds %0d sections", pending_slots.size()));
+    model::check(cp_stalls == stalls_before,
+                 $sformatf("cp_tready held %0d beats back while the pending queue was full",
+                           cp_stalls - stalls_before));
     wait_tick(s1, 13);
     repeat (symbol_cycles - 200)
       @(posedge clk_core);
@@ -1443,6 +1488,11 @@ module ulfh_tb;
     wait_tick(s2, 5);
     queue_iq(0, 9, 2, s2, tick_now());
     queue_iq(1, 9, 4, s2, s2 * SYMBOLS + 6);
+
+    // IQ of the even slot s2 after strobe s3 takes the previous slot ID, which differs
+    // from the current one in its last bit.
+    queue_iq(0, 24, 13, s2, s3 * SYMBOLS);
+    queue_iq(2, 25, 13, s2, s3 * SYMBOLS);
 
     options = default_slot(8);
     options.pending = 1'b0;

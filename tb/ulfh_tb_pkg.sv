@@ -8,6 +8,7 @@ package ulfh_tb_pkg;
   localparam int SLOTS_PER_FRAME = 20;
   localparam int SLOTS_PER_WRAP = 256 * SLOTS_PER_FRAME;
   localparam int HEADER_BYTES = 36;
+  localparam int PENDING_DEPTH = 128;
 
   // REGISTER ADDRESSES
   localparam logic [15:0] REG_ID          = 16'h0000;
@@ -92,6 +93,7 @@ package ulfh_tb_pkg;
   bit  bank_filled [2];
   bit  bank_opened [2];
   bit  timeout_armed;
+  int  pending_slots [$];    // target slot of each pending-queue entry
 
   // Counts the bench expects in the core counters
   longint     expect_count [16];
@@ -438,6 +440,7 @@ package ulfh_tb_pkg;
     // Classification at the edge that takes cp_tlast, against the timing before it
     static function automatic void cp_accept(cp_frame frame);
       int d;
+      int kept;
       bit immediate;
       bit pending;
       if (!enabled) begin
@@ -475,16 +478,44 @@ package ulfh_tb_pkg;
         frame.outcome = CNT_DROP_LATE;
         return;
       end
+
+      // Pending queue, section by section in arrival order
+      kept = frame.sections.size();
+      if (pending) begin
+        pending_scanned();
+        kept = 0;
+        foreach (frame.sections[i])
+          if (pending_slots.size() < PENDING_DEPTH) begin
+            pending_slots.push_back(frame.slot);
+            kept++;
+          end else
+            expect_count[CNT_DROP_FULL]++;
+        if (kept < frame.sections.size())
+          frame.outcome = CNT_DROP_FULL;
+      end
+
       if (!slices[frame.slice].valid) begin
-        expect_count[CNT_DROP_SLICE] += frame.sections.size();
+        expect_count[CNT_DROP_SLICE] += kept;
         frame.outcome = CNT_DROP_SLICE;
         return;
       end
-      frame.outcome = CNT_CP_SECTIONS;
-      foreach (frame.sections[i])
+      if (kept == frame.sections.size())
+        frame.outcome = CNT_CP_SECTIONS;
+      for (int i = 0; i < kept; i++)
         if (frame.sections[i].start_prb < PRBS && frame.sections[i].num_symbol > 0)
           map_section(frame.carrier, frame.slot, frame.slice, frame.start_symbol,
                       frame.sections[i]);
+    endfunction
+
+    // Entries for the coming slot leave at the scan after each slot strobe. The bench
+    // fills the queue only once the scan has ended, so it drops them at the next message.
+    static function automatic void pending_scanned();
+      int left [$];
+      foreach (pending_slots[i])
+        if (slot_distance(pending_slots[i], now_slot) >= 2
+            && slot_distance(pending_slots[i], now_slot) < SLOTS_PER_WRAP / 2)
+          left.push_back(pending_slots[i]);
+      pending_slots = left;
     endfunction
 
     // Timing events as the block sees them, from the edge after the strobe
@@ -517,6 +548,7 @@ package ulfh_tb_pkg;
       bank_filled = '{1'b0, 1'b0};
       bank_opened = '{1'b0, 1'b0};
       timeout_armed = 1'b0;
+      pending_slots.delete();
       foreach (expect_count[i])
         expect_count[i] = 0;
       width9 = 1'b1;
