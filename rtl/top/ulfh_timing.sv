@@ -45,8 +45,20 @@ module ulfh_timing (
     logic slot_start;
     logic symbol_update;
     logic slot_update;
+    logic [17:0] preceding;
 
     assign slot_start = in_strobe && (in_symbol == 4'd0);
+
+    // The previous slot follows from the new one, so it is right after a
+    // reset and when a strobe is missed.
+    always_comb begin
+        if (in_slot != 6'd0)
+            preceding = {in_frame, in_subframe, 6'd0};
+        else if (in_subframe == 4'd0)
+            preceding = {in_frame - 8'd1, 4'd9, 6'd1};
+        else
+            preceding = {in_frame, in_subframe - 4'd1, 6'd1};
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -62,7 +74,7 @@ module ulfh_timing (
                 symbol <= in_symbol;
             if (slot_start) begin
                 slot_id      <= {in_frame, in_subframe, in_slot};
-                prev_slot_id <= slot_id;
+                prev_slot_id <= preceding;
             end
         end
     end
