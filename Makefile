@@ -1,4 +1,5 @@
 BUILD := build
+export FLOW_HOME ?= /opt/orfs/flow
 LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 PYTHON ?= python3
 

@@ -652,3 +652,14 @@ Sign-off levels
 The limits' ``cells`` is twice the estimate, because synthesis settings alone
 move the count by half, and the size check allows 1.5 times it. We hold the
 estimate with our own count and set ``COLUMNS`` to come nearest it.
+
+The first synthesis at full size came far from both estimates, and the
+present counts are 14,345 lane cells and 43,340 top cells. ``COLUMNS`` cannot
+close the lane's gap: the input brings 4 REs a cycle, so a PRB arrives every 3
+cycles at most, and with 5 or 6 columns the compressor would idle while
+``prb_cycles * columns`` rose to 15 or 18, over the goal of 12. Of the legal
+values 3 and 4 we keep 4, the larger lane. The top's excess is mostly the
+egress: about 30,000 cells, of which the beat queue that keeps packets free of
+gaps (13 entries of 263 bits), the movers' hold buffers and the registered
+one-hot selects that met timing are the largest parts. Both counts stay under
+the size check.

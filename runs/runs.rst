@@ -88,4 +88,30 @@ first committed in ``37e13d4``.
      - 43,118 / 49,305
      - ``003-placed-timing-met.rst``
 
-The bench runs that decided something are in ``004-bench.rst``.
+   * - 5
+     - ``0514289``
+     - ``ulfh_lane``
+     - placement
+     - +37.6
+     - 0
+     - not run
+     - not run
+     - not run
+     - 14,350 / 14,738
+     - this table
+   * - 5
+     - ``0514289``
+     - ``ulfh_top``
+     - placement
+     - +26.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - 43,354 / 49,686
+     - this table
+
+Run 5 is the placement of the commit that the README's figures come from. The
+top lost 16 ps against run 3 with a one-line change in the timing unit, which
+is within what the resizer moves between runs. The bench runs that decided
+something are in ``004-bench.rst``.
