@@ -167,3 +167,29 @@ doc/images/%.png: $(BUILD)/%/image.sum
 images: doc/images/$(LANE).png doc/images/$(TOP).png
 
 FORCE:
+
+# PROBES
+# Directed runs for the open review rows R19 (one class at full load) and R22 (sequence
+# numbers), kept out of CI. Each prints its figure and result, and the target fails when a
+# probe does.
+PROBE_DIR := $(BUILD)/probes
+PROBE_SOURCES := rtl/ulfh_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/lane/*.sv)) \
+  $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard models/*.v)) tb/ulfh_tb_pkg.sv tb/ulfh_iq_driver.sv \
+  tb/ulfh_cp_driver.sv tb/ulfh_up_monitor.sv tb/ulfh_probe_tb.sv
+PROBES := one_class sequence
+
+.PHONY: probes
+
+$(PROBE_DIR)/obj/probe: $(PROBE_SOURCES)
+	@mkdir -p $(PROBE_DIR)
+	verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module ulfh_probe_tb --Mdir $(PROBE_DIR)/obj -o probe $^ > $(PROBE_DIR)/build.log 2>&1 \
+	  || (tail -n 20 $(PROBE_DIR)/build.log; exit 1)
+
+# The simulator prints its own line after $finish, so the result is the last BENCH line.
+probes: $(PROBE_DIR)/obj/probe
+	@status=0; for probe in $(PROBES); do \
+	  $< +probe=$$probe +verilator+quiet > $(PROBE_DIR)/$$probe.log 2>&1; \
+	  grep -h -E '^(FIGURE|BENCH)' $(PROBE_DIR)/$$probe.log | sed "s/^/$$probe: /"; \
+	  test "$$(grep '^BENCH' $(PROBE_DIR)/$$probe.log | tail -n 1)" = "BENCH PASS" || status=1; \
+	done; exit $$status

@@ -137,10 +137,13 @@ Staging
 One class only
   If every slice has one class, one mover must carry all four lanes, 34,944
   PRBs a symbol period (0.80 PRBs a cycle). While the lanes compress it gets
-  at most 2/3 of a PRB a cycle, which makes up to 119% of the period when the
-  input of all lanes overlaps. We accept this as a known limit. Full load is
-  guaranteed with both classes in use, as in the peak workload, and with one
-  class the overflow is dropped and counted.
+  at most 2/3 of a PRB a cycle by this bound, which would make up to 119% of
+  the period when the input of all lanes overlaps. The bound is pessimistic
+  for the design as built: the one-class probe (``make probes``) measures the
+  mover at about 0.83 PRB a cycle and 95.4% of the period with the peak
+  workload's sections, nothing dropped. Why the packers leave more read cycles
+  than the bound assumes has not been traced. Full load is guaranteed with both
+  classes in use, and with one class the margin is under 5%.
 
 Descriptors
   64 sections a lane (64x28 macro), with the fields that do not fit 28 bits

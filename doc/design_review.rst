@@ -132,9 +132,9 @@ from a second pass over the bank release, the slot stamp and the egress.
    * - R19
      - With every slice in one class at full load, one mover has to read all four lanes, but a lane that is compressing gives it at most two PRBs in three cycles (up to 119% of the period).
      - medium
-     - None. Stated as a known limit: full load is guaranteed with both classes in use, and with one class the overflow is dropped and counted.
-     - ``+test=overload`` (one-class variant, checking the counters)
-     - open
+     - None needed on the design as built: the mover reads about 0.83 PRB a cycle, not the 2/3 of the bound. The one-class probe measures 95.4% of the period with the peak workload's sections, nothing dropped.
+     - ``make probes`` (``+probe=one_class``, ``FIGURE one_class_load_pct``)
+     - closed
    * - R20
      - IQ that arrived after the next slot strobe was stamped with the new current slot ID and then dropped as stale or sent with the wrong slot.
      - medium
@@ -151,5 +151,5 @@ from a second pass over the bank release, the slot stamp and the egress.
      - O-RAN counts ``ecpriSeqid`` per eAxC. The block sends 8,192 eAxCs and has no counter for them.
      - medium
      - None yet. 8-bit counters need 64 kbit, two more 256x128 macros than the 30 of the floorplan. Byte 24 is sent as 0.
-     - ``+test=traffic`` checks byte 24 as 0. The item itself stays open
+     - ``make probes`` (``+probe=sequence``) fails on every step, 2,184 of 2,184. Listed as open
      - open

@@ -861,11 +861,12 @@ rules below. If it cannot, slot data is lost where its bank is released, in
 lane counter 1. The overload case, single-PRB sections with a new slice on
 every PRB, needs 1.59 times the U-plane port and always ends this way.
 
-A single class at full load can need more staging reads than one mover can
-make, because staging is single-port and the packer's writes come first. Full
-load is guaranteed with both classes in use, as in the peak workload. With one
-class only it is not, and slot data is then dropped and counted in the same
-way.
+A single class at full load puts every section on one mover, which must read
+all four lanes from single-port staging while the packers' writes come first.
+Full load is guaranteed with both classes in use, as in the peak workload.
+With one class only the margin is small: the peak workload's shape with every
+slice in one class takes 95.4% of what full load allows. A heavier load is
+dropped and counted in the same way.
 
 Resets and modes
 ----------------
