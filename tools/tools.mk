@@ -44,3 +44,10 @@ equivalence = folder=$$(realpath $(BUILD))/$(1)/equivalence && rm -rf $$folder &
     -e 's|@CONTROL_RULE@|$(if $(word 2,$(6)),off,on)|' tools/eqcheck.job > $$folder/job.yaml && \
   cd $$folder && $(EQUIVALENCE_TOOL) --config job.yaml > eqcheck.log 2>&1; \
   status=$$?; tail -5 $$folder/eqcheck.log; exit $$status
+
+# SIMULATION
+# $(call simulate,BENCH,FILES,LOG,PLUSARGS)
+# Four states, with every register starting unknown; the exit status gives the verdict.
+# Files without a time unit, such as the cell models, take the benches' 1 ns / 1 ps.
+SIMULATION_TOOL := poppy
+simulate = $(SIMULATION_TOOL) sim --top $(1) --timescale 1ns/1ps $(2) $(4) > $(3) 2>&1
