@@ -549,8 +549,18 @@ module ulfh_framer (
 
   always_ff @(posedge out_clk) begin
     up_tdata <= head_data;
-    up_tkeep <= queue_bytes[queue_read][5] ? 32'hFFFF_FFFF : (32'd1 << queue_bytes[queue_read][4:0]) - 32'd1;
-    up_tlast <= head_last;
+  end
+
+  // The beat's controls are reset, so that no control output is unknown
+  // before the first packet.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      up_tkeep <= '0;
+      up_tlast <= 1'b0;
+    end else if (load) begin
+      up_tkeep <= queue_bytes[queue_read][5] ? 32'hFFFF_FFFF : (32'd1 << queue_bytes[queue_read][4:0]) - 32'd1;
+      up_tlast <= head_last;
+    end
   end
 
   // A core reset cuts a packet in flight from the cycle it asserts.
