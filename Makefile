@@ -193,3 +193,101 @@ probes: $(PROBE_DIR)/obj/probe
 	  grep -h -E '^(FIGURE|BENCH)' $(PROBE_DIR)/$$probe.log | sed "s/^/$$probe: /"; \
 	  test "$$(grep '^BENCH' $(PROBE_DIR)/$$probe.log | tail -n 1)" = "BENCH PASS" || status=1; \
 	done; exit $$status
+
+# SCAN SHIFT
+# The chains are traced in the placed netlist and checked against the lengths that the
+# stitch step logged, then every chain is flushed with its own pseudo-random stream. The
+# top runs with the lane's placed netlist inside, so the lanes' chains are flushed from
+# the top's ports too.
+SCAN_WORK := $(BUILD)/scan
+SCAN_STAGE ?= 8_place
+SCAN_CELLS := $(SCAN_WORK)/cells.v
+SCAN_MACROS := $(sort $(wildcard models/fake*.v))
+ulfh_lane_SCAN_NETLISTS := $(BUILD)/$(LANE)/$(SCAN_STAGE).v
+ulfh_top_SCAN_NETLISTS := $(BUILD)/$(TOP)/$(SCAN_STAGE).v $(BUILD)/$(LANE)/$(SCAN_STAGE).v
+ulfh_lane_SCAN_LOGS := $(BUILD)/$(LANE)/6_stitch.log
+ulfh_top_SCAN_LOGS := $(BUILD)/$(TOP)/6_stitch.log $(BUILD)/$(LANE)/6_stitch.log
+ulfh_lane_BENCH := lane
+ulfh_top_BENCH := top
+
+.PHONY: scan-sim scan-sim-lane scan-sim-top scan-sim-case \
+  fourstate fourstate-lane fourstate-top fourstate-netlist fourstate-case
+
+$(SCAN_CELLS): tests/scan/cells.py $(wildcard models/*.v)
+	@mkdir -p $(@D)
+	$(PYTHON) tests/scan/cells.py --liberty $(LIBERTY) --models models --out $@
+
+# $(call trace_chains,LEVEL,NETLISTS,REPORT,LOG)
+# The report gives each chain's clock, flops and inverting stages; the flop order lies beside it.
+trace_chains = $(PYTHON) tests/scan/chains.py --top $(1) $(foreach netlist,$(2),--netlist $(netlist)) \
+  $(foreach model,$(SCAN_CELLS) $(SCAN_MACROS),--cells $(model)) $(foreach log,$($(1)_SCAN_LOGS),--log $(log)) \
+  --out $(3) --flops $(basename $(3)).flops > $(4) 2>&1
+
+# $(call flush_chains,LEVEL,NETLISTS,REPORT,LOG)
+flush_chains = $(call simulate,$($(1)_BENCH)_scan_tb,$(SCAN_CELLS) $(SCAN_MACROS) $(2) \
+  tests/scan/scan_flush.sv tests/scan/$($(1)_BENCH)_scan_tb.sv,$(4),+chains=$(3))
+
+# $(call scan_level,LEVEL)
+define scan_level
+scan-sim-$($(1)_BENCH): $(SCAN_CELLS) $($(1)_SCAN_NETLISTS)
+	@mkdir -p $(SCAN_WORK)/$(1)
+	@$$(call trace_chains,$(1),$($(1)_SCAN_NETLISTS),$(SCAN_WORK)/$(1)/chains.txt,$(SCAN_WORK)/$(1)/trace.log); \
+	  status=$$$$?; grep -h -E '^(CHAIN|PASS|FAIL)' $(SCAN_WORK)/$(1)/trace.log; exit $$$$status
+	@$$(call flush_chains,$(1),$($(1)_SCAN_NETLISTS),$(SCAN_WORK)/$(1)/chains.txt,$(SCAN_WORK)/$(1)/flush.log); \
+	  status=$$$$?; grep -h -E '^(SCAN FAIL|scan chains)' $(SCAN_WORK)/$(1)/flush.log; exit $$$$status
+endef
+
+$(eval $(call scan_level,$(LANE)))
+$(eval $(call scan_level,$(TOP)))
+
+scan-sim: scan-sim-lane scan-sim-top
+
+# The lane's netlist and chain report, each broken in turn, must fail: a cut chain and a
+# skipped flop in the trace and in the flush, a wrong polarity and length in the flush.
+SCAN_CASE := $(SCAN_WORK)/case
+must_fail = if ( $(2) ) > /dev/null; then echo "$(1): passed, but it must fail"; exit 1; \
+  elif ! grep -q FAIL $(3); then echo "$(1): stopped without a verdict"; tail -n 5 $(3); exit 1; \
+  else echo "$(1): fails as it must"; grep -h -m 2 FAIL $(3) | sed 's/^/  /'; fi
+
+scan-sim-case: scan-sim-lane
+	@mkdir -p $(SCAN_CASE)
+	@for fault in cut bypass; do \
+	  $(PYTHON) tests/cases/scan_bad/break_chain.py $$fault < $(ulfh_lane_SCAN_NETLISTS) > $(SCAN_CASE)/$$fault.v \
+	    2> $(SCAN_CASE)/$$fault.txt || exit 1; \
+	  sed 's/^/  /' $(SCAN_CASE)/$$fault.txt; \
+	  $(call must_fail,$$fault trace,$(call trace_chains,$(LANE),$(SCAN_CASE)/$$fault.v,$(SCAN_CASE)/$$fault.chains,$(SCAN_CASE)/$$fault.trace.log),$(SCAN_CASE)/$$fault.trace.log); \
+	  $(call must_fail,$$fault flush,$(call flush_chains,$(LANE),$(SCAN_CASE)/$$fault.v,$(SCAN_WORK)/$(LANE)/chains.txt,$(SCAN_CASE)/$$fault.flush.log),$(SCAN_CASE)/$$fault.flush.log); \
+	done
+	@for fault in invert shorten; do \
+	  $(PYTHON) tests/cases/scan_bad/break_chain.py $$fault < $(SCAN_WORK)/$(LANE)/chains.txt > $(SCAN_CASE)/$$fault.chains || exit 1; \
+	  $(call must_fail,$$fault flush,$(call flush_chains,$(LANE),$(ulfh_lane_SCAN_NETLISTS),$(SCAN_CASE)/$$fault.chains,$(SCAN_CASE)/$$fault.flush.log),$(SCAN_CASE)/$$fault.flush.log); \
+	done
+
+# FOUR-STATE RESET
+# Reset from the ports, then a few hundred idle cycles in four states: no control output
+# may be unknown once the reset has acted. RTL by default, the placed netlists on request.
+FOURSTATE_WORK := $(BUILD)/fourstate
+FOURSTATE_RECORD := tests/fourstate/fourstate_record.sv
+
+# $(call fourstate_run,BENCH,FILES,LOG)
+fourstate_run = (mkdir -p $(FOURSTATE_WORK) && \
+  $(call simulate,$(1)_fourstate_tb,$(2) $(FOURSTATE_RECORD) tests/fourstate/$(1)_fourstate_tb.sv,$(3)); \
+  status=$$?; grep -h -E '^(FOURSTATE FAIL|fourstate outputs)' $(3); exit $$status)
+
+fourstate-lane:
+	@$(call fourstate_run,lane,$(LANE_RTL) $(wildcard models/*.v),$(FOURSTATE_WORK)/$(LANE).log)
+
+fourstate-top:
+	@$(call fourstate_run,top,$(TOP_RTL) $(wildcard models/*.v),$(FOURSTATE_WORK)/$(TOP).log)
+
+fourstate: fourstate-lane fourstate-top
+
+fourstate-netlist: $(SCAN_CELLS) $(ulfh_top_SCAN_NETLISTS)
+	@status=0; \
+	  echo "$(LANE), $(SCAN_STAGE)"; $(call fourstate_run,lane,$(SCAN_CELLS) $(SCAN_MACROS) $(ulfh_lane_SCAN_NETLISTS),$(FOURSTATE_WORK)/$(LANE).netlist.log) || status=1; \
+	  echo "$(TOP), $(SCAN_STAGE)"; $(call fourstate_run,top,$(SCAN_CELLS) $(SCAN_MACROS) $(ulfh_top_SCAN_NETLISTS),$(FOURSTATE_WORK)/$(TOP).netlist.log) || status=1; \
+	  exit $$status
+
+# A lane stand-in with lp_valid left unknown must fail.
+fourstate-case:
+	@$(call must_fail,unreset lp_valid,$(call fourstate_run,lane,tests/cases/fourstate_bad/ulfh_lane.sv,$(FOURSTATE_WORK)/case.log),$(FOURSTATE_WORK)/case.log)
