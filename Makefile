@@ -122,8 +122,9 @@ ci-flow: lane-checks lane-equivalence check-floorplan check-floorplan-case
 
 # TEST
 # What CI runs at every landing: the model's tests, the bench and its mutants, the lane
-# through placement with its checks and equivalence, and both levels' early sign-off.
-test: model-test signoff-ci ci-flow lane-early top-early
+# through placement with its checks and equivalence, the reset and scan checks with their
+# failing cases, and both levels' early sign-off.
+test: model-test signoff-ci ci-flow fourstate fourstate-case scan-sim scan-sim-case lane-early top-early
 
 model-test:
 	$(PYTHON) -m pytest -q model
