@@ -41,6 +41,13 @@ module ulfh_cp_driver
             word[8 * i +: 8] = frame.data[offset + i];
             keep[i] = 1'b1;
           end
+        if (offset / 8 == frame.pause_beat && frame.pause > 0) begin
+          @(negedge clk);
+          tvalid = 1'b0;
+          tlast = 1'b0;
+          repeat (frame.pause)
+            @(posedge clk);
+        end
         @(negedge clk);
         tdata = word;
         tkeep = keep;

@@ -489,6 +489,22 @@ module ulfh_tb;
     return model::build_cp(carrier, slice, slot, start_symbol, list, int'(model::rand_below(8)));
   endfunction
 
+  // A jumbo frame whose trailer passes 512 beats. A copy of the message sits at byte 4096,
+  // so a beat count that wrapped would parse it as a second header.
+  function automatic cp_frame padded_message(int carrier, int slot, int slice_count);
+    cp_frame frame;
+    int length;
+    frame = random_message(carrier, slot, 2, 10, slice_count);
+    length = frame.data.size();
+    while (frame.data.size() < 4096)
+      frame.data.push_back(8'h00);
+    for (int i = 0; i < length; i++)
+      frame.data.push_back(frame.data[i]);
+    while (frame.data.size() % 8 != 3)
+      frame.data.push_back(8'hA5);
+    return frame;
+  endfunction
+
   task automatic queue_iq(int lane, int stream, int symbol, int slot, int start_tick,
                           int kind = JOB_NORMAL, bit full_scale = 1'b0);
     iq_job job;
@@ -686,7 +702,7 @@ module ulfh_tb;
   typedef struct {
     int  coming;         // messages per carrier for the next slot
     bit  current;        // sections for this slot's late symbol, sent during it
-    bit  pending;        // sections two slots ahead
+    bit  pending;        // sections two slots ahead, and three on carrier 1
     bit  faults;         // a malformed message, a late one and one for an invalid slice
     int  kind;           // how this slot's IQ is judged
     int  lanes;          // lane mask
@@ -722,7 +738,7 @@ module ulfh_tb;
     send_coming(slot + 1, options.coming, options.slice_count);
     if (options.pending)
       for (int c = 0; c < 2; c++)
-        send_cp(random_message(c, slot + 2, 0, 11, options.slice_count));
+        send_cp(random_message(c, slot + 2 + c, 0, 11, options.slice_count));
     if (options.faults) begin
       cp_frame frame;
       frame = random_message(int'(model::rand_below(2)), slot + 1, 2, 6, options.slice_count);
@@ -759,6 +775,7 @@ module ulfh_tb;
     wait_tick(first, 4);
     send_coming(first + 1, 4, 12);
     send_cp(random_message(0, first + 2, 0, 11, 12));
+    send_cp(padded_message(1, first + 1, 12));
     wait_cp_sent();
 
     options = default_slot(12);
@@ -978,6 +995,27 @@ module ulfh_tb;
     for (int l = 0; l < LANES; l++)
       for (int stream = 0; stream < 3; stream++)
         queue_iq(l, stream, 1, first + 1, (first + 1) * SYMBOLS + 2, JOB_OPTIONAL);
+
+    // The framer looks up a slice for nearly every packet now, so slice reads from the
+    // register port and the parser meet it. Messages for slices with no entry are counted
+    // and dropped.
+    wait_tick(first + 1, 3);
+    fork
+      for (int k = 0; k < 8; k++) begin
+        slice_t entry;
+        entry = slices[k];
+        reg_expect(REG_SLICE_READ + 16'(2 * k), entry[31:0], $sformatf("slice %0d under load", k));
+        reg_expect(REG_SLICE_READ + 16'(2 * k + 1), entry[63:32], $sformatf("slice %0d under load", k));
+      end
+      begin
+        for (int k = 0; k < 24; k++) begin
+          cp_section_t list [$];
+          list.push_back(section(10 * k, 4, 1, k));
+          send_cp(model::build_cp(k % 2, 8 + k, first + 2, 4, list));
+        end
+        wait_cp_sent();
+      end
+    join
     wait_jobs_done();
     drain(20000);
 
@@ -1344,7 +1382,7 @@ module ulfh_tb;
         wait_tick(first + 2, 0);
         up_ready_mode = 1;
         wait_tick(first + 4, 3);
-        up_ready_mode = 0;
+        up_ready_mode = 2;
       end
       begin
         options.kind = JOB_STALE;
@@ -1616,6 +1654,18 @@ module ulfh_tb;
       send_cp(model::build_cp(c, 7, slot + 1, 12, list));
     end
     wait_cp_sent();
+
+    // Short messages back to back through the slot strobe, moving slice 7's PRBs to slice 4
+    wait_tick(slot, 13);
+    repeat (symbol_cycles - 120)
+      @(posedge clk_core);
+    for (int k = 0; k < 40; k++) begin
+      list.delete();
+      list.push_back(section(150 + 3 * k, 3, 1, k));
+      send_cp(model::build_cp(k % 2, 4, slot + 1, 12, list));
+    end
+    wait_cp_sent();
+
     wait_tick(slot + 1, 2);
     for (int l = 0; l < LANES; l++)
       queue_iq(l, 8 + l, 1, slot + 1, tick_now());

@@ -133,6 +133,8 @@ package ulfh_tb_pkg;
   class cp_frame;
     byte unsigned data[$];
     int  gap = 0;                 // idle cycles before it
+    int  pause_beat = -1;         // beat preceded by a stretch with cp_tvalid low
+    int  pause = 0;
     int  carrier;
     int  slice;
     int  slot;
