@@ -9,7 +9,8 @@ passes. The status below is that of the runs on the commit named in the
 README.
 
 Rows R1 to R17 came from the first review of the plan. Rows R18 to R22 came
-from a second pass over the bank release, the slot stamp and the egress.
+from a second pass over the bank release, the slot stamp and the egress. Row
+R23 came from the coverage work on the C-plane parser.
 
 .. list-table::
    :header-rows: 1
@@ -152,4 +153,10 @@ from a second pass over the bank release, the slot stamp and the egress.
      - medium
      - None yet. 8-bit counters need 64 kbit, two more 256x128 macros than the 30 of the floorplan. Byte 24 is sent as 0.
      - ``make probes`` (``+probe=sequence``) fails on every step, 2,184 of 2,184. Listed as open
+     - open
+   * - R23
+     - A C-plane message for slot N+1 whose first sections arrive before strobe N and whose ``cp_tlast`` comes after the pending scan of N (``cp_tvalid`` low in between) is filed by its first section as pending, misses the scan and is dropped as late. The interface classifies it when ``cp_tlast`` is accepted, as immediate.
+     - medium
+     - None yet. The parser gives a message the class of its first section, so that a strobe during a held section cannot split it between the list and the queue. Either the parser reclassifies at ``cp_tlast`` without that split, or the interface adopts the first-section rule with a stated gap.
+     - ``make probes`` (``+probe=message_strobe``) loses 160 PRBs of 160. Listed as open
      - open

@@ -347,6 +347,13 @@ module ulfh_probe_tb;
     return value;
   endfunction
 
+  task automatic queue_iq(int lane, int stream, int symbol, int slot, int start_tick);
+    iq_job job;
+    job = model::make_job(lane, stream, symbol, slot, 1'b0);
+    job.start_tick = start_tick;
+    model::queue_job(job);
+  endtask
+
   task automatic wait_jobs_done();
     while (!model::jobs_done())
       @(posedge clk_core);
@@ -717,13 +724,105 @@ module ulfh_probe_tb;
                  $sformatf("%0d beats and %0d sections dropped", dropped_beats(), dropped_sections()));
   endtask
 
+  // MESSAGE ACROSS A STROBE
+  // One message for slot s4, carrier 1, whose header and sections come before strobe s3 and
+  // whose last beat waits out five symbols with cp_tvalid low, so that cp_tlast is taken
+  // after the pending scan of s3. At its header s4 is two slots ahead, at cp_tlast it is the
+  // coming slot, and the model files it as immediate. Lanes 2 and 3 then send the IQ of
+  // the symbols it maps.
+  localparam int STROBE_SLOT = 30;
+  localparam int STROBE_SLICE = 3;
+  localparam int STROBE_SYMBOL = 5;
+  localparam int STROBE_LEAD = 60;
+  localparam int STROBE_PAUSE_SYMBOLS = 5;
+
+  task automatic probe_message_strobe();
+    bit used [64];
+    int s2;
+    int s3;
+    int s4;
+    int header_slot;
+    int header_symbol;
+    int lost_prbs;
+    longint expected_count;
+    cp_section_t list [$];
+    cp_frame frame;
+
+    s2 = STROBE_SLOT + 2;
+    s3 = STROBE_SLOT + 3;
+    s4 = STROBE_SLOT + 4;
+    power_up();
+    write_macs();
+    for (int i = 0; i < 64; i++) begin
+      used[i] = i < 8;
+      slices[i] = model::make_slice(i, (i % 3) != 1);
+    end
+    write_all_slices(used);
+    write_ctrl(1'b1, 1'b1, 52);
+    up_ready_mode = 0;
+    symbol_cycles = 480;
+    start_timing(STROBE_SLOT);
+
+    // Paused message
+    wait_tick(s2, 13);
+    repeat (symbol_cycles - STROBE_LEAD)
+      @(posedge clk_core);
+    list.push_back(section(20, 80, 1, 7));
+    list.push_back(section(180, 40, 2, 7));
+    frame = model::build_cp(1, STROBE_SLICE, s4, STROBE_SYMBOL, list);
+    frame.pause_beat = frame.data.size() / 8;
+    frame.pause = STROBE_PAUSE_SYMBOLS * symbol_cycles;
+    send_cp(frame);
+
+    do
+      @(posedge clk_core);
+    while (!(cp_tvalid === 1'b1 && cp_tready === 1'b1));
+    header_slot = now_slot;
+    header_symbol = now_symbol;
+    wait_cp_sent();
+    model::note($sformatf("message for slot %0d: header at slot %0d symbol %0d, cp_tlast at slot %0d symbol %0d",
+                          s4, header_slot, header_symbol, now_slot, now_symbol));
+    model::check(header_slot == s2, "message header not taken before strobe s3");
+    // The scan is over by symbol 3 even when the bank waits for the time-out at symbol 2.
+    model::check(now_slot == s3 && now_symbol >= 3,
+                 "cp_tlast not taken after the pending scan of s3");
+
+    // IQ
+    wait_tick(s4, 6);
+    queue_iq(2, 11, STROBE_SYMBOL, s4, tick_now());
+    queue_iq(3, 12, STROBE_SYMBOL + 1, s4, tick_now());
+    wait_jobs_done();
+    drain(20000);
+    read_counters();
+
+    // Figure
+    lost_prbs = 0;
+    for (int l = 0; l < LANES; l++)
+      lost_prbs += int'(lane_expect[l][LANE_STAGED]) - int'(lane_counts[l][LANE_STAGED]);
+    $display("FIGURE message_strobe_lost_prbs %0d", lost_prbs);
+
+    // Counters
+    expect_count[CNT_UP_PACKETS] = packets_seen;
+    for (int i = 0; i <= CNT_MAP_TIMEOUT; i++)
+      model::check(core_counts[i] === 32'(expect_count[i]),
+                   $sformatf("counter %h reads %0d, expected %0d", REG_CNT_BASE + 16'(i),
+                             core_counts[i], expect_count[i]));
+    for (int l = 0; l < LANES; l++)
+      for (int k = 0; k < LANE_STALLED; k++) begin
+        expected_count = lane_expect[l][k];
+        model::check(lane_counts[l][k] === 32'(expected_count),
+                     $sformatf("lane %0d counter %0d reads %0d, expected %0d", l, k,
+                               lane_counts[l][k], expected_count));
+      end
+  endtask
+
   // PROBE SELECTION
   initial begin
     if (!$value$plusargs("probe=%s", probe_name))
       probe_name = "one_class";
     verbose = $test$plusargs("verbose");
     model::note($sformatf("probe %s, clk_core %0.4f ns", probe_name, period_ns));
-    if (!(probe_name inside {"one_class", "sequence"})) begin
+    if (!(probe_name inside {"one_class", "sequence", "message_strobe"})) begin
       model::fail($sformatf("no probe named %s", probe_name));
       $display("BENCH FAIL");
       $finish;
@@ -742,6 +841,14 @@ module ulfh_probe_tb;
     #1;
     if (probe_name == "sequence") begin
       probe_sequence();
+      finish_probe();
+    end
+  end
+
+  initial begin
+    #1;
+    if (probe_name == "message_strobe") begin
+      probe_message_strobe();
       finish_probe();
     end
   end
