@@ -25,10 +25,10 @@ ulfh_top_CLOCKS := clk_core clk_reg
 
 FLOW_COMMON := flow/open.tcl
 LANE_VIEWS := $(BUILD)/$(LANE)/$(LANE).lef $(foreach corner,SS TT FF,$(BUILD)/$(LANE)/$(LANE)_$(corner).lib)
-STAGES := floorplan scan pdn pins stitch place
+STAGES := floorplan scan pdn pins stitch place cts route
 
-.PHONY: all place synth-lane synth-top lane-views ci-flow check-floorplan check-floorplan-case \
-  test model-test signoff-ci \
+.PHONY: all place final signoff synth-lane synth-top lane-views ci-flow check-floorplan check-floorplan-case \
+  test model-test signoff-ci lane-gds top-gds lane-final top-final \
   lane-checks lane-equivalence lane-early top-early images FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -65,7 +65,7 @@ $(BUILD)/$(1)/$(5).sum: FORCE $(BUILD)/$(1)/$(4) flow/$(3) $(FLOW_COMMON) flow/$
 
 $(BUILD)/$(1)/$(5).odb: $(BUILD)/$(1)/$(5).sum
 	$$(call layout,$(1),flow/$(3),$(BUILD)/$(1)/$(5).log,$(6))
-	@grep -h -E '^(FLOORPLAN|SCAN|PLACE)' $(BUILD)/$(1)/$(5).log || true
+	@grep -h -E '^(FLOORPLAN|SCAN|PLACE|TREE|CTS|GROUTE|ROUTE)' $(BUILD)/$(1)/$(5).log || true
 
 $(if $(filter $(LANE),$(1)),lane,top)-$(2): $(BUILD)/$(1)/$(5).odb
 endef
@@ -77,6 +77,8 @@ $(call layout_stage,$(1),pdn,pdn.tcl,3_scan.odb,4_pdn)
 $(call layout_stage,$(1),pins,pins.tcl,4_pdn.odb,5_pins)
 $(call layout_stage,$(1),stitch,scan.tcl,5_pins.odb,6_stitch,SCAN_STEP=stitch)
 $(call layout_stage,$(1),place,place.tcl,6_stitch.odb,8_place)
+$(call layout_stage,$(1),cts,cts.tcl,8_place.odb,9_cts,CORNERS="SS FF")
+$(call layout_stage,$(1),route,route.tcl,9_cts.odb,final,CORNERS="SS FF")
 endef
 
 $(eval $(call level_stages,$(LANE)))
@@ -87,10 +89,38 @@ $(eval $(call level_stages,$(TOP)))
 $(BUILD)/%/8_place.def $(BUILD)/%/8_place.v $(BUILD)/%/7_global.def: $(BUILD)/%/8_place.odb
 	@test -f $@
 
+$(BUILD)/%/final.def $(BUILD)/%/final.v: $(BUILD)/%/final.odb
+	@test -f $@
+
+# GDS
+# The cells' and macros' layouts merged into the routed DEF; memories without a layout
+# stay empty cells, and the top takes the lane's routed GDS.
+GDS_LIBRARIES := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+ulfh_lane_GDS :=
+ulfh_top_GDS := $(BUILD)/$(LANE)/final.gds
+ulfh_lane_LEF := $(foreach macro,$(ulfh_lane_MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+ulfh_top_LEF := $(foreach macro,$(ulfh_top_MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef) $(BUILD)/$(LANE)/$(LANE).lef
+
+$(BUILD)/%/gds.sum: FORCE $(BUILD)/%/final.def flow/gds.py
+	$(stamp)
+$(BUILD)/ulfh_top/gds.sum: $(ulfh_top_GDS) $(BUILD)/$(LANE)/$(LANE).lef
+
+$(BUILD)/%/final.gds: $(BUILD)/%/gds.sum
+	klayout -zz -r flow/gds.py -rd platform=$(FLOW_HOME)/platforms/asap7 -rd design=$* -rd def_file=$(BUILD)/$*/final.def -rd out=$@ \
+	  -rd lefs="$($*_LEF)" -rd gds="$(GDS_LIBRARIES) $($*_GDS)" -rd allow_empty="fake.*" \
+	  > $(BUILD)/$*/gds.log 2>&1 || (tail -20 $(BUILD)/$*/gds.log; exit 1)
+	@grep -h '^GDS' $(BUILD)/$*/gds.log
+
+lane-gds: $(BUILD)/$(LANE)/final.gds
+top-gds: $(BUILD)/$(TOP)/final.gds
+lane-final: lane-gds lane-views
+top-final: top-gds
+final: lane-final top-final
+
 # LANE VIEWS
 # The top takes the lane as a hardened block, by an abstract and a timing model of its
-# placed database.
-$(BUILD)/$(LANE)/views.sum: FORCE $(BUILD)/$(LANE)/8_place.odb flow/views.tcl $(FLOW_COMMON) \
+# routed database.
+$(BUILD)/$(LANE)/views.sum: FORCE $(BUILD)/$(LANE)/final.odb flow/views.tcl $(FLOW_COMMON) \
     constraints/$(LANE).func.sdc constraints/$(LANE).common.sdc
 	$(stamp)
 
@@ -119,6 +149,12 @@ lane-equivalence: $(BUILD)/$(LANE)/8_place.v
 	$(call equivalence,$(LANE),$<,$(LANE_RTL),$(ulfh_lane_MACROS),$(ulfh_lane_BOXES),$(ulfh_lane_CLOCKS))
 
 ci-flow: lane-checks lane-equivalence check-floorplan check-floorplan-case
+
+# SIGN-OFF
+# Every level in full, the lane first, as the top's levels check reads the lane's run.
+signoff: final
+	signoff run signoff/$(LANE).toml --out $(BUILD)/signoff/$(LANE)
+	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP)
 
 # TEST
 # What CI runs at every landing: the model's tests, the bench and its mutants, the lane

@@ -84,7 +84,9 @@
   "model": null,
   "macros": [
     "fakeram_256x128",
-    "fakeram7_64x28"
+    "fakeram7_64x28",
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
   ],
   "platform": "asap7",
   "flow": {

@@ -20,8 +20,19 @@ set block [ord::get_db_block]
 set site_width 0.054
 set row_height 0.27
 
+# Macro pins meet the tracks only where the macro's origin lies a whole number of track
+# pitches from the die's; off them the router finds no way into any pin. M4 and M5 repeat
+# every 0.048 um, M6 every 0.064 um across its direction.
+set m4_track 0.048
+set m5_track 0.048
+set block_track_y 0.192
+proc on_tracks {value pitch} {
+  expr {floor($value / $pitch + 1e-6) * $pitch}
+}
+
 # CELL AREA
-# Counted as placed: every DFFHQN by the area of its SDFH twin, which the scan step puts in.
+# Counted as placed: every DFFHQN by the area of its SDFH twin, which the scan step puts in,
+# and a buffer on every port but the clocks, which placement puts in.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -34,6 +45,12 @@ foreach inst [$block getInsts] {
     set master [[ord::get_db] findMaster SDFHx${size}_ASAP7_75t_$vt]
   }
   set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+foreach bterm [$block getBTerms] {
+  if {![string match clk_* [$bterm getName]]} {
+    set cell_area [expr {$cell_area + [microns [$port_buffer getWidth]] * [microns [$port_buffer getHeight]]}]
+  }
 }
 
 # OUTLINE
@@ -85,7 +102,7 @@ if {$level eq "ulfh_lane"} {
   set pair_width [expr {2 * $ram_width + $macro_channel}]
   set middle_gap [expr {$core_right - $core_left - 2 * $pair_width}]
   set beside_band [expr {$core_top - $core_bottom - $ram_height}]
-  set band_bottom [expr {$core_bottom + round($beside_band * $band_low_share / $row_height) * $row_height}]
+  set band_bottom [on_tracks [expr {$core_bottom + round($beside_band * $band_low_share / $row_height) * $row_height}] $m4_track]
 
   set x $core_left
   foreach pair [list $map_banks $staging] {
@@ -100,7 +117,7 @@ if {$level eq "ulfh_lane"} {
   set descriptor_width [microns [[$descriptors getMaster] getWidth]]
   set descriptor_height [microns [[$descriptors getMaster] getHeight]]
   set x [expr {round(($die_width - $descriptor_width) / 2 / $site_width) * $site_width}]
-  set y [expr {$core_top - $descriptor_height - $descriptor_gap}]
+  set y [on_tracks [expr {$core_top - $descriptor_height - $descriptor_gap}] $m4_track]
   place_macro -macro_name [$descriptors getName] -location [list $x $y] -orientation R0 -exact
 } else {
   # Lanes follow the pass-through from west to east, on the lane pitch.
@@ -118,24 +135,17 @@ if {$level eq "ulfh_lane"} {
     set net [[$next findITerm dl_out\[0\]] getNet]
   }
   foreach lane $lanes {
-    set x [expr {$lane_west + $lane_pitch * [lsearch $lanes $lane]}]
-    place_macro -macro_name [$lane getName] -location [list $x $core_bottom] -orientation R0 -exact
+    set x [on_tracks [expr {$lane_west + $lane_pitch * [lsearch $lanes $lane]}] $m5_track]
+    set y [expr {[on_tracks [expr {$core_bottom - 1e-6}] $block_track_y] + $block_track_y}]
+    place_macro -macro_name [$lane getName] -location [list $x $y] -orientation R0 -exact
   }
 
   # The channels beside the lanes stay plain: only repair buffers may stand there.
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set edges [list [expr {round($core_left * $dbu)}]]
-  foreach lane $lanes {
-    lappend edges [[$lane getBBox] xMin] [[$lane getBBox] xMax]
-  }
-  lappend edges [expr {round($core_right * $dbu)}]
   set lane_top [[[lindex $lanes 0] getBBox] yMax]
-  foreach {left right} $edges {
-    if {$right > $left} {
-      set channel [odb::dbBlockage_create $block $left [expr {round($core_bottom * $dbu)}] $right $lane_top]
-      $channel setSoft
-    }
-  }
+  set band [odb::dbBlockage_create $block [expr {round($core_left * $dbu)}] [expr {round($core_bottom * $dbu)}] \
+    [expr {round($core_right * $dbu)}] $lane_top]
+  $band setSoft
 
   # The two class queues stand in pairs above the middle lanes, pins facing a shared
   # channel; the pending queue and the slice table stand in the west of the strip.
@@ -150,7 +160,7 @@ if {$level eq "ulfh_lane"} {
   }
   set queue_width [microns [[[lindex $queues 0] getMaster] getWidth]]
   set queue_height [microns [[[lindex $queues 0] getMaster] getHeight]]
-  set y [expr {$core_top - $queue_height - $strip_pin_rows}]
+  set y [on_tracks [expr {$core_top - $queue_height - $strip_pin_rows}] $m4_track]
   set x [expr {$queue_center - 2 * $queue_pair_pitch + ($queue_pair_pitch - 2 * $queue_width - $queue_channel) / 2}]
   foreach {west east} $queues {
     set x [expr {round($x / $site_width) * $site_width}]
@@ -161,7 +171,8 @@ if {$level eq "ulfh_lane"} {
   set x $ingress_macro_x
   foreach inst [concat $pending [instances_of fakeregfile_64x64]] {
     set height [microns [[$inst getMaster] getHeight]]
-    place_macro -macro_name [$inst getName] -location [list $x [expr {$core_top - $height - $strip_pin_rows}]] -orientation R0 -exact
+    set y [on_tracks [expr {$core_top - $height - $strip_pin_rows}] $m4_track]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
     set x [expr {$x + [microns [[$inst getMaster] getWidth]] + $ingress_macro_gap}]
   }
 }

@@ -4,19 +4,30 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 source flow/$level.vars.tcl
 
 # LIBRARIES
-# The slow corner unless a step asks for another; the block views of a lower level come
-# from its own build folder.
+# The slow corner unless a step asks for another; the clock tree and routing steps load
+# the slow and the fast one together. The block views of a lower level come from its own
+# build folder, one file a corner.
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
-foreach vt {R L SL} {
-  foreach group {INVBUF SIMPLE AO OA SEQ} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib*]
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
+set corner [lindex $corners 0]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach corner_name $corners {
+  set scene [expr {[llength $corners] > 1 ? [list -corner $corner_name] : {}}]
+  foreach vt {R L SL} {
+    foreach group {INVBUF SIMPLE AO OA SEQ} {
+      # The oldest release of each group, as sign-off reads; FF's SIMPLE RVT has a later one
+      # that lacks some arcs.
+      read_liberty {*}$scene [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner_name}_nldm_*.lib*]] 0]
+    }
   }
-}
-foreach macro $macro_masters {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
-foreach block [expr {[info exists block_masters] ? $block_masters : {}}] {
-  read_liberty $::env(BUILD_ROOT)/$block/${block}_$corner.lib
+  foreach macro $macro_masters {
+    read_liberty {*}$scene $platform/lib/NLDM/$macro.lib
+  }
+  foreach block [expr {[info exists block_masters] ? $block_masters : {}}] {
+    read_liberty {*}$scene $::env(BUILD_ROOT)/$block/${block}_$corner_name.lib
+  }
 }
 
 proc load_stage {name} {
@@ -47,4 +58,21 @@ proc instances_of {master} {
 
 proc microns {dbu} {
   expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}
+}
+
+# Setup and hold, worst and total, at each loaded corner, as one line a corner.
+proc report_corner_slacks {label} {
+  global corners build
+  set lines {}
+  foreach corner_name $corners {
+    set scene [expr {[llength $corners] > 1 ? [list -corner $corner_name] : {}}]
+    lappend lines [format "%s %s setup WNS %.1f TNS %.1f hold WNS %.1f TNS %.1f" $label $corner_name \
+      [worst_slack -max {*}$scene] [total_negative_slack -max {*}$scene] \
+      [worst_slack -min {*}$scene] [total_negative_slack -min {*}$scene]]
+  }
+  puts [join $lines \n]
+  file mkdir $build/reports
+  set out [open $build/reports/[string tolower $label]_corners.txt w]
+  puts $out [join $lines \n]
+  close $out
 }

@@ -84,7 +84,18 @@ if {$level eq "ulfh_lane"} {
   }
 
   # SOUTH
-  # The IQ ports of each lane stand under that lane.
+  # An IQ port that feeds a lane pin stands right under it, as the strip between the die
+  # edge and the lane has no room to cross over; the rest stand under their lane.
+  foreach bterm [$block getBTerms] {
+    if {![string match iq* [$bterm getName]]} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq "ulfh_lane"} {
+        set box [$iterm getBBox]
+        set x [expr {([microns [$box xMin]] + [microns [$box xMax]]) / 2}]
+        place_pin -pin_name [$bterm getName] -layer $pin_layer_vertical -location [list $x 0] -force_to_die_boundary
+      }
+    }
+  }
   foreach bterm [$block getBTerms] {
     if {![regexp {^iq(\d)_data\[0\]$} [$bterm getName] -> lane]} continue
     foreach iterm [[$bterm getNet] getITerms] {

@@ -9,6 +9,22 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* ICG*}
 global_placement -timing_driven -density $place_density -skip_io -skip_initial_place
 save_stage 7_global 1
 
+# PORT BUFFERS
+# Every port that switches meets a buffer first, so its load and drive stay the cell's.
+# An IQ port right under its lane pin keeps its bare wire: the lane buffers it inside, and
+# no row under a lane could take a buffer.
+if {$level eq "ulfh_top"} {
+  foreach bterm [$block getBTerms] {
+    if {![string match iq* [$bterm getName]]} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] in $block_masters} {
+        set_dont_touch [get_nets [[$bterm getNet] getName]]
+      }
+    }
+  }
+}
+buffer_ports
+
 # DESIGN RULES
 # Case analysis holds scan_en and test_mode in mission mode, so their nets are buffered
 # only when asked for.

@@ -15,7 +15,7 @@ set tap_distance 25.0
 # POWER GRID
 set rail_width 0.018
 set m5_width 0.12
-set m5_pitch 5.4
+set m5_pitch 2.7                     ;# half the M6 pitch: the rails reach a strap within 1.35 um
 set m5_offset 1.35
 set m6_width 0.288
 set m6_pitch 5.4
@@ -37,6 +37,20 @@ set scan_band 10.0                  ;# height of the serpentine bands that order
 set place_density 0.66
 set routing_layers M1-M6
 set clock_layers M4-M6
+
+# CLOCK TREE
+set macro_clock_pins {clk rclk wclk}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew 30.0
+set clock_max_sink_slew 35.0        ;# sign-off allows 60 ps at TT, and the macro pins come on after the tree
+set hold_margin 15.0                ;# sign-off reads hold inside a block a few ps worse than alone
+
+# ROUTING
+set route_setup_limit 40.0          ;# ps, 5 % of the period
+set route_setup_margin 30.0         ;# detailed routes read up to 80 ps slower than the global ones
+set route_time_limit 1200           ;# seconds; a route still short of clean then stops with its violations
+set fill_cells {DECAPx10_* DECAPx6_* DECAPx4_* DECAPx2_* DECAPx1_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # CHECKS
 set asynchronous_inputs {}

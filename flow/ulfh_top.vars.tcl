@@ -7,8 +7,10 @@ set die_width 400.0
 set die_height 200.0
 set core_margin 1.08
 set macro_halo 1.0
-set lane_west 4.0                   ;# leaves 8 um channels at the 100 um lane pitch
-set lane_pitch 100.0
+# The lane pitch is 2084 M5 tracks, 32 nm over two bump pitches, so that every lane's
+# pins stand on the top's tracks.
+set lane_west 3.984                 ;# leaves 8 um channels
+set lane_pitch 100.032
 set pending_pattern {u_ingress.*}    ;# the fakeregfile_128x64 of the pending queue; the rest are class queues
 set queue_center 200.0              ;# the egress stands over lanes 1 and 2
 set queue_pair_pitch 40.0
@@ -55,6 +57,20 @@ set scan_band 10.0
 set place_density 0.55
 set routing_layers M1-M7
 set clock_layers M4-M7
+
+# CLOCK TREE
+set macro_clock_pins {clk rclk wclk}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew 30.0
+set clock_max_sink_slew 35.0        ;# sign-off allows 60 ps at TT, and the macro pins come on after the tree
+set hold_margin 5.0                 ;# more than this fills the strip with hold buffers at global route
+
+# ROUTING
+set route_setup_limit 40.0          ;# ps, 5 % of the period
+set route_setup_margin 30.0         ;# detailed routes read up to 80 ps slower than the global ones
+set route_time_limit 1200           ;# seconds; a route still short of clean then stops with its violations
+set fill_cells {DECAPx10_* DECAPx6_* DECAPx4_* DECAPx2_* DECAPx1_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # CHECKS
 set asynchronous_inputs {rst_core_n rst_reg_n}   ;# bounded by set_max_delay, with no input delay

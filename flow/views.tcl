@@ -1,6 +1,9 @@
 source flow/open.tcl
 set timing_views 1
-load_stage 8_place
+set ::clock_tree_built 1
+load_stage final
+set_propagated_clock [all_clocks]
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
 # One corner a session: with several loaded, every view takes the slow clock-to-output.
 # With timing_views set, the lane's SDC gives its clock port no driving cell.

@@ -57,7 +57,7 @@ model = ["models/fakeram_256x128.v"]
 name = "fakeram7_64x28"
 model = ["models/fakeram7_64x28.v"]
 
-# The lane's views come from its placed database until it is routed.
+# The lane as a hardened block, by the views of its routed database.
 [[macro]]
 name = "ulfh_lane"
 lef = "build/ulfh_lane/ulfh_lane.lef"
