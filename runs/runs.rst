@@ -3,7 +3,8 @@ Runs
 
 One row per level and run. Timing is at the slow corner (SS, 0.63 V, 100 C)
 with 5% OCV, a 10% derate on the macros and 25 ps of setup uncertainty. Up to
-run 3 the clocks are ideal, so hold is not judged. Cell area is the placed
+run 5 the clocks are ideal, so hold is not judged. Run 6's lane figures are
+the sign-off's, its top figures the flow's own extraction. Cell area is the placed
 design area without macros. The flow scripts of runs 1 and 2 were the ones
 first committed in ``37e13d4``.
 
@@ -110,6 +111,29 @@ first committed in ``37e13d4``.
      - not run
      - 43,354 / 49,686
      - this table
+
+   * - 6
+     - ``0514289``
+     - ``ulfh_lane``
+     - routed, sign-off
+     - +13.9
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0
+     - 14,345 / 16,218
+     - ``005-back-end.rst``
+   * - 6
+     - ``0514289``
+     - ``ulfh_top``
+     - detailed route, not clean
+     - -12.1
+     - -0.093
+     - +1.0 (FF)
+     - 0
+     - 198,239
+     - 43,340 / 50,091 and 8,460 hold buffers
+     - ``005-back-end.rst``
 
 Run 5 is the placement of the commit that the README's figures come from. The
 top lost 16 ps against run 3 with a one-line change in the timing unit, which
