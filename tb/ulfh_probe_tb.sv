@@ -325,7 +325,7 @@ module ulfh_probe_tb;
     max_prb = prbs > 64 ? 64 : (prbs < 1 ? 1 : prbs);
   endtask
 
-  // TRAFFIC HELPERS
+  // TRAFFIC TASKS
   int cp_pushed;
 
   task automatic send_cp(cp_frame frame);
