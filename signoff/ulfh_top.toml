@@ -73,3 +73,73 @@ reason = "the layout swaps the flops for scan flops, stitches the top's four cha
 [power]
 sources.VDD = [["M9", 19.580, 25.000], ["M9", 24.580, 25.000], ["M9", 29.580, 25.000], ["M9", 19.580, 125.000], ["M9", 24.580, 125.000], ["M9", 29.580, 125.000], ["M9", 69.580, 75.000], ["M9", 74.580, 75.000], ["M9", 79.580, 75.000], ["M9", 69.580, 175.000], ["M9", 74.580, 175.000], ["M9", 79.580, 175.000], ["M9", 119.580, 25.000], ["M9", 124.580, 25.000], ["M9", 129.580, 25.000], ["M9", 119.580, 125.000], ["M9", 124.580, 125.000], ["M9", 129.580, 125.000], ["M9", 169.580, 75.000], ["M9", 174.580, 75.000], ["M9", 179.580, 75.000], ["M9", 169.580, 175.000], ["M9", 174.580, 175.000], ["M9", 179.580, 175.000], ["M9", 219.580, 25.000], ["M9", 224.580, 25.000], ["M9", 229.580, 25.000], ["M9", 219.580, 125.000], ["M9", 224.580, 125.000], ["M9", 229.580, 125.000], ["M9", 269.580, 75.000], ["M9", 274.580, 75.000], ["M9", 279.580, 75.000], ["M9", 269.580, 175.000], ["M9", 274.580, 175.000], ["M9", 279.580, 175.000], ["M9", 319.580, 25.000], ["M9", 324.580, 25.000], ["M9", 329.580, 25.000], ["M9", 319.580, 125.000], ["M9", 324.580, 125.000], ["M9", 329.580, 125.000], ["M9", 369.580, 75.000], ["M9", 374.580, 75.000], ["M9", 379.580, 75.000], ["M9", 369.580, 175.000], ["M9", 374.580, 175.000], ["M9", 379.580, 175.000]]
 sources.VSS = [["M9", 22.080, 75.000], ["M9", 27.080, 75.000], ["M9", 32.080, 75.000], ["M9", 22.080, 175.000], ["M9", 27.080, 175.000], ["M9", 32.080, 175.000], ["M9", 72.080, 25.000], ["M9", 77.080, 25.000], ["M9", 82.080, 25.000], ["M9", 72.080, 125.000], ["M9", 77.080, 125.000], ["M9", 82.080, 125.000], ["M9", 122.080, 75.000], ["M9", 127.080, 75.000], ["M9", 132.080, 75.000], ["M9", 122.080, 175.000], ["M9", 127.080, 175.000], ["M9", 132.080, 175.000], ["M9", 172.080, 25.000], ["M9", 177.080, 25.000], ["M9", 182.080, 25.000], ["M9", 172.080, 125.000], ["M9", 177.080, 125.000], ["M9", 182.080, 125.000], ["M9", 222.080, 75.000], ["M9", 227.080, 75.000], ["M9", 232.080, 75.000], ["M9", 222.080, 175.000], ["M9", 227.080, 175.000], ["M9", 232.080, 175.000], ["M9", 272.080, 25.000], ["M9", 277.080, 25.000], ["M9", 282.080, 25.000], ["M9", 272.080, 125.000], ["M9", 277.080, 125.000], ["M9", 282.080, 125.000], ["M9", 322.080, 75.000], ["M9", 327.080, 75.000], ["M9", 332.080, 75.000], ["M9", 322.080, 175.000], ["M9", 327.080, 175.000], ["M9", 332.080, 175.000], ["M9", 372.080, 25.000], ["M9", 377.080, 25.000], ["M9", 382.080, 25.000], ["M9", 372.080, 125.000], ["M9", 377.080, 125.000], ["M9", 382.080, 125.000]]
+
+# COVERAGE
+# DEFENSIVE DEFAULTS
+[[coverage.exclude]]
+module = "ulfh_core_regs"
+text = ["default: begin"]
+reason = "the access state has five codes in three bits and only those five are ever assigned"
+
+[[coverage.exclude]]
+module = "ulfh_reg_bridge"
+text = ["default: begin"]
+reason = "the bridge state has three codes in two bits and only those three are ever assigned"
+
+[[coverage.exclude]]
+module = "ulfh_map_expander"
+text = ["default: phase <= RUN;"]
+reason = "the slot phase has six codes in three bits and only those six are ever assigned"
+
+[[coverage.exclude]]
+module = "ulfh_pending_queue"
+text = ["default: state <= IDLE;"]
+reason = "the scan state has seven codes in three bits and only those seven are ever assigned"
+
+[[coverage.exclude]]
+module = "ulfh_lane_status"
+text = ["default: selected = 32'd0;"]
+reason = "the core registers select a lane counter only for offsets 0 to 4, so selects 5 to 7 never reach the lane"
+
+# CONFIGURATION LIMITS
+[[coverage.exclude]]
+module = "ulfh_lane_input"
+text = ["assign prb_limit = (max_prb > 7'd64)"]
+reason = "CTRL stores a max_prb write above 64 as 64, so the lane never receives more than 64"
+
+# MBIST FAIL PATH
+[[coverage.exclude]]
+module = "ulfh_mbist_march"
+text = ["if (|group_mismatch) begin"]
+reason = "a read mismatch needs a defective memory; the memory models are fault-free"
+
+# SCAN ONLY
+[[coverage.exclude]]
+module = "ulfh_reset_gen"
+text = ["= test_mode ?"]
+reason = "test_mode is 1 only in scan, where the resets come straight from their ports; functional runs hold it at 0"
+
+[[coverage.exclude]]
+module = "ulfh_reset_stage"
+text = ["assign rst_n = test_mode ?"]
+reason = "test_mode is 1 only in scan, where the reset comes straight from its port; functional runs hold it at 0"
+
+[[coverage.exclude]]
+module = "ulfh_pending_queue"
+text = ["else if (state == LOAD)"]
+reason = "the held entry's clock gate opens only in reset or LOAD unless test_mode forces it open, so the hold arm is reached only in scan"
+
+[[coverage.exclude]]
+module = "ulfh_immediate_list"
+text = ["else if (push && (write_ptr == i[PW-1:0]))"]
+reason = "each entry's clock gate opens only in reset or on a push to that entry unless test_mode forces it open, so the hold arm is reached only in scan"
+
+[[coverage.exclude]]
+module = "ulfh_map_expander"
+text = ["end else if (request_lanes[lane]) begin"]
+reason = "the request register's clock gate opens only in reset or on a request unless test_mode forces it open, so the hold arm is reached only in scan"
+
+[[coverage.exclude]]
+module = "ulfh_slice_table"
+text = ["else if (granted != 3'b000)"]
+reason = "the read data's clock gate opens only in reset or after a grant unless test_mode forces it open, so the hold arm is reached only in scan"
