@@ -25,7 +25,7 @@ ulfh_top_CLOCKS := clk_core clk_reg
 
 FLOW_COMMON := flow/open.tcl
 LANE_VIEWS := $(BUILD)/$(LANE)/$(LANE).lef $(foreach corner,SS TT FF,$(BUILD)/$(LANE)/$(LANE)_$(corner).lib)
-STAGES := floorplan scan pdn pins stitch place cts route
+STAGES := floorplan scan pdn pins stitch place cts route eco
 
 .PHONY: all place final signoff synth-lane synth-top lane-views ci-flow check-floorplan check-floorplan-case \
   test model-test signoff-ci lane-gds top-gds lane-final top-final \
@@ -65,7 +65,7 @@ $(BUILD)/$(1)/$(5).sum: FORCE $(BUILD)/$(1)/$(4) flow/$(3) $(FLOW_COMMON) flow/$
 
 $(BUILD)/$(1)/$(5).odb: $(BUILD)/$(1)/$(5).sum
 	$$(call layout,$(1),flow/$(3),$(BUILD)/$(1)/$(5).log,$(6))
-	@grep -h -E '^(FLOORPLAN|SCAN|PLACE|TREE|CTS|GROUTE|ROUTE)' $(BUILD)/$(1)/$(5).log || true
+	@grep -h -E '^(FLOORPLAN|SCAN|PINS|PLACE|TREE|CTS|GROUTE|ROUTE|ECO)' $(BUILD)/$(1)/$(5).log || true
 
 $(if $(filter $(LANE),$(1)),lane,top)-$(2): $(BUILD)/$(1)/$(5).odb
 endef
@@ -78,7 +78,8 @@ $(call layout_stage,$(1),pins,pins.tcl,4_pdn.odb,5_pins)
 $(call layout_stage,$(1),stitch,scan.tcl,5_pins.odb,6_stitch,SCAN_STEP=stitch)
 $(call layout_stage,$(1),place,place.tcl,6_stitch.odb,8_place)
 $(call layout_stage,$(1),cts,cts.tcl,8_place.odb,9_cts,CORNERS="SS FF")
-$(call layout_stage,$(1),route,route.tcl,9_cts.odb,final,CORNERS="SS FF")
+$(call layout_stage,$(1),route,route.tcl,9_cts.odb,11_route,CORNERS="SS FF")
+$(call layout_stage,$(1),eco,eco.tcl,11_route.odb,final,CORNERS="SS FF")
 endef
 
 $(eval $(call level_stages,$(LANE)))
@@ -148,7 +149,28 @@ lane-checks: $(BUILD)/$(LANE)/check.log
 lane-equivalence: $(BUILD)/$(LANE)/8_place.v
 	$(call equivalence,$(LANE),$<,$(LANE_RTL),$(ulfh_lane_MACROS),$(ulfh_lane_BOXES),$(ulfh_lane_CLOCKS))
 
-ci-flow: lane-checks lane-equivalence check-floorplan check-floorplan-case
+ci-flow: lane-checks lane-equivalence check-floorplan check-floorplan-case check-power-sources check-power-sources-case
+
+# POWER SOURCES
+# Sign-off feeds the top at the bumps and the lane at the top's M7 landings; the points
+# in both configurations are generated from the grid settings and the lane's layout.
+POWER_SOURCES = $(PYTHON) flow/power_sources.py --top_vars flow/$(TOP).vars.tcl
+.PHONY: power-sources check-power-sources check-power-sources-case
+
+power-sources: $(BUILD)/$(LANE)/8_place.def
+	$(POWER_SOURCES) --toml signoff/$(TOP).toml --write
+	$(POWER_SOURCES) --toml signoff/$(LANE).toml --lane_def $< --write
+
+check-power-sources: $(BUILD)/$(LANE)/8_place.def
+	$(POWER_SOURCES) --toml signoff/$(TOP).toml
+	$(POWER_SOURCES) --toml signoff/$(LANE).toml --lane_def $<
+
+check-power-sources-case:
+	@if $(POWER_SOURCES) --toml tests/cases/power_sources_bad/$(TOP).toml > /dev/null 2>&1; then \
+	  echo "the bad power sources case passed"; exit 1; \
+	else \
+	  echo "the bad power sources case fails, as it must"; \
+	fi
 
 # SIGN-OFF
 # Every level in full, the lane first, as the top's levels check reads the lane's run.

@@ -221,7 +221,7 @@ def main():
     signal_pins = [name for name in pins if name not in ("VDD", "VSS")]
     expected = {}
     for name in signal_pins:
-        if re.match(r"iq\d?_", name):
+        if re.match(r"iq\d?_", name) or (arguments.level == "ulfh_top" and name == "rst_core_n"):
             expected[name] = "south"
         elif re.match(r"(dl_in|dl_west)\[", name):
             expected[name] = "west"

@@ -6,9 +6,9 @@ set_routing_layers -signal $routing_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* ICG*}
 
 # MACRO CLOCK PINS
-# The tree builder gives macros a tree of their own, clocked well before the flops, which
-# costs hold buffers at every macro input. Each macro clock pin comes off its net here and
-# goes back on the leaf net of the nearest register that shared that net.
+# The tree builder gives macros and blocks one tree of their own, whose arrival strays
+# far from the registers'. Each macro clock pin comes off its net here and goes back on
+# after the tree is built.
 set hung_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $macro_masters} continue
@@ -33,25 +33,96 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -no_inverters \
   -max_skew $clock_max_skew -max_sink_slew $clock_max_sink_slew
 
-proc distance {iterm other} {
-  set box [$iterm getBBox]
-  set other_box [$other getBBox]
-  expr {abs([$box xCenter] - [$other_box xCenter]) + abs([$box yCenter] - [$other_box yCenter])}
+# MACRO CLOCK PINS, BACK ON
+# A macro's clock comes macro_clock_lead ps ahead of the registers' mean, so that its
+# 50 ps hold at the inputs is met without a chain of hold buffers: each pin goes on the
+# nearest net of the tree whose driver switches in that window.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc clock_arrival {pin} {
+  get_property [get_pins $pin] arrival_max_rise
 }
 
-foreach pair $hung_pins {
-  lassign $pair iterm registers
-  set nearest [lindex $registers 0]
-  foreach register $registers {
-    if {[distance $iterm $register] < [distance $iterm $nearest]} {
-      set nearest $register
+set registers 0
+set arrival_sum 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+  set arrival_sum [expr {$arrival_sum + [clock_arrival [$inst getName]/CLK]}]
+  incr registers
+}
+set register_arrival [expr {$arrival_sum / $registers}]
+
+set tree_nets {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend tree_nets [list [$iterm getNet] [clock_arrival [$inst getName]/[[$iterm getMTerm] getName]]]
     }
   }
-  $iterm connect [$nearest getNet]
 }
 
-# The hung pins lengthen their leaf nets; far ones get a buffer of their own.
+proc distance_to_net {iterm net} {
+  set box [$iterm getBBox]
+  set best 1e12
+  foreach other [$net getITerms] {
+    set other_box [$other getBBox]
+    set best [expr {min($best, abs([$box xCenter] - [$other_box xCenter]) + abs([$box yCenter] - [$other_box yCenter]))}]
+  }
+  return $best
+}
+
+# Each macro gets a buffer of its own beside its clock pins, fed from a tree net that no
+# other macro takes, so that no tree net carries the load of several macros.
+set target [expr {$register_arrival - $macro_clock_lead - $macro_buffer_delay}]
+set macro_pins [dict create]
+foreach pair $hung_pins {
+  set iterm [lindex $pair 0]
+  dict lappend macro_pins [[$iterm getInst] getName] $iterm
+}
+set taken {}
+set serial 0
+dict for {macro iterms} $macro_pins {
+  set chosen ""
+  set chosen_distance 1e12
+  foreach candidate $tree_nets {
+    lassign $candidate net arrival
+    if {$arrival > $target || $arrival < $target - $macro_clock_window || [$net getName] in $taken} continue
+    set distance [distance_to_net [lindex $iterms 0] $net]
+    if {$distance < $chosen_distance} {
+      set chosen $net
+      set chosen_distance $distance
+    }
+  }
+  if {$chosen eq ""} {
+    puts "CTS no tree net within the window for $macro"
+    exit 1
+  }
+  lappend taken [$chosen getName]
+  set box [[lindex $iterms 0] getBBox]
+  foreach iterm $iterms {
+    $iterm connect $chosen
+  }
+  insert_buffer -buffer_cell $macro_clock_buffer -net [$chosen getName] \
+    -load_pins [lmap iterm $iterms { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }] \
+    -location [list [microns [$box xCenter]] [microns [$box yCenter]]] \
+    -buffer_name clkmacro_$serial -net_name clkmacro_net_$serial
+  incr serial
+  puts [format "CTS %s on %s, %.1f um away" $macro [$chosen getName] [microns $chosen_distance]]
+}
+
+# The hung pins lengthen their nets; far ones get a buffer of their own.
 repair_clock_nets
+estimate_parasitics -placement
+foreach pair $hung_pins {
+  set iterm [lindex $pair 0]
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  puts [format "CTS %s clock at %.1f ps, registers at %.1f ps" $name [clock_arrival $name] $register_arrival]
+}
 
 # PORT BUDGETS
 # With the tree built, the SDC ties port delays to the registers' mean clock arrival.

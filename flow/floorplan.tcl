@@ -134,8 +134,10 @@ if {$level eq "ulfh_lane"} {
     lappend lanes $next
     set net [[$next findITerm dl_out\[0\]] getNet]
   }
+  # The lane pitch is kept exact for the M7 landings; the lanes' wide pins take up the
+  # offset of the M5 tracks.
   foreach lane $lanes {
-    set x [on_tracks [expr {$lane_west + $lane_pitch * [lsearch $lanes $lane]}] $m5_track]
+    set x [expr {$lane_west + $lane_pitch * [lsearch $lanes $lane]}]
     set y [expr {[on_tracks [expr {$core_bottom - 1e-6}] $block_track_y] + $block_track_y}]
     place_macro -macro_name [$lane getName] -location [list $x $y] -orientation R0 -exact
   }
@@ -146,6 +148,11 @@ if {$level eq "ulfh_lane"} {
   set band [odb::dbBlockage_create $block [expr {round($core_left * $dbu)}] [expr {round($core_bottom * $dbu)}] \
     [expr {round($core_right * $dbu)}] $lane_top]
   $band setSoft
+
+  # Nothing stands in the rows right above the lanes, where their north pins turn into
+  # the strip: a row of buffers there left the router hundreds of thousands of shorts.
+  odb::dbBlockage_create $block [expr {round($core_left * $dbu)}] $lane_top \
+    [expr {round($core_right * $dbu)}] [expr {$lane_top + round($lane_pin_clearance * $dbu)}]
 
   # The two class queues stand in pairs above the middle lanes, pins facing a shared
   # channel; the pending queue and the slice table stand in the west of the strip.

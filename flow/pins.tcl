@@ -112,9 +112,59 @@ if {$level eq "ulfh_lane"} {
   foreach {patterns span} $north_regions {
     set_io_pin_constraint -pin_names [ports_matching $patterns] -region top:[join $span -]
   }
-  set_io_pin_constraint -pin_names [ports_matching {clk_* rst_* scan_* test_mode}] -region top:*
+  set_io_pin_constraint -pin_names rst_core_n -region bottom:[join $reset_region -]
+  set_io_pin_constraint -pin_names [ports_matching {clk_* rst_reg_n scan_* test_mode}] -region top:*
 }
 
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+if {$level eq "ulfh_lane"} {
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 3 -min_distance_in_tracks
+} else {
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+}
+
+# WIDE LANE PINS
+# At a 100 um lane pitch the top's M5 tracks fall 0, 16 or 32 nm off the lane's own,
+# so each vertical pin is widened by 32 nm, away from the nearest strap, to hold a top
+# track whatever the lane's place in the row.
+if {$level eq "ulfh_lane"} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set widening [expr {round(0.032 * $dbu)}]
+  set pin_layer [[ord::get_db_tech] findLayer $pin_layer_vertical]
+  set straps {}
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [$box getTechLayer] eq $pin_layer} {
+          lappend straps [list [$box xMin] [$box xMax]]
+        }
+      }
+    }
+  }
+  set widened 0
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set boxes [$bpin getBoxes]
+      if {[llength $boxes] != 1 || [[lindex $boxes 0] getTechLayer] ne $pin_layer} continue
+      set box [lindex $boxes 0]
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+      set east_room 1e9
+      set west_room 1e9
+      foreach strap $straps {
+        lassign $strap s0 s1
+        if {$s0 >= $x1} { set east_room [expr {min($east_room, $s0 - $x1)}] }
+        if {$s1 <= $x0} { set west_room [expr {min($west_room, $x0 - $s1)}] }
+      }
+      if {$east_room >= $west_room} {
+        set x1 [expr {$x1 + $widening}]
+      } else {
+        set x0 [expr {$x0 - $widening}]
+      }
+      odb::dbBox_destroy $box
+      odb::dbBox_create $bpin $pin_layer $x0 $y0 $x1 $y1
+      incr widened
+    }
+  }
+  puts "PINS $widened vertical pins widened to [format %.3f [microns [expr {$x1 - $x0}]]] um"
+}
 
 save_stage 5_pins

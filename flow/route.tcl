@@ -26,6 +26,8 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_corner_slacks GROUTE_REPAIRED
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/groute_paths.txt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 >> $reports/groute_paths.txt
 save_stage 10_groute
 
 # A clock missed by far at global route is not routed in detail: that only spends hours.
@@ -37,21 +39,12 @@ if {[worst_slack -max] < -$route_setup_limit} {
 # DETAILED ROUTE
 detailed_route -output_drc $reports/route_drc.rpt -droute_time_limit $route_time_limit -verbose 1
 
-# FILL
-filler_placement $fill_cells
-global_connect
-check_placement
-
-# Database and DEF go out before extraction, which drops the router's patches.
-save_stage final 1
-write_verilog $build/final.v
+# Fill and the last repairs follow in the ECO stage, on these parasitics.
+save_stage 11_route
 
 # REPORTS
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/11_route.spef
 report_corner_slacks ROUTE
-report_clock_skew > $reports/route_skew.txt
-report_clock_skew -hold >> $reports/route_skew.txt
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/route_paths.txt
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 >> $reports/route_paths.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_limits.txt
-report_design_area

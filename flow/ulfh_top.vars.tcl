@@ -4,13 +4,12 @@ set block_masters {ulfh_lane}
 
 # FLOORPLAN
 set die_width 400.0
-set die_height 200.0
+set die_height 250.0                 ;# the strip above the lanes did not route at 200
 set core_margin 1.08
 set macro_halo 1.0
-# The lane pitch is 2084 M5 tracks, 32 nm over two bump pitches, so that every lane's
-# pins stand on the top's tracks.
-set lane_west 3.984                 ;# leaves 8 um channels
-set lane_pitch 100.032
+set lane_west 3.984                 ;# on an M5 track, leaves 8 um channels
+set lane_pitch 100.0
+set lane_pin_clearance 4.0         ;# um of the strip above the lanes kept free of cells
 set pending_pattern {u_ingress.*}    ;# the fakeregfile_128x64 of the pending queue; the rest are class queues
 set queue_center 200.0              ;# the egress stands over lanes 1 and 2
 set queue_pair_pitch 40.0
@@ -47,6 +46,7 @@ set north_regions {
   {up_*} {100 300}
   {reg_*} {300 380}
 }
+set reset_region {197 203}           ;# rst_core_n in the channel between the middle lanes, under its synchronizer
 
 # SCAN
 set scan_chains {{clk_core 16} {clk_core 17} {clk_core 18} {clk_reg 19}}   ;# clock and scan port of each chain
@@ -64,12 +64,17 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew 30.0
 set clock_max_sink_slew 35.0        ;# sign-off allows 60 ps at TT, and the macro pins come on after the tree
+set macro_clock_lead 40.0          ;# ps ahead of the registers' mean arrival at SS
+set macro_clock_window 40.0        ;# ps of tree arrivals that a macro pin may take
+set macro_clock_buffer BUFx8_ASAP7_75t_L
+set macro_buffer_delay 30.0        ;# ps at SS, the macro buffer's own delay
 set hold_margin 5.0                 ;# more than this fills the strip with hold buffers at global route
 
 # ROUTING
 set route_setup_limit 40.0          ;# ps, 5 % of the period
 set route_setup_margin 30.0         ;# detailed routes read up to 80 ps slower than the global ones
 set route_time_limit 1200           ;# seconds; a route still short of clean then stops with its violations
+set eco_setup_margin 20.0           ;# ps; the flow's extraction reads up to 30 ps under sign-off's
 set fill_cells {DECAPx10_* DECAPx6_* DECAPx4_* DECAPx2_* DECAPx1_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # CHECKS

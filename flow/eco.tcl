@@ -1,0 +1,79 @@
+source flow/open.tcl
+set ::clock_tree_built 1
+load_stage 11_route
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set reports $build/reports
+
+set_routing_layers -signal $routing_layers -clock $clock_layers
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* ICG*}
+
+# ROUTED PARASITICS
+foreach corner_name $corners {
+  read_spef -corner $corner_name $build/11_route.spef
+}
+report_corner_slacks ECO_BEFORE
+
+# REPAIR
+# Only new and resized cells may move: the rest stay locked through legalisation, so
+# that the routes of untouched nets stand.
+set placed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set placed [$inst getName] [list [$inst getMaster] [$inst getLocation]]
+  }
+}
+global_route -start_incremental
+repair_timing -setup -skip_last_gasp -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+foreach inst [$block getInsts] {
+  if {[dict exists $placed [$inst getName]] && [lindex [dict get $placed [$inst getName]] 0] eq [$inst getMaster]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# The nets of every new, resized or moved cell lose their wires and are routed anew.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name] && [dict get $placed $name] eq [list [$inst getMaster] [$inst getLocation]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ECO [dict size $touched] nets routed anew"
+global_route -end_incremental
+detailed_route -output_drc $reports/eco_drc.rpt -droute_time_limit $route_time_limit -verbose 1
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# Database and DEF go out before extraction, which drops the router's patches.
+save_stage final 1
+write_verilog $build/final.v
+
+# REPORTS
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_corner_slacks ECO
+report_clock_skew > $reports/eco_skew.txt
+report_clock_skew -hold >> $reports/eco_skew.txt
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/eco_paths.txt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 >> $reports/eco_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_limits.txt
+report_design_area
