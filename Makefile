@@ -156,6 +156,43 @@ signoff: final
 	signoff run signoff/$(LANE).toml --out $(BUILD)/signoff/$(LANE)
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP)
 
+# FLAT TIMING
+# Both levels' routed netlists and parasitics from their sign-off runs, the lanes through
+# their own gates and clock tree, one session a mode and corner. Every session prints its
+# FLAT line, and the target fails if any of them is not a pass.
+FLAT_LANE_RUN ?= $(BUILD)/signoff/$(LANE)
+FLAT_TOP_RUN ?= $(BUILD)/signoff/$(TOP)
+FLAT_DIR := $(BUILD)/flat_timing
+FLAT_CASE := $(FLAT_DIR)/case
+
+# $(call flat_timing,MODE,CORNER,LANE RUN,FOLDER)
+flat_timing = $(call layout,$(4),flow/flat_timing.tcl,$(BUILD)/$(4)/$(1).$(2).log, \
+  MODE=$(1) CORNER=$(2) LANE_RUN=$(3) TOP_RUN=$(FLAT_TOP_RUN))
+
+.PHONY: flat-timing flat-timing-case
+
+flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@status=0; for mode in func shift mbist; do for corner in SS TT FF; do \
+	  $(call flat_timing,$$mode,$$corner,$(FLAT_LANE_RUN),flat_timing) || status=1; \
+	  grep -h '^FLAT' $(FLAT_DIR)/$$mode.$$corner.log || echo "FLAT $$mode $$corner FAIL no verdict"; \
+	  grep -q "^FLAT $$mode $$corner PASS" $(FLAT_DIR)/$$mode.$$corner.log || status=1; \
+	  $(call unmatched_constraints,$(FLAT_DIR)/$$mode.$$corner.log) || { status=1; echo "FLAT $$mode $$corner FAIL constraints name objects that do not exist"; }; \
+	done; done; exit $$status
+
+# A lane SPEF cut off after two nets must fail on the nets left without parasitics.
+flat-timing-case:
+	@mkdir -p $(FLAT_CASE)/$(LANE)/layout $(FLAT_CASE)/$(LANE)/parasitics
+	@ln -sf $(abspath $(FLAT_LANE_RUN))/layout/final.v $(FLAT_CASE)/$(LANE)/layout/final.v
+	@cp tests/cases/flat_timing_bad/$(LANE).spef $(FLAT_CASE)/$(LANE)/parasitics/SS.spef
+	@if $(call flat_timing,func,SS,$(FLAT_CASE)/$(LANE),flat_timing/case); then \
+	  echo "cut lane SPEF: passed, but it must fail"; exit 1; \
+	elif ! grep -q '^FLAT func SS FAIL.*parasitics' $(FLAT_CASE)/func.SS.log; then \
+	  echo "cut lane SPEF: stopped without a verdict on parasitics"; tail -n 5 $(FLAT_CASE)/func.SS.log; exit 1; \
+	else \
+	  echo "cut lane SPEF: fails as it must"; grep -h '^FLAT' $(FLAT_CASE)/func.SS.log | sed 's/^/  /'; \
+	fi
+
 # TEST
 # What CI runs at every landing: the model's tests, the bench and its mutants, the lane
 # through placement with its checks and equivalence, the reset and scan checks with their
