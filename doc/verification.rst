@@ -193,6 +193,67 @@ Simulations beside the bench
   and neither may the lanes' ``lp_valid``, ``lp_head_valid`` and
   ``mw_credit``.
 
+Flat timing across the levels
+-----------------------------
+
+The top's sign-off times each lane by its Liberty view, so it leaves out the
+paths inside the lanes and cannot show how the top's clock tree meets the
+lanes' own. We therefore also time the chip flat (``make flat-timing``). Each
+session links ``ulfh_top`` from the routed netlists of both sign-off runs, with
+the lane as a module, reads the top's SPEF and the lane's SPEF once for each
+of ``u_lane0`` to ``u_lane3`` (``read_spef -path``), and applies the top's
+constraints of one mode with propagated clocks. The runs are taken from
+``build/signoff/ulfh_top`` and ``build/signoff/ulfh_lane`` unless
+``FLAT_TOP_RUN`` or ``FLAT_LANE_RUN`` names other folders.
+
+There is one session for each mode (func, shift, mbist) and corner (SS, TT,
+FF), because with several corners in one session the generated clocks and
+views mix their delays. In mbist the lanes' own ``test_run`` register is held
+as the lane's MBIST constraints hold it, since a case value stops at the top's
+``bist_mode`` register.
+
+A session fails when:
+
+- setup slack is negative at SS or TT, or hold slack at FF or SS (setup at FF
+  and hold at TT are reported only),
+- more than one driver in a thousand has no parasitics (163 of the 163,165
+  drivers). A complete set leaves 53 unannotated, all of them unloaded adder
+  outputs,
+- a file is missing, the netlists do not link, a SPEF or SDC cannot be read,
+  or a constraint names nothing.
+
+Each session prints a ``FLAT`` line with its verdict, the worst and total
+negative slack, the worst slack of the paths through lane pins and the count of
+unannotated drivers. The target fails if any line is not a pass. Reports go to
+``build/flat_timing``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``MODE.CORNER.log``
+     - The session's log, ending with its ``FLAT`` line
+   * - ``MODE/CORNER/setup.rpt``, ``hold.rpt``
+     - The 20 worst paths of each path group, with the clock paths expanded
+   * - ``MODE/CORNER/crossings.rpt``
+     - The reference registers of the port budgets, the clock arrival at each
+       lane's ``clk_core`` pin, and for each kind of crossing (top to lane,
+       lane to top, lane to lane, port to lane, lane to port) the number of
+       endpoints, how many fail, and the ten worst with their launch and
+       capture latencies
+   * - ``MODE/CORNER/parasitics.rpt``
+     - The drivers without parasitics
+
+Note that with the lanes flat, the port budgets count from the mean clock
+arrival over every register, the lanes' included, so their reference register
+can lie in a lane. Port paths can then differ from the top's sign-off by the
+shift of that mean.
+
+``make flat-timing-case`` times func at SS with a lane SPEF cut off after two
+nets (``tests/cases/flat_timing_bad``). It must fail on the count of drivers
+without parasitics.
+
 What is not covered
 -------------------
 
