@@ -79,6 +79,23 @@ module ulfh_iq_driver
             @(posedge clk);
         end
       end
+
+      // A whole stream-symbol of symbol 13 counts towards its bank's idle report.
+      if (!iq_abort[LANE] && job.symbol == 13)
+        model::symbol13_taken(LANE, job.slot % 2, job.stream);
+
+      // Stray beats follow without iq_first.
+      for (int b = 0; b < job.stray && !iq_abort[LANE]; b++) begin
+        @(negedge clk);
+        data = job.beats[b];
+        valid = 1'b1;
+        first = 1'b0;
+        @(posedge clk);
+        while (ready !== 1'b1 && !iq_abort[LANE])
+          @(posedge clk);
+        if (!iq_abort[LANE] && !job.uncounted)
+          iq_beats[LANE]++;
+      end
       @(negedge clk);
       valid = 1'b0;
       first = 1'b0;

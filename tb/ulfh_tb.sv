@@ -506,10 +506,11 @@ module ulfh_tb;
   endfunction
 
   task automatic queue_iq(int lane, int stream, int symbol, int slot, int start_tick,
-                          int kind = JOB_NORMAL, bit full_scale = 1'b0);
+                          int kind = JOB_NORMAL, bit full_scale = 1'b0, int stray = 0);
     iq_job job;
     job = model::make_job(lane, stream, symbol, slot, full_scale);
     job.start_tick = start_tick;
+    job.stray = stray;
     model::queue_job(job, kind);
   endtask
 
@@ -883,6 +884,21 @@ module ulfh_tb;
     prb_cycles = real'(jobs[2].first_cycle - jobs[0].first_cycle) / real'(2 * PRBS);
     $display("FIGURE prb_cycles %0.2f", prb_cycles);
     drain(5000);
+
+    // Idle report
+    // Lanes 0 and 1 end symbol 13 of the next slot on all 32 streams, so only carrier 1
+    // times out at symbol 2 after it. The strobes wait for the 64 stream-symbols, which do
+    // not fit one symbol period. Stray beats on lane 0 then count as dropped.
+    wait_tick(first + 2, 13);
+    timing_run = 1'b0;
+    for (int s = 0; s < 32; s++)
+      for (int l = 0; l < 2; l++)
+        queue_iq(l, s, 13, first + 2, tick_now(), JOB_NORMAL, 1'b0, (l == 0 && s == 31) ? 4 : 0);
+    wait_jobs_done();
+    model::check(model::carrier_idle(0, (first + 2) % 2) && !model::carrier_idle(1, (first + 2) % 2),
+                 "idle report stimulus incomplete");
+    timing_run = 1'b1;
+    wait_tick(first + 3, 3);
     check_counters();
     check_lane_counters();
   endtask
@@ -1331,13 +1347,14 @@ module ulfh_tb;
     options.pending = 1'b0;
     run_slot(first + 3, options);
 
-    // With enable 0 the block takes and ignores both inputs without counting.
+    // With enable 0 the block takes and ignores both inputs without counting, stray beats
+    // on lane 0 included.
     wait_jobs_done();
     wait_tick(first + 4, 1);
     write_ctrl(1'b0, 1'b1, 52);
     send_coming(first + 5, 2, 10);
     for (int l = 0; l < LANES; l++)
-      queue_iq(l, 7, 0, first + 4, tick_now(), JOB_IGNORED);
+      queue_iq(l, 7, 0, first + 4, tick_now(), JOB_IGNORED, 1'b0, l == 0 ? 5 : 0);
     wait_cp_sent();
     wait_jobs_done();
     drain(20000);

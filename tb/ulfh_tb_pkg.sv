@@ -94,6 +94,7 @@ package ulfh_tb_pkg;
   bit  bank_opened [2];
   bit  timeout_armed;
   int  pending_slots [$];    // target slot of each pending-queue entry
+  bit  symbol13_ended [LANES][2][32];   // stream ended symbol 13 in the bank since it opened
 
   // Counts the bench expects in the core counters
   longint     expect_count [16];
@@ -123,6 +124,7 @@ package ulfh_tb_pkg;
     logic [127:0] beats [BEATS];
     int  start_tick = 0;         // slot * 14 + symbol before which it waits
     bit  uncounted;              // sent while CTRL.enable is 0
+    int  stray;                  // beats without iq_first after the last one
     int  pauses [PRBS];          // idle cycles after each PRB
     up_packet ends [PRBS];       // packet whose last PRB this is
     longint unsigned first_cycle;
@@ -520,6 +522,19 @@ package ulfh_tb_pkg;
       pending_slots = left;
     endfunction
 
+    // IDLE REPORT
+    static function automatic void symbol13_taken(int lane, int bank, int stream);
+      symbol13_ended[lane][bank][stream] = 1'b1;
+    endfunction
+
+    static function automatic bit carrier_idle(int carrier, int bank);
+      for (int l = 2 * carrier; l < 2 * carrier + 2; l++)
+        for (int s = 0; s < 32; s++)
+          if (!symbol13_ended[l][bank][s])
+            return 1'b0;
+      return 1'b1;
+    endfunction
+
     // Timing events as the block sees them, from the edge after the strobe
     static function automatic void strobe_taken(int slot, int symbol);
       if (now_slot < 0 && symbol != 0)
@@ -528,12 +543,23 @@ package ulfh_tb_pkg;
         if (now_slot < 0)
           first_slot = slot;
         bank_opened[slot % 2] = bank_filled[slot % 2];
+        if (bank_opened[slot % 2])
+          for (int l = 0; l < LANES; l++)
+            symbol13_ended[l][slot % 2] = '{default: 1'b0};
         timeout_armed = bank_opened[(slot + 1) % 2];
+
+        // A bank that both carriers report idle at the strobe is released at once.
+        if (timeout_armed && carrier_idle(0, (slot + 1) % 2) && carrier_idle(1, (slot + 1) % 2)) begin
+          timeout_armed = 1'b0;
+          bank_opened[(slot + 1) % 2] = 1'b0;
+        end
         if (!timeout_armed)
           bank_filled[(slot + 1) % 2] = 1'b1;
       end
       if (symbol == 2 && timeout_armed && now_slot == slot) begin
-        expect_count[CNT_MAP_TIMEOUT] += 2;
+        for (int c = 0; c < 2; c++)
+          if (!carrier_idle(c, (slot + 1) % 2))
+            expect_count[CNT_MAP_TIMEOUT]++;
         timeout_armed = 1'b0;
         bank_opened[(slot + 1) % 2] = 1'b0;
         bank_filled[(slot + 1) % 2] = 1'b1;
@@ -550,6 +576,7 @@ package ulfh_tb_pkg;
       bank_filled = '{1'b0, 1'b0};
       bank_opened = '{1'b0, 1'b0};
       timeout_armed = 1'b0;
+      symbol13_ended = '{default: '{default: '{default: 1'b0}}};
       pending_slots.delete();
       foreach (expect_count[i])
         expect_count[i] = 0;
@@ -634,12 +661,13 @@ package ulfh_tb_pkg;
       byte unsigned prb [$];
       logic [31:0] res [12];
 
-      if (kind == JOB_DROPPED) begin
-        lane_expect[job.lane][LANE_DROPPED] += BEATS;
-        return;
-      end
       if (kind == JOB_IGNORED) begin
         job.uncounted = 1'b1;
+        return;
+      end
+      lane_expect[job.lane][LANE_DROPPED] += job.stray;
+      if (kind == JOB_DROPPED) begin
+        lane_expect[job.lane][LANE_DROPPED] += BEATS;
         return;
       end
       if (kind == JOB_OPTIONAL || kind == JOB_CUT)
