@@ -641,10 +641,12 @@ module ulfh_tb;
   endtask
 
   // WATCHDOG
+  // The limit is about twice the longest run, so a design that deadlocks fails here well
+  // inside the time a mutant run is given.
   initial begin
     longint limit;
     if (!$value$plusargs("watchdog=%d", limit))
-      limit = 400000;
+      limit = 120000;
     while (cycle < limit)
       @(posedge clk_core);
     model::fail($sformatf("watchdog after %0d cycles in %s", limit, test_name));
