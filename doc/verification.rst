@@ -48,6 +48,8 @@ Checks in every run
 - At the end, every counter read through the register port equals the model's.
 - Every register access is acknowledged within its bound (4 cycles in the
   register domain, 16 for the core).
+- A run that is still going after 120,000 core cycles fails on the watchdog.
+  The longest run (``+test=regs``) takes about 56,000.
 
 Bench runs
 ----------
@@ -74,9 +76,13 @@ Bench runs
    * - ``+test=saturate``
      - Back-to-back IQ on every lane with whole-band sections at
        ``max_prb`` 64, no egress stall. Full-scale samples that reach the
-       mantissa limits (32767 and -32768) at both widths
+       mantissa limits (32767 and -32768) at both widths. Then symbol 13
+       of the next slot on all 32 streams of lanes 0 and 1, with the strobes
+       held until it has ended, and four stray beats on lane 0
      - Prints ``FIGURE prb_cycles`` and ``FIGURE columns``. Class queues
-       never overflow at ``max_prb`` 64
+       never overflow at ``max_prb`` 64. Carrier 0 reports its bank idle,
+       so ``CNT_MAP_TIMEOUT`` counts only carrier 1. The stray beats count
+       in lane counter 1
      - R7
    * - ``+test=latency``
      - One lane at a time, one stream-symbol at a time, empty queues,
@@ -110,9 +116,11 @@ Bench runs
      - R6
    * - ``+test=regs``
      - Every register, reset values, read and write, W1C, unmapped
-       addresses. ``CTRL.max_prb`` writes of 0, 64, 127 and 273. MBIST sequence
+       addresses. ``CTRL.max_prb`` writes of 0, 64, 127 and 273. MBIST sequence.
+       IQ with ``enable`` 0, with five stray beats on lane 0
      - Values as the register map. ``max_prb`` reads 1, 64 and 64. MBIST
-       passes and ``BIST_FAIL`` is 0
+       passes and ``BIST_FAIL`` is 0. No IQ beat is counted while
+       ``enable`` is 0
      - R7
    * - ``+test=backpressure``
      - ``up_tready`` low for more than a slot, then random. A bank release
@@ -193,6 +201,81 @@ Simulations beside the bench
   and neither may the lanes' ``lp_valid``, ``lp_head_valid`` and
   ``mw_credit``.
 
+Lane mutants
+------------
+
+The lane's sign-off runs this testbench with the lane instance ``u_lane0`` as
+the design under mutation, so a lane mutant is caught only where it changes
+something at the top's ports. We traced every survivor of the lane's draw to
+the ports. The mutants below change only lane outputs that the top ignores,
+or state that no legal stimulus brings to an output, and stay survivors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 56
+
+   * - Mutant
+     - Change
+     - Why the top's ports do not show it
+   * - 5
+     - Bit 4 of the active section's slot stamp inverted in the lane port
+     - The stamp leaves on ``lp_slot_id``, of which the egress keeps only
+       frame, subframe and slot bit 0. Slot bits 5 to 1 are 0, as
+       ``tim_slot`` is 0 or 1
+   * - 8
+     - Lane ``bist_done`` stuck at 1 outside reset
+     - ``BIST_STATUS`` done waits for every engine. Lanes 1 to 3 run the
+       same engines in the same cycles. The slice table's engine passes every
+       write through a ``clk_reg`` handshake, so the whole run takes about
+       24,000 core cycles in ``+test=regs``, against 5,120 for a lane's
+       engines
+   * - 10
+     - Start register of the descriptor macro's engine not reset
+     - The engine is reset with it, and the lane's start pin register is
+       reset in the same cycle. A start left in the register could only
+       reach the engine after a lane reset of one cycle, and the top holds
+       the core reset for at least 64
+   * - 18
+     - Map bank 0's engine writes every word twice in its first March
+       element
+     - Both writes carry the same data, so the only change is 512 more
+       cycles for that engine, hidden behind the slice table as for mutant 8
+   * - 20
+     - Lane port beat register reset to valid
+     - One beat with ``lp_bytes`` 0 and no ``lp_last`` leaves the lane after
+       its reset ends. The movers take a lane's beats only for a section they
+       have granted, and nothing can be granted that soon after a reset
+   * - 90
+     - IQ input bank register not reset
+     - Every use is gated by the stream-symbol's active flag, which is reset,
+       and the register is loaded again at the next ``iq_first``
+   * - 91
+     - Map bank enabled in idle cycles
+     - The bank reads the word at the head of the write queue. Read data is
+       used only in the cycle after a lookup or a map read, so nothing uses
+       these reads
+   * - 94
+     - Last read of a section not prepared after a back-to-back read
+     - The section ends with one more beat of ``lp_bytes`` 0 and
+       ``lp_last`` 1, a cycle later. The packet is the same, and the
+       interface leaves its timing free for sections of more than one PRB
+   * - 95
+     - Side FIFO entry 48 not cleared by reset
+     - Every entry is written when its section is allocated, long before the
+       head reads it
+   * - 107
+     - Upper half of lane counter 0 steps on every cycle instead of every
+       event once the lower half is full
+     - The lower half fills only after 65,535 staged PRBs in one lane, about
+       240 mapped stream-symbols, which is far beyond a short run
+
+Mutants 12 (the idle flags of a bank never set) and 15 (the quiet decision of
+a stray beat inverted) are caught by the idle report and the stray beats in
+``+test=saturate`` and ``+test=regs``. The lane's draw is then caught 25 of 30
+(83.3%, against a bar of 85%) and 15 of 20 in control logic. The five
+survivors of the full draw (5, 8, 10, 18 and 20) keep the lane's mutant score
+below its bar.
+
 What is not covered
 -------------------
 
@@ -208,3 +291,9 @@ What is not covered
 - SRAM timing and power rest on typical-only views, so the timing and IR
   figures that include them are estimates.
 - The activity for power comes from the peak workload only.
+- When only one carrier reports its bank idle, the block releases both
+  carriers' banks at symbol 2, while the interface releases each carrier's
+  bank once its own lanes are idle. The testbench checks the time-out count
+  per carrier but not when that carrier's bank is filled.
+- The interface sets ``mw_idle`` at a core reset, while the lane clears it.
+  The expander asks for idle only on an open bank, so the top cannot see it.
