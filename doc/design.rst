@@ -521,19 +521,35 @@ Pass-through
 
 Die
   Four lanes make the die 400 um wide. The top strip runs along the north
-  side above the lanes, so the die is 125 um of lanes plus the strip, and
-  with sides in multiples of 50 um the first estimate is 400 x 200 um with a
-  strip of about 75 um. The egress and its eight queue macros sit in the
-  middle of the strip, above lanes 1 and 2, under the ``up_*`` pins. Parser,
-  pending queue, expander and slice table sit to the west, the register
-  block and MBIST to the east, each under its own pins.
+  side above the lanes, so the die is 125 um of lanes plus the strip. With
+  sides in multiples of 50 um the first estimate was 400 x 200 um with a strip
+  of about 75 um, but at 43,000 cells (three times the estimate) the strip did
+  not route: the lanes' 1,700 north pins and their buffers crowded its bottom
+  rows. The die is therefore 400 x 250 um, with a strip of about 125 um. The
+  egress and its eight queue macros sit in the middle of the strip, above
+  lanes 1 and 2, under the ``up_*`` pins. Parser, pending queue, expander and
+  slice table sit to the west, the register block and MBIST to the east, each
+  under its own pins. The strip's bottom 6 um has no rows, so the lanes' pins
+  turn into the strip without cells in the way, and the core reset generator
+  is held over the channel between the middle lanes, where its release reaches
+  all four lanes' ``iq_ready`` and the U-plane port within the cycle.
+
+Tracks
+  The 100 um lane pitch is no whole number of the 48 nm M5 track pitch, so the
+  lanes' pins would fall 0, 16 or 32 nm off a single grid. Each lane's column
+  of the top therefore has M5 tracks of its own phase, with the seams in the
+  middle of the channels, and the top's own M5 pins are moved onto the tracks
+  of their column. The register files' pins are 24 nm squares at one edge;
+  their edge stands half a track off M5, so that the router takes every pin on
+  M4 from the side instead of stacking vias on one M5 track.
 
 Pins
   The 141 IQ pins of lane ``L`` lie on the south edge under lane ``L``, at
   about 0.65 um spacing. ``dl_west`` and ``dl_east`` lie on the side edges at
   the height of the lanes' pass-through tracks. C-plane, U-plane, register
   port, timing strobe and test pins lie on the north edge, about 520 pins on
-  400 um.
+  400 um. ``rst_core_n`` lies on the south edge, in the channel between lanes
+  1 and 2, under the reset generator.
 
 Layers
   Lanes route on M1 to M6, top signals go up to M7, and M8 and M9 carry
@@ -543,8 +559,8 @@ Power grid
 ----------
 
 The bumps sit at 50 um pitch over the whole die, at ``(25 + 50i, 25 + 50j)``
-um, with VDD where ``i + j`` is even and VSS where it is odd. The 400 x 200 um
-die has 32 bumps, 16 of each rail. M9 (vertical) and M8 (horizontal) carry
+um, with VDD where ``i + j`` is even and VSS where it is odd. The 400 x 250 um
+die has 40 bumps, 20 of each rail. M9 (vertical) and M8 (horizontal) carry
 interleaved VDD and VSS straps, fine enough that each 16 um bump footprint
 covers several straps of its own rail, and a bump joins only those. The
 sign-off sources are the points of those straps under each bump. M7 straps
@@ -577,8 +593,8 @@ M7 landings
   gives about 0.13%.
 
 Current
-  At 0.63 V, 1.25 times peak power is about 420 mA, 26 mA for each VDD bump
-  on average. A lane's 100 um column holds four VDD bumps for its own 91 mA
+  At 0.63 V, 1.25 times peak power is about 420 mA, 21 mA for each VDD bump
+  on average. A lane's 100 um column holds five VDD bumps for its own 91 mA
   and its share of the top.
 
 Timing budgets

@@ -22,7 +22,17 @@ foreach inst [$block getInsts] {
       }
     }
     if {![llength $registers]} continue
-    lappend hung_pins [list $iterm $registers]
+    # The pin must come back below the same driver, a clock gate or the clock port.
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [list [[$other getInst] getName] [[$other getMTerm] getName]]
+      }
+    }
+    if {$driver eq ""} {
+      set driver [list port [[lindex [[$iterm getNet] getBTerms] 0] getName]]
+    }
+    lappend hung_pins [list $iterm $registers $driver]
     $iterm disconnect
   }
 }
@@ -35,8 +45,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -no_i
 
 # MACRO CLOCK PINS, BACK ON
 # A macro's clock comes macro_clock_lead ps ahead of the registers' mean, so that its
-# 50 ps hold at the inputs is met without a chain of hold buffers: each pin goes on the
-# nearest net of the tree whose driver switches in that window.
+# 50 ps hold at the inputs is met without a chain of hold buffers.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -56,14 +65,31 @@ foreach inst [$block getInsts] {
 }
 set register_arrival [expr {$arrival_sum / $registers}]
 
-set tree_nets {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]]} continue
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend tree_nets [list [$iterm getNet] [clock_arrival [$inst getName]/[[$iterm getMTerm] getName]]]
+# The nets of the tree below a driver, through the tree builder's buffers.
+proc tree_below {driver} {
+  set block [ord::get_db_block]
+  lassign $driver inst_name pin_name
+  if {$inst_name eq "port"} {
+    set nets [list [[$block findBTerm $pin_name] getNet]]
+  } else {
+    set nets [list [[[$block findInst $inst_name] findITerm $pin_name] getNet]]
+  }
+  set found {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    lappend found [$net getName]
+    foreach sink [$net getITerms] {
+      set inst [$sink getInst]
+      if {![$sink isInputSignal] || ![string match clkbuf_* [$inst getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
     }
   }
+  return $found
 }
 
 proc distance_to_net {iterm net} {
@@ -76,33 +102,50 @@ proc distance_to_net {iterm net} {
   return $best
 }
 
-# Each macro gets a buffer of its own beside its clock pins, fed from a tree net that no
-# other macro takes, so that no tree net carries the load of several macros.
+# Each macro gets a buffer of its own beside its clock pins, so that a tree net carries
+# no more than a buffer's input for it.
 set target [expr {$register_arrival - $macro_clock_lead - $macro_buffer_delay}]
 set macro_pins [dict create]
+set macro_drivers [dict create]
 foreach pair $hung_pins {
-  set iterm [lindex $pair 0]
+  lassign $pair iterm registers driver
   dict lappend macro_pins [[$iterm getInst] getName] $iterm
+  dict set macro_drivers [[$iterm getInst] getName] $driver
 }
-set taken {}
 set serial 0
 dict for {macro iterms} $macro_pins {
+  # Of the nets of the macro's own branch within reach, the one whose driver switches
+  # nearest to the target is taken; with none in reach, the nearest net.
   set chosen ""
-  set chosen_distance 1e12
-  foreach candidate $tree_nets {
-    lassign $candidate net arrival
-    if {$arrival > $target || $arrival < $target - $macro_clock_window || [$net getName] in $taken} continue
-    set distance [distance_to_net [lindex $iterms 0] $net]
-    if {$distance < $chosen_distance} {
-      set chosen $net
-      set chosen_distance $distance
+  set chosen_error 1e12
+  set nearest ""
+  set nearest_distance 1e12
+  foreach name [tree_below [dict get $macro_drivers $macro]] {
+    set net [$block findNet $name]
+    set distance [microns [distance_to_net [lindex $iterms 0] $net]]
+    if {$distance < $nearest_distance} {
+      set nearest $net
+      set nearest_distance $distance
+    }
+    if {$distance > $macro_clock_reach} continue
+    foreach driver_pin [$net getITerms] {
+      if {![$driver_pin isOutputSignal]} continue
+      set arrival [clock_arrival [[$driver_pin getInst] getName]/[[$driver_pin getMTerm] getName]]
+      set error [expr {abs($arrival - $target)}]
+      if {$error < $chosen_error} {
+        set chosen $net
+        set chosen_error $error
+      }
     }
   }
   if {$chosen eq ""} {
-    puts "CTS no tree net within the window for $macro"
+    set chosen $nearest
+  }
+  if {$chosen eq ""} {
+    puts "CTS no net of its own clock branch for $macro"
     exit 1
   }
-  lappend taken [$chosen getName]
+  set reach [distance_to_net [lindex $iterms 0] $chosen]
   set box [[lindex $iterms 0] getBBox]
   foreach iterm $iterms {
     $iterm connect $chosen
@@ -112,7 +155,7 @@ dict for {macro iterms} $macro_pins {
     -location [list [microns [$box xCenter]] [microns [$box yCenter]]] \
     -buffer_name clkmacro_$serial -net_name clkmacro_net_$serial
   incr serial
-  puts [format "CTS %s on %s, %.1f um away" $macro [$chosen getName] [microns $chosen_distance]]
+  puts [format "CTS %s on %s, %.1f um away" $macro [$chosen getName] [microns $reach]]
 }
 
 # The hung pins lengthen their nets; far ones get a buffer of their own.

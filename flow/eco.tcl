@@ -19,23 +19,22 @@ report_corner_slacks ECO_BEFORE
 # that the routes of untouched nets stand.
 set placed {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    dict set placed [$inst getName] [list [$inst getMaster] [$inst getLocation]]
-  }
+  dict set placed [$inst getName] [list [$inst getMaster] [$inst getLocation]]
 }
 global_route -start_incremental
 repair_timing -setup -skip_last_gasp -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $placed [$inst getName]] && [lindex [dict get $placed [$inst getName]] 0] eq [$inst getMaster]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed [$inst getName]] \
+      && [lindex [dict get $placed [$inst getName]] 0] eq [$inst getMaster]} {
     $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 
 # The nets of every new, resized or moved cell lose their wires and are routed anew.
@@ -59,6 +58,31 @@ puts "ECO [dict size $touched] nets routed anew"
 global_route -end_incremental
 detailed_route -output_drc $reports/eco_drc.rpt -droute_time_limit $route_time_limit -verbose 1
 
+# The router stops once its rounds stop gaining; a new call starts its search afresh on
+# what is left.
+proc violations {report} {
+  set count 0
+  if {![file exists $report]} {
+    return 0
+  }
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {[string match "violation type*" $line]} {
+      incr count
+    }
+  }
+  close $file
+  return $count
+}
+# Further calls let wires slide between tracks where pins and blocks leave no room on
+# them, and start the router's choices from another seed.
+for {set round 1} {$round <= $route_extra_calls && [violations $reports/eco_drc.rpt] > 0} {incr round} {
+  puts "ECO [violations $reports/eco_drc.rpt] violations left, routing again"
+  detailed_route -output_drc $reports/eco_drc.rpt -droute_time_limit $route_time_limit -verbose 1 \
+    -spread_off_track -or_seed $round
+}
+puts "ECO [violations $reports/eco_drc.rpt] violations left"
+
 # FILL
 filler_placement $fill_cells
 global_connect
@@ -66,7 +90,15 @@ check_placement
 
 # Database and DEF go out before extraction, which drops the router's patches.
 save_stage final 1
-write_verilog $build/final.v
+set physical_cells {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP} || [string match DECAP* [$master getName]]} {
+      lappend physical_cells [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_cells $build/final.v
 
 # REPORTS
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules

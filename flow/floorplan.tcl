@@ -134,12 +134,42 @@ if {$level eq "ulfh_lane"} {
     lappend lanes $next
     set net [[$next findITerm dl_out\[0\]] getNet]
   }
-  # The lane pitch is kept exact for the M7 landings; the lanes' wide pins take up the
-  # offset of the M5 tracks.
   foreach lane $lanes {
     set x [expr {$lane_west + $lane_pitch * [lsearch $lanes $lane]}]
     set y [expr {[on_tracks [expr {$core_bottom - 1e-6}] $block_track_y] + $block_track_y}]
     place_macro -macro_name [$lane getName] -location [list $x $y] -orientation R0 -exact
+  }
+
+  # M5 TRACKS BY LANE
+  # The lane pitch stays exactly 100 um for the M7 landings, which is no whole number of
+  # M5 tracks: the lanes' pins fall 0, 16 or 32 nm off one grid. So each lane's column
+  # gets M5 tracks of its own phase, with the seams in the middle of the channels.
+  set m5_layer [[ord::get_db_tech] findLayer M5]
+  set old_grid [$block findTrackGrid $m5_layer]
+  lassign [$old_grid getGridPatternX 0] origin count step
+  set y_patterns {}
+  for {set index 0} {$index < [$old_grid getNumGridPatternsY]} {incr index} {
+    lappend y_patterns [$old_grid getGridPatternY $index]
+  }
+  odb::dbTrackGrid_destroy $old_grid
+  set grid [odb::dbTrackGrid_create $block $m5_layer]
+  set seams [list 0]
+  foreach west [lrange $lanes 0 end-1] east [lrange $lanes 1 end] {
+    lappend seams [expr {([[$west getBBox] xMax] + [[$east getBBox] xMin]) / 2}]
+  }
+  lappend seams [[$block getDieArea] xMax]
+  foreach lane $lanes low [lrange $seams 0 end-1] high [lrange $seams 1 end] {
+    set phase [expr {([lindex [$lane getLocation] 0] + $origin) % $step}]
+    if {$low > 0} {
+      set low [expr {$low + $step}]
+    }
+    set first [expr {$low + (($phase - $low) % $step + $step) % $step}]
+    set lines [expr {($high - $first + $step - 1) / $step}]
+    $grid addGridPatternX $first $lines $step
+    puts "FLOORPLAN M5 tracks over [$lane getName] from [format %.3f [microns $first]] um, $lines lines"
+  }
+  foreach pattern $y_patterns {
+    $grid addGridPatternY {*}[lrange $pattern 0 2]
   }
 
   # The channels beside the lanes stay plain: only repair buffers may stand there.
@@ -149,10 +179,15 @@ if {$level eq "ulfh_lane"} {
     [expr {round($core_right * $dbu)}] $lane_top]
   $band setSoft
 
-  # Nothing stands in the rows right above the lanes, where their north pins turn into
-  # the strip: a row of buffers there left the router hundreds of thousands of shorts.
-  odb::dbBlockage_create $block [expr {round($core_left * $dbu)}] $lane_top \
-    [expr {round($core_right * $dbu)}] [expr {$lane_top + round($lane_pin_clearance * $dbu)}]
+  # No rows right above the lanes, where their north pins turn into the strip: a row of
+  # buffers there left the router hundreds of thousands of shorts.
+  set clearance_top [expr {$lane_top + round($lane_pin_clearance * $dbu)}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] > $lane_top && [$box yMin] < $clearance_top} {
+      odb::dbRow_destroy $row
+    }
+  }
 
   # The two class queues stand in pairs above the middle lanes, pins facing a shared
   # channel; the pending queue and the slice table stand in the west of the strip.
@@ -168,18 +203,37 @@ if {$level eq "ulfh_lane"} {
   set queue_width [microns [[[lindex $queues 0] getMaster] getWidth]]
   set queue_height [microns [[[lindex $queues 0] getMaster] getHeight]]
   set y [on_tracks [expr {$core_top - $queue_height - $strip_pin_rows}] $m4_track]
+  # A register file's pins are 24 nm squares at one edge. With that edge on an M5 track
+  # the router stacks vias on it and they clash; half a track off, it takes every pin
+  # on M4 from the side.
+  set m5_tracks [lsort -integer [$grid getGridX]]
+  proc off_track {x pin_offset} {
+    upvar m5_tracks tracks
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set pin [expr {round(($x + $pin_offset) * $dbu)}]
+    set nearest [lindex $tracks 0]
+    foreach track $tracks {
+      if {abs($track - $pin) < abs($nearest - $pin)} {
+        set nearest $track
+      }
+      if {$track > $pin} break
+    }
+    expr {$x + ($nearest + 24 - $pin) / double($dbu)}
+  }
+
   set x [expr {$queue_center - 2 * $queue_pair_pitch + ($queue_pair_pitch - 2 * $queue_width - $queue_channel) / 2}]
   foreach {west east} $queues {
     set x [expr {round($x / $site_width) * $site_width}]
-    place_macro -macro_name [$west getName] -location [list $x $y] -orientation MY -exact
-    place_macro -macro_name [$east getName] -location [list [expr {$x + $queue_width + $queue_channel}] $y] -orientation R0 -exact
+    place_macro -macro_name [$west getName] -location [list [off_track $x [expr {$queue_width - 0.012}]] $y] -orientation MY -exact
+    set east_x [expr {$x + $queue_width + $queue_channel}]
+    place_macro -macro_name [$east getName] -location [list [off_track $east_x 0.012] $y] -orientation R0 -exact
     set x [expr {$x + $queue_pair_pitch}]
   }
   set x $ingress_macro_x
   foreach inst [concat $pending [instances_of fakeregfile_64x64]] {
     set height [microns [[$inst getMaster] getHeight]]
     set y [on_tracks [expr {$core_top - $height - $strip_pin_rows}] $m4_track]
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+    place_macro -macro_name [$inst getName] -location [list [off_track $x 0.012] $y] -orientation R0 -exact
     set x [expr {$x + [microns [[$inst getMaster] getWidth]] + $ingress_macro_gap}]
   }
 }

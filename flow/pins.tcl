@@ -116,55 +116,45 @@ if {$level eq "ulfh_lane"} {
   set_io_pin_constraint -pin_names [ports_matching {clk_* rst_reg_n scan_* test_mode}] -region top:*
 }
 
-if {$level eq "ulfh_lane"} {
-  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 3 -min_distance_in_tracks
-} else {
-  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
-}
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
-# WIDE LANE PINS
-# At a 100 um lane pitch the top's M5 tracks fall 0, 16 or 32 nm off the lane's own,
-# so each vertical pin is widened by 32 nm, away from the nearest strap, to hold a top
-# track whatever the lane's place in the row.
-if {$level eq "ulfh_lane"} {
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set widening [expr {round(0.032 * $dbu)}]
-  set pin_layer [[ord::get_db_tech] findLayer $pin_layer_vertical]
-  set straps {}
-  foreach net {VDD VSS} {
-    foreach swire [[$block findNet $net] getSWires] {
-      foreach box [$swire getWires] {
-        if {![$box isVia] && [$box getTechLayer] eq $pin_layer} {
-          lappend straps [list [$box xMin] [$box xMax]]
+# The pin placer keeps to the first pattern of a layer's tracks; at the top, the M5 pins
+# move onto the nearest free track of their lane's column.
+if {$level eq "ulfh_top"} {
+  set layer [[ord::get_db_tech] findLayer $pin_layer_vertical]
+  set tracks [lsort -integer [[$block findTrackGrid $layer] getGridX]]
+  set boxes {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box getTechLayer] eq $layer} {
+          lappend boxes [list [expr {([$box xMin] + [$box xMax]) / 2}] $bpin $box]
         }
       }
     }
   }
-  set widened 0
-  foreach bterm [$block getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      set boxes [$bpin getBoxes]
-      if {[llength $boxes] != 1 || [[lindex $boxes 0] getTechLayer] ne $pin_layer} continue
-      set box [lindex $boxes 0]
-      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-      set east_room 1e9
-      set west_room 1e9
-      foreach strap $straps {
-        lassign $strap s0 s1
-        if {$s0 >= $x1} { set east_room [expr {min($east_room, $s0 - $x1)}] }
-        if {$s1 <= $x0} { set west_room [expr {min($west_room, $x0 - $s1)}] }
+  set taken [dict create]
+  set moved 0
+  foreach entry [lsort -integer -index 0 $boxes] {
+    lassign $entry center bpin box
+    set edge [expr {[$box yMin] == 0 ? "south" : "north"}]
+    set best ""
+    foreach track $tracks {
+      if {[dict exists $taken $edge,$track]} continue
+      if {$best eq "" || abs($track - $center) < abs($best - $center)} {
+        set best $track
       }
-      if {$east_room >= $west_room} {
-        set x1 [expr {$x1 + $widening}]
-      } else {
-        set x0 [expr {$x0 - $widening}]
-      }
-      odb::dbBox_destroy $box
-      odb::dbBox_create $bpin $pin_layer $x0 $y0 $x1 $y1
-      incr widened
+      if {$track > $center + 200} break
     }
+    dict set taken $edge,$best 1
+    if {$best == $center} continue
+    set shift [expr {$best - $center}]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    odb::dbBox_destroy $box
+    odb::dbBox_create $bpin $layer [expr {$x0 + $shift}] $y0 [expr {$x1 + $shift}] $y1
+    incr moved
   }
-  puts "PINS $widened vertical pins widened to [format %.3f [microns [expr {$x1 - $x0}]]] um"
+  puts "PINS $moved M5 pins moved onto their column's tracks"
 }
 
 save_stage 5_pins

@@ -5,6 +5,46 @@ set block [ord::get_db_block]
 set_routing_layers -signal $routing_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* ICG*}
 
+# RESET GENERATOR
+# The core reset's release fans out to the four lanes' iq_ready and to the U-plane port
+# within one cycle; its generator stands over the middle of the lanes to keep both short.
+if {[info exists reset_generator_box]} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block reset_generator]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $reset_generator_box { expr {round($value * $dbu)} }]
+  set group [odb::dbGroup_create $region reset_generator]
+  foreach inst [$block getInsts] {
+    if {[string match u_reset.* [$inst getName]]} {
+      $group addInst $inst
+    }
+  }
+  # The gates between the generator and the lanes' rst_async_n pins join it, as synthesis
+  # flattened them out of the generator.
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $block_masters} {
+      lappend nets [[$inst findITerm rst_async_n] getNet]
+    }
+  }
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {![$iterm isOutputSignal] || [$master isSequential] || [$master isBlock] || [$inst getGroup] ne "NULL"} continue
+      $group addInst $inst
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend nets [$input getNet]
+        }
+      }
+    }
+  }
+  puts "PLACE [llength [$group getInsts]] reset generator cells held to $reset_generator_box"
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density -skip_io -skip_initial_place
 save_stage 7_global 1

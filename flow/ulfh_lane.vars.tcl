@@ -45,7 +45,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew 30.0
 set clock_max_sink_slew 35.0        ;# sign-off allows 60 ps at TT, and the macro pins come on after the tree
 set macro_clock_lead 15.0          ;# ps ahead of the registers' mean arrival at SS
-set macro_clock_window 40.0        ;# ps of tree arrivals that a macro pin may take
+set macro_clock_reach 30.0         ;# um from a macro's clock pins to the tree net it takes
 set macro_clock_buffer BUFx8_ASAP7_75t_L
 set macro_buffer_delay 30.0        ;# ps at SS, the macro buffer's own delay
 set hold_margin 15.0                ;# sign-off reads hold inside a block a few ps worse than alone
@@ -55,6 +55,7 @@ set route_setup_limit 40.0          ;# ps, 5 % of the period
 set route_setup_margin 30.0         ;# detailed routes read up to 80 ps slower than the global ones
 set route_time_limit 1200           ;# seconds; a route still short of clean then stops with its violations
 set eco_setup_margin 20.0           ;# ps; the flow's extraction reads up to 30 ps under sign-off's
+set route_extra_calls 3              ;# further calls of the router while violations are left
 set fill_cells {DECAPx10_* DECAPx6_* DECAPx4_* DECAPx2_* DECAPx1_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # CHECKS

@@ -9,11 +9,11 @@ set core_margin 1.08
 set macro_halo 1.0
 set lane_west 3.984                 ;# on an M5 track, leaves 8 um channels
 set lane_pitch 100.0
-set lane_pin_clearance 4.0         ;# um of the strip above the lanes kept free of cells
+set lane_pin_clearance 6.0         ;# um of the strip above the lanes kept free of cells
 set pending_pattern {u_ingress.*}    ;# the fakeregfile_128x64 of the pending queue; the rest are class queues
 set queue_center 200.0              ;# the egress stands over lanes 1 and 2
 set queue_pair_pitch 40.0
-set queue_channel 6.0
+set queue_channel 10.0
 set strip_pin_rows 6.48             ;# rows between the strip's macros and the north edge
 set ingress_macro_x 30.0
 set ingress_macro_gap 12.0
@@ -54,7 +54,8 @@ set scan_enable scan_en
 set scan_band 10.0
 
 # PLACEMENT
-set place_density 0.55
+set reset_generator_box {180 130 220 146}   ;# um, over the channel between the middle lanes
+set place_density 0.45              ;# the rows over the middle lanes did not route at 0.55
 set routing_layers M1-M7
 set clock_layers M4-M7
 
@@ -65,7 +66,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew 30.0
 set clock_max_sink_slew 35.0        ;# sign-off allows 60 ps at TT, and the macro pins come on after the tree
 set macro_clock_lead 40.0          ;# ps ahead of the registers' mean arrival at SS
-set macro_clock_window 40.0        ;# ps of tree arrivals that a macro pin may take
+set macro_clock_reach 30.0         ;# um from a macro's clock pins to the tree net it takes
 set macro_clock_buffer BUFx8_ASAP7_75t_L
 set macro_buffer_delay 30.0        ;# ps at SS, the macro buffer's own delay
 set hold_margin 5.0                 ;# more than this fills the strip with hold buffers at global route
@@ -75,6 +76,7 @@ set route_setup_limit 40.0          ;# ps, 5 % of the period
 set route_setup_margin 30.0         ;# detailed routes read up to 80 ps slower than the global ones
 set route_time_limit 1200           ;# seconds; a route still short of clean then stops with its violations
 set eco_setup_margin 20.0           ;# ps; the flow's extraction reads up to 30 ps under sign-off's
+set route_extra_calls 3              ;# further calls of the router while violations are left
 set fill_cells {DECAPx10_* DECAPx6_* DECAPx4_* DECAPx2_* DECAPx1_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # CHECKS

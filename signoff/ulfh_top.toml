@@ -19,12 +19,13 @@ name = "mbist"
 sdc = ["constraints/ulfh_top.mbist.sdc"]
 
 # PORT BUDGETS
-# The scan ports are idle in mission mode and keep half the core period outside.
+# The scan ports are idle in mission mode and keep a quarter of the core period outside,
+# as the lanes' chain ends stand far from their pins on the north edge.
 [[timing.port]]
 name = "scan_*"
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.4]
-output_ns = [0.0, 0.4]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
 
 [[timing.port]]
 name = "*"
