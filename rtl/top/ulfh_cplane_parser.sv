@@ -16,9 +16,10 @@ module ulfh_cplane_parser (
     output logic        cp_tready,
 
     // TIMING
-    input  logic [17:0] slot_id,
-    input  logic [3:0]  symbol,
-    input  logic        time_valid,
+    input  logic [17:0] stamp_slot_id,
+    input  logic [3:0]  stamp_symbol,
+    input  logic        stamp_valid,
+    output logic        stamp_hold,
 
     // SLICE TABLE CLIENT
     output logic        slice_req,
@@ -31,10 +32,14 @@ module ulfh_cplane_parser (
     output logic [51:0] entry,
     output logic        list_push,
     input  logic        list_full,
+    input  logic        list_released,
+    output logic        list_commit,
+    output logic        list_rollback,
     output logic        queue_push,
     input  logic        queue_full,
-    output logic        store_commit,
-    output logic        store_rollback,
+    output logic        queue_commit,
+    output logic        queue_rollback,
+    output logic        queue_rescan,
 
     // MESSAGE RESULT
     output logic        msg_accepted,
@@ -231,26 +236,37 @@ module ulfh_cplane_parser (
         end
     end
 
+    // MESSAGE TIME
+    // The timing stamp is frozen from the edge that takes cp_tlast until that beat leaves the
+    // section stage, where the message is classified. A good message has at least six beats,
+    // so its cp_tlast cannot be taken before the previous message's last beat has left it.
+    logic s2_last_move;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            stamp_hold <= 1'b0;
+        else
+            stamp_hold <= (stamp_hold && !s2_last_move) || (beat_in && cp_tlast);
+    end
+
     // MESSAGE CLASS
-    // Every section of a message gets the class of its first section, taken from the slot
-    // distance once that is fresh, so the stores see one class and a held push cannot change it.
+    // Sections are staged by the class of the first one: the immediate list if immediate,
+    // else the pending queue. The class that counts is taken again with the last beat.
     logic [12:0] ahead;
     logic        distance_stale;
     logic        class_known;
     logic        class_list;
-    logic        class_queue;
     logic        fresh_list;
     logic        fresh_queue;
     logic        on_time;
     logic        section_list;
-    logic        section_queue;
 
-    assign on_time = ({1'b0, msg_symbol} >= ({1'b0, symbol} + 5'd2));
+    assign on_time = ({1'b0, msg_symbol} >= ({1'b0, stamp_symbol} + 5'd2));
 
     always_comb begin
         fresh_list  = 1'b0;
         fresh_queue = 1'b0;
-        if (time_valid) begin
+        if (stamp_valid) begin
             if (ahead == 13'd0)
                 fresh_list = on_time;
             else if (ahead == 13'd1)
@@ -260,8 +276,7 @@ module ulfh_cplane_parser (
         end
     end
 
-    assign section_list  = class_known ? class_list : fresh_list;
-    assign section_queue = class_known ? class_queue : fresh_queue;
+    assign section_list = class_known ? class_list : fresh_list;
 
     // SECTION STAGE
     logic       s2_valid;
@@ -276,10 +291,11 @@ module ulfh_cplane_parser (
     logic       s2_active;
     logic       s3_free;
 
-    assign s2_active = msg_enable && msg_ok;
-    assign s2_wait   = s2_valid && !s2_end && s2_active && (!slice_ready || (!class_known && distance_stale));
-    assign s2_move   = s2_valid && !s2_wait && s3_free;
-    assign s2_free   = !s2_valid || s2_move;
+    assign s2_active    = msg_enable && msg_ok;
+    assign s2_wait      = s2_valid && !s2_end && s2_active && (!slice_ready || (!class_known && distance_stale));
+    assign s2_move      = s2_valid && !s2_wait && s3_free;
+    assign s2_free      = !s2_valid || s2_move;
+    assign s2_last_move = s2_move && s2_end;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -306,15 +322,13 @@ module ulfh_cplane_parser (
             distance_stale <= 1'b1;
             class_known    <= 1'b0;
             class_list     <= 1'b0;
-            class_queue    <= 1'b0;
         end else begin
             distance_stale <= s1_move && (s1_beat == 9'd3);
-            if (s2_move && s2_end) begin
+            if (s2_last_move) begin
                 class_known <= 1'b0;
             end else if (s2_move && !class_known) begin
                 class_known <= 1'b1;
                 class_list  <= fresh_list;
-                class_queue <= fresh_queue;
             end
         end
     end
@@ -345,8 +359,9 @@ module ulfh_cplane_parser (
     logic        s3_good;
     logic        s3_enable;
     logic        s3_empty;
-    logic        s3_list;
-    logic        s3_queue;
+    logic        s3_list;           // staged in the list, for the last beat the whole message
+    logic        s3_final_list;     // class at the last beat
+    logic        s3_final_queue;
     logic        s3_slice_valid;
     logic        s3_class;
     logic [8:0]  s3_start_prb;
@@ -361,7 +376,8 @@ module ulfh_cplane_parser (
             s3_enable       <= 1'b0;
             s3_empty        <= 1'b0;
             s3_list         <= 1'b0;
-            s3_queue        <= 1'b0;
+            s3_final_list   <= 1'b0;
+            s3_final_queue  <= 1'b0;
             s3_slice_valid  <= 1'b0;
             s3_class        <= 1'b0;
             s3_start_prb    <= 9'd0;
@@ -374,7 +390,8 @@ module ulfh_cplane_parser (
             s3_enable       <= s2_enable;
             s3_empty        <= (s2_start_prb > 10'd272) || (s2_num_symbol == 4'd0);
             s3_list         <= section_list;
-            s3_queue        <= section_queue;
+            s3_final_list   <= fresh_list;
+            s3_final_queue  <= fresh_queue;
             s3_slice_valid  <= slice_entry_valid;
             s3_class        <= slice_entry_class;
             s3_start_prb    <= s2_start_prb[8:0];
@@ -387,12 +404,12 @@ module ulfh_cplane_parser (
     // The header beat feeds the distance directly, so it is ready for the first section.
     logic [17:0] target_id;
 
-    assign target_id = (s1_move && (s1_beat == 9'd3)) ? {hdr_frame, hdr_subframe, hdr_slot} : msg_slot_id;
+    assign target_id = (s1_valid && (s1_beat == 9'd3)) ? {hdr_frame, hdr_subframe, hdr_slot} : msg_slot_id;
 
     ulfh_slot_distance u_distance (
         .clk      (clk),
         .rst_n    (rst_n),
-        .from_id  (slot_id),
+        .from_id  (stamp_slot_id),
         .to_id    (target_id),
         .distance (ahead)
     );
@@ -414,36 +431,58 @@ module ulfh_cplane_parser (
     assign entry = {msg_slot_id, msg_carrier, msg_slice_id, s3_class, s3_start_prb, s3_prb_count, msg_symbol, s3_symbol_count};
 
     assign list_push  = section && writes && s3_list && !list_full;
-    assign queue_push = section && writes && s3_queue && !queue_full;
+    assign queue_push = section && writes && !s3_list && !queue_full;
 
     // MESSAGE COUNTS
-    logic message_end;
+    logic [7:0] msg_writes;
+    logic [7:0] msg_refused;
+    logic       message_end;
 
-    assign message_end    = s3_valid && s3_end;
-    assign store_commit   = message_end && s3_good && s3_enable && !bist_mode;
-    assign store_rollback = message_end && !store_commit;
+    assign message_end = s3_valid && s3_end;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            msg_late  <= 8'd0;
-            msg_full  <= 8'd0;
-            msg_slice <= 8'd0;
+            msg_writes  <= 8'd0;
+            msg_refused <= 8'd0;
+            msg_slice   <= 8'd0;
         end else if (message_end) begin
-            msg_late  <= 8'd0;
-            msg_full  <= 8'd0;
-            msg_slice <= 8'd0;
+            msg_writes  <= 8'd0;
+            msg_refused <= 8'd0;
+            msg_slice   <= 8'd0;
         end else if (section_go) begin
-            if (writes && !s3_list && !s3_queue)
-                msg_late <= msg_late + 8'd1;
-            if (writes && s3_queue && queue_full)
-                msg_full <= msg_full + 8'd1;
+            if (writes)
+                msg_writes <= msg_writes + 8'd1;
+            if (writes && !s3_list && queue_full)
+                msg_refused <= msg_refused + 8'd1;
             if (!s3_slice_valid)
                 msg_slice <= msg_slice + 8'd1;
         end
     end
 
-    assign msg_accepted = store_commit;
+    // MESSAGE END
+    // A message is kept where it was staged if its class at the end allows it. A queued
+    // message that turned immediate stays in the queue and asks the expander for a further
+    // scan. Entries that the list has released early cannot be taken back, so they are kept.
+    logic accept;
+    logic keep_list;
+    logic keep_queue;
+    logic late;
+
+    assign accept     = message_end && s3_good && s3_enable && !bist_mode;
+    assign keep_list  = s3_list && (s3_final_list || list_released);
+    assign keep_queue = !s3_list && (s3_final_list || s3_final_queue);
+    assign late       = !keep_list && !keep_queue;
+
+    assign list_commit    = accept && keep_list;
+    assign list_rollback  = message_end && !list_commit;
+    assign queue_commit   = accept && keep_queue;
+    assign queue_rollback = message_end && !queue_commit;
+    assign queue_rescan   = queue_commit && s3_final_list;
+
+    assign msg_accepted = accept;
     assign msg_dropped  = message_end && !s3_good && s3_enable && !bist_mode;
     assign msg_sections = msg_count;
+    assign msg_late     = late ? msg_writes : 8'd0;
+    assign msg_full     = late ? 8'd0 : msg_refused;
 
 endmodule

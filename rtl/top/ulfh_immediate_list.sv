@@ -11,6 +11,7 @@ module ulfh_immediate_list (
     input  logic        commit,
     input  logic        rollback,
     output logic        full,
+    output logic        released,   // the open message's entries have been released early
 
     // EXPANDER SIDE
     output logic        head_valid,
@@ -64,6 +65,13 @@ module ulfh_immediate_list (
                 committed <= committed - {{PW{1'b0}}, take};
             end
         end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || flush)
+            released <= 1'b0;
+        else
+            released <= !(commit || rollback) && (released || spill);
     end
 
     // STORAGE

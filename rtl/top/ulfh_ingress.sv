@@ -97,10 +97,12 @@ module ulfh_ingress (
 
     // TIMING
     logic [17:0] next_slot_id;
-    logic [3:0]  symbol;
     logic        symbol_strobe;
     logic        slot_strobe;
-    logic        time_valid;
+    logic        stamp_hold;
+    logic [17:0] stamp_slot_id;
+    logic [3:0]  stamp_symbol;
+    logic        stamp_valid;
 
     ulfh_timing u_timing (
         .clk           (clk_core),
@@ -113,10 +115,12 @@ module ulfh_ingress (
         .slot_id       (tm_slot_id),
         .prev_slot_id  (tm_prev_slot_id),
         .next_slot_id  (next_slot_id),
-        .symbol        (symbol),
         .symbol_strobe (symbol_strobe),
         .slot_strobe   (slot_strobe),
-        .time_valid    (time_valid)
+        .stamp_hold    (stamp_hold),
+        .stamp_slot_id (stamp_slot_id),
+        .stamp_symbol  (stamp_symbol),
+        .stamp_valid   (stamp_valid)
     );
 
     // PARSER
@@ -128,10 +132,14 @@ module ulfh_ingress (
     logic [51:0] entry;
     logic        list_push;
     logic        list_full;
+    logic        list_released;
+    logic        list_commit;
+    logic        list_rollback;
     logic        queue_push;
     logic        queue_full;
-    logic        store_commit;
-    logic        store_rollback;
+    logic        queue_commit;
+    logic        queue_rollback;
+    logic        queue_rescan;
     logic        msg_accepted;
     logic        msg_dropped;
     logic [7:0]  msg_sections;
@@ -150,9 +158,10 @@ module ulfh_ingress (
         .cp_tvalid      (cp_tvalid),
         .cp_tlast       (cp_tlast),
         .cp_tready      (cp_tready),
-        .slot_id        (tm_slot_id),
-        .symbol         (symbol),
-        .time_valid     (time_valid),
+        .stamp_slot_id  (stamp_slot_id),
+        .stamp_symbol   (stamp_symbol),
+        .stamp_valid    (stamp_valid),
+        .stamp_hold     (stamp_hold),
         .slice_req      (parse_req),
         .slice_index    (parse_index),
         .slice_grant    (parse_grant),
@@ -161,10 +170,14 @@ module ulfh_ingress (
         .entry          (entry),
         .list_push      (list_push),
         .list_full      (list_full),
+        .list_released  (list_released),
+        .list_commit    (list_commit),
+        .list_rollback  (list_rollback),
         .queue_push     (queue_push),
         .queue_full     (queue_full),
-        .store_commit   (store_commit),
-        .store_rollback (store_rollback),
+        .queue_commit   (queue_commit),
+        .queue_rollback (queue_rollback),
+        .queue_rescan   (queue_rescan),
         .msg_accepted   (msg_accepted),
         .msg_dropped    (msg_dropped),
         .msg_sections   (msg_sections),
@@ -185,9 +198,10 @@ module ulfh_ingress (
         .flush      (mbist_mode),
         .push       (list_push),
         .push_entry (entry),
-        .commit     (store_commit),
-        .rollback   (store_rollback),
+        .commit     (list_commit),
+        .rollback   (list_rollback),
         .full       (list_full),
+        .released   (list_released),
         .head_valid (list_valid),
         .head_entry (list_entry),
         .pop        (list_pop)
@@ -209,8 +223,8 @@ module ulfh_ingress (
         .test_mode      (test_mode),
         .push           (queue_push),
         .push_entry     (entry),
-        .commit         (store_commit),
-        .rollback       (store_rollback),
+        .commit         (queue_commit),
+        .rollback       (queue_rollback),
         .full           (queue_full),
         .scan_start     (scan_start),
         .coming_slot_id (next_slot_id),
@@ -240,6 +254,7 @@ module ulfh_ingress (
         .list_valid    (list_valid),
         .list_entry    (list_entry),
         .list_pop      (list_pop),
+        .rescan        (queue_rescan),
         .scan_start    (scan_start),
         .scan_done     (scan_done),
         .scan_valid    (scan_valid),

@@ -12,10 +12,14 @@ module ulfh_timing (
     output logic [17:0] slot_id,        // to the lanes and the egress
     output logic [17:0] prev_slot_id,
     output logic [17:0] next_slot_id,
-    output logic [3:0]  symbol,
     output logic        symbol_strobe,  // aligned with every output above
     output logic        slot_strobe,
-    output logic        time_valid      // a slot strobe has been seen since reset
+
+    // MESSAGE STAMP
+    input  logic        stamp_hold,
+    output logic [17:0] stamp_slot_id,
+    output logic [3:0]  stamp_symbol,
+    output logic        stamp_valid     // a slot strobe has been taken since reset
 );
 
     // INPUT REGISTERS
@@ -45,6 +49,7 @@ module ulfh_timing (
     logic slot_start;
     logic symbol_update;
     logic slot_update;
+    logic [3:0]  symbol;
     logic [17:0] preceding;
 
     assign slot_start = in_strobe && (in_symbol == 4'd0);
@@ -104,13 +109,32 @@ module ulfh_timing (
             next_slot_id  <= 18'd0;
             symbol_strobe <= 1'b0;
             slot_strobe   <= 1'b0;
-            time_valid    <= 1'b0;
         end else begin
             next_slot_id  <= following;
             symbol_strobe <= symbol_update;
             slot_strobe   <= slot_update;
-            if (slot_update)
-                time_valid <= 1'b1;
+        end
+    end
+
+    // MESSAGE STAMP
+    // A copy of the current slot and symbol that the parser can freeze. It loads what slot_id
+    // and symbol load, so a strobe counts from the edge after the one that samples it.
+    logic slot_known;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            slot_known    <= 1'b0;
+            stamp_valid   <= 1'b0;
+            stamp_slot_id <= 18'd0;
+            stamp_symbol  <= 4'd0;
+        end else begin
+            if (slot_start)
+                slot_known <= 1'b1;
+            if (!stamp_hold) begin
+                stamp_valid   <= slot_known || slot_start;
+                stamp_slot_id <= slot_start ? {in_frame, in_subframe, in_slot} : slot_id;
+                stamp_symbol  <= in_strobe ? in_symbol : symbol;
+            end
         end
     end
 
