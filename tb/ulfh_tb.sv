@@ -1410,12 +1410,30 @@ module ulfh_tb;
     model::check(packets_skipped == stale, "packets other than the stale slot's went missing");
   endtask
 
+  // A message whose last beat waits with cp_tvalid low for the given cycles
+  task automatic send_paused(cp_frame frame, int pause, output int header_slot,
+                             output int header_symbol);
+    wait_cp_sent();
+    frame.pause_beat = (frame.data.size() - 1) / 8;
+    frame.pause = pause;
+    send_cp(frame);
+    do
+      @(posedge clk_core);
+    while (!(cp_tvalid === 1'b1 && cp_tready === 1'b1));
+    header_slot = now_slot;
+    header_symbol = now_symbol;
+    wait_cp_sent();
+  endtask
+
   // SLOT STROBE
   task automatic test_strobe();
     int first;
     int s1;
     int s2;
     int s3;
+    int s4;
+    int header_slot;
+    int header_symbol;
     longint stalls_before;
     cp_section_t list [$];
     slot_options_t options;
@@ -1423,6 +1441,7 @@ module ulfh_tb;
     s1 = first + 1;
     s2 = first + 2;
     s3 = first + 3;
+    s4 = first + 4;
     begin_run(480, 8, 1'b1, 52);
     up_ready_mode = 0;
     start_timing(first);
@@ -1532,11 +1551,36 @@ module ulfh_tb;
     queue_iq(0, 24, 13, s2, s3 * SYMBOLS);
     queue_iq(2, 25, 13, s2, s3 * SYMBOLS);
 
+    // Messages classified at cp_tlast after a pause. One for symbol 8 of s2 starts in
+    // symbol 6 as immediate and ends in symbol 7, too close, so it is late and the IQ of
+    // symbol 8 finds its PRBs unmapped. One for s4 starts before strobe s3, two slots
+    // ahead, and ends after the scan of s3 as immediate.
+    wait_tick(s2, 6);
+    list.delete();
+    list.push_back(section(60, 30, 1));
+    list.push_back(section(130, 20, 1));
+    list.push_back(section(240, 10, 1));
+    send_paused(model::build_cp(0, 5, s2, 8, list), symbol_cycles, header_slot, header_symbol);
+    model::check(header_symbol == 6 && now_symbol == 7, "paused message for s2 not across strobe 7");
+    queue_iq(1, 13, 8, s2, s2 * SYMBOLS + 9);
+    wait_tick(s2, 13);
+    repeat (symbol_cycles - 60)
+      @(posedge clk_core);
+    list.delete();
+    list.push_back(section(20, 80, 1));
+    list.push_back(section(180, 40, 2));
+    send_paused(model::build_cp(1, 3, s4, 5, list), 5 * symbol_cycles, header_slot, header_symbol);
+    model::check(header_slot == s2 && now_slot == s3 && now_symbol >= 3,
+                 "paused message for s4 not across strobe s3 and its scan");
+
     options = default_slot(8);
     options.pending = 1'b0;
     options.current = 1'b0;
     options.coming = 2;
     run_slot(s3, options);
+    wait_tick(s4, 7);
+    queue_iq(2, 11, 5, s4, tick_now());
+    queue_iq(3, 12, 6, s4, tick_now());
     wait_jobs_done();
     drain(20000);
     check_counters();
