@@ -436,6 +436,7 @@ module ulfh_cplane_parser (
     // MESSAGE COUNTS
     logic [7:0] msg_writes;
     logic [7:0] msg_refused;
+    logic       msg_queued;
     logic       message_end;
 
     assign message_end = s3_valid && s3_end;
@@ -444,14 +445,18 @@ module ulfh_cplane_parser (
         if (!rst_n) begin
             msg_writes  <= 8'd0;
             msg_refused <= 8'd0;
+            msg_queued  <= 1'b0;
             msg_slice   <= 8'd0;
         end else if (message_end) begin
             msg_writes  <= 8'd0;
             msg_refused <= 8'd0;
+            msg_queued  <= 1'b0;
             msg_slice   <= 8'd0;
         end else if (section_go) begin
             if (writes)
                 msg_writes <= msg_writes + 8'd1;
+            if (queue_push)
+                msg_queued <= 1'b1;
             if (writes && !s3_list && queue_full)
                 msg_refused <= msg_refused + 8'd1;
             if (!s3_slice_valid)
@@ -463,6 +468,8 @@ module ulfh_cplane_parser (
     // A message is kept where it was staged if its class at the end allows it. A queued
     // message that turned immediate stays in the queue and asks the expander for a further
     // scan. Entries that the list has released early cannot be taken back, so they are kept.
+    // The queue hears only of messages with entries in it, because its rewrite goes ahead
+    // only without such entries and must not meet a commit or rollback.
     logic accept;
     logic keep_list;
     logic keep_queue;
@@ -475,8 +482,8 @@ module ulfh_cplane_parser (
 
     assign list_commit    = accept && keep_list;
     assign list_rollback  = message_end && !list_commit;
-    assign queue_commit   = accept && keep_queue;
-    assign queue_rollback = message_end && !queue_commit;
+    assign queue_commit   = accept && keep_queue && msg_queued;
+    assign queue_rollback = message_end && msg_queued && !queue_commit;
     assign queue_rescan   = queue_commit && s3_final_list;
 
     assign msg_accepted = accept;

@@ -58,7 +58,6 @@ module ulfh_pending_queue (
     assign read = (state == READ) && (remaining != 8'd0);
 
     // A rewrite waits while a message has entries beyond the committed tail, because they may still be taken back.
-    // With none, the tail is committed, so a message end in the same cycle leaves it to the rewrite.
     assign rewrite = (state == REWRITE) && !push && (speculative == 8'd0);
 
     always_comb begin
@@ -79,22 +78,23 @@ module ulfh_pending_queue (
         end else begin
             if (read)
                 head <= head + 7'd1;
-            if (rollback && !rewrite)
-                tail <= tail_committed;
-            else if (push || rewrite)
-                tail <= tail + 7'd1;
-            if (commit && !rewrite)
-                tail_committed <= tail;
-            else if (rewrite)
-                tail_committed <= tail_committed + 7'd1;
-            if (commit || rollback)
+            if (rollback) begin
+                tail        <= tail_committed;
+                used        <= used - speculative - {7'd0, leave};
                 speculative <= 8'd0;
-            else if (push)
-                speculative <= speculative + 8'd1;
-            if (rollback)
-                used <= used - speculative - {7'd0, leave};
-            else
+            end else begin
+                if (push || rewrite)
+                    tail <= tail + 7'd1;
+                if (commit)
+                    tail_committed <= tail;
+                else if (rewrite)
+                    tail_committed <= tail_committed + 7'd1;
+                if (commit)
+                    speculative <= 8'd0;
+                else if (push)
+                    speculative <= speculative + 8'd1;
                 used <= used + {7'd0, push} - {7'd0, leave};
+            end
         end
     end
 
