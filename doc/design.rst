@@ -285,6 +285,28 @@ list, the pending queue, the map expander and the slice table.
 A read client raises ``req`` with ``index``. ``grant`` answers in the same
 cycle, and ``valid`` with ``data`` follows two cycles after the grant.
 
+The parser classifies a message when its last beat leaves the section stage.
+The timing unit keeps a copy of the current slot and symbol for it, which the
+parser freezes from the edge that takes ``cp_tlast``, so the class is the one
+of that cycle. Sections reach the stores before the last beat, and they are
+staged whole by the class of the first one: in the immediate list if that is
+immediate, in the pending queue otherwise, late sections included. Both
+stores hide the open message's entries until its end. The message is then
+committed where it was staged, or taken back and counted late. A queued
+message that has turned immediate, such as one paused across a slot strobe
+and its scan, is committed to the queue, and the expander scans the queue
+once more before it takes further list entries, so later sections for the
+same slot are still written after it.
+
+The outcome differs from the class at ``cp_tlast`` in three cases:
+
+- A message of more than 16 immediate sections would wait on itself, so the
+  list releases its first entries early, and the message stays immediate.
+- Sections that found the pending queue full are dropped and counted in
+  ``CNT_DROP_FULL``, even if the message turns immediate.
+- A queued message that reaches its own slot before its end, a pause of more
+  than a slot, is dropped as late by the further scan.
+
 ``ulfh_egress`` holds the two movers, the two class queues and the framer.
 
 .. list-table::

@@ -157,6 +157,6 @@ R23 came from the coverage work on the C-plane parser.
    * - R23
      - A C-plane message for slot N+1 whose first sections arrive before strobe N and whose ``cp_tlast`` comes after the pending scan of N (``cp_tvalid`` low in between) is filed by its first section as pending, misses the scan and is dropped as late. The interface classifies it when ``cp_tlast`` is accepted, as immediate.
      - medium
-     - None yet. The parser gives a message the class of its first section, so that a strobe during a held section cannot split it between the list and the queue. Either the parser reclassifies at ``cp_tlast`` without that split, or the interface adopts the first-section rule with a stated gap.
-     - ``make probes`` (``+probe=message_strobe``) loses 160 PRBs of 160. Listed as open
-     - open
+     - The parser classifies each message at ``cp_tlast``, against a copy of the slot and symbol that the timing unit freezes from the edge that takes that beat. Sections are still staged whole in the store of the first section's class, late ones in the pending queue, so no strobe can split a message. At the end the message is committed where it was staged or taken back as late. A queued message that turned immediate is committed to the queue, and the expander scans the queue once more before it takes further list entries. The design (section "Top units") lists three corner cases with another outcome: a message of more than 16 immediate sections, sections that found the queue full, and a pause of more than a slot.
+     - ``make probes`` (``+probe=message_strobe``, 0 of 160 PRBs lost) and ``+test=strobe`` (a message paused across strobe and scan that turns immediate, and one paused across a symbol strobe that turns late)
+     - closed

@@ -124,11 +124,13 @@ Bench runs
    * - ``+test=strobe``
      - C-plane with ``cp_tlast`` in the cycles around a strobe, current-slot
        sections one and two symbols ahead, pending sections up to and past
-       the queue's 128. IQ of slot N-1 after strobe N, before and after its
-       bank's release
-     - Classes and drop counters as the model. Late IQ stamped N-1, and
-       dropped once its bank is released
-     - R2, R18, R20
+       the queue's 128. Messages paused before ``cp_tlast`` across a symbol
+       strobe, and across a slot strobe and its scan. IQ of slot N-1 after
+       strobe N, before and after its bank's release
+     - Classes and drop counters as the model, the paused messages classified
+       at ``cp_tlast``. Late IQ stamped N-1, and dropped once its bank is
+       released
+     - R2, R18, R20, R23
    * - ``+test=cutthrough``
      - A long low-class section in cut-through on one lane and complete
        high-class sections on another
