@@ -174,9 +174,31 @@ check-power-sources-case:
 
 # SIGN-OFF
 # Every level in full, the lane first, as the top's levels check reads the lane's run.
+# Both runs record their main figures in runs/signoff.csv, and the verdicts of every check
+# that the project runs of its own follow in runs/signoff.log. A level whose run is open
+# or failed does not stop the others: the target fails at the end.
+SIGNOFF_LOG := runs/signoff.log
+
 signoff: final
-	signoff run signoff/$(LANE).toml --out $(BUILD)/signoff/$(LANE)
-	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP)
+	@mkdir -p $(BUILD)/signoff
+	@echo "make signoff, commit $$(git rev-parse --short HEAD)" > $(SIGNOFF_LOG)
+	@status=0; \
+	for level in $(LANE) $(TOP); do \
+	  signoff run signoff/$$level.toml --record --out $(BUILD)/signoff/$$level > $(BUILD)/signoff/$$level.log 2>&1; \
+	  grep -E '^(PASS|FAIL|ERROR|OPEN|N/A) |^SIGNOFF' $(BUILD)/signoff/$$level.log >> $(SIGNOFF_LOG); \
+	  tail -n 1 $(BUILD)/signoff/$$level.log | grep -q -E '^SIGNOFF PASS' || status=1; \
+	done; \
+	for target in flat-timing check-floorplan check-power-sources; do \
+	  echo "$$target" >> $(SIGNOFF_LOG); \
+	  $(MAKE) --no-print-directory $$target > $(BUILD)/signoff/$$target.log 2>&1 || status=1; \
+	  grep -E '^(FLAT|POWER|PASS|FAIL)' $(BUILD)/signoff/$$target.log >> $(SIGNOFF_LOG); \
+	done; \
+	for target in scan-sim fourstate-netlist; do \
+	  echo "$$target on the routed netlists" >> $(SIGNOFF_LOG); \
+	  $(MAKE) --no-print-directory $$target SCAN_STAGE=final > $(BUILD)/signoff/$$target.log 2>&1 || status=1; \
+	  tail -n 4 $(BUILD)/signoff/$$target.log >> $(SIGNOFF_LOG); \
+	done; \
+	cat $(SIGNOFF_LOG); exit $$status
 
 # FLAT TIMING
 # Both levels' routed netlists and parasitics from their sign-off runs, the lanes through

@@ -179,12 +179,14 @@ if {$level eq "ulfh_lane"} {
     [expr {round($core_right * $dbu)}] $lane_top]
   $band setSoft
 
-  # No rows right above the lanes, where their north pins turn into the strip: a row of
-  # buffers there left the router hundreds of thousands of shorts.
+  # No rows right above the lanes and at the top of the channels, where the lanes' north
+  # pins turn into the strip: a row of buffers there left the router hundreds of
+  # thousands of shorts.
   set clearance_top [expr {$lane_top + round($lane_pin_clearance * $dbu)}]
+  set clearance_bottom [expr {$lane_top - round($channel_pin_clearance * $dbu)}]
   foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMax] > $lane_top && [$box yMin] < $clearance_top} {
+    if {[$box yMax] > $clearance_bottom && [$box yMin] < $clearance_top} {
       odb::dbRow_destroy $row
     }
   }

@@ -10,6 +10,7 @@ set macro_halo 1.0
 set lane_west 3.984                 ;# on an M5 track, leaves 8 um channels
 set lane_pitch 100.0
 set lane_pin_clearance 6.0         ;# um of the strip above the lanes kept free of cells
+set channel_pin_clearance 10.0     ;# um at the top of the channels kept free of cells
 set pending_pattern {u_ingress.*}    ;# the fakeregfile_128x64 of the pending queue; the rest are class queues
 set queue_center 200.0              ;# the egress stands over lanes 1 and 2
 set queue_pair_pitch 40.0
