@@ -238,7 +238,7 @@ flat-timing-case:
 	fi
 
 # TEST
-# What CI runs at every landing: the model's tests, the bench and its mutants, the lane
+# What CI runs at every landing: the model's tests, the bench, its mutants and coverage, the lane
 # through placement with its checks and equivalence, the reset and scan checks with their
 # failing cases, and both levels' early sign-off.
 test: model-test signoff-ci ci-flow fourstate fourstate-case scan-sim scan-sim-case lane-early top-early
@@ -247,7 +247,7 @@ model-test:
 	$(PYTHON) -m pytest -q model
 
 signoff-ci:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/$(TOP).ci
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/$(TOP).ci
 
 # FLOORPLAN CHECKS
 check-floorplan: $(BUILD)/$(LANE)/8_place.def $(BUILD)/$(TOP)/8_place.def
