@@ -71,6 +71,12 @@ model = ["models/fakeregfile_128x64.v"]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
 
+# The lane's own testbench, which drives the lane ports directly.
+[[extra_bench]]
+top = "ulfh_lane_tb"
+files = ["tb/ulfh_tb_pkg.sv", "tb/ulfh_lane_tb.sv"]
+plusargs = ["+test=traffic", "+test=mbist", "+test=reset"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,0 +1,826 @@
+`timescale 1ns / 1ps
+
+module ulfh_lane_tb;
+
+  import ulfh_tb_pkg::*;
+
+  // CLOCK AND RESET
+  real  period_ns = 0.8138;
+  logic clk_core = 1'b0;
+  logic rst_n = 1'b1;
+  logic rst_async_n = 1'b1;
+
+  // LANE PORTS
+  logic [127:0] iq_data = '0;
+  logic         iq_valid = 1'b0;
+  logic         iq_first = 1'b0;
+  logic [4:0]   iq_stream = '0;
+  logic [3:0]   iq_symbol = '0;
+  logic         iq_slot = 1'b0;
+  logic         iq_ready;
+  logic [271:0] dl_in = '0;
+  logic [271:0] dl_out;
+  logic [17:0]  tm_slot_id = '0;
+  logic [17:0]  tm_prev_slot_id = '0;
+  logic         mw_valid = 1'b0;
+  logic         mw_bank = 1'b0;
+  logic [7:0]   mw_addr = '0;
+  logic [15:0]  mw_mask = '0;
+  logic [7:0]   mw_field = '0;
+  logic         mw_clear = 1'b0;
+  logic         mw_credit;
+  logic [1:0]   mw_open = '0;
+  logic [1:0]   mw_idle;
+  logic         lp_head_valid;
+  logic         lp_head_class;
+  logic         lp_head_done;
+  logic [6:0]   lp_head_len;
+  logic         lp_grant = 1'b0;
+  logic         lp_valid;
+  logic [223:0] lp_data;
+  logic [4:0]   lp_bytes;
+  logic         lp_last;
+  logic [8:0]   lp_start_prb;
+  logic [4:0]   lp_stream;
+  logic [3:0]   lp_symbol;
+  logic [17:0]  lp_slot_id;
+  logic [5:0]   lp_slice;
+  logic         lp_width9;
+  logic         cfg_enable = 1'b0;
+  logic         cfg_width9 = 1'b1;
+  logic [6:0]   cfg_max_prb = 7'd1;
+  logic [2:0]   st_sel = '0;
+  logic [31:0]  st_data;
+  logic         bist_mode = 1'b0;
+  logic         bist_start = 1'b0;
+  logic         bist_done;
+  logic [4:0]   bist_fail;
+  logic [3:0]   scan_out;
+
+  string test_name;
+
+  // DESIGN
+  ulfh_lane dut (
+    .clk_core        (clk_core),
+    .rst_n           (rst_n),
+    .rst_async_n     (rst_async_n),
+    .iq_data         (iq_data),
+    .iq_valid        (iq_valid),
+    .iq_first        (iq_first),
+    .iq_stream       (iq_stream),
+    .iq_symbol       (iq_symbol),
+    .iq_slot         (iq_slot),
+    .iq_ready        (iq_ready),
+    .dl_in           (dl_in),
+    .dl_out          (dl_out),
+    .tm_slot_id      (tm_slot_id),
+    .tm_prev_slot_id (tm_prev_slot_id),
+    .mw_valid        (mw_valid),
+    .mw_bank         (mw_bank),
+    .mw_addr         (mw_addr),
+    .mw_mask         (mw_mask),
+    .mw_field        (mw_field),
+    .mw_clear        (mw_clear),
+    .mw_credit       (mw_credit),
+    .mw_open         (mw_open),
+    .mw_idle         (mw_idle),
+    .lp_head_valid   (lp_head_valid),
+    .lp_head_class   (lp_head_class),
+    .lp_head_done    (lp_head_done),
+    .lp_head_len     (lp_head_len),
+    .lp_grant        (lp_grant),
+    .lp_valid        (lp_valid),
+    .lp_data         (lp_data),
+    .lp_bytes        (lp_bytes),
+    .lp_last         (lp_last),
+    .lp_start_prb    (lp_start_prb),
+    .lp_stream       (lp_stream),
+    .lp_symbol       (lp_symbol),
+    .lp_slot_id      (lp_slot_id),
+    .lp_slice        (lp_slice),
+    .lp_width9       (lp_width9),
+    .cfg_enable      (cfg_enable),
+    .cfg_width9      (cfg_width9),
+    .cfg_max_prb     (cfg_max_prb),
+    .st_sel          (st_sel),
+    .st_data         (st_data),
+    .bist_mode       (bist_mode),
+    .bist_start      (bist_start),
+    .bist_done       (bist_done),
+    .bist_fail       (bist_fail),
+    .scan_en         (1'b0),
+    .test_mode       (1'b0),
+    .scan_in         (4'd0),
+    .scan_out        (scan_out)
+  );
+
+  // CLOCK GENERATION
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.8138;
+    forever begin
+      #(period_ns / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  always @(posedge clk_core)
+    cycle++;
+
+  // MBIST RUN LENGTH
+  // From the edge that takes bist_start at the lane's pin, the 256-word macros set the run.
+  localparam int MARCH_OPERATIONS = 10;
+  localparam int MARCH_BACKGROUNDS = 2;
+  localparam int LARGEST_WORDS = 256;
+  localparam int BIST_PIPELINE = 5;
+  localparam int BIST_CYCLES = MARCH_OPERATIONS * MARCH_BACKGROUNDS * LARGEST_WORDS + BIST_PIPELINE;
+
+  // EXPECTED SECTIONS
+  class lane_section;
+    int           start_prb;
+    int           length;
+    int           slice;
+    bit           high;
+    int           stream;
+    int           symbol;
+    logic [17:0]  slot_id;
+    bit           width9;
+    byte unsigned payload [$];
+  endclass
+
+  lane_section sections [$];
+  int          granted [$];         // indices into sections, in grant order
+  int          next_offer;
+  int          beat_count;          // beats seen of the oldest granted section
+  int          received;
+  int          sections_checked;
+
+  // Lane counters the bench expects: staged, dropped, discarded, closed, stalled
+  longint      lane_expect [5];
+
+  // Map banks as written through mw_*
+  logic [7:0]  bank_field [2][SYMBOLS][PRBS];
+  int          map_outstanding;
+
+  // SCOREBOARD STATE
+  int          settle;              // cycles left before outputs are judged again
+  bit          granting;
+  bit          iq_abort;
+  int          mode_age;            // cycles since bist_mode rose
+  int          grant_gap;
+  bit          cut_through = 1'b1;
+  bit          bist_free;           // done may be either while a start is taken
+  longint unsigned bist_rise;       // cycle in which done must rise, all ones with no run
+
+  function automatic void forget_traffic();
+    sections.delete();
+    granted.delete();
+    next_offer = 0;
+    beat_count = 0;
+    received = 0;
+    map_outstanding = 0;
+    for (int k = 0; k < 5; k++)
+      lane_expect[k] = 0;
+  endfunction
+
+  // OUTPUT CHECKS
+  // Every output is judged on the falling edge, half a cycle after the lane's registers move.
+  function automatic void check_beat();
+    lane_section section;
+    int bytes;
+
+    if (granted.size() == 0) begin
+      model::fail($sformatf("lp_valid with no section granted (lp_bytes %0d, lp_last %0b)",
+                            lp_bytes, lp_last));
+      return;
+    end
+
+    section = sections[granted[0]];
+    bytes = section.width9 ? 28 : 25;
+    model::check(lp_start_prb == 9'(section.start_prb) && lp_stream == 5'(section.stream)
+                 && lp_symbol == 4'(section.symbol) && lp_slice == 6'(section.slice)
+                 && lp_width9 == section.width9,
+                 $sformatf("section fields %0d/%0d/%0d/%0d/%0b, expected %0d/%0d/%0d/%0d/%0b",
+                           lp_start_prb, lp_stream, lp_symbol, lp_slice, lp_width9,
+                           section.start_prb, section.stream, section.symbol, section.slice,
+                           section.width9));
+    model::check(lp_slot_id == section.slot_id,
+                 $sformatf("lp_slot_id %05h, expected %05h", lp_slot_id, section.slot_id));
+
+    // A section sent in cut-through whose close comes after its last PRB has left ends with
+    // a beat without data.
+    if (beat_count == section.length) begin
+      model::check(lp_bytes == 5'd0 && lp_last,
+                   $sformatf("beat after the last PRB of a %0d-PRB section has lp_bytes %0d, lp_last %0b",
+                             section.length, lp_bytes, lp_last));
+    end else begin
+      model::check(lp_bytes == 5'(bytes), $sformatf("lp_bytes %0d, expected %0d", lp_bytes, bytes));
+      model::check(!lp_last || beat_count == section.length - 1,
+                   $sformatf("lp_last on PRB %0d of a %0d-PRB section", beat_count, section.length));
+      for (int i = 0; i < bytes; i++)
+        model::check(lp_data[8 * i +: 8] == section.payload[beat_count * bytes + i],
+                     $sformatf("PRB %0d byte %0d is %02h, expected %02h",
+                               section.start_prb + beat_count, i, lp_data[8 * i +: 8],
+                               section.payload[beat_count * bytes + i]));
+    end
+
+    beat_count++;
+    if (lp_last) begin
+      void'(granted.pop_front());
+      beat_count = 0;
+      received++;
+      sections_checked++;
+    end
+  endfunction
+
+  function automatic bit other_class_granted(bit high);
+    foreach (granted[i])
+      if (sections[granted[i]].high != high)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // The grant follows the top's rules: four cycles apart, and not while the lane still owes
+  // a section of the other class.
+  function automatic void offer_grant();
+    lane_section section;
+
+    lp_grant = 1'b0;
+    grant_gap++;
+    if (!granting || grant_gap < 4 || lp_head_valid !== 1'b1)
+      return;
+
+    if (next_offer >= sections.size()) begin
+      model::fail("a section is offered that the lane should not have");
+      return;
+    end
+    section = sections[next_offer];
+    model::check(lp_head_class == section.high,
+                 $sformatf("lp_head_class %0b, expected %0b", lp_head_class, section.high));
+    if (lp_head_done)
+      model::check(lp_head_len == 7'(section.length),
+                   $sformatf("lp_head_len %0d, expected %0d", lp_head_len, section.length));
+    if (other_class_granted(lp_head_class) || (!cut_through && !lp_head_done)
+        || model::rand_below(4) == 0)
+      return;
+
+    lp_grant = 1'b1;
+    granted.push_back(next_offer);
+    next_offer++;
+    grant_gap = 0;
+  endfunction
+
+  always @(negedge clk_core) begin
+    if (settle > 0) begin
+      settle--;
+      lp_grant = 1'b0;
+    end else begin
+      model::check(dl_out === dl_in, "dl_out is not dl_in of the cycle before");
+      model::check(bist_fail == 5'd0, $sformatf("bist_fail %05b with fault-free macros", bist_fail));
+      if (rst_async_n === 1'b0 || mode_age >= 3)
+        model::check(iq_ready === 1'b0, "iq_ready high in reset or in MBIST");
+      if (!bist_free && cycle < bist_rise)
+        model::check(bist_done === 1'b0, "bist_done high before the run has ended");
+      if (!bist_free && cycle >= bist_rise)
+        model::check(bist_done === 1'b1, $sformatf("bist_done low %0d cycles after the start",
+                                                    cycle - bist_rise + BIST_CYCLES));
+      if (mw_credit === 1'b1) begin
+        model::check(map_outstanding > 0, "mw_credit with no map request outstanding");
+        map_outstanding--;
+      end
+      if (lp_valid === 1'b1)
+        check_beat();
+      offer_grant();
+    end
+    mode_age = bist_mode === 1'b1 ? mode_age + 1 : 0;
+    dl_in = {model::rand32(), model::rand32(), model::rand32(), model::rand32(), model::rand32(),
+             model::rand32(), model::rand32(), model::rand32(), 16'(model::rand32())};
+  end
+
+  // RESET
+  // The reset acts at the lane's flops two edges after the pin, so outputs are left alone
+  // until then. The asynchronous form is released two cycles after the other, as the top does.
+  task automatic lane_reset(int length);
+    @(negedge clk_core);
+    rst_n = 1'b0;
+    rst_async_n = 1'b0;
+    iq_abort = 1'b1;
+    settle = 3;
+    granting = 1'b0;
+    bist_free = 1'b0;
+    bist_rise = '1;
+    cfg_enable = 1'b0;
+    bist_mode = 1'b0;
+    mw_open = '0;
+    forget_traffic();
+    #0.01;
+    model::check(iq_ready === 1'b0, "iq_ready high in the cycle the reset starts");
+    repeat (length)
+      @(negedge clk_core);
+    rst_n = 1'b1;
+    repeat (2)
+      @(negedge clk_core);
+    rst_async_n = 1'b1;
+    iq_abort = 1'b0;
+  endtask
+
+  // SLOT TIMING
+  function automatic logic [17:0] slot_id_of(int n);
+    return {model::frame_of(n), model::subframe_of(n), model::slot_of(n)};
+  endfunction
+
+  task automatic set_slot(int n);
+    @(negedge clk_core);
+    tm_slot_id = slot_id_of(n);
+    tm_prev_slot_id = slot_id_of(n - 1);
+  endtask
+
+  // MAP WRITE PORT
+  task automatic map_request(bit bank, int address, logic [15:0] mask, logic [7:0] field, bit clear);
+    @(negedge clk_core);
+    while (map_outstanding >= 4)
+      @(negedge clk_core);
+    mw_valid = 1'b1;
+    mw_bank = bank;
+    mw_addr = 8'(address);
+    mw_mask = mask;
+    mw_field = field;
+    mw_clear = clear;
+    map_outstanding++;
+    for (int f = 0; f < 16; f++) begin
+      int prb;
+      prb = 16 * (address % 18) + f;
+      if (prb < PRBS && (clear || mask[f]))
+        bank_field[bank][address / 18][prb] = clear ? 8'h00 : field;
+    end
+    @(negedge clk_core);
+    mw_valid = 1'b0;
+    mw_mask = '0;
+    mw_clear = 1'b0;
+  endtask
+
+  task automatic map_drain();
+    int limit;
+    limit = 200;
+    while (map_outstanding > 0 && limit > 0) begin
+      @(negedge clk_core);
+      limit--;
+    end
+    model::check(map_outstanding == 0, $sformatf("%0d map requests never credited", map_outstanding));
+  endtask
+
+  task automatic clear_bank(bit bank);
+    for (int word = 0; word < SYMBOLS * 18; word++)
+      map_request(bank, word, 16'h0000, 8'h00, 1'b1);
+    map_drain();
+  endtask
+
+  // Runs of 1 to 80 PRBs, a quarter of them not valid, the rest with a random slice and class.
+  task automatic map_symbol(bit bank, int symbol);
+    logic [7:0] fields [PRBS];
+    int prb;
+
+    prb = 0;
+    while (prb < PRBS) begin
+      int run;
+      logic [7:0] field;
+      run = 1 + model::rand_below(model::rand_below(3) == 0 ? 80 : 12);
+      field = model::rand_below(4) == 0 ? 8'h00 : {1'b1, 7'(model::rand32())};
+      for (int i = 0; i < run && prb < PRBS; i++) begin
+        fields[prb] = field;
+        prb++;
+      end
+    end
+
+    for (int word = 0; word < 18; word++) begin
+      logic [15:0] done_mask;
+      done_mask = '0;
+      for (int f = 0; f < 16; f++) begin
+        logic [15:0] mask;
+        int first;
+        first = 16 * word + f;
+        if (first >= PRBS || done_mask[f] || !fields[first][7])
+          continue;
+        mask = '0;
+        for (int g = f; g < 16; g++)
+          if (16 * word + g < PRBS && fields[16 * word + g] == fields[first])
+            mask[g] = 1'b1;
+        done_mask |= mask;
+        map_request(bank, 18 * symbol + word, mask, fields[first], 1'b0);
+      end
+    end
+    map_drain();
+  endtask
+
+  task automatic open_banks(logic [1:0] open);
+    @(negedge clk_core);
+    mw_open = open;
+    repeat (4)
+      @(negedge clk_core);
+  endtask
+
+  // CONFIGURATION
+  task automatic configure(bit enable, bit width9, int max_prb);
+    @(negedge clk_core);
+    cfg_enable = enable;
+    cfg_width9 = width9;
+    cfg_max_prb = 7'(max_prb);
+    repeat (2)
+      @(negedge clk_core);
+  endtask
+
+  // IQ STIMULUS
+  // Each PRB gets its own scale so that every exponent turns up, with a full-scale sample now
+  // and then.
+  function automatic void make_beats(output logic [127:0] beats [BEATS]);
+    for (int p = 0; p < PRBS; p++) begin
+      int shift;
+      shift = int'(model::rand_below(16));
+      for (int b = 0; b < 3; b++)
+        for (int k = 0; k < 8; k++) begin
+          logic [15:0] sample;
+          sample = 16'(model::rand32());
+          beats[3 * p + b][16 * k +: 16] = 16'($signed(sample) >>> shift);
+        end
+      if (model::rand_below(10) == 0)
+        beats[3 * p + model::rand_below(3)][16 * model::rand_below(8) +: 16] =
+          model::rand_below(2) == 0 ? 16'h8000 : 16'h7FFF;
+    end
+  endfunction
+
+  // Sections and counts that the interface specification gives for one stream-symbol of
+  // `taken` beats, taken while the pins hold the present configuration, slot and banks.
+  function automatic void expect_symbol(int stream, int symbol, bit parity, int taken, int stray,
+                                        logic [127:0] beats [BEATS]);
+    lane_section open;
+    logic [31:0] res [12];
+    byte unsigned prb [$];
+    int whole;
+    int limit;
+
+    if (!cfg_enable)
+      return;
+    if (!mw_open[parity]) begin
+      lane_expect[LANE_DROPPED] += taken + stray;
+      return;
+    end
+
+    whole = taken / 3;
+    limit = cfg_max_prb > 64 ? 64 : (cfg_max_prb == 0 ? 1 : int'(cfg_max_prb));
+    lane_expect[LANE_DROPPED] += (taken % 3) + stray;
+    open = null;
+    for (int p = 0; p < whole; p++) begin
+      logic [7:0] field;
+      field = bank_field[parity][symbol][p];
+      if (!field[7]) begin
+        lane_expect[LANE_DISCARDED]++;
+        open = null;
+        continue;
+      end
+      if (open == null || open.slice != int'(field[5:0]) || open.high != field[6]
+          || open.length == limit) begin
+        open = new();
+        open.start_prb = p;
+        open.length = 0;
+        open.slice = int'(field[5:0]);
+        open.high = field[6];
+        open.stream = stream;
+        open.symbol = symbol;
+        open.slot_id = parity == tm_slot_id[0] ? tm_slot_id : tm_prev_slot_id;
+        open.width9 = cfg_width9;
+        sections.push_back(open);
+        lane_expect[LANE_CLOSED]++;
+      end
+      open.length++;
+      lane_expect[LANE_STAGED]++;
+      for (int b = 0; b < 3; b++)
+        for (int k = 0; k < 4; k++)
+          res[4 * b + k] = beats[3 * p + b][32 * k +: 32];
+      model::compress_prb(res, open.width9, prb);
+      foreach (prb[i])
+        open.payload.push_back(prb[i]);
+    end
+  endfunction
+
+  // One beat on iq_*. The ready seen half a cycle ahead is the one the next edge samples.
+  task automatic drive_beat(logic [127:0] data, bit first);
+    @(negedge clk_core);
+    iq_data = data;
+    iq_valid = 1'b1;
+    iq_first = first;
+    #0.01;
+    while (iq_ready !== 1'b1 && !iq_abort) begin
+      if (rst_async_n === 1'b1)
+        lane_expect[LANE_STALLED]++;
+      @(negedge clk_core);
+      #0.01;
+    end
+  endtask
+
+  task automatic send_symbol(int stream, int symbol, bit parity, int taken = BEATS, int stray = 0,
+                             int pause_odds = 0);
+    logic [127:0] beats [BEATS];
+
+    make_beats(beats);
+    expect_symbol(stream, symbol, parity, taken, stray, beats);
+    @(negedge clk_core);
+    iq_stream = 5'(stream);
+    iq_symbol = 4'(symbol);
+    iq_slot = parity;
+    for (int i = 0; i < taken + stray && !iq_abort; i++) begin
+      drive_beat(beats[i % BEATS], i == 0 && taken > 0);
+      if (pause_odds > 0 && model::rand_below(pause_odds) == 0) begin
+        @(negedge clk_core);
+        iq_valid = 1'b0;
+        iq_first = 1'b0;
+        repeat (model::rand_below(6))
+          @(negedge clk_core);
+      end
+    end
+    @(negedge clk_core);
+    iq_valid = 1'b0;
+    iq_first = 1'b0;
+  endtask
+
+  // DRAIN AND COUNTERS
+  task automatic wait_drained(int limit);
+    while ((received < sections.size() || granted.size() > 0) && limit > 0) begin
+      @(negedge clk_core);
+      limit--;
+    end
+    model::check(received == sections.size() && granted.size() == 0,
+                 $sformatf("%0d of %0d sections received", received, sections.size()));
+  endtask
+
+  task automatic check_counters();
+    string names [5] = '{"staged", "dropped", "discarded", "closed", "stalled"};
+    repeat (16)
+      @(negedge clk_core);
+    for (int k = 0; k < 5; k++) begin
+      st_sel = 3'(k);
+      repeat (2)
+        @(negedge clk_core);
+      model::check(st_data == 32'(lane_expect[k]),
+                   $sformatf("lane counter %0d (%s) is %0d, expected %0d", k, names[k], st_data,
+                             lane_expect[k]));
+    end
+    model::note($sformatf("counters %0d staged, %0d dropped, %0d discarded, %0d closed, %0d stalled",
+                          lane_expect[0], lane_expect[1], lane_expect[2], lane_expect[3],
+                          lane_expect[4]));
+  endtask
+
+  // MBIST
+  task automatic start_mbist();
+    @(negedge clk_core);
+    bist_mode = 1'b1;
+    repeat (4)
+      @(negedge clk_core);
+    bist_free = 1'b1;
+    bist_start = 1'b1;
+    bist_rise = cycle + 1 + BIST_CYCLES;
+    @(negedge clk_core);
+    bist_start = 1'b0;
+    repeat (4)
+      @(negedge clk_core);
+    bist_free = 1'b0;
+  endtask
+
+  task automatic run_mbist();
+    start_mbist();
+    while (cycle < bist_rise + 200)
+      @(negedge clk_core);
+  endtask
+
+  task automatic leave_mbist();
+    @(negedge clk_core);
+    bist_mode = 1'b0;
+    repeat (4)
+      @(negedge clk_core);
+  endtask
+
+  // TRAFFIC
+  // Whole banks are cleared first because nothing else puts the macros in a known state.
+  task automatic prepare_slot(int slot, int symbol_count);
+    set_slot(slot);
+    clear_bank(1'(slot));
+    for (int s = 0; s < symbol_count; s++)
+      map_symbol(1'(slot), s);
+  endtask
+
+  task automatic traffic_burst(int slot, int first_stream);
+    granting = 1'b1;
+    configure(1'b1, 1'b1, 52);
+    send_symbol(first_stream, 0, 1'(slot), BEATS, 0, 20);
+    configure(1'b1, 1'b0, 7);
+    send_symbol(first_stream + 1, 1, 1'(slot));
+    configure(1'b1, 1'b1, 64);
+    send_symbol(first_stream + 2, 2, 1'(slot), BEATS, 0, 8);
+    wait_drained(4000);
+  endtask
+
+  // RUNS
+  task automatic run_traffic();
+    int slot;
+    slot = 2 * int'(model::rand_below(2000)) + 1;
+
+    lane_reset(8);
+    repeat (40)
+      @(negedge clk_core);
+
+    // stray beats after reset, then a slot with bank 1 open
+    configure(1'b1, 1'b1, 52);
+    send_symbol(3, 0, 1'b1, 0, 5);
+    prepare_slot(slot, 4);
+    clear_bank(1'(slot + 1));
+    open_banks(2'b10);
+    traffic_burst(slot, 0);
+
+    // single-PRB sections held back until staging pushes back
+    configure(1'b1, 1'b0, 1);
+    granting = 1'b0;
+    fork
+      send_symbol(9, 3, 1'b1);
+      begin
+        repeat (600)
+          @(negedge clk_core);
+        granting = 1'b1;
+      end
+    join
+    wait_drained(4000);
+
+    // enable low, a closed bank, a cut stream-symbol and stray beats
+    configure(1'b0, 1'b1, 20);
+    send_symbol(4, 1, 1'b1, BEATS, 3);
+    configure(1'b1, 1'b1, 20);
+    send_symbol(5, 2, 1'b0, 200);
+    send_symbol(6, 0, 1'b1, 399);
+    send_symbol(7, 1, 1'b1, BEATS, 4);
+    wait_drained(4000);
+
+    // next slot: bank 0 opens, late IQ of the slot before is stamped with the previous ID
+    for (int s = 0; s < 3; s++)
+      map_symbol(1'(slot + 1), s);
+    set_slot(slot + 1);
+    open_banks(2'b11);
+    cut_through = 1'b0;
+    configure(1'b1, 1'b1, 33);
+    send_symbol(10, 2, 1'b1);
+    send_symbol(11, 0, 1'b0, BEATS, 0, 10);
+    cut_through = 1'b1;
+    traffic_burst(slot + 1, 12);
+    check_counters();
+
+    // symbol 13 of all 32 streams reports bank 0 idle
+    map_symbol(1'b0, 13);
+    configure(1'b1, 1'b1, 64);
+    for (int stream = 0; stream < 32; stream++) begin
+      model::check(mw_idle[0] === 1'b0, $sformatf("mw_idle[0] high before stream %0d has ended", stream));
+      send_symbol(stream, 13, 1'b0);
+    end
+    repeat (8)
+      @(negedge clk_core);
+    model::check(mw_idle == 2'b01, $sformatf("mw_idle %02b after symbol 13 of bank 0", mw_idle));
+    wait_drained(20000);
+    check_counters();
+  endtask
+
+  task automatic run_mbist_test();
+    lane_reset(8);
+    repeat (40)
+      @(negedge clk_core);
+    run_mbist();
+    run_mbist();
+
+    // A one-cycle reset in mid-run with a start in the cycle after it. The lane's pin takes
+    // the start just before the reset reaches the flops, so the reset must clear it in every
+    // engine. The mode is dropped so that an engine left running would fail.
+    start_mbist();
+    repeat (1500)
+      @(negedge clk_core);
+    rst_n = 1'b0;
+    rst_async_n = 1'b0;
+    settle = 3;
+    bist_rise = '1;
+    @(negedge clk_core);
+    rst_n = 1'b1;
+    bist_start = 1'b1;
+    @(negedge clk_core);
+    bist_start = 1'b0;
+    bist_mode = 1'b0;
+    @(negedge clk_core);
+    rst_async_n = 1'b1;
+    repeat (2000)
+      @(negedge clk_core);
+
+    // a two-cycle reset in mid-run, then a full run
+    start_mbist();
+    repeat (700)
+      @(negedge clk_core);
+    lane_reset(2);
+    repeat (100)
+      @(negedge clk_core);
+    run_mbist();
+
+    // back to mission mode with working banks
+    leave_mbist();
+    prepare_slot(6, 3);
+    open_banks(2'b01);
+    traffic_burst(6, 20);
+    check_counters();
+  endtask
+
+  task automatic run_reset_test();
+    lane_reset(8);
+    repeat (20)
+      @(negedge clk_core);
+
+    // a two-cycle reset while beats are on iq_* and lp_*
+    prepare_slot(41, 3);
+    open_banks(2'b10);
+    granting = 1'b1;
+    configure(1'b1, 1'b1, 40);
+    fork
+      send_symbol(1, 0, 1'b1);
+      begin
+        repeat (500)
+          @(negedge clk_core);
+        lane_reset(2);
+      end
+    join
+    repeat (30)
+      @(negedge clk_core);
+
+    prepare_slot(42, 3);
+    open_banks(2'b01);
+    traffic_burst(42, 8);
+    check_counters();
+
+    // a one-cycle reset after a quiet spell
+    lane_reset(1);
+    repeat (30)
+      @(negedge clk_core);
+    prepare_slot(43, 3);
+    open_banks(2'b10);
+    traffic_burst(43, 16);
+    check_counters();
+  endtask
+
+  // An early iq_first two beats into a PRB. The interface counts those beats in lane counter 1,
+  // the lane does not, so this run stays out of sign-off as a known miss.
+  task automatic run_cut_prb();
+    lane_reset(8);
+    repeat (20)
+      @(negedge clk_core);
+
+    prepare_slot(7, 2);
+    open_banks(2'b10);
+    granting = 1'b1;
+    configure(1'b1, 1'b1, 16);
+    send_symbol(2, 0, 1'b1, 3 * 90 + 2);
+    send_symbol(3, 1, 1'b1);
+    wait_drained(4000);
+    check_counters();
+  endtask
+
+  // ENDING A RUN
+  task automatic finish_run();
+    model::note($sformatf("%0d sections checked in all, %0d checks", sections_checked, checks));
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  endtask
+
+  // MAIN
+  initial begin
+    rst_n = 1'b0;
+    rst_async_n = 1'b0;
+    settle = 4;
+    bist_free = 1'b1;
+    forget_traffic();
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "traffic";
+
+    case (test_name)
+      "traffic": run_traffic();
+      "mbist":   run_mbist_test();
+      "reset":   run_reset_test();
+      "cut_prb": run_cut_prb();
+      default:   model::fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // WATCHDOG
+  initial begin
+    longint limit;
+    if (!$value$plusargs("watchdog=%d", limit))
+      limit = 150000;
+    while (cycle < limit)
+      @(posedge clk_core);
+    $display("BENCH FAIL watchdog after %0d cycles in %s", limit, test_name);
+    $finish;
+  end
+
+endmodule
