@@ -406,6 +406,14 @@ undefined at other times.
 finished and stays high until the next start. ``bist_fail`` is valid with
 ``bist_done``. Both are cleared by reset.
 
+Each engine runs the six March C- elements, (w0), up (r0, w1), up (r1, w0),
+down (r0, w1), down (r1, w0) and (r0), ten operations a word, first on a solid
+and then on a checkerboard background, one operation a cycle. A run on a macro
+of ``N`` words therefore takes ``20 N`` cycles. ``bist_done`` rises ``20 N + 3``
+cycles after the edge that takes ``bist_start`` into the wrapper's register:
+one cycle for the engine's start and two for the compare of the last read, so
+that ``bist_fail`` already holds its result.
+
 Clocks, resets and modes
 ------------------------
 
