@@ -6,7 +6,8 @@ interface specification by an engineer who does not write the RTL, and by a
 Python reference model written from the same specification. The testbench
 drives the ports of ``ulfh_top``, generates expected packets and counters with
 the model for the same stimulus, and compares. The same runs are repeated on
-the synthesized and the routed netlists.
+the synthesized and the routed netlists. The hardened lane also has a
+testbench of its own on its ports (`Lane testbench`_).
 
 Reference model
 ---------------
@@ -262,27 +263,111 @@ shift of that mean.
 nets (``tests/cases/flat_timing_bad``). It must fail on the count of drivers
 without parasitics.
 
-Lane mutants
-------------
+Lane testbench
+--------------
 
-The lane's sign-off runs this testbench with the lane instance ``u_lane0`` as
-the design under mutation, so a lane mutant is caught only where it changes
-something at the top's ports. We traced every survivor of the lane's draw to
-the ports. The mutants below change only lane outputs that the top ignores,
-or state that no legal stimulus brings to an output, and stay survivors.
+The lane testbench (``tb/ulfh_lane_tb.sv``) drives the ports of ``ulfh_lane``
+as the top does and checks them against the interface specification (section
+"Lane ports"). It runs in the lane's sign-off beside the top's testbench, as an
+extra bench that counts for coverage and mutants. We keep a copy of both map
+banks as they are written through ``mw_*``, build the expected sections of each
+stream-symbol by the rules of "U-plane sections", and compress every PRB with
+the block floating point of ``tb/ulfh_tb_pkg.sv``.
+
+Checks in every run:
+
+- Every beat on ``lp_*`` belongs to a granted section, in grant order. Its
+  section fields equal the expected section's, ``lp_bytes`` is 28 or 25 and the
+  bytes of ``lp_data`` are the compressed PRB.
+- ``lp_slot_id`` is compared in all 18 bits with the stamp that the parity rule
+  of "IQ input" takes from ``tm_slot_id`` and ``tm_prev_slot_id`` at the
+  stream-symbol's first beat. The runs use random frame and subframe numbers.
+- ``lp_valid`` is never 1 without a granted section, from three cycles after
+  a reset is asserted.
+- A beat without data (``lp_bytes`` 0 and ``lp_last``) is accepted only after
+  the last PRB of a section that was sent without ``lp_last``.
+- Each offer's ``lp_head_class``, and its ``lp_head_len`` with
+  ``lp_head_done``, equal the next expected section. Grants keep the top's
+  rules: 4 cycles apart, and none while the lane owes a section of the other
+  class.
+- ``bist_fail`` is 0 in every cycle, because the macro models have no faults.
+  ``bist_done`` is 0 from a reset until a run ends, rises exactly 5,125 cycles
+  after the edge that takes ``bist_start``, and stays high until the next start.
+- ``iq_ready`` is 0 in the cycle that ``rst_async_n`` falls and from the third
+  cycle of ``bist_mode``.
+- ``dl_out`` equals ``dl_in`` of the cycle before, from the first cycle.
+- Every ``mw_credit`` answers an outstanding request, and every request is
+  credited.
+- After each burst of traffic, lane counters 0 to 4 read through ``st_*`` equal
+  the counts expected for the stimulus.
+
+The MBIST figure follows from the engines' run length in the design document
+(section "Memory wrappers and common cells"). The 256-word macros take
+``20 * 256 + 3`` cycles from the wrapper's register, and the lane adds its pin
+registers on ``bist_start`` and ``bist_done``, which makes 5,125.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 36 56
+   :widths: 16 50 34
+
+   * - Run
+     - Drives
+     - Checks
+   * - ``+test=traffic``
+     - Maps of random runs of 1 to 80 PRBs, a quarter of them not valid.
+       Stream-symbols at ``cfg_max_prb`` 52, 7, 64, 33 and 1, both widths,
+       with pauses. Grants held back until ``iq_ready`` falls, and grants of
+       complete sections only. ``cfg_enable`` 0, a closed bank, a
+       stream-symbol cut short at a PRB boundary, stray beats, and stray beats
+       after the reset. A slot change with late IQ of the slot before. Symbol
+       13 of all 32 streams
+     - All checks. ``mw_idle[0]`` is 0 before the 32nd stream's symbol 13
+       starts and 1 eight cycles after its last beat
+   * - ``+test=mbist``
+     - Two runs back to back. A one-cycle reset in mid-run with
+       ``bist_start`` in the cycle after it and ``bist_mode`` dropped. A
+       two-cycle reset in mid-run, then a full run and traffic
+     - The start after the one-cycle reset is cleared in every engine, so
+       ``bist_done`` and ``bist_fail`` stay 0 for 2,000 cycles. The full run
+       and the traffic pass every check
+   * - ``+test=reset``
+     - A two-cycle reset with beats on ``iq_*`` and ``lp_*``, and a one-cycle
+       reset after a quiet spell, each followed by new maps and traffic
+     - No beat on ``lp_*`` after the reset until a grant. Sections and
+       counters after each reset as after power-up
+
+The three runs take about 1.7 s together, against about 11 s for the top's
+twelve.
+
+``make lane-probe`` runs a fourth, ``+test=cut_prb``, in which ``iq_first``
+comes two beats into PRB 90. The interface counts those two beats in lane
+counter 1, but the lane counts none, so the run fails. It stays out of the
+sign-off runs and is listed in ``signoff/pending``.
+
+Lane mutants
+------------
+
+The lane's sign-off runs the top's testbench with the lane instance
+``u_lane0`` as the design under mutation, so there a lane mutant is caught only
+where it changes something at the top's ports. We traced every survivor of the
+top's testbench to the ports. The mutants below change only lane outputs that
+the top ignores, or state that no legal stimulus brings to an output. The lane
+testbench now catches the first five, as the last column gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 26 40 26
 
    * - Mutant
      - Change
      - Why the top's ports do not show it
+     - Lane testbench
    * - 5
      - Bit 4 of the active section's slot stamp inverted in the lane port
      - The stamp leaves on ``lp_slot_id``, of which the egress keeps only
        frame, subframe and slot bit 0. Slot bits 5 to 1 are 0, as
        ``tim_slot`` is 0 or 1
+     - Caught by the exact ``lp_slot_id``
    * - 8
      - Lane ``bist_done`` stuck at 1 outside reset
      - ``BIST_STATUS`` done waits for every engine. Lanes 1 to 3 run the
@@ -290,52 +375,68 @@ or state that no legal stimulus brings to an output, and stay survivors.
        write through a ``clk_reg`` handshake, so the whole run takes about
        24,000 core cycles in ``+test=regs``, against 5,120 for a lane's
        engines
+     - Caught by ``bist_done`` high after the reset
    * - 10
      - Start register of the descriptor macro's engine not reset
      - The engine is reset with it, and the lane's start pin register is
        reset in the same cycle. A start left in the register could only
        reach the engine after a lane reset of one cycle, and the top holds
        the core reset for at least 64
+     - Caught in ``+test=mbist``: after the one-cycle reset that engine runs
+       alone and sets ``bist_fail[4]``
    * - 18
      - Map bank 0's engine writes every word twice in its first March
        element
      - Both writes carry the same data, so the only change is 512 more
        cycles for that engine, hidden behind the slice table as for mutant 8
+     - Caught by ``bist_done`` 512 cycles late
    * - 20
      - Lane port beat register reset to valid
      - One beat with ``lp_bytes`` 0 and no ``lp_last`` leaves the lane after
        its reset ends. The movers take a lane's beats only for a section they
        have granted, and nothing can be granted that soon after a reset
+     - Caught by ``lp_valid`` without a grant
    * - 90
      - IQ input bank register not reset
      - Every use is gated by the stream-symbol's active flag, which is reset,
        and the register is loaded again at the next ``iq_first``
+     - Survives, invisible at the lane's ports too
    * - 91
      - Map bank enabled in idle cycles
      - The bank reads the word at the head of the write queue. Read data is
        used only in the cycle after a lookup or a map read, so nothing uses
        these reads
+     - Survives, invisible at the lane's ports too
    * - 94
      - Last read of a section not prepared after a back-to-back read
      - The section ends with one more beat of ``lp_bytes`` 0 and
        ``lp_last`` 1, a cycle later. The packet is the same, and the
        interface leaves its timing free for sections of more than one PRB
+     - Survives, because the testbench accepts a beat without data after
+       the last PRB (`What is not covered`_)
    * - 95
      - Side FIFO entry 48 not cleared by reset
      - Every entry is written when its section is allocated, long before the
        head reads it
+     - Survives, invisible at the lane's ports too
    * - 107
      - Upper half of lane counter 0 steps on every cycle instead of every
        event once the lower half is full
      - The lower half fills only after 65,535 staged PRBs in one lane, about
        240 mapped stream-symbols, which is far beyond a short run
+     - Survives, as in the top's testbench
 
 Mutants 12 (the idle flags of a bank never set) and 15 (the quiet decision of
 a stray beat inverted) are caught by the idle report and the stray beats in
-``+test=saturate`` and ``+test=regs``. The lane's draw is then caught 25 of 30
-(83.3%, against a bar of 85%) and 15 of 20 in control logic. The five
-survivors of the full draw (5, 8, 10, 18 and 20) keep the lane's mutant score
-below its bar.
+``+test=saturate`` and ``+test=regs``. With the top's testbench alone the
+lane's draw is caught 25 of 30 (83.3%, against a bar of 85%) and 15 of 20 in
+control logic. With the lane testbench beside it, the full draw is caught 30
+of 30 (two more proved equivalent), and control logic stays at 15 of 20 (bar
+14). Its five survivors are those of the table.
+
+The sign-off notes that at a release only the design's own bench counts, which
+for the lane is the top's testbench at 83.3%. The lane testbench counts only
+while it is an extra bench.
 
 What is not covered
 -------------------
@@ -358,3 +459,8 @@ What is not covered
   per carrier but not when that carrier's bank is filled.
 - The interface sets ``mw_idle`` at a core reset, while the lane clears it.
   The expander asks for idle only on an open bank, so the top cannot see it.
+  The lane testbench checks ``mw_idle`` only after a bank has opened.
+- The interface gives the beat without data (``lp_bytes`` 0) only for a
+  section that loses its bank. The lane also ends a cut-through section with
+  one when an early ``iq_first`` closes it after its last PRB has left, and
+  the lane testbench accepts it after the last PRB of any section.
