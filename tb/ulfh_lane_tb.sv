@@ -466,7 +466,7 @@ module ulfh_lane_tb;
     end
 
     whole = taken / 3;
-    limit = cfg_max_prb > 64 ? 64 : (cfg_max_prb == 0 ? 1 : int'(cfg_max_prb));
+    limit = int'(cfg_max_prb);
     lane_expect[LANE_DROPPED] += (taken % 3) + stray;
     open = null;
     for (int p = 0; p < whole; p++) begin
