@@ -105,12 +105,14 @@ proc distance_to_net {iterm net} {
 # Each macro gets a buffer of its own beside its clock pins, so that a tree net carries
 # no more than a buffer's input for it.
 set target [expr {$register_arrival - $macro_clock_lead - $macro_buffer_delay}]
+# Pins of one macro on different drivers (the two clocks of a register file) stay apart.
 set macro_pins [dict create]
 set macro_drivers [dict create]
 foreach pair $hung_pins {
   lassign $pair iterm registers driver
-  dict lappend macro_pins [[$iterm getInst] getName] $iterm
-  dict set macro_drivers [[$iterm getInst] getName] $driver
+  set key [list [[$iterm getInst] getName] $driver]
+  dict lappend macro_pins $key $iterm
+  dict set macro_drivers $key $driver
 }
 set serial 0
 dict for {macro iterms} $macro_pins {
@@ -142,7 +144,7 @@ dict for {macro iterms} $macro_pins {
     set chosen $nearest
   }
   if {$chosen eq ""} {
-    puts "CTS no net of its own clock branch for $macro"
+    puts "CTS no net of its own clock branch for [lindex $macro 0]"
     exit 1
   }
   set reach [distance_to_net [lindex $iterms 0] $chosen]
@@ -155,7 +157,7 @@ dict for {macro iterms} $macro_pins {
     -location [list [microns [$box xCenter]] [microns [$box yCenter]]] \
     -buffer_name clkmacro_$serial -net_name clkmacro_net_$serial
   incr serial
-  puts [format "CTS %s on %s, %.1f um away" $macro [$chosen getName] [microns $reach]]
+  puts [format "CTS %s (%s) on %s, %.1f um away" [lindex $macro 0] [join [lindex $macro 1] /] [$chosen getName] [microns $reach]]
 }
 
 # The hung pins lengthen their nets; far ones get a buffer of their own.

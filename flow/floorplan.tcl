@@ -136,7 +136,7 @@ if {$level eq "ulfh_lane"} {
   }
   foreach lane $lanes {
     set x [expr {$lane_west + $lane_pitch * [lsearch $lanes $lane]}]
-    set y [expr {[on_tracks [expr {$core_bottom - 1e-6}] $block_track_y] + $block_track_y}]
+    set y [expr {[on_tracks [expr {$core_bottom + $iq_buffer_band - 1e-6}] $block_track_y] + $block_track_y}]
     place_macro -macro_name [$lane getName] -location [list $x $y] -orientation R0 -exact
   }
 
@@ -192,7 +192,8 @@ if {$level eq "ulfh_lane"} {
   }
 
   # The two class queues stand in pairs above the middle lanes, pins facing a shared
-  # channel; the pending queue and the slice table stand in the west of the strip.
+  # channel, low enough that the framer and the U-plane bus have the strip above them;
+  # the pending queue and the slice table stand in the west of the strip.
   set queues {}
   set pending {}
   foreach inst [instances_of fakeregfile_128x64] {
@@ -204,7 +205,7 @@ if {$level eq "ulfh_lane"} {
   }
   set queue_width [microns [[[lindex $queues 0] getMaster] getWidth]]
   set queue_height [microns [[[lindex $queues 0] getMaster] getHeight]]
-  set y [on_tracks [expr {$core_top - $queue_height - $strip_pin_rows}] $m4_track]
+  set y [on_tracks [expr {$core_top - $queue_height - $queue_top_gap}] $m4_track]
   # A register file's pins are 24 nm squares at one edge. With that edge on an M5 track
   # the router stacks vias on it and they clash; half a track off, it takes every pin
   # on M4 from the side.

@@ -84,8 +84,8 @@ if {$level eq "ulfh_lane"} {
   }
 
   # SOUTH
-  # An IQ port that feeds a lane pin stands right under it, as the strip between the die
-  # edge and the lane has no room to cross over; the rest stand under their lane.
+  # An IQ port that feeds a lane pin stands right under it, its buffer in the rows between;
+  # the rest stand under their lane.
   foreach bterm [$block getBTerms] {
     if {![string match iq* [$bterm getName]]} continue
     foreach iterm [[$bterm getNet] getITerms] {

@@ -49,20 +49,19 @@ if {[info exists reset_generator_box]} {
 global_placement -timing_driven -density $place_density -skip_io -skip_initial_place
 save_stage 7_global 1
 
-# PORT BUFFERS
-# Every port that switches meets a buffer first, so its load and drive stay the cell's.
-# An IQ port right under its lane pin keeps its bare wire: the lane buffers it inside, and
-# no row under a lane could take a buffer.
-if {$level eq "ulfh_top"} {
-  foreach bterm [$block getBTerms] {
-    if {![string match iq* [$bterm getName]]} continue
-    foreach iterm [[$bterm getNet] getITerms] {
-      if {[[[$iterm getInst] getMaster] getName] in $block_masters} {
-        set_dont_touch [get_nets [[$bterm getNet] getName]]
-      }
-    }
+# The reset generator's region only guides global placement; legalisation and the later
+# repairs treat its cells like any other.
+if {[info exists reset_generator_box]} {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
   }
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
 }
+
+# PORT BUFFERS
+# Every port that switches meets a buffer first, so its load and drive stay the cell's;
+# the IQ ports' buffers take the rows under their lanes.
 buffer_ports
 
 # DESIGN RULES

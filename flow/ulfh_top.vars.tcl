@@ -8,13 +8,15 @@ set die_height 250.0                 ;# the strip above the lanes did not route 
 set core_margin 1.08
 set macro_halo 1.0
 set lane_west 3.984                 ;# on an M5 track, leaves 8 um channels
+set iq_buffer_band 2.7               ;# um of rows under the lanes for the IQ ports' buffers
 set lane_pitch 100.0
 set lane_pin_clearance 6.0         ;# um of the strip above the lanes kept free of cells
 set channel_pin_clearance 10.0     ;# um at the top of the channels kept free of cells
 set pending_pattern {u_ingress.*}    ;# the fakeregfile_128x64 of the pending queue; the rest are class queues
 set queue_center 200.0              ;# the egress stands over lanes 1 and 2
-set queue_pair_pitch 40.0
+set queue_pair_pitch 50.0
 set queue_channel 10.0
+set queue_top_gap 6.48              ;# um from the class queues to the north edge; 40 um doubled the violations at them
 set strip_pin_rows 6.48             ;# rows between the strip's macros and the north edge
 set ingress_macro_x 30.0
 set ingress_macro_gap 12.0

@@ -41,6 +41,57 @@ output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
+# CLOCK AND RESET CROSSINGS
+# clk_core and clk_reg have no phase relation. Single bits cross through two-stage
+# synchronizers, words through handshakes that hold them, and each reset is released by
+# a synchronizer in its own domain.
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_reset.u_core_sync.u_stage1", "u_reset.u_core_sync.u_stage2", "u_reset.u_core_up_sync.u_stage1", "u_reset.u_core_up_sync.u_stage2"]
+reason = "the core reset's synchronizer, and the flag that tells clk_reg that the core is in reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+to = ["u_reset.u_reg_sync.u_stage1", "u_reset.u_reg_sync.u_stage2"]
+reason = "the register reset's synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset.release_delay[1]", "u_reset.u_core_sync.u_stage2"]
+to = ["u_reset.u_core_up_sync.u_stage1", "u_reset.u_core_up_sync.u_stage2"]
+reason = "the core reset, asserted asynchronously, clears the clk_reg flag's synchronizer, which releases it on clk_reg"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.u_slice_table.u_ram.mode", "u_ingress.u_slice_table.u_ram.write_request", "u_ingress.u_slice_table.u_ram.write_done", "u_regs.u_bridge.bridge_ack", "u_regs.u_port.bridge_req"]
+reason = "the slice table's MBIST mode and write toggle handshake, and the register bridge's request and acknowledge, each through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_port.bridge_addr", "u_regs.u_port.bridge_wdata", "u_regs.u_port.bridge_we"]
+to = ["u_regs.u_bridge.access_addr", "u_regs.u_bridge.access_wdata", "u_regs.u_bridge.access_we"]
+reason = "held on clk_reg from the request until the acknowledge; the core takes them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_bridge.bridge_rdata"]
+to = ["u_regs.u_port.rdata_hold"]
+reason = "held on clk_core with the acknowledge; the register port takes it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func", "mbist"]
+reason = "the asynchronous assertion of a reset, through its synchronizer's clear and through the ready and valid gates of the ports; every register it reaches this way is being reset synchronously at that moment, so a value caught during the assertion is overwritten before the release, which is synchronous"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["cp_tdata[16]", "cp_tdata[17]", "cp_tdata[18]", "cp_tdata[19]", "cp_tkeep[0]", "cp_tkeep[2]", "cp_tkeep[3]", "cp_tkeep[4]", "cp_tkeep[5]", "cp_tkeep[6]", "cp_tkeep[7]"]
+reason = "bits 16 to 19 of a beat carry only fields that the parser does not check (MAC address, the eCPRI flags, filterIndex and sectionId), and the length of a message's tail is read from byte 1 of cp_tkeep alone"
+
 # MACROS
 [[macro]]
 name = "fakeregfile_128x64"
