@@ -3,16 +3,16 @@ ulfh_lane,bench_columns,4
 ulfh_lane,bench_full_load_pct,89.3
 ulfh_lane,bench_lane_latency,8
 ulfh_lane,bench_prb_cycles,3
-ulfh_lane,cell_area_um2,3041.17
+ulfh_lane,cell_area_um2,3085
 ulfh_lane,compress_cycles_per_prb_x_columns,12
 ulfh_lane,core_area_um2,10869
 ulfh_lane,die_area_um2,11329
 ulfh_lane,excepted_endpoints,0
 ulfh_lane,exceptions,5
-ulfh_lane,hold_slack_ns,0.006489
+ulfh_lane,hold_slack_ns,0.014275
 ulfh_lane,period_ns,0.8138
-ulfh_lane,power_mw,51.088
-ulfh_lane,setup_slack_ns,0.013888
+ulfh_lane,power_mw,51.1696
+ulfh_lane,setup_slack_ns,0.031438
 ulfh_lane,synth_cells,14345
 ulfh_lane,timed_endpoints,30616
-ulfh_lane,wire_length_um,184919
+ulfh_lane,wire_length_um,185580
