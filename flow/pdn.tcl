@@ -37,6 +37,12 @@ if {$level eq "ulfh_top"} {
 # MEMORIES
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells $macro_masters \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+# Sign-off draws a register file's current from one point of its M4 supply pins, so the
+# top gives its register files M5 straps of their own, closer than the core grid's.
+if {[info exists macro_m5_pitch]} {
+  add_pdn_stripe -grid memories -layer M5 -width $m5_width -pitch $macro_m5_pitch -offset [expr {$macro_m5_pitch / 4}]
+  add_pdn_connect -grid memories -layers {M5 M6}
+}
 add_pdn_connect -grid memories -layers {M4 M5}
 
 pdngen

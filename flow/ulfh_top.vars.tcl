@@ -27,6 +27,7 @@ set rail_width 0.018
 set m5_width 0.12
 set m5_pitch 5.4
 set m5_offset 1.35
+set macro_m5_pitch 2.16              ;# over the register files: a same-rail strap within 1.08 um
 set m6_width 0.288
 set m6_pitch 5.4
 set m6_offset 0.96
@@ -72,7 +73,7 @@ set macro_clock_lead 40.0          ;# ps ahead of the registers' mean arrival at
 set macro_clock_reach 30.0         ;# um from a macro's clock pins to the tree net it takes
 set macro_clock_buffer BUFx8_ASAP7_75t_L
 set macro_buffer_delay 30.0        ;# ps at SS, the macro buffer's own delay
-set hold_margin 5.0                 ;# more than this fills the strip with hold buffers at global route
+set hold_margin 0.0                 ;# sign-off keeps 8 ps of hold uncertainty; 5 ps more brought 11,500 hold buffers
 
 # ROUTING
 set route_setup_limit 40.0          ;# ps, 5 % of the period

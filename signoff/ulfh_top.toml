@@ -81,6 +81,12 @@ to = ["u_regs.u_port.rdata_hold"]
 reason = "held on clk_core with the acknowledge; the register port takes it on the synchronized acknowledge"
 
 [[crossing]]
+scheme = "qualified"
+from = ["u_ingress.u_slice_table.u_ram.held_address", "u_ingress.u_slice_table.u_ram.held_data"]
+to = ["u_ingress.u_slice_table.u_ram.u_macro.waddr_in", "u_ingress.u_slice_table.u_ram.u_macro.wdata_in"]
+reason = "the MBIST engine's write, held on clk_core from its toggle until the acknowledge; the slice table's write port takes it with the synchronized toggle"
+
+[[crossing]]
 scheme = "other"
 from = ["rst_core_n", "rst_reg_n"]
 modes = ["func", "mbist"]
