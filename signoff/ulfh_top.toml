@@ -66,7 +66,8 @@ reason = "the core reset, asserted asynchronously, clears the clk_reg flag's syn
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ingress.u_slice_table.u_ram.mode", "u_ingress.u_slice_table.u_ram.write_request", "u_ingress.u_slice_table.u_ram.write_done", "u_regs.u_bridge.bridge_ack", "u_regs.u_port.bridge_req"]
-reason = "the slice table's MBIST mode and write toggle handshake, and the register bridge's request and acknowledge, each through its own two-stage synchronizer"
+gated_by = ["u_ingress.u_reset_stage.staged_n[6]"]
+reason = "the slice table's MBIST mode and write toggle handshake, and the register bridge's request and acknowledge, each through its own two-stage synchronizer; the acknowledge's synchronizer clears with the ingress's staged core reset"
 
 [[crossing]]
 scheme = "qualified"
