@@ -559,10 +559,13 @@ Die
   egress and its eight queue macros sit in the middle of the strip, above
   lanes 1 and 2, under the ``up_*`` pins. Parser, pending queue, expander and
   slice table sit to the west, the register block and MBIST to the east, each
-  under its own pins. The strip's bottom 6 um has no rows, so the lanes' pins
-  turn into the strip without cells in the way, and the core reset generator
-  is held over the channel between the middle lanes, where its release reaches
-  all four lanes' ``iq_ready`` and the U-plane port within the cycle.
+  under its own pins. The strip's bottom 6 um and the channels' top 10 um have
+  no rows, so the lanes' pins turn into the strip without cells in the way.
+  The lanes stand 2.7 um above the core's bottom edge, where the IQ ports'
+  buffers take the rows under them. The core reset generator starts global
+  placement over the channel between the middle lanes, where its release
+  reaches all four lanes' ``iq_ready`` and the U-plane port within the cycle.
+  The queue pairs stand 50 um apart with 10 um channels between their pins.
 
 Tracks
   The 100 um lane pitch is no whole number of the 48 nm M5 track pitch, so the
@@ -596,6 +599,10 @@ covers several straps of its own rail, and a bump joins only those. The
 sign-off sources are the points of those straps under each bump. M7 straps
 over the lanes land by via stacks on the lanes' M6 straps, at a pitch that
 divides the 100 um lane pitch.
+
+The top's register files get M5 straps of their own, 2.16 um apart for each
+rail, since the sign-off draws a macro's current from one point of its M4
+supply pins and the core grid's M5 straps stand 5.4 um apart for each rail.
 
 The lane grid is M1 and M2 rails, M5 and M6 straps and M4 to M5 connections to
 the macros. Its M6 pitch is the same over the macro band as elsewhere, with the

@@ -4,7 +4,8 @@ Runs
 One row per level and run. Timing is at the slow corner (SS, 0.63 V, 100 C)
 with 5% OCV, a 10% derate on the macros and 25 ps of setup uncertainty. Up to
 run 5 the clocks are ideal, so hold is not judged. Run 6's lane figures are
-the sign-off's, its top figures the flow's own extraction. Cell area is the placed
+the sign-off's, its top figures the flow's own extraction; run 7's are the
+sign-off's at both levels. Cell area is the placed
 design area without macros. The flow scripts of runs 1 and 2 were the ones
 first committed in ``37e13d4``.
 
@@ -135,7 +136,31 @@ first committed in ``37e13d4``.
      - 43,340 / 50,091 and 8,460 hold buffers
      - ``005-back-end.rst``
 
-Run 5 is the placement of the commit that the README's figures come from. The
-top lost 16 ps against run 3 with a one-line change in the timing unit, which
-is within what the resizer moves between runs. The bench runs that decided
+   * - 7
+     - ``881935b``
+     - ``ulfh_lane``
+     - routed, sign-off
+     - +31.4
+     - 0
+     - +14.3 (FF)
+     - 0
+     - 0
+     - 14,345 / 16,218
+     - ``006-top-routing.rst``
+   * - 7
+     - ``881935b``
+     - ``ulfh_top``
+     - routed, sign-off
+     - +42.5
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 171 (router)
+     - 43,365 / 50,851
+     - ``006-top-routing.rst``
+
+Run 7's figures are the sign-off's, on the flow of ``cd19ada`` (sign-off configuration ``29a163f``). Run 5 is the
+last placement with ideal clocks. Its top lost 16 ps against run 3 with a
+one-line change in the timing unit, which is within what the resizer moves
+between runs. The bench runs that decided
 something are in ``004-bench.rst``.

@@ -16,3 +16,20 @@ ulfh_lane,setup_slack_ns,0.031438
 ulfh_lane,synth_cells,14345
 ulfh_lane,timed_endpoints,30616
 ulfh_lane,wire_length_um,185580
+ulfh_top,bench_columns,4
+ulfh_top,bench_full_load_pct,89.3
+ulfh_top,bench_lane_latency,8
+ulfh_top,bench_prb_cycles,3
+ulfh_top,cell_area_um2,11035.6
+ulfh_top,core_area_um2,98495.8
+ulfh_top,die_area_um2,100000
+ulfh_top,excepted_endpoints,974
+ulfh_top,exceptions,15
+ulfh_top,hold_slack_ns,0.006894
+ulfh_top,max_delays_ns,10.8138
+ulfh_top,period_ns,0.8138
+ulfh_top,power_mw,297.35
+ulfh_top,setup_slack_ns,0.04245
+ulfh_top,synth_cells,43351
+ulfh_top,timed_endpoints,98736
+ulfh_top,wire_length_um,676806
