@@ -129,6 +129,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps the flops for scan flops, stitches the top's four chains and joins the lanes' chains to their ports"
 
+# SUPPLY POINTS
+# The source lines below are generated from the bump array by flow/power_sources.py
+# (make power-sources); make check-power-sources holds them to the grid.
 [power]
 sources.VDD = [["M9", 19.580, 25.000], ["M9", 24.580, 25.000], ["M9", 29.580, 25.000], ["M9", 19.580, 125.000], ["M9", 24.580, 125.000], ["M9", 29.580, 125.000], ["M9", 19.580, 225.000], ["M9", 24.580, 225.000], ["M9", 29.580, 225.000], ["M9", 69.580, 75.000], ["M9", 74.580, 75.000], ["M9", 79.580, 75.000], ["M9", 69.580, 175.000], ["M9", 74.580, 175.000], ["M9", 79.580, 175.000], ["M9", 119.580, 25.000], ["M9", 124.580, 25.000], ["M9", 129.580, 25.000], ["M9", 119.580, 125.000], ["M9", 124.580, 125.000], ["M9", 129.580, 125.000], ["M9", 119.580, 225.000], ["M9", 124.580, 225.000], ["M9", 129.580, 225.000], ["M9", 169.580, 75.000], ["M9", 174.580, 75.000], ["M9", 179.580, 75.000], ["M9", 169.580, 175.000], ["M9", 174.580, 175.000], ["M9", 179.580, 175.000], ["M9", 219.580, 25.000], ["M9", 224.580, 25.000], ["M9", 229.580, 25.000], ["M9", 219.580, 125.000], ["M9", 224.580, 125.000], ["M9", 229.580, 125.000], ["M9", 219.580, 225.000], ["M9", 224.580, 225.000], ["M9", 229.580, 225.000], ["M9", 269.580, 75.000], ["M9", 274.580, 75.000], ["M9", 279.580, 75.000], ["M9", 269.580, 175.000], ["M9", 274.580, 175.000], ["M9", 279.580, 175.000], ["M9", 319.580, 25.000], ["M9", 324.580, 25.000], ["M9", 329.580, 25.000], ["M9", 319.580, 125.000], ["M9", 324.580, 125.000], ["M9", 329.580, 125.000], ["M9", 319.580, 225.000], ["M9", 324.580, 225.000], ["M9", 329.580, 225.000], ["M9", 369.580, 75.000], ["M9", 374.580, 75.000], ["M9", 379.580, 75.000], ["M9", 369.580, 175.000], ["M9", 374.580, 175.000], ["M9", 379.580, 175.000]]
 sources.VSS = [["M9", 22.080, 75.000], ["M9", 27.080, 75.000], ["M9", 32.080, 75.000], ["M9", 22.080, 175.000], ["M9", 27.080, 175.000], ["M9", 32.080, 175.000], ["M9", 72.080, 25.000], ["M9", 77.080, 25.000], ["M9", 82.080, 25.000], ["M9", 72.080, 125.000], ["M9", 77.080, 125.000], ["M9", 82.080, 125.000], ["M9", 72.080, 225.000], ["M9", 77.080, 225.000], ["M9", 82.080, 225.000], ["M9", 122.080, 75.000], ["M9", 127.080, 75.000], ["M9", 132.080, 75.000], ["M9", 122.080, 175.000], ["M9", 127.080, 175.000], ["M9", 132.080, 175.000], ["M9", 172.080, 25.000], ["M9", 177.080, 25.000], ["M9", 182.080, 25.000], ["M9", 172.080, 125.000], ["M9", 177.080, 125.000], ["M9", 182.080, 125.000], ["M9", 172.080, 225.000], ["M9", 177.080, 225.000], ["M9", 182.080, 225.000], ["M9", 222.080, 75.000], ["M9", 227.080, 75.000], ["M9", 232.080, 75.000], ["M9", 222.080, 175.000], ["M9", 227.080, 175.000], ["M9", 232.080, 175.000], ["M9", 272.080, 25.000], ["M9", 277.080, 25.000], ["M9", 282.080, 25.000], ["M9", 272.080, 125.000], ["M9", 277.080, 125.000], ["M9", 282.080, 125.000], ["M9", 272.080, 225.000], ["M9", 277.080, 225.000], ["M9", 282.080, 225.000], ["M9", 322.080, 75.000], ["M9", 327.080, 75.000], ["M9", 332.080, 75.000], ["M9", 322.080, 175.000], ["M9", 327.080, 175.000], ["M9", 332.080, 175.000], ["M9", 372.080, 25.000], ["M9", 377.080, 25.000], ["M9", 382.080, 25.000], ["M9", 372.080, 125.000], ["M9", 377.080, 125.000], ["M9", 382.080, 125.000], ["M9", 372.080, 225.000], ["M9", 377.080, 225.000], ["M9", 382.080, 225.000]]
