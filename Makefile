@@ -125,8 +125,28 @@ $(BUILD)/$(LANE)/views.sum: FORCE $(BUILD)/$(LANE)/final.odb flow/views.tcl $(FL
     constraints/$(LANE).func.sdc constraints/$(LANE).common.sdc
 	$(stamp)
 
-$(LANE_VIEWS) &: $(BUILD)/$(LANE)/views.sum
+$(BUILD)/$(LANE)/$(LANE).raw.lef $(filter %.lib,$(LANE_VIEWS)) &: $(BUILD)/$(LANE)/views.sum
 	$(foreach corner,FF TT SS,$(call layout,$(LANE),flow/views.tcl,$(BUILD)/$(LANE)/views_$(corner).log,CORNER=$(corner)) &&) true
+
+# The supply straps of the abstract are cut into one piece for each of the top's M7
+# landings, where sign-off then draws the lane's current.
+SPLIT_PINS = $(PYTHON) flow/split_supply_pins.py --top_vars flow/$(TOP).vars.tcl
+$(BUILD)/$(LANE)/pins.sum: FORCE $(BUILD)/$(LANE)/$(LANE).raw.lef flow/split_supply_pins.py flow/power_sources.py \
+    flow/$(TOP).vars.tcl
+	$(stamp)
+
+$(BUILD)/$(LANE)/$(LANE).lef: $(BUILD)/$(LANE)/pins.sum
+	cp $(BUILD)/$(LANE)/$(LANE).raw.lef $@
+	$(SPLIT_PINS) --lef $@
+
+.PHONY: split-pins-case
+split-pins-case:
+	@mkdir -p $(BUILD) && cp tests/cases/split_pins_bad/$(LANE).lef $(BUILD)/split_pins_case.lef
+	@if $(SPLIT_PINS) --lef $(BUILD)/split_pins_case.lef > /dev/null 2>&1; then \
+	  echo "the bad supply pins case passed"; exit 1; \
+	else \
+	  echo "the bad supply pins case fails, as it must"; \
+	fi
 
 lane-views: $(LANE_VIEWS)
 
@@ -149,7 +169,7 @@ lane-checks: $(BUILD)/$(LANE)/check.log
 lane-equivalence: $(BUILD)/$(LANE)/8_place.v
 	$(call equivalence,$(LANE),$<,$(LANE_RTL),$(ulfh_lane_MACROS),$(ulfh_lane_BOXES),$(ulfh_lane_CLOCKS))
 
-ci-flow: lane-checks lane-equivalence check-floorplan check-floorplan-case check-power-sources check-power-sources-case
+ci-flow: lane-checks lane-equivalence check-floorplan check-floorplan-case check-power-sources check-power-sources-case split-pins-case
 
 # POWER SOURCES
 # Sign-off feeds the top at the bumps and the lane at the top's M7 landings; the points

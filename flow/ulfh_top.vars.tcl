@@ -35,6 +35,7 @@ set m7_width 0.544
 set m7_pitch 10.0                   ;# ten pairs a lane pitch
 set m7_offset 1.5
 set bump_pitch 50.0
+set bump_pad 16.0                   ;# um, round; it joins the M9 straps of its own rail that it covers
 set bump_strap_width 1.5
 set bump_strap_pitch 5.0            ;# three straps of each rail under a 16 um bump
 set m8_offset 1.0

@@ -9,5 +9,5 @@ extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 # With timing_views set, the lane's SDC gives its clock port no driving cell.
 write_timing_model -library_name ${level}_$corner $build/${level}_$corner.lib
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $build/$level.lef
+  write_abstract_lef -bloat_occupied_layers $build/$level.raw.lef
 }

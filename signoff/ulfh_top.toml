@@ -133,8 +133,8 @@ reason = "the layout swaps the flops for scan flops, stitches the top's four cha
 # The source lines below are generated from the bump array by flow/power_sources.py
 # (make power-sources); make check-power-sources holds them to the grid.
 [power]
-sources.VDD = [["M9", 19.580, 25.000], ["M9", 24.580, 25.000], ["M9", 29.580, 25.000], ["M9", 19.580, 125.000], ["M9", 24.580, 125.000], ["M9", 29.580, 125.000], ["M9", 19.580, 225.000], ["M9", 24.580, 225.000], ["M9", 29.580, 225.000], ["M9", 69.580, 75.000], ["M9", 74.580, 75.000], ["M9", 79.580, 75.000], ["M9", 69.580, 175.000], ["M9", 74.580, 175.000], ["M9", 79.580, 175.000], ["M9", 119.580, 25.000], ["M9", 124.580, 25.000], ["M9", 129.580, 25.000], ["M9", 119.580, 125.000], ["M9", 124.580, 125.000], ["M9", 129.580, 125.000], ["M9", 119.580, 225.000], ["M9", 124.580, 225.000], ["M9", 129.580, 225.000], ["M9", 169.580, 75.000], ["M9", 174.580, 75.000], ["M9", 179.580, 75.000], ["M9", 169.580, 175.000], ["M9", 174.580, 175.000], ["M9", 179.580, 175.000], ["M9", 219.580, 25.000], ["M9", 224.580, 25.000], ["M9", 229.580, 25.000], ["M9", 219.580, 125.000], ["M9", 224.580, 125.000], ["M9", 229.580, 125.000], ["M9", 219.580, 225.000], ["M9", 224.580, 225.000], ["M9", 229.580, 225.000], ["M9", 269.580, 75.000], ["M9", 274.580, 75.000], ["M9", 279.580, 75.000], ["M9", 269.580, 175.000], ["M9", 274.580, 175.000], ["M9", 279.580, 175.000], ["M9", 319.580, 25.000], ["M9", 324.580, 25.000], ["M9", 329.580, 25.000], ["M9", 319.580, 125.000], ["M9", 324.580, 125.000], ["M9", 329.580, 125.000], ["M9", 319.580, 225.000], ["M9", 324.580, 225.000], ["M9", 329.580, 225.000], ["M9", 369.580, 75.000], ["M9", 374.580, 75.000], ["M9", 379.580, 75.000], ["M9", 369.580, 175.000], ["M9", 374.580, 175.000], ["M9", 379.580, 175.000]]
-sources.VSS = [["M9", 22.080, 75.000], ["M9", 27.080, 75.000], ["M9", 32.080, 75.000], ["M9", 22.080, 175.000], ["M9", 27.080, 175.000], ["M9", 32.080, 175.000], ["M9", 72.080, 25.000], ["M9", 77.080, 25.000], ["M9", 82.080, 25.000], ["M9", 72.080, 125.000], ["M9", 77.080, 125.000], ["M9", 82.080, 125.000], ["M9", 72.080, 225.000], ["M9", 77.080, 225.000], ["M9", 82.080, 225.000], ["M9", 122.080, 75.000], ["M9", 127.080, 75.000], ["M9", 132.080, 75.000], ["M9", 122.080, 175.000], ["M9", 127.080, 175.000], ["M9", 132.080, 175.000], ["M9", 172.080, 25.000], ["M9", 177.080, 25.000], ["M9", 182.080, 25.000], ["M9", 172.080, 125.000], ["M9", 177.080, 125.000], ["M9", 182.080, 125.000], ["M9", 172.080, 225.000], ["M9", 177.080, 225.000], ["M9", 182.080, 225.000], ["M9", 222.080, 75.000], ["M9", 227.080, 75.000], ["M9", 232.080, 75.000], ["M9", 222.080, 175.000], ["M9", 227.080, 175.000], ["M9", 232.080, 175.000], ["M9", 272.080, 25.000], ["M9", 277.080, 25.000], ["M9", 282.080, 25.000], ["M9", 272.080, 125.000], ["M9", 277.080, 125.000], ["M9", 282.080, 125.000], ["M9", 272.080, 225.000], ["M9", 277.080, 225.000], ["M9", 282.080, 225.000], ["M9", 322.080, 75.000], ["M9", 327.080, 75.000], ["M9", 332.080, 75.000], ["M9", 322.080, 175.000], ["M9", 327.080, 175.000], ["M9", 332.080, 175.000], ["M9", 372.080, 25.000], ["M9", 377.080, 25.000], ["M9", 382.080, 25.000], ["M9", 372.080, 125.000], ["M9", 377.080, 125.000], ["M9", 382.080, 125.000], ["M9", 372.080, 225.000], ["M9", 377.080, 225.000], ["M9", 382.080, 225.000]]
+sources.VDD = [["M9", 19.580, 20.500], ["M9", 19.580, 22.000], ["M9", 19.580, 23.500], ["M9", 19.580, 25.000], ["M9", 19.580, 26.500], ["M9", 19.580, 28.000], ["M9", 19.580, 29.500], ["M9", 24.580, 19.000], ["M9", 24.580, 20.500], ["M9", 24.580, 22.000], ["M9", 24.580, 23.500], ["M9", 24.580, 25.000], ["M9", 24.580, 26.500], ["M9", 24.580, 28.000], ["M9", 24.580, 29.500], ["M9", 24.580, 31.000], ["M9", 29.580, 20.500], ["M9", 29.580, 22.000], ["M9", 29.580, 23.500], ["M9", 29.580, 25.000], ["M9", 29.580, 26.500], ["M9", 29.580, 28.000], ["M9", 29.580, 29.500], ["M9", 19.580, 120.500], ["M9", 19.580, 122.000], ["M9", 19.580, 123.500], ["M9", 19.580, 125.000], ["M9", 19.580, 126.500], ["M9", 19.580, 128.000], ["M9", 19.580, 129.500], ["M9", 24.580, 119.000], ["M9", 24.580, 120.500], ["M9", 24.580, 122.000], ["M9", 24.580, 123.500], ["M9", 24.580, 125.000], ["M9", 24.580, 126.500], ["M9", 24.580, 128.000], ["M9", 24.580, 129.500], ["M9", 24.580, 131.000], ["M9", 29.580, 120.500], ["M9", 29.580, 122.000], ["M9", 29.580, 123.500], ["M9", 29.580, 125.000], ["M9", 29.580, 126.500], ["M9", 29.580, 128.000], ["M9", 29.580, 129.500], ["M9", 19.580, 220.500], ["M9", 19.580, 222.000], ["M9", 19.580, 223.500], ["M9", 19.580, 225.000], ["M9", 19.580, 226.500], ["M9", 19.580, 228.000], ["M9", 19.580, 229.500], ["M9", 24.580, 219.000], ["M9", 24.580, 220.500], ["M9", 24.580, 222.000], ["M9", 24.580, 223.500], ["M9", 24.580, 225.000], ["M9", 24.580, 226.500], ["M9", 24.580, 228.000], ["M9", 24.580, 229.500], ["M9", 24.580, 231.000], ["M9", 29.580, 220.500], ["M9", 29.580, 222.000], ["M9", 29.580, 223.500], ["M9", 29.580, 225.000], ["M9", 29.580, 226.500], ["M9", 29.580, 228.000], ["M9", 29.580, 229.500], ["M9", 69.580, 70.500], ["M9", 69.580, 72.000], ["M9", 69.580, 73.500], ["M9", 69.580, 75.000], ["M9", 69.580, 76.500], ["M9", 69.580, 78.000], ["M9", 69.580, 79.500], ["M9", 74.580, 69.000], ["M9", 74.580, 70.500], ["M9", 74.580, 72.000], ["M9", 74.580, 73.500], ["M9", 74.580, 75.000], ["M9", 74.580, 76.500], ["M9", 74.580, 78.000], ["M9", 74.580, 79.500], ["M9", 74.580, 81.000], ["M9", 79.580, 70.500], ["M9", 79.580, 72.000], ["M9", 79.580, 73.500], ["M9", 79.580, 75.000], ["M9", 79.580, 76.500], ["M9", 79.580, 78.000], ["M9", 79.580, 79.500], ["M9", 69.580, 170.500], ["M9", 69.580, 172.000], ["M9", 69.580, 173.500], ["M9", 69.580, 175.000], ["M9", 69.580, 176.500], ["M9", 69.580, 178.000], ["M9", 69.580, 179.500], ["M9", 74.580, 169.000], ["M9", 74.580, 170.500], ["M9", 74.580, 172.000], ["M9", 74.580, 173.500], ["M9", 74.580, 175.000], ["M9", 74.580, 176.500], ["M9", 74.580, 178.000], ["M9", 74.580, 179.500], ["M9", 74.580, 181.000], ["M9", 79.580, 170.500], ["M9", 79.580, 172.000], ["M9", 79.580, 173.500], ["M9", 79.580, 175.000], ["M9", 79.580, 176.500], ["M9", 79.580, 178.000], ["M9", 79.580, 179.500], ["M9", 119.580, 20.500], ["M9", 119.580, 22.000], ["M9", 119.580, 23.500], ["M9", 119.580, 25.000], ["M9", 119.580, 26.500], ["M9", 119.580, 28.000], ["M9", 119.580, 29.500], ["M9", 124.580, 19.000], ["M9", 124.580, 20.500], ["M9", 124.580, 22.000], ["M9", 124.580, 23.500], ["M9", 124.580, 25.000], ["M9", 124.580, 26.500], ["M9", 124.580, 28.000], ["M9", 124.580, 29.500], ["M9", 124.580, 31.000], ["M9", 129.580, 20.500], ["M9", 129.580, 22.000], ["M9", 129.580, 23.500], ["M9", 129.580, 25.000], ["M9", 129.580, 26.500], ["M9", 129.580, 28.000], ["M9", 129.580, 29.500], ["M9", 119.580, 120.500], ["M9", 119.580, 122.000], ["M9", 119.580, 123.500], ["M9", 119.580, 125.000], ["M9", 119.580, 126.500], ["M9", 119.580, 128.000], ["M9", 119.580, 129.500], ["M9", 124.580, 119.000], ["M9", 124.580, 120.500], ["M9", 124.580, 122.000], ["M9", 124.580, 123.500], ["M9", 124.580, 125.000], ["M9", 124.580, 126.500], ["M9", 124.580, 128.000], ["M9", 124.580, 129.500], ["M9", 124.580, 131.000], ["M9", 129.580, 120.500], ["M9", 129.580, 122.000], ["M9", 129.580, 123.500], ["M9", 129.580, 125.000], ["M9", 129.580, 126.500], ["M9", 129.580, 128.000], ["M9", 129.580, 129.500], ["M9", 119.580, 220.500], ["M9", 119.580, 222.000], ["M9", 119.580, 223.500], ["M9", 119.580, 225.000], ["M9", 119.580, 226.500], ["M9", 119.580, 228.000], ["M9", 119.580, 229.500], ["M9", 124.580, 219.000], ["M9", 124.580, 220.500], ["M9", 124.580, 222.000], ["M9", 124.580, 223.500], ["M9", 124.580, 225.000], ["M9", 124.580, 226.500], ["M9", 124.580, 228.000], ["M9", 124.580, 229.500], ["M9", 124.580, 231.000], ["M9", 129.580, 220.500], ["M9", 129.580, 222.000], ["M9", 129.580, 223.500], ["M9", 129.580, 225.000], ["M9", 129.580, 226.500], ["M9", 129.580, 228.000], ["M9", 129.580, 229.500], ["M9", 169.580, 70.500], ["M9", 169.580, 72.000], ["M9", 169.580, 73.500], ["M9", 169.580, 75.000], ["M9", 169.580, 76.500], ["M9", 169.580, 78.000], ["M9", 169.580, 79.500], ["M9", 174.580, 69.000], ["M9", 174.580, 70.500], ["M9", 174.580, 72.000], ["M9", 174.580, 73.500], ["M9", 174.580, 75.000], ["M9", 174.580, 76.500], ["M9", 174.580, 78.000], ["M9", 174.580, 79.500], ["M9", 174.580, 81.000], ["M9", 179.580, 70.500], ["M9", 179.580, 72.000], ["M9", 179.580, 73.500], ["M9", 179.580, 75.000], ["M9", 179.580, 76.500], ["M9", 179.580, 78.000], ["M9", 179.580, 79.500], ["M9", 169.580, 170.500], ["M9", 169.580, 172.000], ["M9", 169.580, 173.500], ["M9", 169.580, 175.000], ["M9", 169.580, 176.500], ["M9", 169.580, 178.000], ["M9", 169.580, 179.500], ["M9", 174.580, 169.000], ["M9", 174.580, 170.500], ["M9", 174.580, 172.000], ["M9", 174.580, 173.500], ["M9", 174.580, 175.000], ["M9", 174.580, 176.500], ["M9", 174.580, 178.000], ["M9", 174.580, 179.500], ["M9", 174.580, 181.000], ["M9", 179.580, 170.500], ["M9", 179.580, 172.000], ["M9", 179.580, 173.500], ["M9", 179.580, 175.000], ["M9", 179.580, 176.500], ["M9", 179.580, 178.000], ["M9", 179.580, 179.500], ["M9", 219.580, 20.500], ["M9", 219.580, 22.000], ["M9", 219.580, 23.500], ["M9", 219.580, 25.000], ["M9", 219.580, 26.500], ["M9", 219.580, 28.000], ["M9", 219.580, 29.500], ["M9", 224.580, 19.000], ["M9", 224.580, 20.500], ["M9", 224.580, 22.000], ["M9", 224.580, 23.500], ["M9", 224.580, 25.000], ["M9", 224.580, 26.500], ["M9", 224.580, 28.000], ["M9", 224.580, 29.500], ["M9", 224.580, 31.000], ["M9", 229.580, 20.500], ["M9", 229.580, 22.000], ["M9", 229.580, 23.500], ["M9", 229.580, 25.000], ["M9", 229.580, 26.500], ["M9", 229.580, 28.000], ["M9", 229.580, 29.500], ["M9", 219.580, 120.500], ["M9", 219.580, 122.000], ["M9", 219.580, 123.500], ["M9", 219.580, 125.000], ["M9", 219.580, 126.500], ["M9", 219.580, 128.000], ["M9", 219.580, 129.500], ["M9", 224.580, 119.000], ["M9", 224.580, 120.500], ["M9", 224.580, 122.000], ["M9", 224.580, 123.500], ["M9", 224.580, 125.000], ["M9", 224.580, 126.500], ["M9", 224.580, 128.000], ["M9", 224.580, 129.500], ["M9", 224.580, 131.000], ["M9", 229.580, 120.500], ["M9", 229.580, 122.000], ["M9", 229.580, 123.500], ["M9", 229.580, 125.000], ["M9", 229.580, 126.500], ["M9", 229.580, 128.000], ["M9", 229.580, 129.500], ["M9", 219.580, 220.500], ["M9", 219.580, 222.000], ["M9", 219.580, 223.500], ["M9", 219.580, 225.000], ["M9", 219.580, 226.500], ["M9", 219.580, 228.000], ["M9", 219.580, 229.500], ["M9", 224.580, 219.000], ["M9", 224.580, 220.500], ["M9", 224.580, 222.000], ["M9", 224.580, 223.500], ["M9", 224.580, 225.000], ["M9", 224.580, 226.500], ["M9", 224.580, 228.000], ["M9", 224.580, 229.500], ["M9", 224.580, 231.000], ["M9", 229.580, 220.500], ["M9", 229.580, 222.000], ["M9", 229.580, 223.500], ["M9", 229.580, 225.000], ["M9", 229.580, 226.500], ["M9", 229.580, 228.000], ["M9", 229.580, 229.500], ["M9", 269.580, 70.500], ["M9", 269.580, 72.000], ["M9", 269.580, 73.500], ["M9", 269.580, 75.000], ["M9", 269.580, 76.500], ["M9", 269.580, 78.000], ["M9", 269.580, 79.500], ["M9", 274.580, 69.000], ["M9", 274.580, 70.500], ["M9", 274.580, 72.000], ["M9", 274.580, 73.500], ["M9", 274.580, 75.000], ["M9", 274.580, 76.500], ["M9", 274.580, 78.000], ["M9", 274.580, 79.500], ["M9", 274.580, 81.000], ["M9", 279.580, 70.500], ["M9", 279.580, 72.000], ["M9", 279.580, 73.500], ["M9", 279.580, 75.000], ["M9", 279.580, 76.500], ["M9", 279.580, 78.000], ["M9", 279.580, 79.500], ["M9", 269.580, 170.500], ["M9", 269.580, 172.000], ["M9", 269.580, 173.500], ["M9", 269.580, 175.000], ["M9", 269.580, 176.500], ["M9", 269.580, 178.000], ["M9", 269.580, 179.500], ["M9", 274.580, 169.000], ["M9", 274.580, 170.500], ["M9", 274.580, 172.000], ["M9", 274.580, 173.500], ["M9", 274.580, 175.000], ["M9", 274.580, 176.500], ["M9", 274.580, 178.000], ["M9", 274.580, 179.500], ["M9", 274.580, 181.000], ["M9", 279.580, 170.500], ["M9", 279.580, 172.000], ["M9", 279.580, 173.500], ["M9", 279.580, 175.000], ["M9", 279.580, 176.500], ["M9", 279.580, 178.000], ["M9", 279.580, 179.500], ["M9", 319.580, 20.500], ["M9", 319.580, 22.000], ["M9", 319.580, 23.500], ["M9", 319.580, 25.000], ["M9", 319.580, 26.500], ["M9", 319.580, 28.000], ["M9", 319.580, 29.500], ["M9", 324.580, 19.000], ["M9", 324.580, 20.500], ["M9", 324.580, 22.000], ["M9", 324.580, 23.500], ["M9", 324.580, 25.000], ["M9", 324.580, 26.500], ["M9", 324.580, 28.000], ["M9", 324.580, 29.500], ["M9", 324.580, 31.000], ["M9", 329.580, 20.500], ["M9", 329.580, 22.000], ["M9", 329.580, 23.500], ["M9", 329.580, 25.000], ["M9", 329.580, 26.500], ["M9", 329.580, 28.000], ["M9", 329.580, 29.500], ["M9", 319.580, 120.500], ["M9", 319.580, 122.000], ["M9", 319.580, 123.500], ["M9", 319.580, 125.000], ["M9", 319.580, 126.500], ["M9", 319.580, 128.000], ["M9", 319.580, 129.500], ["M9", 324.580, 119.000], ["M9", 324.580, 120.500], ["M9", 324.580, 122.000], ["M9", 324.580, 123.500], ["M9", 324.580, 125.000], ["M9", 324.580, 126.500], ["M9", 324.580, 128.000], ["M9", 324.580, 129.500], ["M9", 324.580, 131.000], ["M9", 329.580, 120.500], ["M9", 329.580, 122.000], ["M9", 329.580, 123.500], ["M9", 329.580, 125.000], ["M9", 329.580, 126.500], ["M9", 329.580, 128.000], ["M9", 329.580, 129.500], ["M9", 319.580, 220.500], ["M9", 319.580, 222.000], ["M9", 319.580, 223.500], ["M9", 319.580, 225.000], ["M9", 319.580, 226.500], ["M9", 319.580, 228.000], ["M9", 319.580, 229.500], ["M9", 324.580, 219.000], ["M9", 324.580, 220.500], ["M9", 324.580, 222.000], ["M9", 324.580, 223.500], ["M9", 324.580, 225.000], ["M9", 324.580, 226.500], ["M9", 324.580, 228.000], ["M9", 324.580, 229.500], ["M9", 324.580, 231.000], ["M9", 329.580, 220.500], ["M9", 329.580, 222.000], ["M9", 329.580, 223.500], ["M9", 329.580, 225.000], ["M9", 329.580, 226.500], ["M9", 329.580, 228.000], ["M9", 329.580, 229.500], ["M9", 369.580, 70.500], ["M9", 369.580, 72.000], ["M9", 369.580, 73.500], ["M9", 369.580, 75.000], ["M9", 369.580, 76.500], ["M9", 369.580, 78.000], ["M9", 369.580, 79.500], ["M9", 374.580, 69.000], ["M9", 374.580, 70.500], ["M9", 374.580, 72.000], ["M9", 374.580, 73.500], ["M9", 374.580, 75.000], ["M9", 374.580, 76.500], ["M9", 374.580, 78.000], ["M9", 374.580, 79.500], ["M9", 374.580, 81.000], ["M9", 379.580, 70.500], ["M9", 379.580, 72.000], ["M9", 379.580, 73.500], ["M9", 379.580, 75.000], ["M9", 379.580, 76.500], ["M9", 379.580, 78.000], ["M9", 379.580, 79.500], ["M9", 369.580, 170.500], ["M9", 369.580, 172.000], ["M9", 369.580, 173.500], ["M9", 369.580, 175.000], ["M9", 369.580, 176.500], ["M9", 369.580, 178.000], ["M9", 369.580, 179.500], ["M9", 374.580, 169.000], ["M9", 374.580, 170.500], ["M9", 374.580, 172.000], ["M9", 374.580, 173.500], ["M9", 374.580, 175.000], ["M9", 374.580, 176.500], ["M9", 374.580, 178.000], ["M9", 374.580, 179.500], ["M9", 374.580, 181.000], ["M9", 379.580, 170.500], ["M9", 379.580, 172.000], ["M9", 379.580, 173.500], ["M9", 379.580, 175.000], ["M9", 379.580, 176.500], ["M9", 379.580, 178.000], ["M9", 379.580, 179.500]]
+sources.VSS = [["M9", 22.080, 69.000], ["M9", 22.080, 70.500], ["M9", 22.080, 72.000], ["M9", 22.080, 73.500], ["M9", 22.080, 75.000], ["M9", 22.080, 76.500], ["M9", 22.080, 78.000], ["M9", 22.080, 79.500], ["M9", 22.080, 81.000], ["M9", 27.080, 69.000], ["M9", 27.080, 70.500], ["M9", 27.080, 72.000], ["M9", 27.080, 73.500], ["M9", 27.080, 75.000], ["M9", 27.080, 76.500], ["M9", 27.080, 78.000], ["M9", 27.080, 79.500], ["M9", 27.080, 81.000], ["M9", 32.080, 73.500], ["M9", 32.080, 75.000], ["M9", 32.080, 76.500], ["M9", 22.080, 169.000], ["M9", 22.080, 170.500], ["M9", 22.080, 172.000], ["M9", 22.080, 173.500], ["M9", 22.080, 175.000], ["M9", 22.080, 176.500], ["M9", 22.080, 178.000], ["M9", 22.080, 179.500], ["M9", 22.080, 181.000], ["M9", 27.080, 169.000], ["M9", 27.080, 170.500], ["M9", 27.080, 172.000], ["M9", 27.080, 173.500], ["M9", 27.080, 175.000], ["M9", 27.080, 176.500], ["M9", 27.080, 178.000], ["M9", 27.080, 179.500], ["M9", 27.080, 181.000], ["M9", 32.080, 173.500], ["M9", 32.080, 175.000], ["M9", 32.080, 176.500], ["M9", 72.080, 19.000], ["M9", 72.080, 20.500], ["M9", 72.080, 22.000], ["M9", 72.080, 23.500], ["M9", 72.080, 25.000], ["M9", 72.080, 26.500], ["M9", 72.080, 28.000], ["M9", 72.080, 29.500], ["M9", 72.080, 31.000], ["M9", 77.080, 19.000], ["M9", 77.080, 20.500], ["M9", 77.080, 22.000], ["M9", 77.080, 23.500], ["M9", 77.080, 25.000], ["M9", 77.080, 26.500], ["M9", 77.080, 28.000], ["M9", 77.080, 29.500], ["M9", 77.080, 31.000], ["M9", 82.080, 23.500], ["M9", 82.080, 25.000], ["M9", 82.080, 26.500], ["M9", 72.080, 119.000], ["M9", 72.080, 120.500], ["M9", 72.080, 122.000], ["M9", 72.080, 123.500], ["M9", 72.080, 125.000], ["M9", 72.080, 126.500], ["M9", 72.080, 128.000], ["M9", 72.080, 129.500], ["M9", 72.080, 131.000], ["M9", 77.080, 119.000], ["M9", 77.080, 120.500], ["M9", 77.080, 122.000], ["M9", 77.080, 123.500], ["M9", 77.080, 125.000], ["M9", 77.080, 126.500], ["M9", 77.080, 128.000], ["M9", 77.080, 129.500], ["M9", 77.080, 131.000], ["M9", 82.080, 123.500], ["M9", 82.080, 125.000], ["M9", 82.080, 126.500], ["M9", 72.080, 219.000], ["M9", 72.080, 220.500], ["M9", 72.080, 222.000], ["M9", 72.080, 223.500], ["M9", 72.080, 225.000], ["M9", 72.080, 226.500], ["M9", 72.080, 228.000], ["M9", 72.080, 229.500], ["M9", 72.080, 231.000], ["M9", 77.080, 219.000], ["M9", 77.080, 220.500], ["M9", 77.080, 222.000], ["M9", 77.080, 223.500], ["M9", 77.080, 225.000], ["M9", 77.080, 226.500], ["M9", 77.080, 228.000], ["M9", 77.080, 229.500], ["M9", 77.080, 231.000], ["M9", 82.080, 223.500], ["M9", 82.080, 225.000], ["M9", 82.080, 226.500], ["M9", 122.080, 69.000], ["M9", 122.080, 70.500], ["M9", 122.080, 72.000], ["M9", 122.080, 73.500], ["M9", 122.080, 75.000], ["M9", 122.080, 76.500], ["M9", 122.080, 78.000], ["M9", 122.080, 79.500], ["M9", 122.080, 81.000], ["M9", 127.080, 69.000], ["M9", 127.080, 70.500], ["M9", 127.080, 72.000], ["M9", 127.080, 73.500], ["M9", 127.080, 75.000], ["M9", 127.080, 76.500], ["M9", 127.080, 78.000], ["M9", 127.080, 79.500], ["M9", 127.080, 81.000], ["M9", 132.080, 73.500], ["M9", 132.080, 75.000], ["M9", 132.080, 76.500], ["M9", 122.080, 169.000], ["M9", 122.080, 170.500], ["M9", 122.080, 172.000], ["M9", 122.080, 173.500], ["M9", 122.080, 175.000], ["M9", 122.080, 176.500], ["M9", 122.080, 178.000], ["M9", 122.080, 179.500], ["M9", 122.080, 181.000], ["M9", 127.080, 169.000], ["M9", 127.080, 170.500], ["M9", 127.080, 172.000], ["M9", 127.080, 173.500], ["M9", 127.080, 175.000], ["M9", 127.080, 176.500], ["M9", 127.080, 178.000], ["M9", 127.080, 179.500], ["M9", 127.080, 181.000], ["M9", 132.080, 173.500], ["M9", 132.080, 175.000], ["M9", 132.080, 176.500], ["M9", 172.080, 19.000], ["M9", 172.080, 20.500], ["M9", 172.080, 22.000], ["M9", 172.080, 23.500], ["M9", 172.080, 25.000], ["M9", 172.080, 26.500], ["M9", 172.080, 28.000], ["M9", 172.080, 29.500], ["M9", 172.080, 31.000], ["M9", 177.080, 19.000], ["M9", 177.080, 20.500], ["M9", 177.080, 22.000], ["M9", 177.080, 23.500], ["M9", 177.080, 25.000], ["M9", 177.080, 26.500], ["M9", 177.080, 28.000], ["M9", 177.080, 29.500], ["M9", 177.080, 31.000], ["M9", 182.080, 23.500], ["M9", 182.080, 25.000], ["M9", 182.080, 26.500], ["M9", 172.080, 119.000], ["M9", 172.080, 120.500], ["M9", 172.080, 122.000], ["M9", 172.080, 123.500], ["M9", 172.080, 125.000], ["M9", 172.080, 126.500], ["M9", 172.080, 128.000], ["M9", 172.080, 129.500], ["M9", 172.080, 131.000], ["M9", 177.080, 119.000], ["M9", 177.080, 120.500], ["M9", 177.080, 122.000], ["M9", 177.080, 123.500], ["M9", 177.080, 125.000], ["M9", 177.080, 126.500], ["M9", 177.080, 128.000], ["M9", 177.080, 129.500], ["M9", 177.080, 131.000], ["M9", 182.080, 123.500], ["M9", 182.080, 125.000], ["M9", 182.080, 126.500], ["M9", 172.080, 219.000], ["M9", 172.080, 220.500], ["M9", 172.080, 222.000], ["M9", 172.080, 223.500], ["M9", 172.080, 225.000], ["M9", 172.080, 226.500], ["M9", 172.080, 228.000], ["M9", 172.080, 229.500], ["M9", 172.080, 231.000], ["M9", 177.080, 219.000], ["M9", 177.080, 220.500], ["M9", 177.080, 222.000], ["M9", 177.080, 223.500], ["M9", 177.080, 225.000], ["M9", 177.080, 226.500], ["M9", 177.080, 228.000], ["M9", 177.080, 229.500], ["M9", 177.080, 231.000], ["M9", 182.080, 223.500], ["M9", 182.080, 225.000], ["M9", 182.080, 226.500], ["M9", 222.080, 69.000], ["M9", 222.080, 70.500], ["M9", 222.080, 72.000], ["M9", 222.080, 73.500], ["M9", 222.080, 75.000], ["M9", 222.080, 76.500], ["M9", 222.080, 78.000], ["M9", 222.080, 79.500], ["M9", 222.080, 81.000], ["M9", 227.080, 69.000], ["M9", 227.080, 70.500], ["M9", 227.080, 72.000], ["M9", 227.080, 73.500], ["M9", 227.080, 75.000], ["M9", 227.080, 76.500], ["M9", 227.080, 78.000], ["M9", 227.080, 79.500], ["M9", 227.080, 81.000], ["M9", 232.080, 73.500], ["M9", 232.080, 75.000], ["M9", 232.080, 76.500], ["M9", 222.080, 169.000], ["M9", 222.080, 170.500], ["M9", 222.080, 172.000], ["M9", 222.080, 173.500], ["M9", 222.080, 175.000], ["M9", 222.080, 176.500], ["M9", 222.080, 178.000], ["M9", 222.080, 179.500], ["M9", 222.080, 181.000], ["M9", 227.080, 169.000], ["M9", 227.080, 170.500], ["M9", 227.080, 172.000], ["M9", 227.080, 173.500], ["M9", 227.080, 175.000], ["M9", 227.080, 176.500], ["M9", 227.080, 178.000], ["M9", 227.080, 179.500], ["M9", 227.080, 181.000], ["M9", 232.080, 173.500], ["M9", 232.080, 175.000], ["M9", 232.080, 176.500], ["M9", 272.080, 19.000], ["M9", 272.080, 20.500], ["M9", 272.080, 22.000], ["M9", 272.080, 23.500], ["M9", 272.080, 25.000], ["M9", 272.080, 26.500], ["M9", 272.080, 28.000], ["M9", 272.080, 29.500], ["M9", 272.080, 31.000], ["M9", 277.080, 19.000], ["M9", 277.080, 20.500], ["M9", 277.080, 22.000], ["M9", 277.080, 23.500], ["M9", 277.080, 25.000], ["M9", 277.080, 26.500], ["M9", 277.080, 28.000], ["M9", 277.080, 29.500], ["M9", 277.080, 31.000], ["M9", 282.080, 23.500], ["M9", 282.080, 25.000], ["M9", 282.080, 26.500], ["M9", 272.080, 119.000], ["M9", 272.080, 120.500], ["M9", 272.080, 122.000], ["M9", 272.080, 123.500], ["M9", 272.080, 125.000], ["M9", 272.080, 126.500], ["M9", 272.080, 128.000], ["M9", 272.080, 129.500], ["M9", 272.080, 131.000], ["M9", 277.080, 119.000], ["M9", 277.080, 120.500], ["M9", 277.080, 122.000], ["M9", 277.080, 123.500], ["M9", 277.080, 125.000], ["M9", 277.080, 126.500], ["M9", 277.080, 128.000], ["M9", 277.080, 129.500], ["M9", 277.080, 131.000], ["M9", 282.080, 123.500], ["M9", 282.080, 125.000], ["M9", 282.080, 126.500], ["M9", 272.080, 219.000], ["M9", 272.080, 220.500], ["M9", 272.080, 222.000], ["M9", 272.080, 223.500], ["M9", 272.080, 225.000], ["M9", 272.080, 226.500], ["M9", 272.080, 228.000], ["M9", 272.080, 229.500], ["M9", 272.080, 231.000], ["M9", 277.080, 219.000], ["M9", 277.080, 220.500], ["M9", 277.080, 222.000], ["M9", 277.080, 223.500], ["M9", 277.080, 225.000], ["M9", 277.080, 226.500], ["M9", 277.080, 228.000], ["M9", 277.080, 229.500], ["M9", 277.080, 231.000], ["M9", 282.080, 223.500], ["M9", 282.080, 225.000], ["M9", 282.080, 226.500], ["M9", 322.080, 69.000], ["M9", 322.080, 70.500], ["M9", 322.080, 72.000], ["M9", 322.080, 73.500], ["M9", 322.080, 75.000], ["M9", 322.080, 76.500], ["M9", 322.080, 78.000], ["M9", 322.080, 79.500], ["M9", 322.080, 81.000], ["M9", 327.080, 69.000], ["M9", 327.080, 70.500], ["M9", 327.080, 72.000], ["M9", 327.080, 73.500], ["M9", 327.080, 75.000], ["M9", 327.080, 76.500], ["M9", 327.080, 78.000], ["M9", 327.080, 79.500], ["M9", 327.080, 81.000], ["M9", 332.080, 73.500], ["M9", 332.080, 75.000], ["M9", 332.080, 76.500], ["M9", 322.080, 169.000], ["M9", 322.080, 170.500], ["M9", 322.080, 172.000], ["M9", 322.080, 173.500], ["M9", 322.080, 175.000], ["M9", 322.080, 176.500], ["M9", 322.080, 178.000], ["M9", 322.080, 179.500], ["M9", 322.080, 181.000], ["M9", 327.080, 169.000], ["M9", 327.080, 170.500], ["M9", 327.080, 172.000], ["M9", 327.080, 173.500], ["M9", 327.080, 175.000], ["M9", 327.080, 176.500], ["M9", 327.080, 178.000], ["M9", 327.080, 179.500], ["M9", 327.080, 181.000], ["M9", 332.080, 173.500], ["M9", 332.080, 175.000], ["M9", 332.080, 176.500], ["M9", 372.080, 19.000], ["M9", 372.080, 20.500], ["M9", 372.080, 22.000], ["M9", 372.080, 23.500], ["M9", 372.080, 25.000], ["M9", 372.080, 26.500], ["M9", 372.080, 28.000], ["M9", 372.080, 29.500], ["M9", 372.080, 31.000], ["M9", 377.080, 19.000], ["M9", 377.080, 20.500], ["M9", 377.080, 22.000], ["M9", 377.080, 23.500], ["M9", 377.080, 25.000], ["M9", 377.080, 26.500], ["M9", 377.080, 28.000], ["M9", 377.080, 29.500], ["M9", 377.080, 31.000], ["M9", 382.080, 23.500], ["M9", 382.080, 25.000], ["M9", 382.080, 26.500], ["M9", 372.080, 119.000], ["M9", 372.080, 120.500], ["M9", 372.080, 122.000], ["M9", 372.080, 123.500], ["M9", 372.080, 125.000], ["M9", 372.080, 126.500], ["M9", 372.080, 128.000], ["M9", 372.080, 129.500], ["M9", 372.080, 131.000], ["M9", 377.080, 119.000], ["M9", 377.080, 120.500], ["M9", 377.080, 122.000], ["M9", 377.080, 123.500], ["M9", 377.080, 125.000], ["M9", 377.080, 126.500], ["M9", 377.080, 128.000], ["M9", 377.080, 129.500], ["M9", 377.080, 131.000], ["M9", 382.080, 123.500], ["M9", 382.080, 125.000], ["M9", 382.080, 126.500], ["M9", 372.080, 219.000], ["M9", 372.080, 220.500], ["M9", 372.080, 222.000], ["M9", 372.080, 223.500], ["M9", 372.080, 225.000], ["M9", 372.080, 226.500], ["M9", 372.080, 228.000], ["M9", 372.080, 229.500], ["M9", 372.080, 231.000], ["M9", 377.080, 219.000], ["M9", 377.080, 220.500], ["M9", 377.080, 222.000], ["M9", 377.080, 223.500], ["M9", 377.080, 225.000], ["M9", 377.080, 226.500], ["M9", 377.080, 228.000], ["M9", 377.080, 229.500], ["M9", 377.080, 231.000], ["M9", 382.080, 223.500], ["M9", 382.080, 225.000], ["M9", 382.080, 226.500]]
 
 # COVERAGE
 # DEFENSIVE DEFAULTS
