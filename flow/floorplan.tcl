@@ -191,9 +191,11 @@ if {$level eq "ulfh_lane"} {
     }
   }
 
-  # The two class queues stand in pairs above the middle lanes, pins facing a shared
-  # channel, low enough that the framer and the U-plane bus have the strip above them;
-  # the pending queue and the slice table stand in the west of the strip.
+  # The class queues stand in a row above the middle lanes, each with its pin edge facing
+  # a channel of its own: the west four turned (MY) with their pins to the east, the east
+  # four with theirs to the west, so that all pins face the middle. Two register files
+  # facing one channel put 420 pins into it, and the router's last violations stood
+  # there. The pending queue and the slice table stand in the west of the strip.
   set queues {}
   set pending {}
   foreach inst [instances_of fakeregfile_128x64] {
@@ -224,13 +226,18 @@ if {$level eq "ulfh_lane"} {
     expr {$x + ($nearest + 24 - $pin) / double($dbu)}
   }
 
-  set x [expr {$queue_center - 2 * $queue_pair_pitch + ($queue_pair_pitch - 2 * $queue_width - $queue_channel) / 2}]
-  foreach {west east} $queues {
-    set x [expr {round($x / $site_width) * $site_width}]
-    place_macro -macro_name [$west getName] -location [list [off_track $x [expr {$queue_width - 0.012}]] $y] -orientation MY -exact
-    set east_x [expr {$x + $queue_width + $queue_channel}]
-    place_macro -macro_name [$east getName] -location [list [off_track $east_x 0.012] $y] -orientation R0 -exact
-    set x [expr {$x + $queue_pair_pitch}]
+  set half [expr {[llength $queues] / 2}]
+  for {set k 0} {$k < [llength $queues]} {incr k} {
+    set inst [lindex $queues $k]
+    if {$k < $half} {
+      set x [expr {$queue_center - ($half - $k) * $queue_pitch}]
+      set x [expr {round($x / $site_width) * $site_width}]
+      place_macro -macro_name [$inst getName] -location [list [off_track $x [expr {$queue_width - 0.012}]] $y] -orientation MY -exact
+    } else {
+      set x [expr {$queue_center + ($k - $half + 1) * $queue_pitch - $queue_width}]
+      set x [expr {round($x / $site_width) * $site_width}]
+      place_macro -macro_name [$inst getName] -location [list [off_track $x 0.012] $y] -orientation R0 -exact
+    }
   }
   set x $ingress_macro_x
   foreach inst [concat $pending [instances_of fakeregfile_64x64]] {

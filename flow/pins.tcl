@@ -134,6 +134,25 @@ if {$level eq "ulfh_top"} {
     }
   }
   set taken [dict create]
+  # Tracks under a supply strap that runs out to the core's edge stay free of pins.
+  set die [$block getDieArea]
+  set reach [expr {2 * [$layer getPitch]}]
+  foreach net [$block getNets] {
+    if {![$net isSpecial] || [$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $layer} continue
+        foreach {edge near} [list south [expr {[$box yMin] - [$die yMin]}] north [expr {[$die yMax] - [$box yMax]}]] {
+          if {$near > 2 * [[ord::get_db_tech] getDbUnitsPerMicron]} continue
+          foreach track $tracks {
+            if {$track > [$box xMin] - $reach && $track < [$box xMax] + $reach} {
+              dict set taken $edge,$track 1
+            }
+          }
+        }
+      }
+    }
+  }
   set moved 0
   foreach entry [lsort -integer -index 0 $boxes] {
     lassign $entry center bpin box
