@@ -191,11 +191,11 @@ if {$level eq "ulfh_lane"} {
     }
   }
 
-  # The class queues stand in a row above the middle lanes, each with its pin edge facing
-  # a channel of its own: the west four turned (MY) with their pins to the east, the east
-  # four with theirs to the west, so that all pins face the middle. Two register files
-  # facing one channel put 420 pins into it, and the router's last violations stood
-  # there. The pending queue and the slice table stand in the west of the strip.
+  # The class queues stand in pairs above the middle lanes. A pair holds the same 64-bit
+  # slice of both queues, pins facing a shared channel, as the framer's read mux and the
+  # write data take the same bit of both; a pair of one queue's slices sent every slice
+  # across the other macros to the middle. The pending queue and the slice table stand
+  # in the west of the strip.
   set queues {}
   set pending {}
   foreach inst [instances_of fakeregfile_128x64] {
@@ -226,18 +226,24 @@ if {$level eq "ulfh_lane"} {
     expr {$x + ($nearest + 24 - $pin) / double($dbu)}
   }
 
+  set ordered {}
+  foreach inst $queues {
+    lappend ordered [list [$inst getName] $inst]
+  }
+  set queues {}
+  foreach entry [lsort -dictionary -index 0 $ordered] {
+    lappend queues [lindex $entry 1]
+  }
   set half [expr {[llength $queues] / 2}]
-  for {set k 0} {$k < [llength $queues]} {incr k} {
-    set inst [lindex $queues $k]
-    if {$k < $half} {
-      set x [expr {$queue_center - ($half - $k) * $queue_pitch}]
-      set x [expr {round($x / $site_width) * $site_width}]
-      place_macro -macro_name [$inst getName] -location [list [off_track $x [expr {$queue_width - 0.012}]] $y] -orientation MY -exact
-    } else {
-      set x [expr {$queue_center + ($k - $half + 1) * $queue_pitch - $queue_width}]
-      set x [expr {round($x / $site_width) * $site_width}]
-      place_macro -macro_name [$inst getName] -location [list [off_track $x 0.012] $y] -orientation R0 -exact
-    }
+  set x [expr {$queue_center - $half * $queue_pair_pitch / 2 + ($queue_pair_pitch - 2 * $queue_width - $queue_channel) / 2}]
+  for {set slice 0} {$slice < $half} {incr slice} {
+    set west [lindex $queues $slice]
+    set east [lindex $queues [expr {$slice + $half}]]
+    set x [expr {round($x / $site_width) * $site_width}]
+    place_macro -macro_name [$west getName] -location [list [off_track $x [expr {$queue_width - 0.012}]] $y] -orientation MY -exact
+    set east_x [expr {$x + $queue_width + $queue_channel}]
+    place_macro -macro_name [$east getName] -location [list [off_track $east_x 0.012] $y] -orientation R0 -exact
+    set x [expr {$x + $queue_pair_pitch}]
   }
   set x $ingress_macro_x
   foreach inst [concat $pending [instances_of fakeregfile_64x64]] {

@@ -32,7 +32,8 @@ if {$level eq "ulfh_top"} {
 
   # The core's M5 and M6 stop where the rows do, above the lanes, and leave the lanes' north
   # pins a clear way into the strip.
-  define_pdn_grid -name lanes -voltage_domains CORE -macro -cells ulfh_lane -halo [list 0 0 0 $lane_pin_clearance]
+  define_pdn_grid -name lanes -voltage_domains CORE -macro -cells ulfh_lane \
+    -halo [list $macro_halo $macro_halo $macro_halo $lane_pin_clearance]
   add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
 }
 

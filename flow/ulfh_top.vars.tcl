@@ -14,7 +14,8 @@ set lane_pin_clearance 6.0         ;# um of the strip above the lanes kept free 
 set channel_pin_clearance 10.0     ;# um at the top of the channels kept free of cells
 set pending_pattern {u_ingress.*}    ;# the fakeregfile_128x64 of the pending queue; the rest are class queues
 set queue_center 200.0              ;# the egress stands over lanes 1 and 2
-set queue_pitch 25.0                ;# um from one class queue's register file to the next
+set queue_pair_pitch 50.0
+set queue_channel 14.0              ;# um between a pair's pin edges
 set queue_top_gap 6.48              ;# um from the class queues to the north edge; 40 um doubled the violations at them
 set strip_pin_rows 6.48             ;# rows between the strip's macros and the north edge
 set ingress_macro_x 30.0
