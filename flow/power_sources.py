@@ -20,14 +20,19 @@ def replace_sources(toml_text, lines):
     return "\n".join(kept[:at] + lines + kept[at:])
 
 
-def landing_columns(top, width):
+def landing_columns(top, extent):
     # The top's M7 pairs start with VSS at core_margin + m7_offset, and VDD follows half a
-    # pitch later; each lands on the lane's M6 straps of its own rail.
+    # pitch later. A strap lands where all of its width lies on the lane's M6 straps,
+    # which span extent (x from, x to) in the lane.
     pitch = top["m7_pitch"]
+    half = top["m7_width"] / 2
     first = top["core_margin"] + top["m7_offset"] - top["lane_west"]
+    low, high = extent
     columns = {}
     for net, start in (("VDD", first + pitch / 2), ("VSS", first)):
-        columns[net] = [x for x in (start % pitch + k * pitch for k in range(int(width / pitch) + 1)) if x < width]
+        start = start % pitch
+        columns[net] = [round(start + k * pitch, 3) for k in range(int(high / pitch) + 2)
+                        if low + half <= start + k * pitch <= high - half]
     return columns
 
 
@@ -35,16 +40,17 @@ def lane_sites(lane_def, top):
     # The lane is fed where the top's M7 straps cross its own M6 straps.
     text = open(lane_def).read()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    width = float(re.search(r"DIEAREA \( \S+ \S+ \) \( (\S+) \S+ \)", text).group(1)) / units
-    columns = landing_columns(top, width)
     lines = []
     for net in ("VDD", "VSS"):
         pin = re.search(r"- %s \+ NET %s .*?FIXED \( (\S+) (\S+) \) N ;" % (net, net), text, re.S)
-        origin = float(pin.group(2)) / units
-        rows = sorted({origin + (float(low) + float(high)) / 2 / units
-                       for layer, low, high in re.findall(r"LAYER (M\d+) \( \S+ (\S+) \) \( \S+ (\S+) \)", pin.group(0))
-                       if layer == "M6"})
-        lines.append(points(net, rows, columns[net], "M6"))
+        x_origin = float(pin.group(1)) / units
+        y_origin = float(pin.group(2)) / units
+        shapes = [[float(value) / units for value in box[1:]]
+                  for box in re.findall(r"LAYER (M\d+) \( (\S+) (\S+) \) \( (\S+) (\S+) \)", pin.group(0))
+                  if box[0] == "M6"]
+        rows = sorted({y_origin + (y0 + y1) / 2 for x0, y0, x1, y1 in shapes})
+        extent = (x_origin + max(x0 for x0, y0, x1, y1 in shapes), x_origin + min(x1 for x0, y0, x1, y1 in shapes))
+        lines.append(points(net, rows, landing_columns(top, extent)[net], "M6"))
     return lines
 
 

@@ -17,8 +17,6 @@ parser.add_argument("--top_vars", required=True)
 arguments = parser.parse_args()
 top = settings_of(arguments.top_vars)
 text = open(arguments.lef).read()
-width = float(re.search(r"^\s*SIZE (\S+) BY", text, re.M).group(1))
-columns = landing_columns(top, width)
 
 # Sign-off draws a block's current at the centre of each of its supply pin shapes, so each
 # M6 strap is given as pieces, one around each of the top's M7 landings on it.
@@ -28,7 +26,11 @@ for net in ("VDD", "VSS"):
     found = re.search(r"(  PIN %s\n.*?\n  END %s\n)" % (net, net), text, re.S)
     if not found:
         sys.exit("PINS FAIL %s: no pin %s" % (arguments.lef, net))
-    landings = [round(x, 3) for x in columns[net]]
+    rects = [[float(value) for value in shape]
+             for shape in re.findall(r"RECT\s+(\S+) (\S+) (\S+) (\S+) ;", found.group(1))]
+    if not rects:
+        sys.exit("PINS FAIL %s: pin %s has no shapes" % (arguments.lef, net))
+    landings = landing_columns(top, (max(rect[0] for rect in rects), min(rect[2] for rect in rects)))[net]
     cuts = [round((a + b) / 2, 3) for a, b in zip(landings, landings[1:])]
     lines = []
     layer = None

@@ -32,8 +32,8 @@ set m6_width 0.288
 set m6_pitch 5.4
 set m6_offset 0.96
 set m7_width 0.544
-set m7_pitch 10.0                   ;# ten pairs a lane pitch
-set m7_offset 1.5
+set m7_pitch 5.0                    ;# twenty pairs a lane pitch
+set m7_offset 4.404                  ;# the first VSS strap 1.5 um into each lane, so that each rail lands 18 times on its straps
 set bump_pitch 50.0
 set bump_pad 16.0                   ;# um, round; it joins the M9 straps of its own rail that it covers
 set bump_strap_width 1.5
@@ -60,7 +60,7 @@ set scan_band 10.0
 
 # PLACEMENT
 set reset_generator_box {180 130 220 146}   ;# um, over the channel between the middle lanes
-set place_density 0.45              ;# the rows over the middle lanes did not route at 0.55
+set place_density 0.38              ;# the rows over the middle lanes did not route at 0.55, and at 0.45 those above lane 2
 set routing_layers M1-M7
 set clock_layers M4-M7
 

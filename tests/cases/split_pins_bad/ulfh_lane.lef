@@ -11,7 +11,7 @@ MACRO ulfh_lane
     USE POWER ;
     PORT
       LAYER M6 ;
-        RECT  20.000 117.996 22.000 118.284 ;
+        RECT  20.000 117.996 20.300 118.284 ;
     END
   END VDD
   PIN VSS
