@@ -12,6 +12,13 @@ define_pdn_grid -name core -voltage_domains CORE -pins $grid_pin_layers
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset $m5_offset
+# Single M5 straps beside the lattice, each {net offset width}, the offset from the core edge.
+if {[info exists m5_extra_straps]} {
+  foreach strap $m5_extra_straps {
+    lassign $strap net offset width
+    add_pdn_stripe -grid core -layer M5 -nets $net -width $width -pitch $m5_pitch -offset $offset -number_of_straps 1
+  }
+}
 # M6 keeps one pitch over the macro band too: the pass-through runs on the tracks between
 # its straps, and the top lands its M7 on them.
 add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch -offset $m6_offset

@@ -17,6 +17,14 @@ set rail_width 0.018
 set m5_width 0.12
 set m5_pitch 2.7                     ;# half the M6 pitch: the rails reach a strap within 1.35 um
 set m5_offset 1.35
+# Sign-off draws the descriptor macro's current from the middle of its M4 pins, 2.5 um
+# from the nearest feed points of each rail. Wide straps over it, full height so that they
+# reach the M6 straps above and below the macro too, spread that current. The pair at the
+# west edge serves the pass-through input buffers, which the lattice feeds from one side.
+set m5_extra_straps {
+  {VDD 42.50 0.504} {VSS 43.87 0.504} {VDD 45.32 0.504} {VSS 46.57 0.504}
+  {VDD 0.20 0.12} {VSS 0.70 0.12}
+}
 set m6_width 0.288
 set m6_pitch 5.4
 set m6_offset 0.96
