@@ -611,6 +611,22 @@ the bus crosses. The lane's supply pins are its M6 straps, but its own IR run
 is fed only at the sites where the top's M7 stacks land, so the drop along M6
 between landings counts in the lane's share.
 
+Sign-off draws the descriptor macro's 7 mA from the middle of its M4 pins,
+about 2.5 um from the nearest feed points of each rail. Inside the macro only
+its own M4 pins, the M6 straps over it and the M5 straps between them can
+carry that current sideways, so we add two wide M5 straps (0.504 um) of each
+rail over the macro. They run the full height of the lane, so that they also
+reach the M6 straps above and below the macro. A macro grid with M5 straps of
+its own does worse on VSS: it cuts the core straps over the macro, and VSS
+then has a single M6 strap left there. A narrow strap pair at the west edge
+serves the pass-through input buffers, which the lattice otherwise feeds from
+one side only.
+
+With the M6 straps and their feed points as they are, M5 alone cannot bring
+the descriptor macro under the lane's 0.6%. Nine wide pairs over 24 um still
+read 6.1 mV on VSS in a copy of the sign-off's IR script, against 6.7 mV with
+the two pairs.
+
 Power
   Our first estimate of peak power is 46 mW a lane, 25.5 mW of it in four
   256x128 macros at 6 mW and one small macro at 1.5 mW, and 29 mW for the
