@@ -58,8 +58,6 @@ puts "ECO [dict size $touched] nets routed anew"
 global_route -end_incremental
 detailed_route -output_drc $reports/eco_drc.rpt -droute_time_limit $route_time_limit -verbose 1
 
-# The router stops once its rounds stop gaining; a new call starts its search afresh on
-# what is left.
 proc violations {report} {
   set count 0
   if {![file exists $report]} {
@@ -74,12 +72,39 @@ proc violations {report} {
   close $file
   return $count
 }
-# Further calls let wires slide between tracks where pins and blocks leave no room on
-# them, and start the router's choices from another seed.
+
+# Markers that a plain call of the router leaves stay where they are: the nets at them
+# lose their wires and are routed again from new guides.
+proc violation_nets {report} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {![string match "*srcs:*" $line]} continue
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets $name $net
+      }
+    }
+  }
+  close $file
+  dict values $nets
+}
 for {set round 1} {$round <= $route_extra_calls && [violations $reports/eco_drc.rpt] > 0} {incr round} {
-  puts "ECO [violations $reports/eco_drc.rpt] violations left, routing again"
-  detailed_route -output_drc $reports/eco_drc.rpt -droute_time_limit $route_time_limit -verbose 1 \
-    -spread_off_track -or_seed $round
+  set nets [violation_nets $reports/eco_drc.rpt]
+  puts "ECO [violations $reports/eco_drc.rpt] violations left, [llength $nets] nets at them routed anew"
+  global_route -start_incremental
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $reports/eco_drc.rpt -droute_time_limit $route_time_limit -verbose 1
 }
 puts "ECO [violations $reports/eco_drc.rpt] violations left"
 

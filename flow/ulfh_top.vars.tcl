@@ -81,7 +81,7 @@ set route_setup_limit 40.0          ;# ps, 5 % of the period
 set route_setup_margin 30.0         ;# detailed routes read up to 80 ps slower than the global ones
 set route_time_limit 1200           ;# seconds; a route still short of clean then stops with its violations
 set eco_setup_margin 20.0           ;# ps; the flow's extraction reads up to 30 ps under sign-off's
-set route_extra_calls 3              ;# further calls of the router while violations are left
+set route_extra_calls 3              ;# rounds that route the nets at the markers anew
 set fill_cells {DECAPx10_* DECAPx6_* DECAPx4_* DECAPx2_* DECAPx1_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # CHECKS
