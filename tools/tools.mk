@@ -16,7 +16,7 @@ synthesize = SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1) SYNTH_FILES="$(2)" SYNTH_SDC
 
 # LAYOUT
 # $(call layout,LEVEL,SCRIPT,LOG,ENVIRONMENT)
-layout = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) BUILD_ROOT=$(BUILD) $(4) \
+layout = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) BUILD_ROOT=$(BUILD) LAYOUT_HOOKS=tools/layout_hooks.tcl $(4) \
   $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit $(2) > $(3) 2>&1
 
 # A constraint that names nothing is only a warning in the timer; the check fails on it.
