@@ -23,7 +23,7 @@ ulfh_top_MACROS := fakeregfile_128x64 fakeregfile_64x64
 ulfh_top_BOXES := ulfh_lane
 ulfh_top_CLOCKS := clk_core clk_reg
 
-FLOW_COMMON := flow/open.tcl
+FLOW_COMMON := flow/open.tcl tools/layout_hooks.tcl
 LANE_VIEWS := $(BUILD)/$(LANE)/$(LANE).lef $(foreach corner,SS TT FF,$(BUILD)/$(LANE)/$(LANE)_$(corner).lib)
 STAGES := floorplan scan pdn pins stitch place cts route eco
 

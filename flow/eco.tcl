@@ -58,14 +58,18 @@ puts "ECO [dict size $touched] nets routed anew"
 global_route -end_incremental
 detailed_route -output_drc $reports/eco_drc.rpt -droute_time_limit $route_time_limit -verbose 1
 
-proc violations {report} {
+# An open counts as a thousand other markers, so that no round trades spacing for a net
+# left unwired.
+proc violations {report {open_weight 1}} {
   set count 0
   if {![file exists $report]} {
     return 0
   }
   set file [open $report]
   foreach line [split [read $file] \n] {
-    if {[string match "violation type*" $line]} {
+    if {[string match "violation type: Open*" $line]} {
+      incr count $open_weight
+    } elseif {[string match "violation type*" $line]} {
       incr count
     }
   }
@@ -73,30 +77,58 @@ proc violations {report} {
   return $count
 }
 
-# Markers that a plain call of the router leaves stay where they are: the nets at them
-# lose their wires and are routed again from new guides.
-proc violation_nets {report} {
+# Markers that a plain call of the router leaves stay where they are: the nets at them,
+# and those of every pin within the clearance of them, lose their wires and are routed
+# again from new guides.
+proc violation_nets {report clearance} {
   set block [ord::get_db_block]
+  set reach [expr {round($clearance * [$block getDbUnitsPerMicron])}]
   set nets [dict create]
+  set boxes {}
   set file [open $report]
   foreach line [split [read $file] \n] {
-    if {![string match "*srcs:*" $line]} continue
     foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        set net [$block findNet [string map {\\ {}} $name]]
-      }
+      set net [$block findNet [string map {\\ {}} $name]]
       if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets $name $net
+        dict set nets [$net getName] $net
       }
+    }
+    if {[regexp {bbox = \( *([-\d.]+), *([-\d.]+) *\) - \( *([-\d.]+), *([-\d.]+) *\)} $line -> x0 y0 x1 y1]} {
+      set dbu [$block getDbUnitsPerMicron]
+      lappend boxes [list [expr {round($x0 * $dbu) - $reach}] [expr {round($y0 * $dbu) - $reach}] \
+        [expr {round($x1 * $dbu) + $reach}] [expr {round($y1 * $dbu) + $reach}]]
     }
   }
   close $file
+  foreach inst [$block getInsts] {
+    set outline [$inst getBBox]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {[$outline xMax] < $x0 || [$outline xMin] > $x1 || [$outline yMax] < $y0 || [$outline yMin] > $y1} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set pin [$iterm getBBox]
+        if {[$pin xMax] < $x0 || [$pin xMin] > $x1 || [$pin yMax] < $y0 || [$pin yMin] > $y1} continue
+        dict set nets [$net getName] $net
+      }
+    }
+  }
   dict values $nets
 }
-for {set round 1} {$round <= $route_extra_calls && [violations $reports/eco_drc.rpt] > 0} {incr round} {
-  set nets [violation_nets $reports/eco_drc.rpt]
-  puts "ECO [violations $reports/eco_drc.rpt] violations left, [llength $nets] nets at them routed anew"
+# A round can leave more markers than it found. Where the layout tool's hooks keep and
+# restore the wiring, a round that does worse is taken back, and the next one reroutes
+# the pins around the markers in a wider circle.
+set best [violations $reports/eco_drc.rpt 1000]
+file copy -force $reports/eco_drc.rpt $reports/eco_drc.best.rpt
+set restore [expr {[info commands restore_wiring] ne ""}]
+if {$restore} {
+  keep_wiring eco_best
+}
+for {set round 1} {$round <= $route_extra_calls && $best > 0} {incr round} {
+  set clearance [expr {($round - 1) * $route_clearance}]
+  set nets [violation_nets $reports/eco_drc.rpt $clearance]
+  puts "ECO [violations $reports/eco_drc.rpt] violations left, [llength $nets] nets within $clearance um of them routed anew"
   global_route -start_incremental
   foreach net $nets {
     if {[$net getWire] ne "NULL"} {
@@ -105,6 +137,17 @@ for {set round 1} {$round <= $route_extra_calls && [violations $reports/eco_drc.
   }
   global_route -end_incremental
   detailed_route -output_drc $reports/eco_drc.rpt -droute_time_limit $route_time_limit -verbose 1
+  if {[violations $reports/eco_drc.rpt 1000] < $best} {
+    set best [violations $reports/eco_drc.rpt 1000]
+    file copy -force $reports/eco_drc.rpt $reports/eco_drc.best.rpt
+    if {$restore} {
+      keep_wiring eco_best
+    }
+  } elseif {$restore} {
+    puts "ECO [violations $reports/eco_drc.rpt] violations, back to the best round"
+    restore_wiring eco_best
+    file copy -force $reports/eco_drc.best.rpt $reports/eco_drc.rpt
+  }
 }
 puts "ECO [violations $reports/eco_drc.rpt] violations left"
 

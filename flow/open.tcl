@@ -30,6 +30,11 @@ foreach corner_name $corners {
   }
 }
 
+# Procedures that only the layout tool in use can provide, given by tools/.
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}
+
 proc load_stage {name} {
   global build level
   read_db $build/$name.odb

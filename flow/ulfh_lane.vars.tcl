@@ -18,11 +18,11 @@ set m5_width 0.12
 set m5_pitch 2.7                     ;# half the M6 pitch: the rails reach a strap within 1.35 um
 set m5_offset 1.35
 # Sign-off draws the descriptor macro's current from the middle of its M4 pins. Wide
-# straps over it, full height so that they reach the M6 straps above and below the macro
-# too, spread that current. The pair at the
-# west edge serves the pass-through input buffers, which the lattice feeds from one side.
+# straps over it, one of each rail next to that middle and full height so that they reach
+# the M6 straps above and below the macro too, spread that current. The pair at the west
+# edge serves the pass-through input buffers, which the lattice feeds from one side.
 set m5_extra_straps {
-  {VDD 42.50 0.504} {VSS 43.87 0.504} {VDD 45.32 0.504} {VSS 46.57 0.504}
+  {VDD 42.50 0.504} {VSS 43.87 0.504} {VSS 44.84 0.12} {VDD 45.37 0.6} {VSS 46.57 0.504}
   {VDD 0.20 0.12} {VSS 0.70 0.12}
 }
 set m6_width 0.288
@@ -64,6 +64,7 @@ set route_setup_margin 30.0         ;# detailed routes read up to 80 ps slower t
 set route_time_limit 1200           ;# seconds; a route still short of clean then stops with its violations
 set eco_setup_margin 20.0           ;# ps; the flow's extraction reads up to 30 ps under sign-off's
 set route_extra_calls 3              ;# rounds that route the nets at the markers anew
+set route_clearance 0.5             ;# um more in each round around a marker whose pins' nets are routed anew
 set fill_cells {DECAPx10_* DECAPx6_* DECAPx4_* DECAPx2_* DECAPx1_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # CHECKS

@@ -32,8 +32,8 @@ set m6_width 0.288
 set m6_pitch 5.4
 set m6_offset 0.96
 set m7_width 0.544
-set m7_pitch 5.0                    ;# twenty pairs a lane pitch
-set m7_offset 4.404                  ;# the first VSS strap 1.5 um into each lane, so that each rail lands 18 times on its straps
+set m7_pitch 2.5                    ;# forty pairs a lane pitch
+set m7_offset 4.404                  ;# the first VSS strap 1.5 um into each lane, so that each rail lands 36 times on its straps
 set bump_pitch 50.0
 set bump_pad 16.0                   ;# um, round; it joins the M9 straps of its own rail that it covers
 set bump_strap_width 1.5
@@ -81,7 +81,8 @@ set route_setup_limit 40.0          ;# ps, 5 % of the period
 set route_setup_margin 30.0         ;# detailed routes read up to 80 ps slower than the global ones
 set route_time_limit 1200           ;# seconds; a route still short of clean then stops with its violations
 set eco_setup_margin 20.0           ;# ps; the flow's extraction reads up to 30 ps under sign-off's
-set route_extra_calls 3              ;# rounds that route the nets at the markers anew
+set route_extra_calls 5              ;# rounds that route the nets at the markers anew
+set route_clearance 0.5             ;# um more in each round around a marker whose pins' nets are routed anew
 set fill_cells {DECAPx10_* DECAPx6_* DECAPx4_* DECAPx2_* DECAPx1_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # CHECKS
