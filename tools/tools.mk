@@ -2,7 +2,8 @@
 SYNTHESIS_TOOL := gatesyn
 LAYOUT_TOOL := laypnr
 EQUIVALENCE_TOOL := eqcheck
-THREADS ?= 4
+# Layouts repeat exactly only at one thread count.
+THREADS ?= 8
 
 # SYNTHESIS
 # $(call synthesize,LEVEL,RTL FILES,SDC,MACROS,BLACK BOXES)
