@@ -4,8 +4,8 @@ Runs
 One row per level and run. Timing is at the slow corner (SS, 0.63 V, 100 C)
 with 5% OCV, a 10% derate on the macros and 25 ps of setup uncertainty. Up to
 run 5 the clocks are ideal, so hold is not judged. Run 6's lane figures are
-the sign-off's, its top figures the flow's own extraction; run 7's are the
-sign-off's at both levels. Cell area is the placed
+the sign-off's, its top figures the flow's own extraction; runs 7 and 8 give
+the sign-off's at both levels. Cell area is the placed
 design area without macros. The flow scripts of runs 1 and 2 were the ones
 first committed in ``37e13d4``.
 
@@ -158,8 +158,30 @@ first committed in ``37e13d4``.
      - 171 (router)
      - 43,365 / 50,851
      - ``006-top-routing.rst``
+   * - 8
+     - ``881935b``
+     - ``ulfh_lane``
+     - routed, sign-off
+     - +50.3
+     - 0
+     - +15.3 (FF)
+     - 0
+     - 0
+     - 14,345 / 16,218
+     - ``007-closure.rst``
+   * - 8
+     - ``881935b``
+     - ``ulfh_top``
+     - routed, sign-off
+     - +39.0
+     - 0
+     - +6.6 (FF)
+     - 0
+     - 9 (router)
+     - 43,351 / 51,063
+     - ``007-closure.rst``
 
-Run 7's figures are the sign-off's, on the flow of ``cd19ada`` (sign-off configuration ``29a163f``). Run 5 is the
+Run 7's figures are the sign-off's, on the flow of ``cd19ada`` (sign-off configuration ``29a163f``). Run 8's are those of ``make signoff`` from a clean checkout of ``db07dc7`` (``signoff.log``). Run 5 is the
 last placement with ideal clocks. Its top lost 16 ps against run 3 with a
 one-line change in the timing unit, which is within what the resizer moves
 between runs. The bench runs that decided
