@@ -50,13 +50,13 @@ R23 came from the coverage work on the C-plane parser.
      - A core reset alone let ports transfer. Registered ``cp_tready`` and ``iqN_ready`` took one or two beats after the reset asserted, ``up_tvalid`` dropped in mid-packet, and reset pass-through flops corrupted the downlink.
      - medium
      - Ready and valid forced low by the asynchronously asserted reset, which the lanes get too. A packet in flight is cut and the MAC drops it. The pass-through has no reset.
-     - ``+test=core_reset`` with assertions on every port and on ``dl_east``; the asynchronous reset form that gates the ports is timed at the top in run 7, where its generator stands over the middle channel
+     - ``+test=core_reset`` with assertions on every port and on ``dl_east``; the asynchronous reset form that gates the ports is timed at the top in runs 7 and 8, where its generator stands over the middle channel
      - closed
    * - R6
      - A core reset against a register access ended either way. A short reset pulse was missed by ``clk_reg``, or a write was both flagged and applied.
      - medium
      - Core reset stretched to four ``clk_reg`` periods. The register-domain flag runs from the asynchronous assertion to the synchronized release, and the bridge's core half takes only a fresh request.
-     - ``+test=core_reset`` and ``+test=reg_reset``, with an access in flight and one in the first cycle after each reset ends; the reset and bridge crossings are listed and checked by the top sign-off of run 7
+     - ``+test=core_reset`` and ``+test=reg_reset``, with an access in flight and one in the first cycle after each reset ends; the reset and bridge crossings are listed and checked by the top sign-offs of runs 7 and 8
      - closed
    * - R7
      - A ``max_prb`` above the class queue's capacity deadlocked the egress, because a 273-PRB section never fits 4 KB.
@@ -86,13 +86,13 @@ R23 came from the coverage work on the C-plane parser.
      - Single-port staging reads and writes collided (18 accesses in 14 cycles), and the egress fit at 4 PRBs a section had no margin (99.75%).
      - medium
      - Packer writes first, with gaps allowed on ``lp_*``. The fit is stated for sections of 5 PRBs or more (95.7%).
-     - ``+test=workload`` (``FIGURE full_load_pct``, goal 100); run 7 repeats it in both sign-off runs (89.3%)
+     - ``+test=workload`` (``FIGURE full_load_pct``, goal 100); runs 7 and 8 repeat it in both sign-off runs (89.3%)
      - closed
    * - R12
      - Dead cycles between sections on the move from lane to queue. A grant round trip of 3 to 4 cycles per section put full load at 120 to 160%.
      - medium
      - The head section's length is on ``lp_*`` and the next grant is issued before the current section's last PRB, leaving at most one dead cycle.
-     - ``+test=workload``; run 7 repeats it in both sign-off runs
+     - ``+test=workload``; runs 7 and 8 repeat it in both sign-off runs
      - closed
    * - R13
      - Overload with single-PRB sections of changing slices was given as 2.3 times the port (it is 1.59), and the resulting loss of slot data at the bank release was not stated.
@@ -104,25 +104,25 @@ R23 came from the coverage work on the C-plane parser.
      - The lane's IR run fed at all of its M6 straps treated them as ideal, so the drop along M6 between the top's M7 landings (about 0.5% at 25 um) was in neither analysis.
      - medium
      - The lane's IR run is fed only at the M7 landing sites, and the landing pitch is derived in the design.
-     - Lane sign-off ``ir`` with those sources; run 7 lane sign-off: 1.45% (VDD) and 1.41% (VSS) at the descriptor macro, against 0.6%
-     - open
+     - Lane sign-off ``ir`` with those sources; run 8 lane sign-off, fed every 2.5 um a rail: 0.51% (VDD) and 0.54% (VSS) at the descriptor macro, against 0.6%
+     - closed
    * - R15
      - The power estimate left the top almost nothing (16 mW against 15 mW of its SRAMs alone).
      - low
      - Estimate per level: 46 mW a lane and 29 mW for the top, 213 mW in all.
-     - Sign-off ``power`` at both levels; run 7: 51.2 mW a lane and 297 mW for the die, of which 92 mW outside the lanes, against 29 mW estimated
+     - Sign-off ``power`` at both levels; run 8: 51.2 mW a lane and 298 mW for the die, of which 93 mW outside the lanes (79 mW in the ten register files), against 29 mW estimated
      - open
    * - R16
      - The cell column read as a ceiling of 44,000 when ``cells`` was taken as the estimate.
      - low
      - The design states that ``cells`` in the limits is twice the estimate and that the size check allows 1.5 times it.
-     - Sign-off ``size``; run 7: lane 14,345 and top 43,365 cells at synthesis, both within their limits
+     - Sign-off ``size``; run 8: lane 14,345 and top 43,351 cells at synthesis, both within their limits
      - closed
    * - R17
      - Utilization measured as standard cells over the core outside the macros disagrees with sign-off's ``utilisation_pct``, which counts the macros.
      - medium
      - None. The macros are about half of a lane, so their share says nothing of cell density. The design defines the figure, our script measures it, and the sign-off figure is recorded beside it.
-     - Utilization check in CI, tried once on a bad input; run 7: 53.8% at the lane floorplan, the row count nearest to 54%
+     - Utilization check in CI, tried once on a bad input; run 8: 53.8% at the lane floorplan, the row count nearest to 54%
      - closed
    * - R18
      - IQ of slot N-1 that came after its bank's release was looked up in the same bank, now partly filled for slot N+1, and went out under slot N+1's slices.
