@@ -123,7 +123,7 @@ first committed in ``37e13d4``.
      - 0
      - 0
      - 14,345 / 16,218
-     - ``005-back-end.rst``
+     - ``006-back-end.rst``
    * - 6
      - ``0514289``
      - ``ulfh_top``
@@ -134,7 +134,7 @@ first committed in ``37e13d4``.
      - 0
      - 198,239
      - 43,340 / 50,091 and 8,460 hold buffers
-     - ``005-back-end.rst``
+     - ``006-back-end.rst``
 
    * - 7
      - ``881935b``
@@ -146,7 +146,7 @@ first committed in ``37e13d4``.
      - 0
      - 0
      - 14,345 / 16,218
-     - ``006-top-routing.rst``
+     - ``007-top-routing.rst``
    * - 7
      - ``881935b``
      - ``ulfh_top``
@@ -157,7 +157,7 @@ first committed in ``37e13d4``.
      - 0
      - 171 (router)
      - 43,365 / 50,851
-     - ``006-top-routing.rst``
+     - ``007-top-routing.rst``
    * - 8
      - ``881935b``
      - ``ulfh_lane``
@@ -168,7 +168,7 @@ first committed in ``37e13d4``.
      - 0
      - 0
      - 14,345 / 16,218
-     - ``007-closure.rst``
+     - ``008-closure.rst``
    * - 8
      - ``881935b``
      - ``ulfh_top``
@@ -179,7 +179,7 @@ first committed in ``37e13d4``.
      - 0
      - 9 (router)
      - 43,351 / 51,063
-     - ``007-closure.rst``
+     - ``008-closure.rst``
    * - 9
      - ``881935b``
      - ``ulfh_top``
@@ -190,7 +190,7 @@ first committed in ``37e13d4``.
      - 0
      - 0
      - 43,351 / 51,060
-     - ``008-top-routing.rst``
+     - ``009-top-routing.rst``
    * - 11
      - ``4902352``
      - ``ulfh_lane``
@@ -201,7 +201,7 @@ first committed in ``37e13d4``.
      - 0
      - 0
      - 14,330 / 15,842
-     - ``009-release.rst``
+     - ``011-release.rst``
    * - 11
      - ``4902352``
      - ``ulfh_top``
@@ -212,7 +212,7 @@ first committed in ``37e13d4``.
      - 0
      - 0
      - 45,282 / 53,555
-     - ``009-release.rst``
+     - ``011-release.rst``
 
 Run 7's figures are the sign-off's, on the flow of ``cd19ada`` (sign-off configuration ``29a163f``). Run 8's are those of ``make signoff`` from a clean checkout of ``db07dc7`` (``signoff.log``). Run 9's come from the sign-off's slack, routing, LVS and DRC checks alone, run on the top of ``aabe5c6`` with run 8's lane. Run 10, from a clean checkout of ``b6e73a3``, was cut off with its machine before the top's sign-off ended, and left no record. Run 11's are those of ``make signoff`` from a clean checkout of ``e67f621``, release 1.0, with both levels signed off. Run 5 is the
 last placement with ideal clocks. Its top lost 16 ps against run 3 with a

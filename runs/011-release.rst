@@ -2,7 +2,7 @@ Run 11: release 1.0
 ===================
 
 Run 11 is ``make signoff`` from a clean checkout of ``e67f621``, the commit
-tagged ``v1.0``, on a machine of 15 cores at eight threads a stage. Both levels
+of release 1.0, on a machine of 15 cores at eight threads a stage. Both levels
 give SIGNOFF PASS, with no pending row, and every check of our own passes. It
 is the first full pass with the sequence memory, the lane's count of a cut PRB
 and the top's routing rules at the memories' pin edges. The RTL is frozen at
@@ -38,7 +38,7 @@ Flow
   - The sequence memory stands as a pair east of the class queues, pins
     facing a 9 um channel, and the register port's pins move east of it.
   - M5 is kept 0.2 um off every memory's pin column, rows stop 2 um from the
-    pin edge, and top signals route on M2 to M7 (``008-top-routing.rst``).
+    pin edge, and top signals route on M2 to M7 (``009-top-routing.rst``).
   - The lane's outline is fixed at 92.016 x 123.12 um. On the new netlist
     that is 53.8% utilization by our measure.
   - The lane's timing views are written on sign-off's extraction, which made
@@ -58,7 +58,7 @@ Top routing
   took most pins by a via on the one M5 track beside the pin column, and at
   a buffer above lane 1 after the ECO stage's reroute. With M5 kept off the
   pin columns and rows off the pin edges, detailed routing ends at 0
-  markers. The trace is in ``008-top-routing.rst``.
+  markers. The trace is in ``009-top-routing.rst``.
 
   ::
 
