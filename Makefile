@@ -437,54 +437,60 @@ handoff:
 
 # MODEL CHECK
 # The top timed with the lane's Liberty against flat timing of the lanes' netlists and
-# parasitics, path by path across the lane pins, at every corner. A path into a lane is
-# matched at the lane pin where the model ends it. The bound is under half the smallest
-# flat slack across the lane pins in run 8 (hold +13.5 ps at FF, setup +22.2 ps at SS),
+# parasitics, path by path across the lane pins, in every mode and at every corner. A path
+# into a lane is matched at the lane pin where the model ends it. The bound is under half the
+# smallest flat slack across the lane pins in run 8 (hold +13.5 ps at FF, setup +22.2 ps at SS),
 # so a model within it can't hide a miss there that flat timing would show.
+# The lane has one Liberty a corner, written from its func constraints, and the top's sign-off
+# times every mode with it. Shift and mbist are checked too, because shift brings the resets
+# in from the ports and mbist ties bist_mode at the lane pins, which the model can't carry inside.
 MODEL_DIR := $(BUILD)/model_check
 MODEL_LIBS ?= $(BUILD)/$(LANE)
 MODEL_BOUND ?= 5
+MODEL_MODES := func shift mbist
 
-# $(call boundary_timing,VIEW,CORNER,LANE LIBERTY,FOLDER)
-boundary_timing = $(call layout,$(4),flow/boundary_timing.tcl,$(BUILD)/$(4)/$(1).$(2).log, \
-  VIEW=$(1) CORNER=$(2) MODE=func LANE_LIB=$(3) LANE_RUN=$(FLAT_LANE_RUN) TOP_RUN=$(FLAT_TOP_RUN) \
-  BOUNDARY_OUT=$(BUILD)/$(4)/$(1).$(2).tsv)
+# $(call boundary_timing,VIEW,MODE,CORNER,LANE LIBERTY,FOLDER)
+boundary_timing = $(call layout,$(5),flow/boundary_timing.tcl,$(BUILD)/$(5)/$(1).$(2).$(3).log, \
+  VIEW=$(1) CORNER=$(3) MODE=$(2) LANE_LIB=$(4) LANE_RUN=$(FLAT_LANE_RUN) TOP_RUN=$(FLAT_TOP_RUN) \
+  BOUNDARY_OUT=$(BUILD)/$(5)/$(1).$(2).$(3).tsv)
 
-# $(call compare_models,CORNER,FOLDER)
-compare_models = $(PYTHON) flow/model_check.py --corner $(1) --model $(BUILD)/$(2)/model.$(1).tsv \
-  --flat $(BUILD)/$(2)/flat.$(1).tsv --bound $(MODEL_BOUND) --details $(BUILD)/$(2)/paths.$(1).tsv
+# $(call compare_models,MODE,CORNER,FOLDER)
+compare_models = $(PYTHON) flow/model_check.py --mode $(1) --corner $(2) --model $(BUILD)/$(3)/model.$(1).$(2).tsv \
+  --flat $(BUILD)/$(3)/flat.$(1).$(2).tsv --bound $(MODEL_BOUND) --details $(BUILD)/$(3)/paths.$(1).$(2).tsv
 
 .PHONY: model-check model-check-case
 
 model-check:
 	@mkdir -p $(MODEL_DIR)
-	@status=0; for corner in SS TT FF; do \
+	@status=0; for mode in $(MODEL_MODES); do for corner in SS TT FF; do \
 	  for view in model flat; do \
-	    rm -f $(MODEL_DIR)/$$view.$$corner.tsv; \
-	    $(call boundary_timing,$$view,$$corner,$(MODEL_LIBS)/$(LANE)_$$corner.lib,model_check) \
-	      || { status=1; tail -n 1 $(MODEL_DIR)/$$view.$$corner.log; }; \
+	    rm -f $(MODEL_DIR)/$$view.$$mode.$$corner.tsv; \
+	    $(call boundary_timing,$$view,$$mode,$$corner,$(MODEL_LIBS)/$(LANE)_$$corner.lib,model_check) \
+	      || { status=1; tail -n 1 $(MODEL_DIR)/$$view.$$mode.$$corner.log; }; \
 	  done; \
-	  $(call compare_models,$$corner,model_check) || status=1; \
-	done; exit $$status
+	  $(call compare_models,$$mode,$$corner,model_check) || status=1; \
+	done; done; exit $$status
 
-# The lane's SS model with one clock-to-output arc 5% slower must fail.
+# The lane's SS model with one clock-to-output arc 5% slower must fail in every mode.
 MODEL_CASE := $(MODEL_DIR)/case
 model-check-case:
 	@mkdir -p $(MODEL_CASE)
 	@$(PYTHON) tests/cases/model_check_bad/scale_arc.py --pin 'dl_out[112]' --factor 1.05 \
 	  < $(MODEL_LIBS)/$(LANE)_SS.lib > $(MODEL_CASE)/$(LANE)_SS.lib
-	@rm -f $(MODEL_CASE)/*.SS.tsv
-	@for view in model flat; do \
-	  $(call boundary_timing,$$view,SS,$(MODEL_CASE)/$(LANE)_SS.lib,model_check/case) \
-	    || { tail -n 1 $(MODEL_CASE)/$$view.SS.log; exit 1; }; \
-	done
-	@if $(call compare_models,SS,model_check/case) > $(MODEL_CASE)/compare.log; then \
-	  cat $(MODEL_CASE)/compare.log; echo "scaled dl_out[112] arc: passed, but it must fail"; exit 1; \
-	elif ! grep -q 'dl_out\[112\]\|dl_in\[112\]\|dl_east\[112\]' $(MODEL_CASE)/compare.log; then \
-	  cat $(MODEL_CASE)/compare.log; echo "scaled dl_out[112] arc: failed elsewhere"; exit 1; \
-	else \
-	  echo "scaled dl_out[112] arc: fails as it must"; sed 's/^/  /' $(MODEL_CASE)/compare.log; \
-	fi
+	@status=0; for mode in $(MODEL_MODES); do \
+	  rm -f $(MODEL_CASE)/*.$$mode.SS.tsv; \
+	  for view in model flat; do \
+	    $(call boundary_timing,$$view,$$mode,SS,$(MODEL_CASE)/$(LANE)_SS.lib,model_check/case) \
+	      || { status=1; tail -n 1 $(MODEL_CASE)/$$view.$$mode.SS.log; }; \
+	  done; \
+	  if $(call compare_models,$$mode,SS,model_check/case) > $(MODEL_CASE)/compare.$$mode.log; then \
+	    cat $(MODEL_CASE)/compare.$$mode.log; echo "scaled dl_out[112] arc, $$mode: passed, but it must fail"; status=1; \
+	  elif ! grep -q 'dl_out\[112\]\|dl_in\[112\]\|dl_east\[112\]' $(MODEL_CASE)/compare.$$mode.log; then \
+	    cat $(MODEL_CASE)/compare.$$mode.log; echo "scaled dl_out[112] arc, $$mode: failed elsewhere"; status=1; \
+	  else \
+	    echo "scaled dl_out[112] arc, $$mode: fails as it must"; sed 's/^/  /' $(MODEL_CASE)/compare.$$mode.log; \
+	  fi; \
+	done; exit $$status
 
 # TEST
 # What CI runs at every landing: the model's tests, the bench, its mutants and coverage, the lane

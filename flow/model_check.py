@@ -33,6 +33,7 @@ def largest(pairs, field):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--mode", required=True)
     parser.add_argument("--corner", required=True)
     parser.add_argument("--model", required=True, help="boundary paths of the top with the lane's Liberty")
     parser.add_argument("--flat", required=True, help="boundary paths of the flat top")
@@ -44,7 +45,7 @@ def main():
         model = load(args.model)
         flat = load(args.flat)
     except (OSError, ValueError) as error:
-        print(f"MODEL {args.corner} FAIL {error}")
+        print(f"MODEL {args.mode} {args.corner} FAIL {error}")
         return 1
 
     # MATCHING
@@ -88,7 +89,7 @@ def main():
                              f"{seen['edge']}\t{truth['edge']}\t{seen['arrival']:.2f}\t{truth['arrival']:.2f}\n")
 
     verdict = "FAIL" if faults else "PASS"
-    print(f"MODEL {args.corner} {verdict} {len(rows)} paths, bound {args.bound:g} ps: " + ", ".join(words))
+    print(f"MODEL {args.mode} {args.corner} {verdict} {len(rows)} paths, bound {args.bound:g} ps: " + ", ".join(words))
     for fault in faults:
         print(f"  {fault}")
     return 1 if faults else 0
