@@ -7,8 +7,8 @@ set out $::env(BOUNDARY_OUT)
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 proc stop {reason} {
-  global view corner
-  puts "BOUNDARY $view $corner FAIL $reason"
+  global view mode corner
+  puts "BOUNDARY $view $mode $corner FAIL $reason"
   exit 1
 }
 
@@ -182,4 +182,4 @@ if {$unkeyed} {
   stop "$unkeyed paths into a lane with no lane pin found"
 }
 set names [join [lmap {clock values} $references { format "%s %s" $clock [lindex $values 2] }] ", "]
-puts "BOUNDARY $view $corner PASS $count paths, references $names"
+puts "BOUNDARY $view $mode $corner PASS $count paths, references $names"
