@@ -89,34 +89,78 @@ the parasitics of both sign-off runs in ``build/signoff/``.
 Lane timing model
 ~~~~~~~~~~~~~~~~~
 
-``make model-check`` compares the lane's Liberty models with flat timing of the
-lane's routed netlist and its sign-off parasitics, on the paths through the
-lane's pins, at each corner, and fails beyond 5 ps. Models written on the
-layout tool's extraction were up to 18 ps off on run 8's layouts, and models
-written on the lane's sign-off parasitics came within 1.9 ps for setup and
-1.4 ps for hold, both at SS (run record "Hand-off views and the lane's timing
-model"). The lane's models are now always written on its sign-off parasitics,
-and run 11's top was laid out and signed off on them.
+The lane has one Liberty model a corner, written from its ``func`` constraints
+on its sign-off parasitics, and the top's sign-off times all three modes with
+it. ``make model-check`` compares the model with flat timing of the lane's
+routed netlist and its sign-off parasitics, on the paths through the lane's
+pins, in each mode and at each corner, and fails beyond 5 ps. Models written on
+the layout tool's extraction were up to 18 ps off on run 8's layouts, and
+models written on the lane's sign-off parasitics came within 1.9 ps for setup
+and 1.4 ps for hold, both at SS (run record "Hand-off views and the lane's
+timing model"). The lane's models are now always written on its sign-off
+parasitics, and run 11's top was laid out and signed off on them.
 
-.. list-table:: Model against flat timing, run 11, 7,160 paths a corner
+The model has no arc that depends on the mode. No arc carries a condition,
+and ``scan_en`` and ``test_mode``, held at 0 while it is written, have only
+their pin loads. Both are constants in every mode of the top too, so nothing
+is lost, but the model can't time a mode in which either one switches, and
+the block has none. The kit's scan flop checks its data and its scan input
+whatever the enable, so ``scan_in`` has setup and hold arcs and ``scan_out``
+has clock-to-output arcs, as in flat timing. What changes with the mode is
+around the lane:
+
+- In ``shift`` the clock is 10 ns, and the resets come straight from the
+  ports, so ``rst_n`` is reached from ``rst_core_n``, and so is ``iq_ready``
+  through the lane's ``rst_async_n`` arc. The flat setup slack across the lane
+  pins grows to 1,409.2 ps at SS, but hold keeps the margin of ``func``
+  (18.9 ps at FF).
+- In ``mbist`` the top ties ``bist_mode`` at the lane pins, and the lane's
+  own ``bist_mode`` register hands the memories to their March engines. The
+  model can't carry that constant inside, so the flat view holds the lanes'
+  registers as the lane's MBIST constraints do. The eight paths through
+  ``bist_mode`` (setup and hold at each lane) drop out in both views.
+
+The figures below are from ``make model-check`` on run 11's build of
+``e67f621`` (release 1.0). A positive slack difference (flat minus model) is
+pessimism in the model. The largest differences are the same in every mode,
+at the same pins. Path by path, ``mbist`` gives the differences of ``func`` to
+0.01 ps, and ``shift`` differs from them on at most five paths a corner, by at
+most 0.09 ps, among them the reset paths.
+
+.. list-table:: Model against flat timing, run 11
    :header-rows: 1
 
    * - Corner
+     - Paths (``func``, ``shift``, ``mbist``)
      - Largest setup slack difference
      - Largest hold slack difference
      - Largest arrival difference
    * - SS
+     - 7,160, 7,160, 7,152
      - +1.3 ps (``u_lane1/dl_in[52]``)
-     - -0.7 ps
-     - +1.2 ps
+     - -0.7 ps (``u_lane1/dl_in[52]``)
+     - +1.2 ps (``u_lane0/dl_in[54]``)
    * - TT
-     - +1.1 ps
-     - -0.9 ps
-     - +1.2 ps
+     - 7,160, 7,160, 7,152
+     - +1.1 ps (``u_lane1/dl_in[52]``)
+     - -0.9 ps (``u_lane1/dl_in[52]``)
+     - +1.2 ps (``u_lane0/dl_in[54]``)
    * - FF
-     - +1.0 ps
-     - -0.7 ps
-     - +1.2 ps
+     - 7,160, 7,160, 7,152
+     - +1.0 ps (``u_lane1/dl_in[52]``)
+     - -0.7 ps (``u_lane3/dl_in[52]``)
+     - +1.2 ps (``u_lane0/dl_in[54]``)
+
+In every mode the model is within 1.3 ps of flat timing on every path across
+the lane pins, and no such path is timed flat only, so the top's sign-off
+can't pass one there that flat timing fails. The smallest flat slack across
+the lane pins is 53.3 ps for setup (SS, ``func`` and ``mbist``) and 18.9 ps
+for hold (FF, every mode).
+
+``make model-check-case`` scales the ``dl_out[112]`` delay tables of the SS
+model by 1.05. The check fails on it in each mode, with a setup slack
+difference of +23.2 ps and a hold slack difference of -18.8 ps at the next
+lane's ``dl_in[112]``.
 
 Outline and pins
 ----------------
