@@ -495,7 +495,8 @@ test:
 	$(MAKE) --no-print-directory -j2 signoff-ci test-flow
 
 test-flow:
-	$(MAKE) --no-print-directory -j1 model-test ci-flow fourstate fourstate-case scan-sim scan-sim-case lane-early top-early
+	$(MAKE) --no-print-directory -j1 model-test bank-check bank-check-case ci-flow fourstate fourstate-case scan-sim \
+	  scan-sim-case lane-early top-early
 
 model-test:
 	$(PYTHON) -m pytest -q model
@@ -675,3 +676,39 @@ fourstate-netlist: $(SCAN_CELLS) $(ulfh_top_SCAN_NETLISTS)
 # A lane stand-in with lp_valid left unknown must fail.
 fourstate-case:
 	@$(call must_fail,unreset lp_valid,$(call fourstate_run,lane,tests/cases/fourstate_bad/ulfh_lane.sv,$(FOURSTATE_WORK)/case.log),$(FOURSTATE_WORK)/case.log)
+
+# CONTRACT BENCHES
+# The top's bench with the bank checker bound into the top, where it times every bank release
+# at the lanes' pins. The sign-off's bench may not reach into the design, so this one runs
+# beside it, on the same runs.
+CONTRACT_WORK := $(BUILD)/contract
+BENCH_FILES := tb/ulfh_tb_pkg.sv tb/ulfh_iq_driver.sv tb/ulfh_cp_driver.sv tb/ulfh_up_monitor.sv
+BENCH_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(arg.split("=", 1)[1] for arg in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+# $(call bench_run,BENCH,FILES,LOG,TEST)
+# The simulator prints its own lines after $finish, so the verdict is the last BENCH line.
+bench_run = ($(call simulate,$(1),$(2),$(3),+test=$(4)); status=$$?; \
+  verdict="$$(grep '^BENCH' $(3) | tail -n 1)"; echo "$(4): $$verdict"; \
+  test $$status = 0 && test "$$verdict" = "BENCH PASS")
+
+bank_files = $(1) $(wildcard models/*.v) $(BENCH_FILES) tb/ulfh_bank_check.sv tb/ulfh_tb.sv
+
+.PHONY: bank-check bank-check-case
+
+bank-check:
+	@mkdir -p $(CONTRACT_WORK)/bank
+	@status=0; for run in $(BENCH_RUNS); do \
+	  $(call bench_run,ulfh_tb,$(call bank_files,$(TOP_RTL)),$(CONTRACT_WORK)/bank/$$run.log,$$run) || status=1; \
+	done; exit $$status
+
+# $(call patched_copy,CASE,PATCH,FILE) copies FILE into the case's folder and patches it there.
+patched_copy = rm -rf $(CONTRACT_WORK)/$(1) && mkdir -p $(CONTRACT_WORK)/$(1)/$(dir $(3)) && \
+  cp $(3) $(CONTRACT_WORK)/$(1)/$(3) && patch -s -d $(CONTRACT_WORK)/$(1) -p1 < $(2)
+
+# The expander taking the idle reports through one more register must fail test=saturate,
+# the only run in which the lanes' idle reports release a bank.
+BANK_CASE_FILE := rtl/top/ulfh_map_expander.sv
+bank-check-case:
+	@$(call patched_copy,bank_case,tests/cases/bank_release_bad/idle_late.patch,$(BANK_CASE_FILE))
+	@$(call must_fail,late bank release,$(call bench_run,ulfh_tb,$(call bank_files,$(filter-out $(BANK_CASE_FILE),$(TOP_RTL)) $(CONTRACT_WORK)/bank_case/$(BANK_CASE_FILE)),$(CONTRACT_WORK)/bank_case/saturate.log,saturate),$(CONTRACT_WORK)/bank_case/saturate.log)
+

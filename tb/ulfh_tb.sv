@@ -915,8 +915,28 @@ module ulfh_tb;
     model::check(model::carrier_idle(0, (first + 2) % 2) && !model::carrier_idle(1, (first + 2) % 2),
                  "idle report stimulus incomplete");
     timing_run = 1'b1;
-    wait_tick(first + 3, 3);
-    back_to_back(first + 4);
+
+    // Late idle report
+    // In the next slot carrier 1 ends its last stream only after strobe first + 4, so all
+    // four lanes report the bank idle after it has been armed and before its time-out.
+    wait_tick(first + 3, 13);
+    timing_run = 1'b0;
+    for (int s = 0; s < 32; s++)
+      for (int l = 0; l < LANES; l++)
+        if (l < 2 || s < 31)
+          queue_iq(l, s, 13, first + 3, tick_now());
+    wait_jobs_done();
+    timing_run = 1'b1;
+    wait_tick(first + 4, 1);
+    timing_run = 1'b0;
+    for (int l = 2; l < LANES; l++)
+      queue_iq(l, 31, 13, first + 3, tick_now());
+    wait_jobs_done();
+    model::check(model::carrier_idle(0, (first + 3) % 2) && model::carrier_idle(1, (first + 3) % 2),
+                 "late idle report stimulus incomplete");
+    timing_run = 1'b1;
+    wait_tick(first + 4, 3);
+    back_to_back(first + 5);
     check_counters();
     check_lane_counters();
   endtask
