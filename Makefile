@@ -495,7 +495,7 @@ test:
 	$(MAKE) --no-print-directory -j2 signoff-ci test-flow
 
 test-flow:
-	$(MAKE) --no-print-directory -j1 model-test bank-check bank-check-case ci-flow fourstate fourstate-case scan-sim \
+	$(MAKE) --no-print-directory -j1 model-test bank-check bank-check-case lane-bench lane-bench-case ci-flow fourstate fourstate-case scan-sim \
 	  scan-sim-case lane-early top-early
 
 model-test:
@@ -680,10 +680,12 @@ fourstate-case:
 # CONTRACT BENCHES
 # The top's bench with the bank checker bound into the top, where it times every bank release
 # at the lanes' pins. The sign-off's bench may not reach into the design, so this one runs
-# beside it, on the same runs.
+# beside it, on the same runs. The lane testbench runs here too, because the sign-off runs
+# it only inside its mutants and coverage.
 CONTRACT_WORK := $(BUILD)/contract
 BENCH_FILES := tb/ulfh_tb_pkg.sv tb/ulfh_iq_driver.sv tb/ulfh_cp_driver.sv tb/ulfh_up_monitor.sv
 BENCH_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(arg.split("=", 1)[1] for arg in json.load(open("design.json"))["bench"]["plusargs"]))')
+LANE_BENCH_RUNS := traffic mbist reset cut_prb
 
 # $(call bench_run,BENCH,FILES,LOG,TEST)
 # The simulator prints its own lines after $finish, so the verdict is the last BENCH line.
@@ -692,13 +694,20 @@ bench_run = ($(call simulate,$(1),$(2),$(3),+test=$(4)); status=$$?; \
   test $$status = 0 && test "$$verdict" = "BENCH PASS")
 
 bank_files = $(1) $(wildcard models/*.v) $(BENCH_FILES) tb/ulfh_bank_check.sv tb/ulfh_tb.sv
+lane_files = $(1) $(wildcard models/*.v) tb/ulfh_tb_pkg.sv tb/ulfh_lane_tb.sv
 
-.PHONY: bank-check bank-check-case
+.PHONY: bank-check bank-check-case lane-bench lane-bench-case
 
 bank-check:
 	@mkdir -p $(CONTRACT_WORK)/bank
 	@status=0; for run in $(BENCH_RUNS); do \
 	  $(call bench_run,ulfh_tb,$(call bank_files,$(TOP_RTL)),$(CONTRACT_WORK)/bank/$$run.log,$$run) || status=1; \
+	done; exit $$status
+
+lane-bench:
+	@mkdir -p $(CONTRACT_WORK)/lane
+	@status=0; for run in $(LANE_BENCH_RUNS); do \
+	  $(call bench_run,ulfh_lane_tb,$(call lane_files,$(LANE_RTL)),$(CONTRACT_WORK)/lane/$$run.log,$$run) || status=1; \
 	done; exit $$status
 
 # $(call patched_copy,CASE,PATCH,FILE) copies FILE into the case's folder and patches it there.
@@ -712,3 +721,12 @@ bank-check-case:
 	@$(call patched_copy,bank_case,tests/cases/bank_release_bad/idle_late.patch,$(BANK_CASE_FILE))
 	@$(call must_fail,late bank release,$(call bench_run,ulfh_tb,$(call bank_files,$(filter-out $(BANK_CASE_FILE),$(TOP_RTL)) $(CONTRACT_WORK)/bank_case/$(BANK_CASE_FILE)),$(CONTRACT_WORK)/bank_case/saturate.log,saturate),$(CONTRACT_WORK)/bank_case/saturate.log)
 
+# A lane port that ends a whole section with a beat without data, and a reset that sets the
+# idle report, must each fail test=traffic.
+PORT_CASE_FILE := rtl/lane/ulfh_lane_port.sv
+IDLE_CASE_FILE := rtl/lane/ulfh_lane_input.sv
+lane-bench-case:
+	@$(call patched_copy,port_case,tests/cases/lane_bad/last_read.patch,$(PORT_CASE_FILE))
+	@$(call must_fail,beat without data after a whole section,$(call bench_run,ulfh_lane_tb,$(call lane_files,$(filter-out $(PORT_CASE_FILE),$(LANE_RTL)) $(CONTRACT_WORK)/port_case/$(PORT_CASE_FILE)),$(CONTRACT_WORK)/port_case/traffic.log,traffic),$(CONTRACT_WORK)/port_case/traffic.log)
+	@$(call patched_copy,idle_case,tests/cases/lane_bad/idle_at_reset.patch,$(IDLE_CASE_FILE))
+	@$(call must_fail,idle report set by a reset,$(call bench_run,ulfh_lane_tb,$(call lane_files,$(filter-out $(IDLE_CASE_FILE),$(LANE_RTL)) $(CONTRACT_WORK)/idle_case/$(IDLE_CASE_FILE)),$(CONTRACT_WORK)/idle_case/traffic.log,traffic),$(CONTRACT_WORK)/idle_case/traffic.log)

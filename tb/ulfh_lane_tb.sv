@@ -127,6 +127,37 @@ module ulfh_lane_tb;
   always @(posedge clk_core)
     cycle++;
 
+  // IDLE REPORT
+  // mw_idle shows, two edges later, what the pins took at an edge: a core reset and the
+  // opening of a bank clear the bank's report, and the last beat of symbol 13 adds its stream.
+  always @(posedge clk_core) begin
+    logic [1:0] idle_now;
+    if (rst_n !== 1'b1) begin
+      idle_ended = '{default: '0};
+      idle_position = -1;
+    end else begin
+      if (iq_valid === 1'b1 && iq_ready === 1'b1) begin
+        if (iq_first)
+          idle_position = 0;
+        else if (idle_position >= 0)
+          idle_position++;
+      end
+      for (int b = 0; b < 2; b++) begin
+        if (mw_open[b] && !idle_open_before[b])
+          idle_ended[b] = '0;
+        else if (iq_valid === 1'b1 && iq_ready === 1'b1 && idle_position == BEATS - 1
+                 && iq_symbol == 4'd13 && iq_slot == b[0])
+          idle_ended[b][iq_stream] = 1'b1;
+      end
+      if (iq_valid === 1'b1 && iq_ready === 1'b1 && idle_position == BEATS - 1)
+        idle_position = -1;
+    end
+    for (int b = 0; b < 2; b++)
+      idle_now[b] = &idle_ended[b];
+    idle_open_before = mw_open;
+    idle_expect = {idle_expect[1:0], idle_now};
+  end
+
   // MBIST RUN LENGTH
   // From the edge that takes bist_start at the lane's pin, the 256-word macros set the run.
   localparam int MARCH_OPERATIONS = 10;
@@ -145,6 +176,7 @@ module ulfh_lane_tb;
     int           symbol;
     logic [17:0]  slot_id;
     bit           width9;
+    bit           cut;               // still open when an early iq_first closes it
     byte unsigned payload [$];
   endclass
 
@@ -154,6 +186,7 @@ module ulfh_lane_tb;
   int          beat_count;          // beats seen of the oldest granted section
   int          received;
   int          sections_checked;
+  int          empty_ends;          // sections ended by a beat without data
 
   // Lane counters the bench expects: staged, dropped, discarded, closed, stalled
   longint      lane_expect [5];
@@ -161,6 +194,12 @@ module ulfh_lane_tb;
   // Map banks as written through mw_*
   logic [7:0]  bank_field [2][SYMBOLS][PRBS];
   int          map_outstanding;
+
+  // Idle report as the lane's pins take it
+  logic [31:0] idle_ended [2];      // streams that ended symbol 13 since the bank opened or the reset
+  logic [1:0]  idle_open_before;
+  logic [2:0][1:0] idle_expect;     // expected mw_idle after each of the last three edges, newest in 0
+  int          idle_position;       // beats taken of the stream-symbol, -1 before its iq_first
 
   // SCOREBOARD STATE
   int          settle;              // cycles left before outputs are judged again
@@ -207,16 +246,21 @@ module ulfh_lane_tb;
     model::check(lp_slot_id == section.slot_id,
                  $sformatf("lp_slot_id %05h, expected %05h", lp_slot_id, section.slot_id));
 
-    // A section sent in cut-through whose close comes after its last PRB has left ends with
-    // a beat without data.
+    // Only a section that an early iq_first closes after its last PRB has left may end with a
+    // beat without data. The lane testbench never closes a bank under an open section.
     if (beat_count == section.length) begin
+      model::check(section.cut, $sformatf("beat without data after a %0d-PRB section that closed on its own",
+                                          section.length));
       model::check(lp_bytes == 5'd0 && lp_last,
                    $sformatf("beat after the last PRB of a %0d-PRB section has lp_bytes %0d, lp_last %0b",
                              section.length, lp_bytes, lp_last));
+      empty_ends++;
     end else begin
       model::check(lp_bytes == 5'(bytes), $sformatf("lp_bytes %0d, expected %0d", lp_bytes, bytes));
       model::check(!lp_last || beat_count == section.length - 1,
                    $sformatf("lp_last on PRB %0d of a %0d-PRB section", beat_count, section.length));
+      model::check(lp_last || section.cut || beat_count != section.length - 1,
+                   $sformatf("last PRB of a %0d-PRB section without lp_last", section.length));
       for (int i = 0; i < bytes; i++)
         model::check(lp_data[8 * i +: 8] == section.payload[beat_count * bytes + i],
                      $sformatf("PRB %0d byte %0d is %02h, expected %02h",
@@ -284,6 +328,8 @@ module ulfh_lane_tb;
       if (!bist_free && cycle >= bist_rise)
         model::check(bist_done === 1'b1, $sformatf("bist_done low %0d cycles after the start",
                                                     cycle - bist_rise + BIST_CYCLES));
+      model::check(mw_idle === idle_expect[2],
+                   $sformatf("mw_idle %02b, expected %02b", mw_idle, idle_expect[2]));
       if (mw_credit === 1'b1) begin
         model::check(map_outstanding > 0, "mw_credit with no map request outstanding");
         map_outstanding--;
@@ -500,6 +546,12 @@ module ulfh_lane_tb;
       foreach (prb[i])
         open.payload.push_back(prb[i]);
     end
+
+    // The lane closes a section at its last PRB when the next PRB's field differs or the
+    // section is full. Otherwise a cut leaves it open until the next iq_first.
+    if (whole < PRBS && open != null && open.length < limit
+        && bank_field[parity][symbol][whole] == {1'b1, open.high, 6'(open.slice)})
+      open.cut = 1'b1;
   endfunction
 
   // One beat on iq_*. The ready seen half a cycle ahead is the one the next edge samples.
@@ -783,7 +835,8 @@ module ulfh_lane_tb;
 
   // ENDING A RUN
   task automatic finish_run();
-    model::note($sformatf("%0d sections checked in all, %0d checks", sections_checked, checks));
+    model::note($sformatf("%0d sections checked in all, %0d ended by a beat without data, %0d checks",
+                          sections_checked, empty_ends, checks));
     if (errors == 0)
       $display("BENCH PASS");
     else
