@@ -50,5 +50,8 @@ equivalence = folder=$$(realpath $(BUILD))/$(1)/equivalence && rm -rf $$folder &
 # $(call simulate,BENCH,FILES,LOG,PLUSARGS)
 # Four states, with every register starting unknown; the exit status gives the verdict.
 # Files without a time unit, such as the cell models, take the benches' 1 ns / 1 ps.
+# SIMULATION_THREADS caps both the build and the run, as other work shares the machine.
 SIMULATION_TOOL := poppy
-simulate = $(SIMULATION_TOOL) sim --top $(1) --timescale 1ns/1ps $(2) $(4) > $(3) 2>&1
+SIMULATION_THREADS ?= 4
+simulate = $(SIMULATION_TOOL) sim --threads $(SIMULATION_THREADS) --build-threads $(SIMULATION_THREADS) \
+  --top $(1) --timescale 1ns/1ps $(2) $(4) > $(3) 2>&1
