@@ -128,8 +128,8 @@ sequence numbers that close R22.
    * - R18
      - IQ of slot N-1 that came after its bank's release was looked up in the same bank, now partly filled for slot N+1, and went out under slot N+1's slices.
      - high
-     - A bank is opened to lookups only at its own slot's strobe, with a separate filled flag for the expander. IQ for a bank that is not open is dropped and counted.
-     - ``+test=strobe``
+     - A bank is opened to lookups only after its own slot's strobe, once the expander has finished the entries before it, with a separate filled flag for the expander. Both flags serve a bank in all four lanes, so both carriers' banks are released together. IQ for a bank that is not open is dropped and counted.
+     - ``+test=strobe``; every release timed at the lanes' pins by the bank checker (``make bank-check``)
      - closed
    * - R19
      - With every slice in one class at full load, one mover has to read all four lanes, but a lane that is compressing gives it at most two PRBs in three cycles (up to 119% of the period).
@@ -146,8 +146,8 @@ sequence numbers that close R22.
    * - R21
      - A section open when its bank was released never received its last PRB, so its length never became final and the section held its class's mover for good.
      - high
-     - The section is closed at its last staged PRB with its true count, and the lane port ends it with a beat of ``lp_bytes`` 0 and ``lp_last`` 1 if its last PRB has already gone.
-     - ``+test=cutthrough`` (a section cut at its bank release)
+     - The section is closed at its last staged PRB with its true count, and the lane port ends it with a beat of ``lp_bytes`` 0 and ``lp_last`` 1 if its last PRB has already gone, as it does for a section that an early ``iq_first`` closes.
+     - ``+test=cutthrough`` (a section cut at its bank release); the lane testbench's ``+test=cut_prb`` (a section closed by an early ``iq_first`` after its last PRB has gone)
      - closed
    * - R22
      - O-RAN counts ``ecpriSeqid`` per eAxC. The block sends 8,192 eAxCs and has no counter for them.

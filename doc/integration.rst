@@ -451,8 +451,10 @@ rule. Those that software must keep are these:
 The MAC must drop a U-plane frame cut by a core reset and restart the C-plane
 at a frame boundary after the reset. The FFT must deliver the IQ of slot ``N``
 as stream-symbols of 819 beats that start with ``iq_first``, only after its
-symbol's strobe, with ``iq_slot`` equal to the slot's parity, and never after
-strobe ``N + 2``.
+symbol's strobe, with ``iq_slot`` equal to the slot's parity, with symbol 13
+as the last of each stream, and never after strobe ``N + 2``. Both carriers'
+banks of slot ``N`` are released together, once all four lanes have taken
+symbol 13 of every stream or at the strobe of symbol 2 of slot ``N + 1``.
 
 Scan
 ----
@@ -583,6 +585,12 @@ is empty. What is still unchecked or rests on an estimate is listed here.
        ``signoff run --release`` fails the lane on this alone, and the top's
        ``levels`` check with it
      - Lane sign-off, mutants
+   * - Bank release timing
+     - Checked at the lanes' pins in all twelve runs by a checker bound into
+       the top, which the sign-off's bench may not hold, so it runs beside it
+       (``make bank-check``). Only one release in the runs comes from the
+       lanes' idle reports, the others from the time-out
+     - ``make bank-check``
    * - Cell counts
      - Lane 14,330 and top 45,282 in synthesis, against the plan's estimates
        of 14,500 and 45,000. The size check counts 14,325 (at most 43,500) and

@@ -362,22 +362,32 @@ parser back when full, because a section that finds it full is dropped.
 
 At every slot strobe the expander works through these steps in order:
 
-1. It finishes the immediate-list entries accepted before the strobe, each
-   into the bank of its own slot.
-2. For each carrier it waits until both lanes report the coming slot's bank
-   idle, or until the strobe of symbol 2 of the current slot (a time-out,
-   counted in ``CNT_MAP_TIMEOUT`` once per carrier). It then releases that
-   bank, clears its 252 words and sets its filled flag.
-3. When both carriers' banks are filled, it scans the pending queue once.
-   Every entry in the queue when the scan starts is read in queue order. An
-   entry for the coming slot is written into its bank and leaves the queue,
-   an entry for a later slot is written back to the tail, and an entry for
-   the current or a past slot is dropped and counted in ``CNT_DROP_LATE``. The parser does not
-   append to the queue while the scan runs, and holds ``cp_tready`` low if it
-   has to wait.
-4. It goes on with the immediate list, in order. Immediate-list entries for
+1. It writes immediate-list entries in order, each into the bank of its own
+   slot, until the list is empty or its head is an entry for the coming slot.
+2. Once every map write has reached the lanes, it opens the current slot's
+   bank if that bank is filled for the current slot.
+3. It waits until all four lanes report the coming slot's bank idle, or until
+   the second symbol strobe counted from step 2, which is the strobe of
+   symbol 2 when step 1 ends within symbol 0. The second case is a time-out,
+   counted in ``CNT_MAP_TIMEOUT`` once for each carrier whose two lanes have
+   not both reported the bank idle. It then releases the bank in all four
+   lanes, clears its 252 words and sets its filled flag. A bank that is not
+   open is released at once, without a count.
+4. It scans the pending queue once. Every entry in the queue when the scan
+   starts is read in queue order. An entry for the coming slot is written
+   into its bank and leaves the queue, an entry for a later slot is written
+   back to the tail, and an entry for the current or a past slot is dropped
+   and counted in ``CNT_DROP_LATE``. The parser does not append to the queue
+   while the scan runs, and holds ``cp_tready`` low if it has to wait.
+5. It goes on with the immediate list, in order. Immediate-list entries for
    the coming slot are written only after the scan, so they follow the
    pending entries for the same slot.
+
+Both carriers share the release, because one filled and one open flag serve a
+bank in all four lanes (see `Map banks`_). A carrier whose lanes report the
+bank idle early keeps it open until the other carrier's lanes do or the bank
+times out. This costs nothing, since by the rules in `Rules for software and
+the FFT`_ those lanes take no more IQ of that slot.
 
 Between strobes the expander writes immediate-list entries in order. An entry
 for the coming slot waits until that slot's bank is filled, and the entries
@@ -407,8 +417,8 @@ slots whose parity is ``b``. The field of PRB ``p`` of symbol ``s`` is field
 ``p mod 16`` of word ``18 s + p div 16``. A field is ``{valid, class,
 slice[5:0]}``, and a cleared field is 0 (not valid).
 
-The top keeps two flags for each bank of each carrier and drives both lanes of
-the carrier alike.
+The top keeps two flags for each bank, shared by both carriers, and drives all
+four lanes alike.
 
 .. list-table::
    :header-rows: 1
@@ -418,22 +428,40 @@ the carrier alike.
      - Cleared
    * - filled
      - When the expander has cleared the bank for the coming slot
-     - When the bank is released, by a core reset and at the end of MBIST
+     - When the bank is released, by a core reset and in MBIST
    * - open (``mw_open``)
-     - At the strobe of the bank's own slot, if the bank is filled
-     - When the bank is released, by a core reset and at the end of MBIST
+     - In step 2 after the strobe of the bank's own slot, if the bank is filled
+     - When the bank is released, by a core reset and in MBIST
 
-A bank is therefore opened to lane lookups only at its own slot's strobe,
+A bank is therefore opened to lane lookups only after its own slot's strobe,
 while the expander can fill it during the slot before. During slot ``N`` both
 banks are normally open, the bank of slot ``N`` for its IQ and the bank of
 slot ``N - 1`` for IQ that the FFT still delivers, until that bank is
-released in step 2 above. A lane reads the bank given by ``iq_slot``. IQ for a
+released in step 3 above. A lane reads the bank given by ``iq_slot``. IQ for a
 bank that is not open is dropped, and its beats are counted in lane counter 1.
 
-A lane reports bank ``b`` idle (``mw_idle``) once the last beat of symbol 13
-of all 32 of its streams has been taken for that bank since the bank was last
-opened. The flag is set by a core reset, so a bank that was never opened is
-idle.
+A lane reports bank ``b`` idle (``mw_idle``) once it has taken the last beat of
+symbol 13 of all 32 of its streams with ``iq_slot`` ``b`` since the bank was
+last opened, or since a core reset if it has not been opened since. A core
+reset clears the flag and so does the bank's opening. The expander waits for
+the flag only on an open bank, so a bank that was never opened is released
+without it.
+
+At the pins, with every edge of ``clk_core`` counted, the flags move as
+follows:
+
+- ``mw_open`` of the bank of slot ``N`` rises at the sixth edge after the
+  edge that samples the slot strobe at the earliest, later if step 1 takes
+  longer.
+- ``mw_idle`` changes at the second edge after the edge that takes the last
+  beat of symbol 13, or that first samples ``mw_open`` of the bank at 1.
+- ``mw_open`` of the released bank falls in all four lanes at the same edge,
+  the earlier of two. The idle reports give the edge after the later of the
+  opening edge of step 2 and the first edge that samples ``mw_idle`` of the
+  bank at 1 in all four lanes. The time-out gives the fourth edge after the
+  edge that samples ``tim_strobe`` of the second counted strobe, where a
+  strobe counts if that edge is at most two edges before the opening edge or
+  after it.
 
 The expander writes a field by read, merge under the 16-bit mask and write.
 The map write port takes one word update every two cycles. In the open bank
@@ -490,9 +518,13 @@ counts it in lane counter 3:
 - after PRB 272, at the end of the stream-symbol,
 - when the stream-symbol is cut short by an early ``iq_first``,
 - when the bank stops being open while the section is open. It is closed at
-  its last staged PRB with its true PRB count. If the lane port has already
-  sent that PRB without ``lp_last``, it ends the section with one more beat of
-  ``lp_bytes`` 0 and ``lp_last`` 1.
+  its last staged PRB with its true PRB count.
+
+The last two closes come after the section's last staged PRB. If the lane port
+has already sent that PRB without ``lp_last``, it ends the section with one
+more beat of ``lp_bytes`` 0 and ``lp_last`` 1. Every other section ends with
+``lp_last`` on its last PRB, because the lane knows the field of the next PRB
+and the section's count when it stages a PRB.
 
 For example, with ``max_prb`` 52 and a stream-symbol whose PRBs 0 to 15 map
 slice 3, 16 to 31 nothing and 32 to 272 slice 5, the lane makes one section of
@@ -817,7 +849,7 @@ data 0 and ignores writes.
      - ``CNT_MAP_TIMEOUT``
      - RO
      - 0
-     - Banks released by time-out instead of by the lanes' idle report
+     - Carriers whose lanes had not both reported idle when their bank was released by time-out
    * - ``0x0190 + 8L + k``
      - ``CNT_LANE``
      - RO
@@ -867,7 +899,7 @@ or in MBIST. Everything else that cannot be handled is dropped and counted.
    * - Slice entry not valid when the section is written
      - Section dropped
      - ``CNT_DROP_SLICE``
-   * - Bank not released by the lanes' idle report
+   * - A carrier's lanes not idle at the time-out
      - Bank released at symbol 2
      - ``CNT_MAP_TIMEOUT``
    * - Staging full (256 PRBs) or 64 sections held in a lane
@@ -1053,7 +1085,9 @@ Rules for software and the FFT
 The outcomes above hold when software, the MAC and the FFT keep these rules.
 
 - The FFT delivers a symbol's IQ only after the symbol's strobe, and the IQ of
-  slot ``N`` only with ``iq_slot`` equal to the parity of ``N``. It must not
+  slot ``N`` only with ``iq_slot`` equal to the parity of ``N``. Symbol 13 is
+  the last IQ of a slot that it delivers for each stream, so a lane that
+  reports a bank idle takes no more IQ of that slot. It must not
   deliver IQ of slot ``N - 1`` after strobe ``N + 1``, because the lane would
   take it with slot ``N + 1``'s map. IQ of slot ``N - 1`` that ends after the
   strobe of symbol 2 of slot ``N`` can be lost to the time-out.
@@ -1191,7 +1225,7 @@ drives the lane's inputs from registers.
    * - ``mw_idle``
      - out
      - 2
-     - Bank ``b`` has seen symbol 13 end for all 32 streams since it was last opened
+     - Bank ``b`` has seen symbol 13 end for all 32 streams since it was last opened or since a reset (`Map banks`_)
    * - ``lp_head_valid``
      - out
      - 1
@@ -1268,7 +1302,8 @@ beat on ``lp_valid``, as they are read from staging. Gaps are allowed. There is
 no back-pressure: the top grants a complete section only when its class queue
 has ``lp_head_len`` free words, and a section that is not yet done only when it
 has 64. The last beat of a section has ``lp_last``. A section that loses its map
-bank while open ends with a beat of ``lp_bytes`` 0 and ``lp_last`` 1.
+bank, or that an early ``iq_first`` closes, after its last PRB has been sent
+ends with a beat of ``lp_bytes`` 0 and ``lp_last`` 1.
 
 The egress grants a lane's head to the mover of its class only when the lane
 has no granted section of the other class still to send, so that a cut-through
