@@ -291,6 +291,49 @@ def test_bank_opens_only_at_its_strobe():
     assert len(model.lanes[0].open_section.prbs) == 3
 
 
+def end_symbol13(model, lanes, parity):
+    for lane in lanes:
+        for stream in range(32):
+            model.iq(lane, stream, 13, parity, [[0] * 24] * PRBS)
+
+
+def test_idle_report_cleared_by_reset_and_unopened_bank_released_at_once():
+    model = started_model()
+    assert all(lane.idle == [False, False] for lane in model.lanes)
+    model.strobe(0, 0, 1, 0)
+    model.strobe(0, 0, 1, 2)
+    assert model.counters["CNT_MAP_TIMEOUT"] == 0
+    assert model.banks[0][0].filled and model.banks[1][0].filled
+
+
+def test_carriers_share_the_release_when_one_is_late():
+    model = started_model()
+    model.strobe(0, 0, 1, 0)
+    assert model.banks[0][1].open and model.banks[1][1].open
+    end_symbol13(model, [0, 1], 1)
+    model.strobe(0, 1, 0, 0)
+    assert model.banks[0][1].open and model.banks[1][1].open
+    model.strobe(0, 1, 0, 1)
+    end_symbol13(model, [2, 3], 1)
+    assert not model.banks[0][1].open and not model.banks[1][1].open
+    assert model.banks[0][1].slot == model.banks[1][1].slot == slot_index(0, 1, 1)
+    model.strobe(0, 1, 0, 2)
+    assert model.counters["CNT_MAP_TIMEOUT"] == 0
+
+
+def test_time_out_counts_only_the_carrier_not_idle():
+    model = started_model()
+    model.strobe(0, 0, 1, 0)
+    end_symbol13(model, [0, 1], 1)
+    end_symbol13(model, [2], 1)
+    model.strobe(0, 1, 0, 0)
+    model.strobe(0, 1, 0, 1)
+    assert model.banks[0][1].open and model.banks[1][1].open
+    model.strobe(0, 1, 0, 2)
+    assert not model.banks[0][1].open and not model.banks[1][1].open
+    assert model.counters["CNT_MAP_TIMEOUT"] == 1
+
+
 def test_first_slot_after_reset_is_dropped():
     model = started_model()
     model.iq(0, 0, 0, 0, [[1] * 24] * PRBS)

@@ -335,7 +335,7 @@ class Lane:
 
     def reset(self):
         self.counters = dict.fromkeys(LANE_COUNTERS, 0)
-        self.idle = [True, True]
+        self.idle = [False, False]
         self.done_streams = [set(), set()]
         self.active = None
         self.open_section = None
@@ -396,7 +396,7 @@ class Lane:
                 self.done_streams[bank].add(active["stream"])
                 if len(self.done_streams[bank]) == STREAMS:
                     self.idle[bank] = True
-                    self.block.lane_idle(self.carrier, bank)
+                    self.block.lane_idle(bank)
 
     def lookup(self, number, samples):
         active = self.active
@@ -458,7 +458,7 @@ class UlfhModel:
         self.immediate = deque()
         self.pending = deque()
         self.banks = [[Bank(), Bank()] for carrier in range(2)]
-        self.waiting = [False, False]
+        self.waiting = False
         self.scan_done = True
         self.lanes = [Lane(self, number) for number in range(LANES)]
         self.sections = []
@@ -568,21 +568,18 @@ class UlfhModel:
             return self.current
         return (self.current - 1) % SLOTS
 
+    # Both carriers share a bank's flags, so the bank of the coming slot is released in all
+    # four lanes at once. A time-out counts each carrier whose two lanes are not both idle.
     def strobe(self, frame, subframe, slot, symbol):
         self.symbol = symbol
         if symbol != 0:
-            if symbol == 2:
-                for carrier in range(2):
-                    if self.waiting[carrier]:
-                        self.counters["CNT_MAP_TIMEOUT"] += 1
-                        self.release(carrier)
+            if symbol == 2 and self.waiting:
+                self.time_out()
                 self.after_release()
             return
 
-        for carrier in range(2):
-            if self.waiting[carrier]:
-                self.counters["CNT_MAP_TIMEOUT"] += 1
-                self.release(carrier)
+        if self.waiting:
+            self.time_out()
 
         self.current = slot_index(frame, subframe, slot)
         parity = self.current % 2
@@ -597,38 +594,45 @@ class UlfhModel:
         self.drain(finishing=True)
 
         coming = 1 - parity
-        for carrier in range(2):
-            self.waiting[carrier] = True
-            if all(lane.idle[coming] for lane in self.lanes_of(carrier)):
-                self.release(carrier)
+        self.waiting = self.banks[0][coming].open
+        if not self.waiting or all(lane.idle[coming] for lane in self.lanes):
+            self.release()
         self.after_release()
 
     def lanes_of(self, carrier):
         return self.lanes[2 * carrier:2 * carrier + 2]
 
-    def lane_idle(self, carrier, bank):
-        if self.current is None or not self.waiting[carrier]:
+    def lane_idle(self, bank):
+        if self.current is None or not self.waiting:
             return
         if bank != (self.current + 1) % 2:
             return
-        if all(lane.idle[bank] for lane in self.lanes_of(carrier)):
-            self.release(carrier)
+        if all(lane.idle[bank] for lane in self.lanes):
+            self.release()
             self.after_release()
 
-    def release(self, carrier):
-        self.waiting[carrier] = False
+    def time_out(self):
+        coming = (self.current + 1) % 2
+        for carrier in range(2):
+            if not all(lane.idle[coming] for lane in self.lanes_of(carrier)):
+                self.counters["CNT_MAP_TIMEOUT"] += 1
+        self.release()
+
+    def release(self):
+        self.waiting = False
         coming = (self.current + 1) % SLOTS
         number = coming % 2
-        bank = self.banks[carrier][number]
-        bank.open = False
-        for lane in self.lanes_of(carrier):
-            lane.bank_released(number)
-        bank.fields = bytearray(SYMBOLS * PRBS)
-        bank.filled = True
-        bank.slot = coming
+        for carrier in range(2):
+            bank = self.banks[carrier][number]
+            bank.open = False
+            for lane in self.lanes_of(carrier):
+                lane.bank_released(number)
+            bank.fields = bytearray(SYMBOLS * PRBS)
+            bank.filled = True
+            bank.slot = coming
 
     def after_release(self):
-        if self.scan_done or any(self.waiting):
+        if self.scan_done or self.waiting:
             return
         self.scan_done = True
         kept = deque()
