@@ -456,6 +456,14 @@ as the last of each stream, and never after strobe ``N + 2``. Both carriers'
 banks of slot ``N`` are released together, once all four lanes have taken
 symbol 13 of every stream or at the strobe of symbol 2 of slot ``N + 1``.
 
+The bank of slot ``N`` opens only once the expander has written the C-plane
+entries it holds for the current slot, at the earliest six ``clk_core`` edges
+after strobe ``N``. A stream-symbol of slot ``N`` that starts before then is
+dropped. An FFT that delivers each symbol after it has ended, as the
+interface assumes (section "Requests that meet"), never meets this unless the
+C-plane keeps the expander busy with current-slot sections for a whole
+symbol.
+
 Scan
 ----
 

@@ -16,7 +16,7 @@ The model (``model/ulfh_model.py``) covers the whole block at the level of
 events: strobes, C-plane messages, stream-symbols of IQ (whole or in parts),
 register writes and resets. It parses and classifies sections, keeps the
 immediate list and the pending queue, releases, clears and fills the map
-banks, looks up every PRB, closes sections by the rules of the interface
+banks of both carriers together, looks up every PRB, closes sections by the rules of the interface
 specification, compresses with block floating point and frames each section
 as a U-plane packet. It numbers each packet's ``ecpriSeqid`` per slice entry,
 carrier and antenna in the order the lane closed the sections, which is the
@@ -56,7 +56,8 @@ Checks in every run
 - Every register access is acknowledged within its bound (4 cycles in the
   register domain, 16 for the core).
 - A run that is still going after 120,000 core cycles fails on the watchdog.
-  The longest runs (``+test=saturate`` and ``+test=regs``) take about 56,000.
+  The longest run, ``+test=saturate``, takes about 87,500 and ``+test=regs``
+  about 56,000.
 
 Sequence numbers
 ----------------
@@ -168,11 +169,15 @@ Bench runs
        ``max_prb`` 64, no egress stall. Full-scale samples that reach the
        mantissa limits (32767 and -32768) at both widths. Then symbol 13
        of the next slot on all 32 streams of lanes 0 and 1, with the strobes
-       held until it has ended, and four stray beats on lane 0
+       held until it has ended, and four stray beats on lane 0. In the slot
+       after it, symbol 13 on all 32 streams of every lane, the last stream
+       of lanes 2 and 3 only after the next slot strobe
      - Prints ``FIGURE prb_cycles`` and ``FIGURE columns``. Class queues
        never overflow at ``max_prb`` 64. Carrier 0 reports its bank idle,
-       so ``CNT_MAP_TIMEOUT`` counts only carrier 1. The stray beats count
-       in lane counter 1. The back-to-back sequence case
+       so ``CNT_MAP_TIMEOUT`` counts only carrier 1. In the next slot all
+       four lanes report idle, carrier 1 late, and no time-out is counted.
+       The stray beats count in lane counter 1. The back-to-back sequence
+       case
      - R7, R22
    * - ``+test=latency``
      - One lane at a time, one stream-symbol at a time, empty queues,
@@ -249,6 +254,45 @@ Where the outcome depends on timing within a window that the interface
 specification leaves free (a message ending next to a strobe, a PRB next to a
 bank release), the testbench accepts either outcome and checks that the
 counters agree with the one that happened.
+
+Bank release check
+------------------
+
+The release of a map bank (interface specification, sections "Section classes"
+and "Map banks") shows only at the lanes' pins, which the sign-off's bench may
+not reach. The sign-off's design check refuses a ``bind`` in the bench as
+reaching inside the design, so the checker (``tb/ulfh_bank_check.sv``) runs
+beside the sign-off. It is bound into ``ulfh_top`` and watches the top's timing
+and register ports and each lane's ``mw_open``, ``mw_idle``, ``rst_n`` and
+``bist_mode``. ``make bank-check`` runs the top's bench with it on all twelve
+runs in the simulator, and CI runs it with ``make test``.
+
+From the first reset on it checks that:
+
+- ``mw_open`` is equal in all four lanes in every cycle, so both carriers'
+  banks open and are released together,
+- a bank opens only after a slot strobe of its parity, at the sixth edge after
+  it at the earliest,
+- when a bank opens while the other is open, the other is released at exactly
+  the edge that the interface gives for the idle reports or the time-out, and
+  at no other edge unless a reset or MBIST clears it,
+- each time-out counts the carriers whose two lanes were not both idle, and
+  every read of ``CNT_MAP_TIMEOUT`` away from a core reset lies between that
+  count less the time-outs of the last 400 core cycles and the count.
+
+On the twelve runs the checker saw 31 releases, 30 by time-out with 59 carriers
+counted and one by the idle reports (``+test=saturate``, carrier 1 late), and
+15 reads of ``CNT_MAP_TIMEOUT``, each equal to the count. Every release came
+at the edge it was due.
+
+``make bank-check-case`` applies ``tests/cases/bank_release_bad/idle_late.patch``
+to a copy of the expander, which then takes the idle reports through one more
+register, and runs ``+test=saturate``. It must fail, and it does:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 73685: bank 1 not released in the cycle its idle report calls for
+   BENCH FAIL cycle 73686: bank 1 released before its lanes were idle or its time-out
 
 Figures
 -------
@@ -435,7 +479,16 @@ Checks in every run:
 - ``lp_valid`` is never 1 without a granted section, from three cycles after
   a reset is asserted.
 - A beat without data (``lp_bytes`` 0 and ``lp_last``) is accepted only after
-  the last PRB of a section that was sent without ``lp_last``.
+  the last PRB of a section that an early ``iq_first`` closed while it was
+  open, and every other section must carry ``lp_last`` on its last PRB. A
+  section is still open at the cut unless its last PRB filled it to
+  ``max_prb`` or the next PRB's field differs. No run closes a bank under an
+  open section, which the top's ``+test=cutthrough`` does.
+- ``mw_idle`` equals in every cycle the report that the pins give: cleared by
+  a reset and at the second edge after the edge that first samples
+  ``mw_open`` of the bank at 1, and set at the second edge after the edge that
+  takes the last beat of symbol 13 of the 32nd stream (interface, section
+  "Map banks").
 - Each offer's ``lp_head_class``, and its ``lp_head_len`` with
   ``lp_head_done``, equal the next expected section. Grants keep the top's
   rules: 4 cycles apart, and none while the lane owes a section of the other
@@ -471,8 +524,8 @@ registers on ``bist_start`` and ``bist_done``, which makes 5,125.
        stream-symbol cut short at a PRB boundary, stray beats, and stray beats
        after the reset. A slot change with late IQ of the slot before. Symbol
        13 of all 32 streams
-     - All checks. ``mw_idle[0]`` is 0 before the 32nd stream's symbol 13
-       starts and 1 eight cycles after its last beat
+     - All checks. ``mw_idle`` is 00 from the reset until the 32nd stream's
+       symbol 13 of bank 0 has ended, then 01
    * - ``+test=mbist``
      - Two runs back to back. A one-cycle reset in mid-run with
        ``bist_start`` in the cycle after it and ``bist_mode`` dropped. A
@@ -494,7 +547,21 @@ The four runs take 1.3 to 1.8 s together in Verilator, timed one by one on
 the built testbench, against about 11 s for the top's twelve.
 
 Before the input counted the beats of a PRB cut by an early ``iq_first``,
-``+test=cut_prb`` failed with lane counter 1 at 0 against 2.
+``+test=cut_prb`` failed with lane counter 1 at 0 against 2. Its cut section
+is the one that ends with a beat without data in the four runs.
+
+``make lane-bench`` runs the four runs in the simulator beside the sign-off,
+which runs them only inside its mutants and coverage. ``make lane-bench-case``
+applies two patches from ``tests/cases/lane_bad`` to copies of the lane's RTL
+and must fail ``+test=traffic`` on each. With ``last_read.patch`` the port no
+longer marks the last read after a back-to-back read, the change of mutant 94
+below. With ``idle_at_reset.patch`` a reset sets the idle report of both
+banks. Both fail:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 7976: last PRB of a 7-PRB section without lp_last
+   BENCH FAIL cycle 4: mw_idle 11, expected 00
 
 Lane mutants
 ------------
@@ -504,7 +571,7 @@ The lane's sign-off runs the top's testbench with the lane instance
 where it changes something at the top's ports. We traced every survivor of the
 top's testbench to the ports. The mutants below change only lane outputs that
 the top ignores, or state that no legal stimulus brings to an output. The lane
-testbench now catches the first five, as the last column gives.
+testbench now catches the first five and mutant 94, as the last column gives.
 
 .. list-table::
    :header-rows: 1
@@ -564,8 +631,8 @@ testbench now catches the first five, as the last column gives.
      - The section ends with one more beat of ``lp_bytes`` 0 and
        ``lp_last`` 1, a cycle later. The packet is the same, and the
        interface leaves its timing free for sections of more than one PRB
-     - Survives, because the testbench accepts a beat without data after
-       the last PRB (`What is not covered`_)
+     - Caught in ``+test=reset``, because only a section that an early
+       ``iq_first`` closes may end with a beat without data
    * - 95
      - Side FIFO entry 48 not cleared by reset
      - Every entry is written when its section is allocated, long before the
@@ -583,8 +650,11 @@ a stray beat inverted) are caught by the idle report and the stray beats in
 ``+test=saturate`` and ``+test=regs``. With the top's testbench alone the
 lane's draw is caught 25 of 30 (83.3%, against a bar of 85%) and 15 of 20 in
 control logic. With the lane testbench beside it, the full draw is caught 30
-of 30 (two more proved equivalent), and control logic stays at 15 of 20 (bar
-14). Its five survivors are those of the table.
+of 30 (two more proved equivalent), and control logic at 16 of 20 (80%, bar
+14). Its four survivors are mutants 90, 91, 95 and 107 of the table. These
+figures are from ``signoff run signoff/ulfh_lane.toml --only mutants`` on the
+testbench that accepts a beat without data only after a cut section, where
+``mutants.csv`` gives mutant 94 as caught by ``ulfh_lane_tb.test=reset``.
 
 The sign-off notes that at a release only the design's own bench counts, which
 for the lane is the top's testbench at 83.3%. The lane testbench counts only
@@ -614,14 +684,18 @@ What is not covered
 - SRAM timing and power rest on typical-only views, so the timing and IR
   figures that include them are estimates.
 - The activity for power comes from the peak workload only.
-- When only one carrier reports its bank idle, the block releases both
-  carriers' banks at symbol 2, while the interface releases each carrier's
-  bank once its own lanes are idle. The testbench checks the time-out count
-  per carrier but not when that carrier's bank is filled.
-- The interface sets ``mw_idle`` at a core reset, while the lane clears it.
-  The expander asks for idle only on an open bank, so the top cannot see it.
-  The lane testbench checks ``mw_idle`` only after a bank has opened.
-- The interface gives the beat without data (``lp_bytes`` 0) only for a
-  section that loses its bank. The lane also ends a cut-through section with
-  one when an early ``iq_first`` closes it after its last PRB has left, and
-  the lane testbench accepts it after the last PRB of any section.
+- The bank checker runs beside the sign-off, not in it, so mutants and the
+  netlist runs do not see it.
+- One release in the runs comes from the lanes' idle reports, with the last
+  carrier reporting after the opening. A report complete before the opening,
+  which releases the bank at the next edge, is not driven, because it would
+  add another 26,000 cycles of symbol 13 to ``+test=saturate``.
+- An expander step 1 longer than a symbol period, which delays the opening
+  and the time-out counted from it, is not driven. It needs a C-plane that
+  keeps the expander writing current-slot sections for a whole symbol. IQ of
+  slot ``N`` that starts before the opening is dropped. The interface's rules
+  let the FFT start a symbol at its own strobe, while its section "Requests
+  that meet" assumes that a symbol comes only after it has ended. No run
+  starts IQ of a slot before its bank opens.
+- IQ that the FFT delivers for a stream after its symbol 13, which the rules
+  exclude, is not driven.
