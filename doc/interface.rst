@@ -1306,10 +1306,13 @@ bank, or that an early ``iq_first`` closes, after its last PRB has been sent
 ends with a beat of ``lp_bytes`` 0 and ``lp_last`` 1.
 
 The egress grants a lane's head to the mover of its class only when the lane
-has no granted section of the other class still to send, so that a cut-through
-section holds only its own class's mover. A mover may grant the next section
-of its own class on the same lane before the current one has ended, once the
-4-cycle hold-off has passed.
+has no cut-through section of the other class still to send, so that a
+cut-through section holds only its own class's mover. A cut-through section
+is one granted before ``lp_head_done``. A section granted complete may be
+followed at once by a grant of the other class, because its beats leave
+without waiting for IQ. A mover may grant the next section of its own class on
+the same lane before the current one has ended, once the 4-cycle hold-off has
+passed.
 
 The expander drives ``mw_*`` with at most four requests outstanding in each
 lane, and counts ``mw_credit`` pulses to know when it may send more. A request
