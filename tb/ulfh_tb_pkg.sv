@@ -114,6 +114,7 @@ package ulfh_tb_pkg;
     bit  may_drop;         // may be missing, as stale or after its bank's release
     bit  stale_only;       // may be missing only as stale, so it has taken its number
     bit  may_cut;          // may end early, at its bank's release
+    bit  may_release;      // its bank may be released while it is open at the lane
     bit  timed;            // single-PRB section whose port latency is taken
     longint unsigned ready_cycle = 0;  // edge that took the last beat of its last PRB
     longint unsigned arrival_cycle = 0;   // edge at which its first beat was offered
@@ -154,6 +155,18 @@ package ulfh_tb_pkg;
 
   up_packet expected [LANES][2][$];
   up_packet built [$];      // every packet expected, in the order built
+
+  // LANE PORTS
+  // Each lane's sections in the order it opens them, taken off by the checker bound into the
+  // lane as they leave on lp_*.
+  up_packet lane_sections [LANES][$];
+  bit       lane_watched [LANES];
+  int       lane_grants_open [LANES];
+  int       lane_map_outstanding [LANES];
+  longint   lane_beats_checked;
+  longint   lane_sections_checked;
+  longint   lane_empty_ends;
+
   iq_job    iq_jobs [LANES][$];
   cp_frame  cp_frames [$];
 
@@ -796,8 +809,10 @@ package ulfh_tb_pkg;
           packet.may_drop = kind != JOB_NORMAL;
           packet.may_cut = kind == JOB_CUT;
           packet.stale_only = kind == JOB_STALE;
+          packet.may_release = kind == JOB_OPTIONAL || kind == JOB_CUT;
           expected[job.lane][packet.high].push_back(packet);
           built.push_back(packet);
+          lane_sections[job.lane].push_back(packet);
           job.ends[p - 1] = packet;
           if (expected_by_slot.exists(job.slot))
             expected_by_slot[job.slot]++;
@@ -1016,6 +1031,31 @@ package ulfh_tb_pkg;
             else
               skipped_by_slot[packet.slot] = 1;
           end
+    endfunction
+
+    // Every section that cannot lose its bank has left its lane, and every map request has
+    // been credited. A design read flat has no lane instance for the checker, so it watches
+    // either all lanes or none.
+    static function automatic void finish_lanes();
+      int watched;
+      watched = 0;
+      for (int l = 0; l < LANES; l++)
+        if (lane_watched[l]) begin
+          int owed;
+          watched++;
+          owed = 0;
+          foreach (lane_sections[l][i])
+            if (!lane_sections[l][i].may_release)
+              owed++;
+          check(owed == 0, $sformatf("lane %0d: %0d sections never left lp_*", l, owed));
+          check(lane_grants_open[l] == 0,
+                $sformatf("lane %0d: %0d granted sections without lp_last", l, lane_grants_open[l]));
+          check(lane_map_outstanding[l] == 0,
+                $sformatf("lane %0d: %0d map requests never credited", l, lane_map_outstanding[l]));
+        end
+      check(watched == 0 || watched == LANES, $sformatf("lane ports watched on %0d of %0d lanes", watched, LANES));
+      note($sformatf("lane ports watched on %0d lanes: %0d sections and %0d beats checked, %0d ended without data",
+                     watched, lane_sections_checked, lane_beats_checked, lane_empty_ends));
     endfunction
 
     static function automatic bit jobs_done();
