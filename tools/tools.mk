@@ -52,3 +52,18 @@ equivalence = folder=$$(realpath $(BUILD))/$(1)/equivalence && rm -rf $$folder &
 # Files without a time unit, such as the cell models, take the benches' 1 ns / 1 ps.
 SIMULATION_TOOL := poppy
 simulate = $(SIMULATION_TOOL) sim --top $(1) --timescale 1ns/1ps $(2) $(4) > $(3) 2>&1
+
+# $(call simulate_runs,BENCH,FILES,FOLDER,PLUSARGS FILE,SECONDS)
+# One compile serves every line of the plusargs file. Run N leaves what it printed in FOLDER/N.log,
+# the simulator's own messages in FOLDER/N.err and its exit status in FOLDER/N.status, which
+# reads "timeout" once it has run SECONDS.
+SIMULATION_JOBS ?= 4
+simulate_runs = rm -rf $(3) && mkdir -p $(3) && \
+  $(SIMULATION_TOOL) batch --plain --top $(1) --timescale 1ns/1ps -j $(SIMULATION_JOBS) --timeout $(5) \
+    --compile-timeout 600 --lanes $(4) --out $(3)/batch $(2) > $(3)/batch.log 2>&1; \
+  awk '{ status = $$3 == "EXIT" ? substr($$4, 8) : $$3 == "NONE" ? $$4 : $$3 " " $$4; \
+    print status > "$(3)/" $$1 ".status" }' $(3)/batch/records.txt 2> /dev/null; \
+  for run in $(3)/batch/rows/*; do cp $$run/stdout $(3)/$${run\#\#*/}.log; cp $$run/stderr $(3)/$${run\#\#*/}.err; done 2> /dev/null; true
+
+# Lines in which the simulator reports $error, $fatal or a failed assertion.
+SIMULATION_ERRORS := ^(ERROR|FATAL):
