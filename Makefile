@@ -675,3 +675,52 @@ fourstate-netlist: $(SCAN_CELLS) $(ulfh_top_SCAN_NETLISTS)
 # A lane stand-in with lp_valid left unknown must fail.
 fourstate-case:
 	@$(call must_fail,unreset lp_valid,$(call fourstate_run,lane,tests/cases/fourstate_bad/ulfh_lane.sv,$(FOURSTATE_WORK)/case.log),$(FOURSTATE_WORK)/case.log)
+
+# LANE PORTS
+# The top's testbench with the lane-port checker bound into every lane, which the sign-off's
+# bench may not do. Every run of design.json is built once and judged as the sign-off judges
+# a bench run, and by the checker's own verdict. LANE_PORT_STAGE=final puts the lane's routed
+# netlist in place of its RTL.
+LANE_PORT_WORK := $(BUILD)/lane_ports
+LANE_PORT_STAGE ?= rtl
+LANE_PORT_SECONDS ?= 300
+LANE_PORT_BENCH := $(shell $(PYTHON) tests/bench/runs.py files --design design.json) \
+  tb/ulfh_lane_check.sv tb/ulfh_lane_check_bind.sv
+LANE_PORT_FILES_rtl := $(TOP_RTL) $(wildcard models/*.v)
+LANE_PORT_FILES_final := $(SCAN_CELLS) $(SCAN_MACROS) $(filter-out rtl/lane/%,$(TOP_RTL)) $(BUILD)/$(LANE)/final.v
+LANE_PORT_CASES := tests/cases/lane_port_bad
+
+# $(call lane_ports,FILES,FOLDER,RUN NAMES)
+lane_ports = $(PYTHON) tests/bench/runs.py runs --design design.json --out $(2).runs $(if $(3),--only $(3)) && \
+  ( $(call simulate_runs,ulfh_tb,$(1) $(LANE_PORT_BENCH),$(2),$(2).runs,$(LANE_PORT_SECONDS)) ) && \
+  $(PYTHON) tests/bench/runs.py judge --folder $(2) --runs $(2).runs --errors '$(SIMULATION_ERRORS)'
+
+.PHONY: lane-port-check lane-port-check-case
+
+lane-port-check: $(LANE_PORT_FILES_$(LANE_PORT_STAGE))
+	@mkdir -p $(LANE_PORT_WORK)
+	@echo "lane ports, $(LANE_PORT_STAGE)"
+	@$(call lane_ports,$^,$(LANE_PORT_WORK)/$(LANE_PORT_STAGE)) > $(LANE_PORT_WORK)/$(LANE_PORT_STAGE).log 2>&1; \
+	  status=$$?; cat $(LANE_PORT_WORK)/$(LANE_PORT_STAGE).log; exit $$status
+
+# Each patch plants one of the lane's mutants in a copy of the lane's RTL (the lane and
+# common files), and the run named beside it must fail with the checker's message.
+must_fail_on = if ( $(2) ) > $(3) 2>&1; then echo "$(1): passed, but it must fail"; exit 1; \
+  elif ! grep -q '^FAIL' $(3); then echo "$(1): stopped without a verdict"; tail -n 5 $(3); exit 1; \
+  elif ! grep -h 'BENCH FAIL' $(4) | grep -q -F '$(5)'; then echo "$(1): failed, but not on '$(5)'"; \
+    grep -h -m 2 'BENCH FAIL' $(4) | sed 's/^/  /'; exit 1; \
+  else echo "$(1): fails as it must"; grep -h -m 2 -F '$(5)' $(4) | sed 's/^/  /'; fi
+
+# $(call lane_port_case,MUTANT,RUN,MESSAGE)
+define lane_port_case
+	@rm -rf $(LANE_PORT_WORK)/case/$(1) && mkdir -p $(LANE_PORT_WORK)/case/$(1)
+	@tar -cf - $(LANE_RTL) | tar -xf - -C $(LANE_PORT_WORK)/case/$(1)
+	@patch -s -p1 -d $(LANE_PORT_WORK)/case/$(1) < $(LANE_PORT_CASES)/$(1).patch
+	@$(call must_fail_on,$(1) in $(2),$(call lane_ports,$(foreach file,$(TOP_RTL),$(if $(filter $(file),$(LANE_RTL)),$(LANE_PORT_WORK)/case/$(1)/)$(file)) $(wildcard models/*.v),$(LANE_PORT_WORK)/case/$(1)/run,$(2)),$(LANE_PORT_WORK)/case/$(1)/verdict.log,$(LANE_PORT_WORK)/case/$(1)/run/0.log,$(3))
+endef
+
+lane-port-check-case:
+	$(call lane_port_case,mutant5,test=traffic,lp_slot_id)
+	$(call lane_port_case,mutant8,test=traffic,bist_done 1 with no MBIST run)
+	$(call lane_port_case,mutant18,test=regs,bist_done low)
+	$(call lane_port_case,mutant20,test=traffic,lp_valid without a granted section)

@@ -74,7 +74,6 @@
       "tb/ulfh_iq_driver.sv",
       "tb/ulfh_cp_driver.sv",
       "tb/ulfh_up_monitor.sv",
-      "tb/ulfh_lane_check.sv",
       "tb/ulfh_tb.sv"
     ],
     "inc": [],

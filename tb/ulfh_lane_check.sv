@@ -64,7 +64,7 @@ module ulfh_lane_check
         lane = int'(path.getc(i + 6)) - int'("0");
     name = $sformatf("lane %0d", lane);
     if (lane < 0)
-      model::fail($sformatf("lane port checker in %s, which is no lane", path));
+      model::lane_fail($sformatf("lane port checker in %s, which is no lane", path));
     else
       lane_watched[lane] = 1'b1;
   end
@@ -144,10 +144,10 @@ module ulfh_lane_check
       if (!bank_opened[b] || tick < open_tick[b] + OPEN_SETTLE)
         continue;
       if (possibly_count[b] < 32 && mw_idle[b] !== 1'b0)
-        model::fail($sformatf("%s mw_idle[%0d] %b with symbol 13 ended on %0d streams", name, b,
+        model::lane_fail($sformatf("%s mw_idle[%0d] %b with symbol 13 ended on %0d streams", name, b,
                               mw_idle[b], possibly_count[b]));
       if (surely_count[b] == 32 && tick > surely_tick[b] + IDLE_LAG && mw_idle[b] !== 1'b1)
-        model::fail($sformatf("%s mw_idle[%0d] low %0d cycles after symbol 13 ended on every stream",
+        model::lane_fail($sformatf("%s mw_idle[%0d] low %0d cycles after symbol 13 ended on every stream",
                               name, b, tick - surely_tick[b]));
     end
   endfunction
@@ -190,16 +190,16 @@ module ulfh_lane_check
   function automatic void check_map();
     if (mw_credit === 1'b1) begin
       if (lane_map_outstanding[lane] == 0)
-        model::fail($sformatf("%s mw_credit with no request outstanding", name));
+        model::lane_fail($sformatf("%s mw_credit with no request outstanding", name));
       else
         lane_map_outstanding[lane]--;
     end
     if (mw_valid === 1'b1) begin
       lane_map_outstanding[lane]++;
       if (lane_map_outstanding[lane] > MAP_CREDITS)
-        model::fail($sformatf("%s %0d map requests outstanding", name, lane_map_outstanding[lane]));
+        model::lane_fail($sformatf("%s %0d map requests outstanding", name, lane_map_outstanding[lane]));
       if (mw_clear === 1'b1 && mw_open[mw_bank] !== 1'b0)
-        model::fail($sformatf("%s clear of open bank %0d", name, mw_bank));
+        model::lane_fail($sformatf("%s clear of open bank %0d", name, mw_bank));
     end
   endfunction
 
@@ -231,12 +231,12 @@ module ulfh_lane_check
     if (section == null)
       return;
     if (granted[0].high != section.high)
-      model::fail($sformatf("%s granted lp_head_class %b for a section of class %b", name,
+      model::lane_fail($sformatf("%s granted lp_head_class %b for a section of class %b", name,
                             granted[0].high, section.high));
     length_ok = section.may_release ? granted[0].length >= 1 && granted[0].length <= section.prbs
                                     : granted[0].length == section.prbs;
     if (granted[0].done && !length_ok)
-      model::fail($sformatf("%s granted lp_head_len %0d for a section of %0d PRBs", name,
+      model::lane_fail($sformatf("%s granted lp_head_len %0d for a section of %0d PRBs", name,
                             granted[0].length, section.prbs));
   endfunction
 
@@ -249,7 +249,7 @@ module ulfh_lane_check
     int offset;
 
     if (granted.size() == 0) begin
-      model::fail($sformatf("%s lp_valid without a granted section (lp_bytes %0d, lp_last %b)",
+      model::lane_fail($sformatf("%s lp_valid without a granted section (lp_bytes %0d, lp_last %b)",
                             name, lp_bytes, lp_last));
       return;
     end
@@ -257,7 +257,7 @@ module ulfh_lane_check
       name_section();
     section = granted[0].section;
     if (section == null) begin
-      model::fail($sformatf("%s beat of stream %0d symbol %0d PRB %0d, no section expected", name,
+      model::lane_fail($sformatf("%s beat of stream %0d symbol %0d PRB %0d, no section expected", name,
                             lp_stream, lp_symbol, lp_start_prb));
       void'(granted.pop_front());
       lane_grants_open[lane]--;
@@ -271,37 +271,37 @@ module ulfh_lane_check
     stamp = slot_id(section.slot);
     if (lp_stream !== 5'(section.stream) || lp_symbol !== 4'(section.symbol)
         || lp_start_prb !== 9'(section.start_prb) || lp_slice !== 6'(section.slice) || lp_width9 !== nine)
-      model::fail($sformatf("%s stream/symbol/PRB/slice/width9 %0d/%0d/%0d/%0d/%b, expected %0d/%0d/%0d/%0d/%b",
+      model::lane_fail($sformatf("%s stream/symbol/PRB/slice/width9 %0d/%0d/%0d/%0d/%b, expected %0d/%0d/%0d/%0d/%b",
                             name, lp_stream, lp_symbol, lp_start_prb, lp_slice, lp_width9,
                             section.stream, section.symbol, section.start_prb, section.slice, nine));
     if (lp_slot_id !== stamp)
-      model::fail($sformatf("%s lp_slot_id %05h, expected %05h", name, lp_slot_id, stamp));
+      model::lane_fail($sformatf("%s lp_slot_id %05h, expected %05h", name, lp_slot_id, stamp));
 
     // Beat without data
     if (lp_bytes === 5'd0) begin
       if (lp_last !== 1'b1 || !empty_end_allowed(section, sent))
-        model::fail($sformatf("%s beat without data after %0d of %0d PRBs (lp_last %b)", name, sent,
+        model::lane_fail($sformatf("%s beat without data after %0d of %0d PRBs (lp_last %b)", name, sent,
                               section.prbs, lp_last));
       lane_empty_ends++;
     end else begin
 
       // PRB
       if (lp_bytes !== 5'(bytes))
-        model::fail($sformatf("%s lp_bytes %0d, expected %0d", name, lp_bytes, bytes));
+        model::lane_fail($sformatf("%s lp_bytes %0d, expected %0d", name, lp_bytes, bytes));
       offset = HEADER_BYTES + sent * bytes;
       if (sent >= section.prbs)
-        model::fail($sformatf("%s PRB %0d of a %0d-PRB section", name, sent + 1, section.prbs));
+        model::lane_fail($sformatf("%s PRB %0d of a %0d-PRB section", name, sent + 1, section.prbs));
       else
         for (int i = 0; i < bytes; i++)
           if (lp_data[8 * i +: 8] !== section.data[offset + i]) begin
-            model::fail($sformatf("%s PRB %0d byte %0d is %02h, expected %02h", name,
+            model::lane_fail($sformatf("%s PRB %0d byte %0d is %02h, expected %02h", name,
                                   section.start_prb + sent, i, lp_data[8 * i +: 8], section.data[offset + i]));
             break;
           end
       if (lp_last === 1'b1 && !(sent == section.prbs - 1 || (section.may_release && sent < section.prbs)))
-        model::fail($sformatf("%s lp_last on PRB %0d of a %0d-PRB section", name, sent + 1, section.prbs));
+        model::lane_fail($sformatf("%s lp_last on PRB %0d of a %0d-PRB section", name, sent + 1, section.prbs));
       if (lp_last === 1'b0 && sent == section.prbs - 1 && !section.may_release)
-        model::fail($sformatf("%s no lp_last on the last PRB of a %0d-PRB section", name, section.prbs));
+        model::lane_fail($sformatf("%s no lp_last on the last PRB of a %0d-PRB section", name, section.prbs));
       granted[0].sent++;
     end
 
@@ -315,18 +315,18 @@ module ulfh_lane_check
 
   // GRANTS
   // A grant takes the offered section, and the top grants a lane at most every GRANT_SPACING
-  // cycles. The egress grants the other class while a section granted complete is still
-  // leaving, which the interface's wording does not allow, so only a section granted in
-  // cut-through holds the other class back here.
+  // cycles. Only a section of the other class in cut-through (granted without lp_head_done)
+  // holds a grant back until its lp_last. A section granted complete does not, as its beats
+  // leave without waiting for IQ.
   function automatic void take_grant();
     grant_t entry;
     if (lp_head_valid !== 1'b1)
-      model::fail($sformatf("%s lp_grant with no section offered", name));
+      model::lane_fail($sformatf("%s lp_grant with no section offered", name));
     if (granted_once && tick < last_grant + GRANT_SPACING)
-      model::fail($sformatf("%s grants %0d cycles apart", name, tick - last_grant));
+      model::lane_fail($sformatf("%s grants %0d cycles apart", name, tick - last_grant));
     foreach (granted[i])
       if (granted[i].high != lp_head_class && !granted[i].done)
-        model::fail($sformatf("%s class %b granted while a class %b section in cut-through is owed", name,
+        model::lane_fail($sformatf("%s class %b granted while a class %b section in cut-through is owed", name,
                               lp_head_class, granted[i].high));
     entry.high = lp_head_class;
     entry.done = lp_head_done === 1'b1;
@@ -351,16 +351,16 @@ module ulfh_lane_check
     end
     if (tick > bist_free) begin
       if (bist_rise == 0 && bist_done !== 1'b0)
-        model::fail($sformatf("%s bist_done %b with no MBIST run since the reset", name, bist_done));
+        model::lane_fail($sformatf("%s bist_done %b with no MBIST run since the reset", name, bist_done));
       if (bist_rise != 0 && tick < bist_rise && bist_done !== 1'b0)
-        model::fail($sformatf("%s bist_done %b %0d cycles before the run ends", name, bist_done,
+        model::lane_fail($sformatf("%s bist_done %b %0d cycles before the run ends", name, bist_done,
                               bist_rise - tick));
       if (bist_rise != 0 && tick >= bist_rise && bist_done !== 1'b1)
-        model::fail($sformatf("%s bist_done low %0d cycles after the start", name,
+        model::lane_fail($sformatf("%s bist_done low %0d cycles after the start", name,
                               tick - bist_rise + BIST_CYCLES + 1));
     end
     if ((bist_rise == 0 || bist_done === 1'b1) && bist_fail !== 5'd0)
-      model::fail($sformatf("%s bist_fail %05b", name, bist_fail));
+      model::lane_fail($sformatf("%s bist_fail %05b", name, bist_fail));
   endfunction
 
   // CHECKS
@@ -398,41 +398,17 @@ module ulfh_lane_check
     end
   end
 
-endmodule
+  // VERDICT
+  // The bench prints its own verdict before $finish, so the end checks and this checker's
+  // verdict follow it, once for all four lanes.
+  final
+    if (lane == 0) begin
+      model::finish_lanes();
+      if (lane_port_errors == 0)
+        $display("LANE PORTS PASS %0d sections, %0d beats, %0d ends without data", lane_sections_checked,
+                 lane_beats_checked, lane_empty_ends);
+      else
+        $display("LANE PORTS FAIL %0d errors", lane_port_errors);
+    end
 
-// The checker sits in every lane and takes the lane's own ports by name.
-bind ulfh_lane ulfh_lane_check u_lane_check (
-  .clk_core      (clk_core),
-  .rst_n         (rst_n),
-  .iq_valid      (iq_valid),
-  .iq_first      (iq_first),
-  .iq_stream     (iq_stream),
-  .iq_symbol     (iq_symbol),
-  .iq_slot       (iq_slot),
-  .iq_ready      (iq_ready),
-  .mw_valid      (mw_valid),
-  .mw_bank       (mw_bank),
-  .mw_clear      (mw_clear),
-  .mw_credit     (mw_credit),
-  .mw_open       (mw_open),
-  .mw_idle       (mw_idle),
-  .lp_head_valid (lp_head_valid),
-  .lp_head_class (lp_head_class),
-  .lp_head_done  (lp_head_done),
-  .lp_head_len   (lp_head_len),
-  .lp_grant      (lp_grant),
-  .lp_valid      (lp_valid),
-  .lp_data       (lp_data),
-  .lp_bytes      (lp_bytes),
-  .lp_last       (lp_last),
-  .lp_start_prb  (lp_start_prb),
-  .lp_stream     (lp_stream),
-  .lp_symbol     (lp_symbol),
-  .lp_slot_id    (lp_slot_id),
-  .lp_slice      (lp_slice),
-  .lp_width9     (lp_width9),
-  .cfg_enable    (cfg_enable),
-  .bist_start    (bist_start),
-  .bist_done     (bist_done),
-  .bist_fail     (bist_fail)
-);
+endmodule

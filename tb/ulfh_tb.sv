@@ -635,7 +635,6 @@ module ulfh_tb;
   task automatic finish_run();
     int owed;
     model::drop_optional();
-    model::finish_lanes();
     owed = model::outstanding(1'b1);
     model::check(owed == 0, $sformatf("%0d U-plane packets never came", owed));
     if (owed != 0)

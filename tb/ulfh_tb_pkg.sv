@@ -157,8 +157,8 @@ package ulfh_tb_pkg;
   up_packet built [$];      // every packet expected, in the order built
 
   // LANE PORTS
-  // Each lane's sections in the order it opens them, taken off by the checker bound into the
-  // lane as they leave on lp_*.
+  // Each lane's sections in the order it opens them. The lane-port checker, when it is bound
+  // into the lanes, takes them off as they leave on lp_*; the bench alone only fills them.
   up_packet lane_sections [LANES][$];
   bit       lane_watched [LANES];
   int       lane_grants_open [LANES];
@@ -166,6 +166,7 @@ package ulfh_tb_pkg;
   longint   lane_beats_checked;
   longint   lane_sections_checked;
   longint   lane_empty_ends;
+  int       lane_port_errors;
 
   iq_job    iq_jobs [LANES][$];
   cp_frame  cp_frames [$];
@@ -1033,9 +1034,20 @@ package ulfh_tb_pkg;
           end
     endfunction
 
+    // A failure of the lane-port checker counts in the run's errors and in its own verdict.
+    static function automatic void lane_fail(string text);
+      lane_port_errors++;
+      fail(text);
+    endfunction
+
+    static function automatic void lane_check(bit ok, string text);
+      checks++;
+      if (!ok)
+        lane_fail(text);
+    endfunction
+
     // Every section that cannot lose its bank has left its lane, and every map request has
-    // been credited. A design read flat has no lane instance for the checker, so it watches
-    // either all lanes or none.
+    // been credited. Every lane must be watched, so a bind that missed one fails here.
     static function automatic void finish_lanes();
       int watched;
       watched = 0;
@@ -1044,18 +1056,16 @@ package ulfh_tb_pkg;
           int owed;
           watched++;
           owed = 0;
-          foreach (lane_sections[l][i])
+          for (int i = 0; i < lane_sections[l].size(); i++)
             if (!lane_sections[l][i].may_release)
               owed++;
-          check(owed == 0, $sformatf("lane %0d: %0d sections never left lp_*", l, owed));
-          check(lane_grants_open[l] == 0,
-                $sformatf("lane %0d: %0d granted sections without lp_last", l, lane_grants_open[l]));
-          check(lane_map_outstanding[l] == 0,
-                $sformatf("lane %0d: %0d map requests never credited", l, lane_map_outstanding[l]));
+          lane_check(owed == 0, $sformatf("lane %0d: %0d sections never left lp_*", l, owed));
+          lane_check(lane_grants_open[l] == 0,
+                     $sformatf("lane %0d: %0d granted sections without lp_last", l, lane_grants_open[l]));
+          lane_check(lane_map_outstanding[l] == 0,
+                     $sformatf("lane %0d: %0d map requests never credited", l, lane_map_outstanding[l]));
         end
-      check(watched == 0 || watched == LANES, $sformatf("lane ports watched on %0d of %0d lanes", watched, LANES));
-      note($sformatf("lane ports watched on %0d lanes: %0d sections and %0d beats checked, %0d ended without data",
-                     watched, lane_sections_checked, lane_beats_checked, lane_empty_ends));
+      lane_check(watched == LANES, $sformatf("lane ports watched on %0d of %0d lanes", watched, LANES));
     endfunction
 
     static function automatic bit jobs_done();
