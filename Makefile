@@ -308,6 +308,14 @@ signoff: final
 	  $(MAKE) --no-print-directory $$target SCAN_STAGE=final > $(BUILD)/signoff/$$target.log 2>&1 || status=1; \
 	  tail -n 4 $(BUILD)/signoff/$$target.log >> $(SIGNOFF_LOG); \
 	done; \
+	for stage in rtl final; do \
+	  echo "lane-port-check, $$stage" >> $(SIGNOFF_LOG); \
+	  $(MAKE) --no-print-directory lane-port-check LANE_PORT_STAGE=$$stage > $(BUILD)/signoff/lane-port-check.$$stage.log 2>&1 || status=1; \
+	  grep -E '^(FAIL|lane ports:)' $(BUILD)/signoff/lane-port-check.$$stage.log >> $(SIGNOFF_LOG); \
+	done; \
+	echo "lane-port-check-case" >> $(SIGNOFF_LOG); \
+	$(MAKE) --no-print-directory lane-port-check-case > $(BUILD)/signoff/lane-port-check-case.log 2>&1 || status=1; \
+	grep -E '^mutant' $(BUILD)/signoff/lane-port-check-case.log >> $(SIGNOFF_LOG); \
 	cat $(SIGNOFF_LOG); exit $$status
 
 # FLAT TIMING
@@ -487,15 +495,17 @@ model-check-case:
 	fi
 
 # TEST
-# What CI runs at every landing: the model's tests, the bench, its mutants and coverage, the lane
-# through placement with its checks and equivalence, the reset and scan checks with their
-# failing cases, and both levels' early sign-off. The sign-off's bench, mutants and coverage read
+# What CI runs at every landing: the model's tests, the bench, its mutants and coverage, the
+# lane-port check with its failing cases (about 20 s and 12 s), the lane through placement with
+# its checks and equivalence, the reset and scan checks with their failing cases, and both
+# levels' early sign-off. The sign-off's bench, mutants and coverage read
 # only sources and write only their own folder, so they run beside the rest, which stays in order.
 test:
 	$(MAKE) --no-print-directory -j2 signoff-ci test-flow
 
 test-flow:
-	$(MAKE) --no-print-directory -j1 model-test ci-flow fourstate fourstate-case scan-sim scan-sim-case lane-early top-early
+	$(MAKE) --no-print-directory -j1 model-test lane-port-check lane-port-check-case ci-flow fourstate fourstate-case \
+	  scan-sim scan-sim-case lane-early top-early
 
 model-test:
 	$(PYTHON) -m pytest -q model
