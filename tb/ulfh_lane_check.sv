@@ -320,14 +320,20 @@ module ulfh_lane_check
   // leave without waiting for IQ.
   function automatic void take_grant();
     grant_t entry;
+    bit beside;
     if (lp_head_valid !== 1'b1)
       model::lane_fail($sformatf("%s lp_grant with no section offered", name));
     if (granted_once && tick < last_grant + GRANT_SPACING)
       model::lane_fail($sformatf("%s grants %0d cycles apart", name, tick - last_grant));
+    beside = 1'b0;
     foreach (granted[i])
       if (granted[i].high != lp_head_class && !granted[i].done)
         model::lane_fail($sformatf("%s class %b granted while a class %b section in cut-through is owed", name,
                               lp_head_class, granted[i].high));
+      else if (granted[i].high != lp_head_class)
+        beside = 1'b1;
+    if (beside)
+      lane_grants_beside++;
     entry.high = lp_head_class;
     entry.done = lp_head_done === 1'b1;
     entry.length = int'(lp_head_len);
@@ -405,8 +411,8 @@ module ulfh_lane_check
     if (lane == 0) begin
       model::finish_lanes();
       if (lane_port_errors == 0)
-        $display("LANE PORTS PASS %0d sections, %0d beats, %0d ends without data", lane_sections_checked,
-                 lane_beats_checked, lane_empty_ends);
+        $display("LANE PORTS PASS %0d sections, %0d beats, %0d ends without data, %0d grants beside a complete section of the other class",
+                 lane_sections_checked, lane_beats_checked, lane_empty_ends, lane_grants_beside);
       else
         $display("LANE PORTS FAIL %0d errors", lane_port_errors);
     end

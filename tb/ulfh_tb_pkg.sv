@@ -166,6 +166,7 @@ package ulfh_tb_pkg;
   longint   lane_beats_checked;
   longint   lane_sections_checked;
   longint   lane_empty_ends;
+  longint   lane_grants_beside;    // grants while a complete section of the other class is leaving
   int       lane_port_errors;
 
   iq_job    iq_jobs [LANES][$];
