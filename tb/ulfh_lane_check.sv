@@ -86,6 +86,7 @@ module ulfh_lane_check
 
   grant_t granted [$];
   longint unsigned last_grant = 0;
+  int     beside_count = 0;
   bit     granted_once = 1'b0;
 
   longint unsigned bist_rise = 0;       // tick from which bist_done must be 1, 0 with no run
@@ -332,8 +333,13 @@ module ulfh_lane_check
                               lp_head_class, granted[i].high));
       else if (granted[i].high != lp_head_class)
         beside = 1'b1;
-    if (beside)
+    if (beside) begin
+      if (beside_count == 0)
+        model::note($sformatf("%s grants class %b while a complete section of the other class is leaving", name,
+                              lp_head_class));
+      beside_count++;
       lane_grants_beside++;
+    end
     entry.high = lp_head_class;
     entry.done = lp_head_done === 1'b1;
     entry.length = int'(lp_head_len);
