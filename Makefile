@@ -734,3 +734,4 @@ lane-port-check-case:
 	$(call lane_port_case,mutant8,test=traffic,bist_done 1 with no MBIST run)
 	$(call lane_port_case,mutant18,test=regs,bist_done low)
 	$(call lane_port_case,mutant20,test=traffic,lp_valid without a granted section)
+	$(call lane_port_case,mutant94,test=traffic,no lp_last on the last PRB)
