@@ -824,7 +824,7 @@ The top's sign-off run ``--only bench,mutants,coverage`` on commit
 ``34c4349`` (``build/signoff/top.mutants``) catches 27 of 30 mutants and 18
 of 20 in control logic (one more proved equivalent), and reaches 99.6% of the
 lines (2,182 of 2,190) and 99.2% of the branches (984 of 992). The twelve
-runs take 17.3 s of simulation together. These are release 1.0's figures,
+runs take 16.0 s of simulation together. These are release 1.0's figures,
 because no run of the sign-off's bench changed. The survivors are the same
 five:
 
@@ -873,6 +873,9 @@ five:
        needs a bank release within the few cycles between a section's opening
        and the staging of its first PRB. The interface gives no such timing
        to aim at, and we have not yet built a sweep that hits it
+
+With the lane-port check beside the bench, mutant 22 is caught as well, which
+makes 28 of 30 by our own count. The sign-off and a release still count 27.
 
 What is not covered
 -------------------
