@@ -308,6 +308,19 @@ signoff: final
 	  $(MAKE) --no-print-directory $$target SCAN_STAGE=final > $(BUILD)/signoff/$$target.log 2>&1 || status=1; \
 	  tail -n 4 $(BUILD)/signoff/$$target.log >> $(SIGNOFF_LOG); \
 	done; \
+	for stage in rtl final; do \
+	  echo "lane-port-check, $$stage" >> $(SIGNOFF_LOG); \
+	  $(MAKE) --no-print-directory lane-port-check LANE_PORT_STAGE=$$stage > $(BUILD)/signoff/lane-port-check.$$stage.log 2>&1 || status=1; \
+	  grep -E '^(FAIL|lane ports:)' $(BUILD)/signoff/lane-port-check.$$stage.log >> $(SIGNOFF_LOG); \
+	done; \
+	echo "lane-port-check-case" >> $(SIGNOFF_LOG); \
+	$(MAKE) --no-print-directory lane-port-check-case > $(BUILD)/signoff/lane-port-check-case.log 2>&1 || status=1; \
+	grep -E '^mutant' $(BUILD)/signoff/lane-port-check-case.log >> $(SIGNOFF_LOG); \
+	for target in bank-check bank-check-case lane-bench lane-bench-case; do \
+	  echo "$$target" >> $(SIGNOFF_LOG); \
+	  $(MAKE) --no-print-directory $$target > $(BUILD)/signoff/$$target.log 2>&1 || status=1; \
+	  grep -E '^[^ ].*: (BENCH|fails|passed|stopped)' $(BUILD)/signoff/$$target.log >> $(SIGNOFF_LOG); \
+	done; \
 	cat $(SIGNOFF_LOG); exit $$status
 
 # FLAT TIMING
@@ -493,16 +506,17 @@ model-check-case:
 	done; exit $$status
 
 # TEST
-# What CI runs at every landing: the model's tests, the bench, its mutants and coverage, the lane
-# through placement with its checks and equivalence, the reset and scan checks with their
-# failing cases, and both levels' early sign-off. The sign-off's bench, mutants and coverage read
+# What CI runs at every landing: the model's tests, the bench, its mutants and coverage, the
+# lane-port check with its failing cases (about 20 s and 12 s), the lane through placement with
+# its checks and equivalence, the reset and scan checks with their failing cases, and both
+# levels' early sign-off. The sign-off's bench, mutants and coverage read
 # only sources and write only their own folder, so they run beside the rest, which stays in order.
 test:
 	$(MAKE) --no-print-directory -j2 signoff-ci test-flow
 
 test-flow:
-	$(MAKE) --no-print-directory -j1 model-test bank-check bank-check-case lane-bench lane-bench-case ci-flow fourstate fourstate-case scan-sim \
-	  scan-sim-case lane-early top-early
+	$(MAKE) --no-print-directory -j1 model-test lane-port-check lane-port-check-case bank-check bank-check-case \
+	  lane-bench lane-bench-case ci-flow fourstate fourstate-case scan-sim scan-sim-case lane-early top-early
 
 model-test:
 	$(PYTHON) -m pytest -q model
@@ -736,3 +750,53 @@ lane-bench-case:
 	@$(call must_fail,beat without data after a whole section,$(call bench_run,ulfh_lane_tb,$(call lane_files,$(filter-out $(PORT_CASE_FILE),$(LANE_RTL)) $(CONTRACT_WORK)/port_case/$(PORT_CASE_FILE)),$(CONTRACT_WORK)/port_case/traffic.log,traffic),$(CONTRACT_WORK)/port_case/traffic.log)
 	@$(call patched_copy,idle_case,tests/cases/lane_bad/idle_at_reset.patch,$(IDLE_CASE_FILE))
 	@$(call must_fail,idle report set by a reset,$(call bench_run,ulfh_lane_tb,$(call lane_files,$(filter-out $(IDLE_CASE_FILE),$(LANE_RTL)) $(CONTRACT_WORK)/idle_case/$(IDLE_CASE_FILE)),$(CONTRACT_WORK)/idle_case/traffic.log,traffic),$(CONTRACT_WORK)/idle_case/traffic.log)
+
+# LANE PORTS
+# The top's testbench with the lane-port checker bound into every lane, which the sign-off's
+# bench may not do. Every run of design.json is built once and judged as the sign-off judges
+# a bench run, and by the checker's own verdict. LANE_PORT_STAGE=final puts the lane's routed
+# netlist in place of its RTL.
+LANE_PORT_WORK := $(BUILD)/lane_ports
+LANE_PORT_STAGE ?= rtl
+LANE_PORT_SECONDS ?= 300
+LANE_PORT_BENCH := $(shell $(PYTHON) tests/bench/runs.py files --design design.json) \
+  tb/ulfh_lane_check.sv tb/ulfh_lane_check_bind.sv
+LANE_PORT_FILES_rtl := $(TOP_RTL) $(wildcard models/*.v)
+LANE_PORT_FILES_final := $(SCAN_CELLS) $(SCAN_MACROS) $(filter-out rtl/lane/%,$(TOP_RTL)) $(BUILD)/$(LANE)/final.v
+LANE_PORT_CASES := tests/cases/lane_port_bad
+
+# $(call lane_ports,FILES,FOLDER,RUN NAMES)
+lane_ports = $(PYTHON) tests/bench/runs.py runs --design design.json --out $(2).runs $(if $(3),--only $(3)) && \
+  ( $(call simulate_runs,ulfh_tb,$(1) $(LANE_PORT_BENCH),$(2),$(2).runs,$(LANE_PORT_SECONDS)) ) && \
+  $(PYTHON) tests/bench/runs.py judge --folder $(2) --runs $(2).runs --errors '$(SIMULATION_ERRORS)'
+
+.PHONY: lane-port-check lane-port-check-case
+
+lane-port-check: $(LANE_PORT_FILES_$(LANE_PORT_STAGE))
+	@mkdir -p $(LANE_PORT_WORK)
+	@echo "lane ports, $(LANE_PORT_STAGE)"
+	@$(call lane_ports,$^,$(LANE_PORT_WORK)/$(LANE_PORT_STAGE)) > $(LANE_PORT_WORK)/$(LANE_PORT_STAGE).log 2>&1; \
+	  status=$$?; cat $(LANE_PORT_WORK)/$(LANE_PORT_STAGE).log; exit $$status
+
+# Each patch plants one of the lane's mutants in a copy of the lane's RTL (the lane and
+# common files), and the run named beside it must fail with the checker's message.
+must_fail_on = if ( $(2) ) > $(3) 2>&1; then echo "$(1): passed, but it must fail"; exit 1; \
+  elif ! grep -q '^FAIL' $(3); then echo "$(1): stopped without a verdict"; tail -n 5 $(3); exit 1; \
+  elif ! grep -h 'BENCH FAIL' $(4) | grep -q -F '$(5)'; then echo "$(1): failed, but not on '$(5)'"; \
+    grep -h -m 2 'BENCH FAIL' $(4) | sed 's/^/  /'; exit 1; \
+  else echo "$(1): fails as it must"; grep -h -m 2 -F '$(5)' $(4) | sed 's/^/  /'; fi
+
+# $(call lane_port_case,MUTANT,RUN,MESSAGE)
+define lane_port_case
+	@rm -rf $(LANE_PORT_WORK)/case/$(1) && mkdir -p $(LANE_PORT_WORK)/case/$(1)
+	@tar -cf - $(LANE_RTL) | tar -xf - -C $(LANE_PORT_WORK)/case/$(1)
+	@patch -s -p1 -d $(LANE_PORT_WORK)/case/$(1) < $(LANE_PORT_CASES)/$(1).patch
+	@$(call must_fail_on,$(1) in $(2),$(call lane_ports,$(foreach file,$(TOP_RTL),$(if $(filter $(file),$(LANE_RTL)),$(LANE_PORT_WORK)/case/$(1)/)$(file)) $(wildcard models/*.v),$(LANE_PORT_WORK)/case/$(1)/run,$(2)),$(LANE_PORT_WORK)/case/$(1)/verdict.log,$(LANE_PORT_WORK)/case/$(1)/run/0.log,$(3))
+endef
+
+lane-port-check-case:
+	$(call lane_port_case,mutant5,test=traffic,lp_slot_id)
+	$(call lane_port_case,mutant8,test=traffic,bist_done 1 with no MBIST run)
+	$(call lane_port_case,mutant18,test=regs,bist_done low)
+	$(call lane_port_case,mutant20,test=traffic,lp_valid without a granted section)
+	$(call lane_port_case,mutant94,test=traffic,no lp_last on the last PRB)
