@@ -601,6 +601,53 @@ caught by MBIST in the testbench's register test (``test=regs``).
    * - 31
      - Sequence memory 1
 
+Differences from release 1.0's interface
+-----------------------------------------
+
+Release 1.0's Interface document said five things that the block does not do.
+The block is unchanged, and the Interface document now describes what it
+does. Two of the differences can change what the top's ports and counters
+show, under stimulus that release 1.0's rules allowed. They stay known
+deviations of release 1.0 and of every later release until the RTL changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Item
+     - Release 1.0's text
+     - The block
+     - Seen at the top's ports
+   * - Map bank flags and release
+     - Filled and open flags per bank and carrier, each carrier's bank released
+       once its own two lanes report it idle
+     - One filled and one open flag a bank for all four lanes, released when
+       all four report it idle or at the time-out
+     - Known deviation. IQ that a stream delivers for slot ``N`` after its own
+       symbol 13, while the other carrier's lanes are still busy, is sent
+       where release 1.0's text dropped it and counted it in lane counter 1.
+       The rules now make symbol 13 the last IQ of each stream
+   * - Bank opening
+     - At the strobe of the bank's own slot
+     - At the sixth ``clk_core`` edge after the strobe at the earliest, later
+       while the expander still writes the current slot's C-plane entries
+     - Known deviation. A stream-symbol whose first beat comes between the
+       strobe and the opening is dropped and counted in lane counter 1. No
+       run drives it
+   * - ``mw_idle`` at a core reset
+     - Set
+     - Cleared
+     - None. The expander reads the flag only on an open bank
+   * - Beat without data
+     - Only for a section that loses its bank
+     - Also for a section that an early ``iq_first`` closes after its last
+       PRB has left
+     - None. The packet carries the true PRB count either way
+   * - Grants of the other class
+     - Held back while any section of the other class is still to send
+     - Held back only behind a cut-through section of the other class
+     - None. A complete section leaves without waiting for IQ
+
 Open items at run 11
 --------------------
 
