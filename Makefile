@@ -85,6 +85,9 @@ endef
 $(eval $(call level_stages,$(LANE)))
 $(eval $(call level_stages,$(TOP)))
 
+# The stitch step and the clock tree order the scan chains with shared procedures.
+$(foreach level,$(LANE) $(TOP),$(BUILD)/$(level)/6_stitch.sum $(BUILD)/$(level)/9_cts.sum): flow/scan_order.tcl
+
 .PHONY: $(foreach stage,$(STAGES),lane-$(stage) top-$(stage))
 
 $(BUILD)/%/8_place.def $(BUILD)/%/8_place.v $(BUILD)/%/7_global.def: $(BUILD)/%/8_place.odb

@@ -1,4 +1,5 @@
 source flow/open.tcl
+source flow/scan_order.tcl
 load_stage 8_place
 set block [ord::get_db_block]
 
@@ -167,6 +168,18 @@ foreach pair $hung_pins {
   set iterm [lindex $pair 0]
   set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   puts [format "CTS %s clock at %.1f ps, registers at %.1f ps" $name [clock_arrival $name] $register_arrival]
+}
+
+# SCAN ORDER
+# Each chain keeps its flops and ends, and is stitched again leaf by leaf. Buffers that
+# placement put on its links go with the old links.
+if {[info exists scan_leaf_column]} {
+  foreach chain $scan_chains {
+    set port [lindex $chain 1]
+    set flops [order_by_leaves [chain_flops $port] $scan_leaf_column]
+    restitch $port $flops
+    puts "CTS scan chain $port restitched by clock leaf, [llength $flops] flops"
+  }
 }
 
 # PORT BUDGETS

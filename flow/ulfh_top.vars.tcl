@@ -58,9 +58,11 @@ set north_regions {
 set reset_region {197 203}           ;# rst_core_n in the channel between the middle lanes, under its synchronizer
 
 # SCAN
-set scan_chains {{clk_core 16} {clk_core 17} {clk_core 18} {clk_reg 19}}   ;# clock and scan port of each chain
+set scan_chains {{clk_core 16} {clk_core 17} {clk_core 18} {clk_core 19} {clk_core 20} {clk_core 21} {clk_core 22} {clk_core 23} {clk_core 24} {clk_core 25} {clk_core 26} {clk_core 27} {clk_core 28} {clk_core 29} {clk_reg 30}}   ;# clock and scan port of each chain, west to east
 set scan_enable scan_en
-set scan_band 10.0
+set scan_max_flops 1119             ;# the lanes' longest chain, which sets the shift cycles of a pattern
+set scan_column 3.0                 ;# um, width of the columns that a chain runs through in its slice
+set scan_leaf_column 6.0            ;# um; once the tree is built, chains go leaf by leaf, the leaves in columns this wide
 
 # PLACEMENT
 set reset_generator_box {180 130 220 146}   ;# um, over the channel between the middle lanes
