@@ -64,6 +64,20 @@ if {[info exists reset_generator_box]} {
 # the IQ ports' buffers take the rows under their lanes.
 buffer_ports
 
+# The buffers of dl_west and dl_east keep their size. They stand in the 1.9 um of rows
+# beside the outer lanes, where an upsized one does not fit: in run 13, repair made
+# 24 of them BUFx6f and legalisation then moved each up to 16 um from its pin.
+set pass_buffers {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^dl_(west|east)\[} [$bterm getName]]} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    lappend pass_buffers [[$iterm getInst] getName]
+  }
+}
+if {[llength $pass_buffers]} {
+  set_dont_touch [get_cells $pass_buffers]
+}
+
 # DESIGN RULES
 # Case analysis holds scan_en and test_mode in mission mode, so their nets are buffered
 # only when asked for.
