@@ -339,6 +339,7 @@ def main():
     flops = {name for name, (master, _) in components.items() if master.startswith("SDFH")}
     chained = set()
     chains = [item.strip("{} ").split() for item in re.findall(r"\{[^{}]*\}", settings["scan_chains"])]
+    lengths = defaultdict(list)
     for clock, port in chains:
         net = net_of.get(("PIN", "scan_in[%s]" % port))
         members = []
@@ -358,7 +359,17 @@ def main():
         report.check(clocks == {clock}, "chain %s stays on %s (%s)" % (port, clock, ", ".join(sorted(str(c) for c in clocks))))
         report.check(not members or not first_stage(members[-1]), "chain %s does not end on a synchronizer's first stage" % port)
         chained.update(members)
+        lengths[clock].append(len(members))
     report.check(chained == flops, "%d of %d scan flops on the chains" % (len(chained & flops), len(flops)))
+
+    # A clock's flops are balanced over its chains: none is longer than their share, rounded up.
+    for clock, counts in sorted(lengths.items()):
+        share = -(-sum(counts) // len(counts))
+        report.check(max(counts) <= share, "%d chains on %s, the longest of %d flops, at most %d" % (len(counts), clock, max(counts), share))
+    if "scan_max_flops" in settings:
+        longest = max((max(counts) for counts in lengths.values()), default=0)
+        report.check(0 < longest <= number(settings, "scan_max_flops"),
+                     "longest chain %d flops, at most %d" % (longest, number(settings, "scan_max_flops")))
     enable = [instance for instance, pin in loads.get(net_of.get(("PIN", settings["scan_enable"])), []) if pin == "SE"]
     enable_reached = [instance for instance, pin in reach(net_of.get(("PIN", settings["scan_enable"]))) if pin == "SE"]
     report.check(len(enable_reached) == len(flops), "scan enable reaches %d of %d scan flops" % (len(enable_reached), len(flops)))
