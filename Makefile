@@ -364,7 +364,7 @@ HANDOFF_INPUTS := $(foreach level,$(LANE) $(TOP),$(BUILD)/$(level)/final.odb $(B
   $(BUILD)/$(level)/final.gds $(BUILD)/signoff/$(level)/report.json $(call signoff_spefs,$(level))) $(LANE_VIEWS)
 HANDOFF_FILES := $(foreach level,$(LANE) $(TOP),$(foreach kind,gds lef v,$(HANDOFF)/$(level).$(kind)) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)_$(corner).lib $(HANDOFF)/$(level)_$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level).$(mode).sdc))
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level).$(mode).sdc)) $(HANDOFF)/$(TOP).scan_chains
 
 # $(call stamp_over,FILES): a stamp of the prerequisites and of files that are no targets here
 define stamp_over
@@ -423,6 +423,42 @@ $(BUILD)/$(TOP)/$(TOP).lef: $(BUILD)/$(TOP)/$(TOP).raw.lef flow/bump_pins.py flo
 # The lane's abstract is the one with the cut supply straps, on which the top was built.
 $(eval $(call handoff_level,$(LANE),$(BUILD)/$(LANE)/$(LANE).lef))
 $(eval $(call handoff_level,$(TOP),$(BUILD)/$(TOP)/$(TOP).lef))
+
+# SCAN CHAINS
+# Every chain's ports, clock, length, inverting stages and flops in shift order, written
+# from each level's routed database, the lane's first, as the top's chains pass through
+# the lanes. The top's description must equal the chains that the scan flush traces in
+# the routed netlists before it is handed off.
+SCAN_CHAINS_WORK := $(BUILD)/handoff_scan
+SCAN_CHAINS_CASE := tests/cases/scan_chains_bad
+CHECK_SCAN_CHAINS = $(PYTHON) flow/check_scan_chains.py --description $(1) --report $(2) --flops $(basename $(2)).flops
+
+$(BUILD)/$(LANE)/scan_chains.sum: FORCE flow/scan_chains.tcl flow/scan_order.tcl $(FLOW_COMMON)
+	$(call stamp_over,$(BUILD)/$(LANE)/final.odb)
+$(BUILD)/$(TOP)/scan_chains.sum: FORCE flow/scan_chains.tcl flow/scan_order.tcl $(FLOW_COMMON) $(BUILD)/$(LANE)/scan_chains.txt
+	$(call stamp_over,$(BUILD)/$(TOP)/final.odb)
+
+$(BUILD)/$(LANE)/scan_chains.txt: $(BUILD)/$(LANE)/scan_chains.sum
+	$(call layout,$(LANE),flow/scan_chains.tcl,$(BUILD)/$(LANE)/scan_chains.log,CHAINS_OUT=$@) \
+	  || (tail -n 5 $(BUILD)/$(LANE)/scan_chains.log; exit 1)
+
+$(BUILD)/$(TOP)/scan_chains.txt: $(BUILD)/$(TOP)/scan_chains.sum
+	$(call layout,$(TOP),flow/scan_chains.tcl,$(BUILD)/$(TOP)/scan_chains.log,CHAINS_OUT=$@ CHAINS_BLOCK=$(BUILD)/$(LANE)/scan_chains.txt) \
+	  || (tail -n 5 $(BUILD)/$(TOP)/scan_chains.log; exit 1)
+
+$(HANDOFF)/$(TOP).scan_chains: $(BUILD)/$(TOP)/scan_chains.txt $(BUILD)/scan/cells.v flow/check_scan_chains.py tests/scan/chains.py
+	@mkdir -p $(SCAN_CHAINS_WORK) $(HANDOFF)
+	@$(call trace_chains,$(TOP),$(BUILD)/$(TOP)/final.v $(BUILD)/$(LANE)/final.v,$(SCAN_CHAINS_WORK)/chains.txt,$(SCAN_CHAINS_WORK)/trace.log) \
+	  || (grep -h FAIL $(SCAN_CHAINS_WORK)/trace.log; exit 1)
+	@$(call CHECK_SCAN_CHAINS,$<,$(SCAN_CHAINS_WORK)/chains.txt)
+	cp $< $@
+
+# A description with two flops of the register chain swapped must fail.
+.PHONY: scan-chains-case
+scan-chains-case:
+	@mkdir -p $(BUILD)
+	@$(call must_fail,swapped flops,$(call CHECK_SCAN_CHAINS,$(SCAN_CHAINS_CASE)/$(TOP).scan_chains,$(SCAN_CHAINS_CASE)/chains.txt) \
+	  > $(BUILD)/scan_chains_case.log 2>&1,$(BUILD)/scan_chains_case.log)
 
 $(HANDOFF)/MANIFEST: $(HANDOFF_FILES)
 	cd $(HANDOFF) && { printf '%-24s %12s  %s\n' file bytes sha256; for file in $(notdir $(HANDOFF_FILES)); do \
@@ -498,7 +534,7 @@ test:
 	$(MAKE) --no-print-directory -j2 signoff-ci test-flow
 
 test-flow:
-	$(MAKE) --no-print-directory -j1 model-test ci-flow fourstate fourstate-case scan-sim scan-sim-case lane-early top-early
+	$(MAKE) --no-print-directory -j1 model-test ci-flow fourstate fourstate-case scan-sim scan-sim-case scan-chains-case lane-early top-early
 
 model-test:
 	$(PYTHON) -m pytest -q model
