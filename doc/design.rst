@@ -545,11 +545,58 @@ Scan
 
 We use full scan with ASAP7 ``SDFH`` flops. Their output is inverted, so the
 chains invert, and the scan shift simulation predicts each chain's output
-from the number of inverting stages that the layout's chain report gives. Each
-lane has four chains, on ``scan_in[4L+3:4L]``. The top has three core chains
-(16 to 18) and one register chain (19). No chain mixes the two clock domains,
-and each chain is balanced within its partition. The chains are stitched in
-the layout, so in the RTL ``scan_out`` is tied to 0.
+from the number of inverting stages that the layout's chain report gives. No
+chain mixes the two clock domains, and no chain ends on a synchronizer's
+first stage. The chains are stitched in the layout, so in the RTL
+``scan_out`` is tied to 0.
+
+Every chain shifts in every pattern, so the longest chain sets the shift
+cycles of a pattern. The chains are sized from the flop counts of run 11:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Clock
+     - Scan flops
+     - Chains
+     - Longest chain
+   * - Each lane
+     - ``clk_core``
+     - 4,473
+     - 4
+     - 1,119
+   * - Top core
+     - ``clk_core``
+     - 15,007
+     - 14
+     - 1,072
+   * - Top registers
+     - ``clk_reg``
+     - 161
+     - 1
+     - 161
+
+The lane is a hardened block, and its four chains of 1,119 flops set the
+floor. The top's core needs 15,007 / 1,119 = 13.4, so 14 chains, to stay
+under it. Release 1.0 had three top core chains of 5,003 flops, so a pattern
+took 5,003 shift cycles (50.0 us at the 100 MHz shift clock). With 14 it takes
+1,119 (11.2 us), set by the lanes. Spreading all 32,899 ``clk_core`` flops
+evenly over the same 30 chains would save 22 more cycles (1,097), but it
+needs the lane hardened again with other chain lengths. Fewer ports are not
+possible either way, since 29 chains would hold 1,135 flops.
+
+The lanes' chains are on ``scan_in[4L+3:4L]``, the top's core chains on
+``scan_in[29:16]`` from west to east, and the register chain on
+``scan_in[30]``. The top's clock domain is cut from west to east into equal
+slices, one a chain. A chain runs down and up through its slice in an even
+number of columns, so both of its ends and both of its ports stand on the
+north edge above the slice. Once the clock tree is built, each chain is
+stitched again leaf by leaf, and inside a leaf from each flop to the nearest
+one left. A link between two leaves carries their skew, and in release 1.0
+three of every four links of the top's chains crossed leaves and nearly
+every such link took a hold buffer (run record "Runs 13 to 17: scan chains
+balanced across the block").
 
 Floorplan
 ---------

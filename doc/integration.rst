@@ -53,6 +53,11 @@ level (``ulfh_lane``, ``ulfh_top``), corner and mode, for example
      - The constraints that sign-off timed, with no file sourced. Each port
        budget names its reference register, picked with all three corners
        loaded
+   * - Scan chains
+     - One, for the top
+     - Each chain's ports, clock, length, inverting stages and flops in shift
+       order (section "Scan"), checked against the chains traced in the
+       routed netlists
    * - ``MANIFEST``
      - One
      - The list of the handoff's files with their sizes and sha256
@@ -373,11 +378,11 @@ every output drives 4 fF. The least external delay is 0 at every port.
      - ``clk_reg``
      - 4 ns
      - 4 ns
-   * - ``scan_in[18:0]``, ``scan_out[18:0]``
+   * - ``scan_in[29:0]``, ``scan_out[29:0]``
      - ``clk_core``
      - 200 ps
      - 4 ns
-   * - ``scan_in[19]``, ``scan_out[19]``
+   * - ``scan_in[30]``, ``scan_out[30]``
      - ``clk_reg``
      - 5 ns
      - 4 ns
@@ -457,7 +462,7 @@ strobe ``N + 2``.
 Scan
 ----
 
-The block has full scan with 20 chains, each within one clock domain. Scan
+The block has full scan with 31 chains, each within one clock domain. Scan
 shift is entered with ``scan_en`` and ``test_mode`` at 1. Both clocks then run
 at 10 ns, every clock gate is open and each reset comes straight from its
 port. The scan flops have an inverted output, so the polarity of each chain
@@ -469,7 +474,7 @@ follows its count of inverting stages.
    * - ``scan_in``, ``scan_out`` bit
      - Chain
      - Clock
-     - Flops, run 11
+     - Flops
    * - ``4L``
      - Lane ``L`` chain 0
      - ``clk_core``
@@ -486,27 +491,34 @@ follows its count of inverting stages.
      - Lane ``L`` chain 3
      - ``clk_core``
      - 1,116
-   * - 16
-     - Top core chain
+   * - 16 to 28
+     - Top core chains, west to east
      - ``clk_core``
-     - 5,003
-   * - 17
-     - Top core chain
+     - 1,072
+   * - 29
+     - Top core chain, east end
      - ``clk_core``
-     - 5,003
-   * - 18
-     - Top core chain
-     - ``clk_core``
-     - 5,001
-   * - 19
+     - 1,071
+   * - 30
      - Top register chain
      - ``clk_reg``
      - 161
 
-That is 33,060 scan flops. The stitch step logs each chain's length, the
-floorplan check traces the chains in the layout, and ``make scan-sim`` flushes
-every chain on the routed netlists and reports its inverting stages. No
-capture patterns were generated.
+That is 33,060 scan flops, as in release 1.0. All chains shift together, so
+a pattern takes 1,119 shift cycles, 11.2 us at 100 MHz, where release 1.0's
+top chains of 5,003 flops took 50.0 us. The ports of the top's own chains
+stand on the north edge above their chains' ends. The lanes' chains pass
+through the top to their own ports.
+
+The hand-off's chain description (``ulfh_top.scan_chains``) is written from
+the routed databases of both levels. It gives each chain's
+ports, clock, length and inverting stages, and its flops in shift order from
+``scan_in``, the lanes' flops under their instance (``u_lane0/...``). The
+target hands it off only when it equals the chains that the scan flush traces
+in the routed netlists. The stitch step logs each chain's length, the
+floorplan check traces the chains in the layout, and ``make scan-sim``
+flushes every chain on the routed netlists and reports its inverting stages.
+No capture patterns were generated.
 
 MBIST
 -----

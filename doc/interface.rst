@@ -171,12 +171,12 @@ Top-level ports
      - Scan shift enable, test mode (clock gates open)
    * - ``scan_in``
      - in
-     - 20
+     - 31
      - shift
-     - Chains 0 to 15 are lane ``L`` chains ``4L`` to ``4L+3``, 16 to 18 the top's core chains, 19 its register chain
+     - Chains 0 to 15 are lane ``L`` chains ``4L`` to ``4L+3``, 16 to 29 the top's core chains from west to east, 30 its register chain
    * - ``scan_out``
      - out
-     - 20
+     - 31
      - shift
      - In the RTL these are tied to 0; the chains are stitched in the layout
 
