@@ -227,5 +227,6 @@ Left open
 - The lane keeps its release order and its 291 to 726 buffers a chain. The
   same restitch would serve it at its next hardening.
 - IR, DRC, LVS and the rest of the sign-off were not run on run 17's layout;
-  the power grid and the floorplan are unchanged. The early sign-off on the
-  placed top is listed below when it has run.
+  the power grid and the floorplan are unchanged. The early sign-off on run
+  17's placed top passes every check it runs (lock, placement, exceptions,
+  constrained, sdc, with 15 exceptions over 974 endpoints).
