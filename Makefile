@@ -311,6 +311,19 @@ signoff: final
 	  $(MAKE) --no-print-directory $$target SCAN_STAGE=final > $(BUILD)/signoff/$$target.log 2>&1 || status=1; \
 	  tail -n 4 $(BUILD)/signoff/$$target.log >> $(SIGNOFF_LOG); \
 	done; \
+	for stage in rtl final; do \
+	  echo "lane-port-check, $$stage" >> $(SIGNOFF_LOG); \
+	  $(MAKE) --no-print-directory lane-port-check LANE_PORT_STAGE=$$stage > $(BUILD)/signoff/lane-port-check.$$stage.log 2>&1 || status=1; \
+	  grep -E '^(FAIL|lane ports:)' $(BUILD)/signoff/lane-port-check.$$stage.log >> $(SIGNOFF_LOG); \
+	done; \
+	echo "lane-port-check-case" >> $(SIGNOFF_LOG); \
+	$(MAKE) --no-print-directory lane-port-check-case > $(BUILD)/signoff/lane-port-check-case.log 2>&1 || status=1; \
+	grep -E '^mutant' $(BUILD)/signoff/lane-port-check-case.log >> $(SIGNOFF_LOG); \
+	for target in bank-check bank-check-case lane-bench lane-bench-case; do \
+	  echo "$$target" >> $(SIGNOFF_LOG); \
+	  $(MAKE) --no-print-directory $$target > $(BUILD)/signoff/$$target.log 2>&1 || status=1; \
+	  grep -E '^[^ ].*: (BENCH|fails|passed|stopped)' $(BUILD)/signoff/$$target.log >> $(SIGNOFF_LOG); \
+	done; \
 	cat $(SIGNOFF_LOG); exit $$status
 
 # FLAT TIMING
@@ -476,65 +489,73 @@ handoff:
 
 # MODEL CHECK
 # The top timed with the lane's Liberty against flat timing of the lanes' netlists and
-# parasitics, path by path across the lane pins, at every corner. A path into a lane is
-# matched at the lane pin where the model ends it. The bound is under half the smallest
-# flat slack across the lane pins in run 8 (hold +13.5 ps at FF, setup +22.2 ps at SS),
+# parasitics, path by path across the lane pins, in every mode and at every corner. A path
+# into a lane is matched at the lane pin where the model ends it. The bound is under half the
+# smallest flat slack across the lane pins in run 8 (hold +13.5 ps at FF, setup +22.2 ps at SS),
 # so a model within it can't hide a miss there that flat timing would show.
+# The lane has one Liberty a corner, written from its func constraints, and the top's sign-off
+# times every mode with it. Shift and mbist are checked too, because shift brings the resets
+# in from the ports and mbist ties bist_mode at the lane pins, which the model can't carry inside.
 MODEL_DIR := $(BUILD)/model_check
 MODEL_LIBS ?= $(BUILD)/$(LANE)
 MODEL_BOUND ?= 5
+MODEL_MODES := func shift mbist
 
-# $(call boundary_timing,VIEW,CORNER,LANE LIBERTY,FOLDER)
-boundary_timing = $(call layout,$(4),flow/boundary_timing.tcl,$(BUILD)/$(4)/$(1).$(2).log, \
-  VIEW=$(1) CORNER=$(2) MODE=func LANE_LIB=$(3) LANE_RUN=$(FLAT_LANE_RUN) TOP_RUN=$(FLAT_TOP_RUN) \
-  BOUNDARY_OUT=$(BUILD)/$(4)/$(1).$(2).tsv)
+# $(call boundary_timing,VIEW,MODE,CORNER,LANE LIBERTY,FOLDER)
+boundary_timing = $(call layout,$(5),flow/boundary_timing.tcl,$(BUILD)/$(5)/$(1).$(2).$(3).log, \
+  VIEW=$(1) CORNER=$(3) MODE=$(2) LANE_LIB=$(4) LANE_RUN=$(FLAT_LANE_RUN) TOP_RUN=$(FLAT_TOP_RUN) \
+  BOUNDARY_OUT=$(BUILD)/$(5)/$(1).$(2).$(3).tsv)
 
-# $(call compare_models,CORNER,FOLDER)
-compare_models = $(PYTHON) flow/model_check.py --corner $(1) --model $(BUILD)/$(2)/model.$(1).tsv \
-  --flat $(BUILD)/$(2)/flat.$(1).tsv --bound $(MODEL_BOUND) --details $(BUILD)/$(2)/paths.$(1).tsv
+# $(call compare_models,MODE,CORNER,FOLDER)
+compare_models = $(PYTHON) flow/model_check.py --mode $(1) --corner $(2) --model $(BUILD)/$(3)/model.$(1).$(2).tsv \
+  --flat $(BUILD)/$(3)/flat.$(1).$(2).tsv --bound $(MODEL_BOUND) --details $(BUILD)/$(3)/paths.$(1).$(2).tsv
 
 .PHONY: model-check model-check-case
 
 model-check:
 	@mkdir -p $(MODEL_DIR)
-	@status=0; for corner in SS TT FF; do \
+	@status=0; for mode in $(MODEL_MODES); do for corner in SS TT FF; do \
 	  for view in model flat; do \
-	    rm -f $(MODEL_DIR)/$$view.$$corner.tsv; \
-	    $(call boundary_timing,$$view,$$corner,$(MODEL_LIBS)/$(LANE)_$$corner.lib,model_check) \
-	      || { status=1; tail -n 1 $(MODEL_DIR)/$$view.$$corner.log; }; \
+	    rm -f $(MODEL_DIR)/$$view.$$mode.$$corner.tsv; \
+	    $(call boundary_timing,$$view,$$mode,$$corner,$(MODEL_LIBS)/$(LANE)_$$corner.lib,model_check) \
+	      || { status=1; tail -n 1 $(MODEL_DIR)/$$view.$$mode.$$corner.log; }; \
 	  done; \
-	  $(call compare_models,$$corner,model_check) || status=1; \
-	done; exit $$status
+	  $(call compare_models,$$mode,$$corner,model_check) || status=1; \
+	done; done; exit $$status
 
-# The lane's SS model with one clock-to-output arc 5% slower must fail.
+# The lane's SS model with one clock-to-output arc 5% slower must fail in every mode.
 MODEL_CASE := $(MODEL_DIR)/case
 model-check-case:
 	@mkdir -p $(MODEL_CASE)
 	@$(PYTHON) tests/cases/model_check_bad/scale_arc.py --pin 'dl_out[112]' --factor 1.05 \
 	  < $(MODEL_LIBS)/$(LANE)_SS.lib > $(MODEL_CASE)/$(LANE)_SS.lib
-	@rm -f $(MODEL_CASE)/*.SS.tsv
-	@for view in model flat; do \
-	  $(call boundary_timing,$$view,SS,$(MODEL_CASE)/$(LANE)_SS.lib,model_check/case) \
-	    || { tail -n 1 $(MODEL_CASE)/$$view.SS.log; exit 1; }; \
-	done
-	@if $(call compare_models,SS,model_check/case) > $(MODEL_CASE)/compare.log; then \
-	  cat $(MODEL_CASE)/compare.log; echo "scaled dl_out[112] arc: passed, but it must fail"; exit 1; \
-	elif ! grep -q 'dl_out\[112\]\|dl_in\[112\]\|dl_east\[112\]' $(MODEL_CASE)/compare.log; then \
-	  cat $(MODEL_CASE)/compare.log; echo "scaled dl_out[112] arc: failed elsewhere"; exit 1; \
-	else \
-	  echo "scaled dl_out[112] arc: fails as it must"; sed 's/^/  /' $(MODEL_CASE)/compare.log; \
-	fi
+	@status=0; for mode in $(MODEL_MODES); do \
+	  rm -f $(MODEL_CASE)/*.$$mode.SS.tsv; \
+	  for view in model flat; do \
+	    $(call boundary_timing,$$view,$$mode,SS,$(MODEL_CASE)/$(LANE)_SS.lib,model_check/case) \
+	      || { status=1; tail -n 1 $(MODEL_CASE)/$$view.$$mode.SS.log; }; \
+	  done; \
+	  if $(call compare_models,$$mode,SS,model_check/case) > $(MODEL_CASE)/compare.$$mode.log; then \
+	    cat $(MODEL_CASE)/compare.$$mode.log; echo "scaled dl_out[112] arc, $$mode: passed, but it must fail"; status=1; \
+	  elif ! grep -q 'dl_out\[112\]\|dl_in\[112\]\|dl_east\[112\]' $(MODEL_CASE)/compare.$$mode.log; then \
+	    cat $(MODEL_CASE)/compare.$$mode.log; echo "scaled dl_out[112] arc, $$mode: failed elsewhere"; status=1; \
+	  else \
+	    echo "scaled dl_out[112] arc, $$mode: fails as it must"; sed 's/^/  /' $(MODEL_CASE)/compare.$$mode.log; \
+	  fi; \
+	done; exit $$status
 
 # TEST
-# What CI runs at every landing: the model's tests, the bench, its mutants and coverage, the lane
-# through placement with its checks and equivalence, the reset and scan checks with their
-# failing cases, and both levels' early sign-off. The sign-off's bench, mutants and coverage read
+# What CI runs at every landing: the model's tests, the bench, its mutants and coverage, the
+# lane-port check with its failing cases (about 20 s and 12 s), the lane through placement with
+# its checks and equivalence, the reset and scan checks with their failing cases, and both
+# levels' early sign-off. The sign-off's bench, mutants and coverage read
 # only sources and write only their own folder, so they run beside the rest, which stays in order.
 test:
 	$(MAKE) --no-print-directory -j2 signoff-ci test-flow
 
 test-flow:
-	$(MAKE) --no-print-directory -j1 model-test ci-flow fourstate fourstate-case scan-sim scan-sim-case scan-chains-case lane-early top-early
+	$(MAKE) --no-print-directory -j1 model-test lane-port-check lane-port-check-case bank-check bank-check-case \
+	  lane-bench lane-bench-case ci-flow fourstate fourstate-case scan-sim scan-sim-case scan-chains-case lane-early top-early
 
 model-test:
 	$(PYTHON) -m pytest -q model
@@ -714,3 +735,107 @@ fourstate-netlist: $(SCAN_CELLS) $(ulfh_top_SCAN_NETLISTS)
 # A lane stand-in with lp_valid left unknown must fail.
 fourstate-case:
 	@$(call must_fail,unreset lp_valid,$(call fourstate_run,lane,tests/cases/fourstate_bad/ulfh_lane.sv,$(FOURSTATE_WORK)/case.log),$(FOURSTATE_WORK)/case.log)
+
+# CONTRACT BENCHES
+# The top's bench with the bank checker bound into the top, where it times every bank release
+# at the lanes' pins. The sign-off's bench may not reach into the design, so this one runs
+# beside it, on the same runs. The lane testbench runs here too, because the sign-off runs
+# it only inside its mutants and coverage.
+CONTRACT_WORK := $(BUILD)/contract
+BENCH_FILES := tb/ulfh_tb_pkg.sv tb/ulfh_iq_driver.sv tb/ulfh_cp_driver.sv tb/ulfh_up_monitor.sv
+BENCH_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(arg.split("=", 1)[1] for arg in json.load(open("design.json"))["bench"]["plusargs"]))')
+LANE_BENCH_RUNS := traffic mbist reset cut_prb
+
+# $(call bench_run,BENCH,FILES,LOG,TEST)
+# The simulator prints its own lines after $finish, so the verdict is the last BENCH line.
+bench_run = ($(call simulate,$(1),$(2),$(3),+test=$(4)); status=$$?; \
+  verdict="$$(grep '^BENCH' $(3) | tail -n 1)"; echo "$(4): $$verdict"; \
+  test $$status = 0 && test "$$verdict" = "BENCH PASS")
+
+bank_files = $(1) $(wildcard models/*.v) $(BENCH_FILES) tb/ulfh_bank_check.sv tb/ulfh_tb.sv
+lane_files = $(1) $(wildcard models/*.v) tb/ulfh_tb_pkg.sv tb/ulfh_lane_tb.sv
+
+.PHONY: bank-check bank-check-case lane-bench lane-bench-case
+
+bank-check:
+	@mkdir -p $(CONTRACT_WORK)/bank
+	@status=0; for run in $(BENCH_RUNS); do \
+	  $(call bench_run,ulfh_tb,$(call bank_files,$(TOP_RTL)),$(CONTRACT_WORK)/bank/$$run.log,$$run) || status=1; \
+	done; exit $$status
+
+lane-bench:
+	@mkdir -p $(CONTRACT_WORK)/lane
+	@status=0; for run in $(LANE_BENCH_RUNS); do \
+	  $(call bench_run,ulfh_lane_tb,$(call lane_files,$(LANE_RTL)),$(CONTRACT_WORK)/lane/$$run.log,$$run) || status=1; \
+	done; exit $$status
+
+# $(call patched_copy,CASE,PATCH,FILE) copies FILE into the case's folder and patches it there.
+patched_copy = rm -rf $(CONTRACT_WORK)/$(1) && mkdir -p $(CONTRACT_WORK)/$(1)/$(dir $(3)) && \
+  cp $(3) $(CONTRACT_WORK)/$(1)/$(3) && patch -s -d $(CONTRACT_WORK)/$(1) -p1 < $(2)
+
+# The expander taking the idle reports through one more register must fail test=saturate,
+# the only run in which the lanes' idle reports release a bank.
+BANK_CASE_FILE := rtl/top/ulfh_map_expander.sv
+bank-check-case:
+	@$(call patched_copy,bank_case,tests/cases/bank_release_bad/idle_late.patch,$(BANK_CASE_FILE))
+	@$(call must_fail,late bank release,$(call bench_run,ulfh_tb,$(call bank_files,$(filter-out $(BANK_CASE_FILE),$(TOP_RTL)) $(CONTRACT_WORK)/bank_case/$(BANK_CASE_FILE)),$(CONTRACT_WORK)/bank_case/saturate.log,saturate),$(CONTRACT_WORK)/bank_case/saturate.log)
+
+# A lane port that ends a whole section with a beat without data, and a reset that sets the
+# idle report, must each fail test=traffic.
+PORT_CASE_FILE := rtl/lane/ulfh_lane_port.sv
+IDLE_CASE_FILE := rtl/lane/ulfh_lane_input.sv
+lane-bench-case:
+	@$(call patched_copy,port_case,tests/cases/lane_bad/last_read.patch,$(PORT_CASE_FILE))
+	@$(call must_fail,beat without data after a whole section,$(call bench_run,ulfh_lane_tb,$(call lane_files,$(filter-out $(PORT_CASE_FILE),$(LANE_RTL)) $(CONTRACT_WORK)/port_case/$(PORT_CASE_FILE)),$(CONTRACT_WORK)/port_case/traffic.log,traffic),$(CONTRACT_WORK)/port_case/traffic.log)
+	@$(call patched_copy,idle_case,tests/cases/lane_bad/idle_at_reset.patch,$(IDLE_CASE_FILE))
+	@$(call must_fail,idle report set by a reset,$(call bench_run,ulfh_lane_tb,$(call lane_files,$(filter-out $(IDLE_CASE_FILE),$(LANE_RTL)) $(CONTRACT_WORK)/idle_case/$(IDLE_CASE_FILE)),$(CONTRACT_WORK)/idle_case/traffic.log,traffic),$(CONTRACT_WORK)/idle_case/traffic.log)
+
+# LANE PORTS
+# The top's testbench with the lane-port checker bound into every lane, which the sign-off's
+# bench may not do. Every run of design.json is built once and judged as the sign-off judges
+# a bench run, and by the checker's own verdict. LANE_PORT_STAGE=final puts the lane's routed
+# netlist in place of its RTL.
+LANE_PORT_WORK := $(BUILD)/lane_ports
+LANE_PORT_STAGE ?= rtl
+LANE_PORT_SECONDS ?= 300
+LANE_PORT_BENCH := $(shell $(PYTHON) tests/bench/runs.py files --design design.json) \
+  tb/ulfh_lane_check.sv tb/ulfh_lane_check_bind.sv
+LANE_PORT_FILES_rtl := $(TOP_RTL) $(wildcard models/*.v)
+LANE_PORT_FILES_final := $(SCAN_CELLS) $(SCAN_MACROS) $(filter-out rtl/lane/%,$(TOP_RTL)) $(BUILD)/$(LANE)/final.v
+LANE_PORT_CASES := tests/cases/lane_port_bad
+
+# $(call lane_ports,FILES,FOLDER,RUN NAMES)
+lane_ports = $(PYTHON) tests/bench/runs.py runs --design design.json --out $(2).runs $(if $(3),--only $(3)) && \
+  ( $(call simulate_runs,ulfh_tb,$(1) $(LANE_PORT_BENCH),$(2),$(2).runs,$(LANE_PORT_SECONDS)) ) && \
+  $(PYTHON) tests/bench/runs.py judge --folder $(2) --runs $(2).runs --errors '$(SIMULATION_ERRORS)'
+
+.PHONY: lane-port-check lane-port-check-case
+
+lane-port-check: $(LANE_PORT_FILES_$(LANE_PORT_STAGE))
+	@mkdir -p $(LANE_PORT_WORK)
+	@echo "lane ports, $(LANE_PORT_STAGE)"
+	@$(call lane_ports,$^,$(LANE_PORT_WORK)/$(LANE_PORT_STAGE)) > $(LANE_PORT_WORK)/$(LANE_PORT_STAGE).log 2>&1; \
+	  status=$$?; cat $(LANE_PORT_WORK)/$(LANE_PORT_STAGE).log; exit $$status
+
+# Each patch plants one of the lane's mutants in a copy of the lane's RTL (the lane and
+# common files), and the run named beside it must fail with the checker's message.
+must_fail_on = if ( $(2) ) > $(3) 2>&1; then echo "$(1): passed, but it must fail"; exit 1; \
+  elif ! grep -q '^FAIL' $(3); then echo "$(1): stopped without a verdict"; tail -n 5 $(3); exit 1; \
+  elif ! grep -h 'BENCH FAIL' $(4) | grep -q -F '$(5)'; then echo "$(1): failed, but not on '$(5)'"; \
+    grep -h -m 2 'BENCH FAIL' $(4) | sed 's/^/  /'; exit 1; \
+  else echo "$(1): fails as it must"; grep -h -m 2 -F '$(5)' $(4) | sed 's/^/  /'; fi
+
+# $(call lane_port_case,MUTANT,RUN,MESSAGE)
+define lane_port_case
+	@rm -rf $(LANE_PORT_WORK)/case/$(1) && mkdir -p $(LANE_PORT_WORK)/case/$(1)
+	@tar -cf - $(LANE_RTL) | tar -xf - -C $(LANE_PORT_WORK)/case/$(1)
+	@patch -s -p1 -d $(LANE_PORT_WORK)/case/$(1) < $(LANE_PORT_CASES)/$(1).patch
+	@$(call must_fail_on,$(1) in $(2),$(call lane_ports,$(foreach file,$(TOP_RTL),$(if $(filter $(file),$(LANE_RTL)),$(LANE_PORT_WORK)/case/$(1)/)$(file)) $(wildcard models/*.v),$(LANE_PORT_WORK)/case/$(1)/run,$(2)),$(LANE_PORT_WORK)/case/$(1)/verdict.log,$(LANE_PORT_WORK)/case/$(1)/run/0.log,$(3))
+endef
+
+lane-port-check-case:
+	$(call lane_port_case,mutant5,test=traffic,lp_slot_id)
+	$(call lane_port_case,mutant8,test=traffic,bist_done 1 with no MBIST run)
+	$(call lane_port_case,mutant18,test=regs,bist_done low)
+	$(call lane_port_case,mutant20,test=traffic,lp_valid without a granted section)
+	$(call lane_port_case,mutant94,test=traffic,no lp_last on the last PRB)

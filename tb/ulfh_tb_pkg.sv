@@ -114,6 +114,7 @@ package ulfh_tb_pkg;
     bit  may_drop;         // may be missing, as stale or after its bank's release
     bit  stale_only;       // may be missing only as stale, so it has taken its number
     bit  may_cut;          // may end early, at its bank's release
+    bit  may_release;      // its bank may be released while it is open at the lane
     bit  timed;            // single-PRB section whose port latency is taken
     longint unsigned ready_cycle = 0;  // edge that took the last beat of its last PRB
     longint unsigned arrival_cycle = 0;   // edge at which its first beat was offered
@@ -154,6 +155,20 @@ package ulfh_tb_pkg;
 
   up_packet expected [LANES][2][$];
   up_packet built [$];      // every packet expected, in the order built
+
+  // LANE PORTS
+  // Each lane's sections in the order it opens them. The lane-port checker, when it is bound
+  // into the lanes, takes them off as they leave on lp_*; the bench alone only fills them.
+  up_packet lane_sections [LANES][$];
+  bit       lane_watched [LANES];
+  int       lane_grants_open [LANES];
+  int       lane_map_outstanding [LANES];
+  longint   lane_beats_checked;
+  longint   lane_sections_checked;
+  longint   lane_empty_ends;
+  longint   lane_grants_beside;    // grants while a complete section of the other class is leaving
+  int       lane_port_errors;
+
   iq_job    iq_jobs [LANES][$];
   cp_frame  cp_frames [$];
 
@@ -796,8 +811,10 @@ package ulfh_tb_pkg;
           packet.may_drop = kind != JOB_NORMAL;
           packet.may_cut = kind == JOB_CUT;
           packet.stale_only = kind == JOB_STALE;
+          packet.may_release = kind == JOB_OPTIONAL || kind == JOB_CUT;
           expected[job.lane][packet.high].push_back(packet);
           built.push_back(packet);
+          lane_sections[job.lane].push_back(packet);
           job.ends[p - 1] = packet;
           if (expected_by_slot.exists(job.slot))
             expected_by_slot[job.slot]++;
@@ -1016,6 +1033,40 @@ package ulfh_tb_pkg;
             else
               skipped_by_slot[packet.slot] = 1;
           end
+    endfunction
+
+    // A failure of the lane-port checker counts in the run's errors and in its own verdict.
+    static function automatic void lane_fail(string text);
+      lane_port_errors++;
+      fail(text);
+    endfunction
+
+    static function automatic void lane_check(bit ok, string text);
+      checks++;
+      if (!ok)
+        lane_fail(text);
+    endfunction
+
+    // Every section that cannot lose its bank has left its lane, and every map request has
+    // been credited. Every lane must be watched, so a bind that missed one fails here.
+    static function automatic void finish_lanes();
+      int watched;
+      watched = 0;
+      for (int l = 0; l < LANES; l++)
+        if (lane_watched[l]) begin
+          int owed;
+          watched++;
+          owed = 0;
+          for (int i = 0; i < lane_sections[l].size(); i++)
+            if (!lane_sections[l][i].may_release)
+              owed++;
+          lane_check(owed == 0, $sformatf("lane %0d: %0d sections never left lp_*", l, owed));
+          lane_check(lane_grants_open[l] == 0,
+                     $sformatf("lane %0d: %0d granted sections without lp_last", l, lane_grants_open[l]));
+          lane_check(lane_map_outstanding[l] == 0,
+                     $sformatf("lane %0d: %0d map requests never credited", l, lane_map_outstanding[l]));
+        end
+      lane_check(watched == LANES, $sformatf("lane ports watched on %0d of %0d lanes", watched, LANES));
     endfunction
 
     static function automatic bit jobs_done();
