@@ -24,6 +24,56 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_timing -setup -skip_last_gasp -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# HOLD BUFFERS OFF SETUP-CRITICAL PATHS
+# Hold repair before routing also pads ends that meet hold, and left up to four hold buffers
+# (127 ps at SS) on the top's tim_* inputs with 35 to 50 ps of hold to spare at FF. On paths
+# under hold_trim_setup at SS, a hold buffer comes off while every end behind it keeps
+# hold_trim_floor at FF. A level without hold_trim_setup keeps its buffers.
+proc pin_arrival_min {pin} {
+  set rise [get_property $pin arrival_min_rise]
+  set fall [get_property $pin arrival_min_fall]
+  expr {min($rise, $fall)}
+}
+
+set trimmed_nets {}
+if {[info exists hold_trim_setup]} {
+  set candidates {}
+  foreach path_end [find_timing_paths -path_delay max -corner [lindex $corners 0] \
+      -slack_max $hold_trim_setup -group_path_count 100000 -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+      if {[$pin is_top_level_port]} continue
+      set name [get_full_name [$pin instance]]
+      if {[string match hold* $name] && [string match BUF* [get_property [$pin instance] ref_name]] \
+          && [get_property $pin direction] eq "output" && $name ni $candidates} {
+        lappend candidates $name
+      }
+    }
+  }
+
+  set removed 0
+  foreach name $candidates {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set input [get_pins $name/A]
+    set output [get_pins $name/Y]
+    set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+    if {[llength $loads] != 1} continue
+
+    # The buffer and its output wire are what the path loses.
+    set loss [expr {[pin_arrival_min $loads] - [pin_arrival_min $input]}]
+    set hold [get_property $output slack_min]
+    if {$hold - $loss < $hold_trim_floor} continue
+
+    set nets [list [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]]
+    remove_buffers [get_cells $name]
+    lappend trimmed_nets {*}$nets
+    incr removed
+    puts [format "ECO %s off, %.1f ps of hold at FF left of %.1f" $name [expr {$hold - $loss}] $hold]
+  }
+  puts "ECO $removed of [llength $candidates] hold buffers on paths under $hold_trim_setup ps taken off"
+}
+
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed [$inst getName]] \
@@ -47,6 +97,12 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set touched [$net getName] $net
     }
+  }
+}
+foreach name $trimmed_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched $name $net
   }
 }
 foreach net [dict values $touched] {

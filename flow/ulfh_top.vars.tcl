@@ -87,6 +87,8 @@ set route_setup_limit 40.0          ;# ps, 5 % of the period
 set route_setup_margin 30.0         ;# detailed routes read up to 80 ps slower than the global ones
 set route_time_limit 1200           ;# seconds; a route still short of clean then stops with its violations
 set eco_setup_margin 20.0           ;# ps; the flow's extraction reads up to 30 ps under sign-off's
+set hold_trim_setup 60.0            ;# ps at SS; paths under this give back hold buffers that FF hold does without
+set hold_trim_floor 15.0            ;# ps of FF hold kept behind each buffer taken off; sign-off read up to 2 ps under the flow
 set route_extra_calls 5              ;# rounds that route the nets at the markers anew
 set route_clearance 0.5             ;# um more in each round around a marker whose pins' nets are routed anew
 set fill_cells {DECAPx10_* DECAPx6_* DECAPx4_* DECAPx2_* DECAPx1_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
