@@ -215,10 +215,10 @@ port budgets. Run 11's worst path at sign-off was ``u_slice_events.owed`` at
 Left open
 ---------
 
-- Setup at sign-off is +42.2 ps against release 1.0's +46.9 ps. The four hold
-  buffers on ``tim_slot[0]`` are the lever: an ECO that takes them off the
-  ``tim_*`` inputs where FF hold allows, or a later clock for the timing
-  registers, is the next step, and was not tried.
+- Setup at sign-off is +42.2 ps against release 1.0's +46.9 ps. The hold
+  buffers on the ``tim_*`` inputs cause it, and run 18 takes them off in the
+  ECO stage where FF hold allows, for +62.8 ps (run record "Run 18: the top's
+  setup after the chain change").
 
 - The leaf order costs wire: the top's chains have 21,000 um more of it than
   in run 11, most of it inside leaves, whose flops spread over some 10 um,
