@@ -58,9 +58,11 @@ set north_regions {
 set reset_region {197 203}           ;# rst_core_n in the channel between the middle lanes, under its synchronizer
 
 # SCAN
-set scan_chains {{clk_core 16} {clk_core 17} {clk_core 18} {clk_reg 19}}   ;# clock and scan port of each chain
+set scan_chains {{clk_core 16} {clk_core 17} {clk_core 18} {clk_core 19} {clk_core 20} {clk_core 21} {clk_core 22} {clk_core 23} {clk_core 24} {clk_core 25} {clk_core 26} {clk_core 27} {clk_core 28} {clk_core 29} {clk_reg 30}}   ;# clock and scan port of each chain, west to east
 set scan_enable scan_en
-set scan_band 10.0
+set scan_max_flops 1119             ;# the lanes' longest chain, which sets the shift cycles of a pattern
+set scan_column 3.0                 ;# um, width of the columns that a chain runs through in its slice
+set scan_leaf_column 6.0            ;# um; once the tree is built, chains go leaf by leaf, the leaves in columns this wide
 
 # PLACEMENT
 set reset_generator_box {180 130 220 146}   ;# um, over the channel between the middle lanes
@@ -85,6 +87,8 @@ set route_setup_limit 40.0          ;# ps, 5 % of the period
 set route_setup_margin 30.0         ;# detailed routes read up to 80 ps slower than the global ones
 set route_time_limit 1200           ;# seconds; a route still short of clean then stops with its violations
 set eco_setup_margin 20.0           ;# ps; the flow's extraction reads up to 30 ps under sign-off's
+set hold_trim_setup 60.0            ;# ps at SS; paths under this give back hold buffers that FF hold does without
+set hold_trim_floor 15.0            ;# ps of FF hold kept behind each buffer taken off; sign-off read up to 2 ps under the flow
 set route_extra_calls 5              ;# rounds that route the nets at the markers anew
 set route_clearance 0.5             ;# um more in each round around a marker whose pins' nets are routed anew
 set fill_cells {DECAPx10_* DECAPx6_* DECAPx4_* DECAPx2_* DECAPx1_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
