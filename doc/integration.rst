@@ -10,9 +10,16 @@ ports do is given in the Interface document. These notes add what the chip
 needs to place, supply, time, test and bring up the block.
 
 Figures are from run 11, a ``make signoff`` from a clean checkout of commit
-``e67f621`` (release 1.0), unless another run is named. At run 11 both levels
-pass their sign-off, the lane on 29 checks and the top on 30. What is still
-open or worth noting is listed under `Open items at run 11`_.
+``e67f621`` (release 1.0), unless another run is named. Run 12, the same
+target on commit ``3660c51`` (release 1.1), has the same RTL and layout and
+repeats every one of them. At both runs both levels pass their sign-off, the
+lane on 29 checks and the top on 30. What is still open or worth noting is
+listed under `Open items at run 11`_.
+
+The scan chains of section `Scan`_ are those after release 1.1: 14 core
+chains in the top, with 31 scan ports, from runs 17 and 18, which have not
+had a full sign-off. Releases 1.0 and 1.1 have three core chains of 5,001 to
+5,003 flops and 20 scan ports.
 
 Views
 -----
@@ -692,9 +699,11 @@ is empty. What is still unchecked or rests on an estimate is listed here.
      - Top sign-off, power and IR
    * - Lane mutants
      - 25 of 30 (83.3%, bar 85%) caught by the top's testbench alone, which
-       is what a release counts. 30 of 30 with the lane testbench.
-       ``signoff run --release`` fails the lane on this alone, and the top's
-       ``levels`` check with it
+       is what a release counts. 30 of 30 with the lane testbench, and the
+       lane-port check beside the bench catches four of the five others. The
+       sign-off's bench may not reach inside the design, so neither counts.
+       ``signoff run --release`` fails the lane on this alone at runs 11 and
+       12, and the top's ``levels`` check with it
      - Lane sign-off, mutants
    * - Bank release timing
      - Checked at the lanes' pins in all twelve runs by a checker bound into
