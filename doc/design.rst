@@ -697,8 +697,8 @@ Pins
   The 141 IQ pins of lane ``L`` lie on the south edge under lane ``L``, at
   about 0.65 um spacing. ``dl_west`` and ``dl_east`` lie on the side edges at
   the height of the lanes' pass-through tracks. C-plane, U-plane, register
-  port, timing strobe and test pins lie on the north edge, about 520 pins on
-  400 um. ``rst_core_n`` lies on the south edge, in the channel between lanes
+  port, timing strobe and test pins lie on the north edge, 539 pins on
+  400 um with the 31 scan ports of each direction. ``rst_core_n`` lies on the south edge, in the channel between lanes
   1 and 2, under the reset generator.
 
 Layers
@@ -769,10 +769,11 @@ capped at 25% of the cells.
 
 Every lane port except ``dl_*`` has a register next to its pin, and the top
 registers what it sends to and takes from the lanes. The lane's constraints
-give each registered port an external delay of half the period, 407 ps, so the
-top keeps at least that for its wire and register. The IQ pins reach their
-lane registers straight from the south edge, so the lane's IQ budget is the
-top's 325 ps plus a few picoseconds of wire.
+give each registered port an external delay of 450 ps, a little over half
+the period, so the top keeps that much for its wire and register. The IQ pins
+reach their lane registers straight from the south edge, so the same 450 ps
+covers the top's 325 ps port budget and the wire from the edge. ``iq_ready``
+passes straight to the top's port and gets 345 ps.
 
 The paths we expect to bind are these:
 

@@ -11,7 +11,9 @@ README.
 Rows R1 to R17 came from the first review of the plan. Rows R18 to R22 came
 from a second pass over the bank release, the slot stamp and the egress. Row
 R23 came from the coverage work on the C-plane parser. Rows S1 to S3 cover the
-sequence numbers that close R22.
+sequence numbers that close R22. Rows T1 to T6 came from a review of the
+balanced scan chains after release 1.1 (runs 13 to 18), which are not yet
+signed off.
 
 .. list-table::
    :header-rows: 1
@@ -178,4 +180,40 @@ sequence numbers that close R22.
      - low
      - The interface specification states the software rule, one value on one entry while it is in use (sections "Sequence numbers" and "Rules for software and the FFT"), and the integration notes repeat it (section "Rules for software").
      - ``+test=slice_change`` (an entry in use rewritten with a new ``eAxC[15:7]``, its count going on under it)
+     - closed
+   * - T1
+     - The ECO stage's hold trim estimates the delay it takes away from the earlier of the rise and fall arrivals, and compares it with the worse edge's slack. A buffer with 15 ps rise and 11 ps fall delay, on an end with 27 ps of rise hold, is estimated to leave 15 ps and really leaves 12 ps. Run 18 shows it: sign-off reads ``tim_frame[4]`` at +13.2 ps against the 15.1 ps estimated.
+     - medium
+     - To do: take the loss and the slack edge by edge, or time again after each removal and put the buffer back below the floor, with the floor set against the sign-off's figure.
+     - Sign-off hold at FF on every end behind a removed buffer at least 15 ps (the ECO log lists them)
+     - open
+   * - T2
+     - ``scan_en`` is held at 0 by case analysis in ``func`` and ``mbist`` and at 1 in ``shift``, so its paths to the scan enable pins of 15,168 top flops and the four lanes are never timed in any mode.
+     - low
+     - To do: give ``scan_en`` the tester's budget in ``shift`` instead of the case analysis, or add a capture mode.
+     - Sign-off ``slack`` in ``shift`` with paths from ``scan_en``
+     - open
+   * - T3
+     - The restitch after the clock tree keeps each chain's ports but can pick new first and last flops, which are the registers of the scan ports' paths. Their clock arrival against the mean was not checked, as runs 17 and 18 ran only the slack and electrical checks.
+     - low
+     - None needed if the check passes. Else choose each chain's end flops within the allowed spread of the mean arrival.
+     - Sign-off ``clocks`` on the routed top
+     - open
+   * - T4
+     - The lane's ``shift`` constraints allow 4 ns outside on every port, and the top allows the tester 4 ns at its own ports. The IQ and scan ports run from the top's pins to the lane's with no register between, so the two budgets add to more than the 10 ns period (``scan_in[0]`` crosses 122 um of the top).
+     - low
+     - To do: give the lane's scan and IQ ports a ``shift`` budget that leaves the top's wire out. Flat timing holds the whole path meanwhile, and the integration notes say so.
+     - ``make flat-timing`` in ``shift`` (passes at run 12); the lane's sign-off ``slack`` in ``shift`` with the new budget
+     - open
+   * - T5
+     - The documents disagreed with the constraints: the lane's registered-port budget given as 407 ps against 450 ps, the lane's IQ budget as 325 ps and a little against 450 ps, the register chain's scan port missing from the interface's ``clk_reg`` ports and port budgets, and about 520 north-edge pins against 539.
+     - low
+     - The design document, the interface and the integration notes now give the constraints' figures.
+     - Reading against ``constraints/``
+     - closed
+   * - T6
+     - The run records of runs 13 and 18 gave hold-buffer counts of one repair pass in the text and of two in the tables, and said that the restitch keeps each chain's end flops.
+     - low
+     - The records give both counts and say that the end flops can change.
+     - Reading against the logs
      - closed

@@ -451,8 +451,12 @@ most of the period to the long wires from the lanes' chain ends to the north
 edge.
 
 The lane's own budgets apply where its views are used on their own. Every lane port
-except the ones below has a register at both ends, and the top keeps 450 ps of
-the period for its side.
+has a register next to its pin except ``dl_in`` and ``dl_out``, and the top
+keeps 450 ps of the period for its side. The top has no register of its own on
+the IQ inputs and the scan ports, which run straight from its pins, so for
+them the lane's budget and the top's port budget share one path. In ``shift``
+both allow 4 ns outside, which only flat timing holds together (design review
+row T4).
 
 .. list-table::
    :header-rows: 1

@@ -183,8 +183,9 @@ Top-level ports
 Port timing
 -----------
 
-Every port is timed to ``clk_core`` except the register port, which is timed
-to ``clk_reg``. The budgets below are the external delay that the block must
+Every port is timed to ``clk_core`` except the register port and bit 30 of
+``scan_in`` and ``scan_out`` (the register chain), which are timed to
+``clk_reg``. The budgets below are the external delay that the block must
 allow at the slow corner. Ready signals take the budget of the bus they belong
 to.
 
@@ -212,11 +213,17 @@ to.
    * - ``reg_*``
      - 4 ns
      - 4 ns
+   * - ``scan_in``, ``scan_out`` bits 0 to 29
+     - 200 ps
+     - 200 ps
+   * - ``scan_in``, ``scan_out`` bit 30
+     - 5 ns
+     - 5 ns
 
 For timing, every input, the clocks included, is driven by a
 ``BUFx4_ASAP7_75t_R`` and every output drives 4 fF. The budgets apply in modes
-``func`` and ``mbist``. In scan shift both clocks run at 10 ns and the scan
-ports are timed to them.
+``func`` and ``mbist``. In scan shift both clocks run at 10 ns and every port,
+the scan ports included, takes 4 ns.
 
 Slot timing
 -----------

@@ -56,8 +56,8 @@ from leaf to leaf at three of every four links. Such a link carries the skew
 of the two leaves, and with the 5% derates on the branches apart it misses
 hold at FF by a buffer or two. The top's tree is 500 ps deep, against 230 ps
 in the lane, which is why the lane's chains carry fewer. Hold repair took
-3,380 buffers at the clock tree, 5,352 at global route and 2,652 in the ECO
-stage, most of them on these links, in the strip whose routing was the
+3,475 buffers at the clock tree, 5,397 at global route and 2,652 in the ECO
+stage (two repair passes at each of the first two), most of them on these links, in the strip whose routing was the
 hardest to finish.
 
 Fix
@@ -68,7 +68,8 @@ Fix
   and up the next, so both ends come out on the north edge, and the stitch
   step puts the chain's ports on the free M5 tracks right above them.
 - Once the clock tree is built, every chain of the top is stitched again
-  with the same flops and ends, leaf by leaf. The leaves follow each other in
+  with the same flops and ports, leaf by leaf, so the flops at a chain's
+  ends can change. The leaves follow each other in
   columns 6 um wide by their centres, and inside a leaf each next flop is the
   nearest one left. Buffers that placement had put on the old links go with
   them.

@@ -81,7 +81,7 @@ run 17 carried four on 12 of the 23 inputs, each costing 28 to 44 ps at SS::
     0.0422   slack (MET)
 
 Two of these came with the clock tree and two on the global routes, where
-hold repair found 26 ends failing and put in 2,471 buffers. The repair also
+hold repair found 26 ends failing and put in 2,471 buffers in its main pass (2,483 in all). The repair also
 pads ends that already meet hold, and at FF the ``tim_*`` paths kept 32 to 48
 ps of hold after routing. Run 11 had two or three buffers on each input and
 19 to 36 ps of hold.
