@@ -12,6 +12,11 @@ that the sign-off records in ``runs/signoff.csv`` equals run 11's to the last
 digit: slack, power, cells, areas, wire length and endpoints at both levels.
 The IR drop, the flat timing of all nine modes and corners, the floorplan,
 supply-point and grid checks and the scan flush give run 11's lines too.
+``make handoff`` on run 12's build gives run 11's MANIFEST but for the GDS and
+SPEF files, whose only differences are the dates that they carry.
+``make model-check`` passes in all three modes at every corner, and ``make
+power-reports`` gives run 11's drop at 1.25 times peak power (2.588% on VDD
+and 2.549% on VSS for both levels, against 3%).
 
 What changed since run 11
 -------------------------
