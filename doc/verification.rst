@@ -899,9 +899,10 @@ The top's sign-off run ``--only bench,mutants,coverage`` on commit
 ``34c4349`` (``build/signoff/top.mutants``) catches 27 of 30 mutants and 18
 of 20 in control logic (one more proved equivalent), and reaches 99.6% of the
 lines (2,182 of 2,190) and 99.2% of the branches (984 of 992). The twelve
-runs take 16.0 s of simulation together. These are release 1.0's figures,
-because no run of the sign-off's bench changed. The survivors are the same
-five:
+runs take 16.0 s of simulation together. These are release 1.0's figures.
+Run 12's sign-off (release 1.1), whose ``+test=saturate`` adds the late idle
+report of the bank check, gives the same figures and the same five
+survivors:
 
 .. list-table::
    :header-rows: 1
