@@ -107,6 +107,30 @@ Results
 Lane mutant 94 is now caught by the lane testbench, which no longer accepts a
 beat without data after any section.
 
+Release bars
+------------
+
+``signoff run --release`` ran on run 12's build after ``make signoff`` had
+ended, the lane and then the top, each with its own ``--out``. As at run 11,
+the lane fails on mutants alone and the top on ``levels`` alone. At a release
+only the design's own bench counts, which for the lane is the top's
+testbench. The sign-off's bench may not reach inside the design, so the
+lane-port check, which catches four of the five survivors, runs beside it and
+does not count.
+
+::
+
+    FAIL  mutants      1 of 2 items passed, 648 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+    SIGNOFF FAIL ulfh_lane (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail ulfh_lane: .../release_bars/ulfh_lane/report.json says FAIL
+    SIGNOFF FAIL ulfh_top (not signed off): 30 passed; failed: levels; not applicable: frozen, antenna, rebuilt
+
+The control draw of the lane passes its bar at a release (15 of 20 by the
+top's testbench alone, 75%, bar 70%). Every other check of both levels meets
+its release bar.
+
 Not checked, or checked in part
 -------------------------------
 
