@@ -30,10 +30,15 @@ repair_timing -hold -hold_margin $hold_margin
 # (127 ps at SS) on the top's tim_* inputs with 35 to 50 ps of hold to spare at FF. On paths
 # under hold_trim_setup at SS, a hold buffer comes off while every end behind it keeps
 # hold_trim_floor at FF. A level without hold_trim_setup keeps its buffers.
-proc pin_arrival_min {pin} {
-  set rise [get_property $pin arrival_min_rise]
-  set fall [get_property $pin arrival_min_fall]
-  expr {min($rise, $fall)}
+# The buffer does not invert, so each edge at its output keeps its own slack and loses its
+# own delay: what is left is the worse of the two edges after each has lost its delay.
+proc hold_left {input output load} {
+  set left {}
+  foreach edge {rise fall} {
+    set loss [expr {[get_property $load arrival_min_$edge] - [get_property $input arrival_min_$edge]}]
+    lappend left [expr {[get_property $output slack_min_$edge] - $loss}]
+  }
+  tcl::mathfunc::min {*}$left
 }
 
 set trimmed_nets {}
@@ -60,16 +65,22 @@ if {[info exists hold_trim_setup]} {
     set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
     if {[llength $loads] != 1} continue
 
-    # The buffer and its output wire are what the path loses.
-    set loss [expr {[pin_arrival_min $loads] - [pin_arrival_min $input]}]
+    # The buffer and its output wire are what the path loses, edge by edge.
     set hold [get_property $output slack_min]
-    if {$hold - $loss < $hold_trim_floor} continue
+    set left [hold_left $input $output $loads]
+    if {$left < $hold_trim_floor} continue
 
+    # The log names the end of the worst hold path through the buffer, so that sign-off's
+    # figure there can be read against the estimate.
+    set ends {}
+    foreach path_end [find_timing_paths -through $output -path_delay min -group_path_count 1 -endpoint_path_count 1] {
+      lappend ends [get_full_name [$path_end pin]]
+    }
     set nets [list [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]]
     remove_buffers [get_cells $name]
     lappend trimmed_nets {*}$nets
     incr removed
-    puts [format "ECO %s off, %.1f ps of hold at FF left of %.1f" $name [expr {$hold - $loss}] $hold]
+    puts [format "ECO %s off, %.1f ps of hold at FF left of %.1f, end %s" $name $left $hold [join $ends]]
   }
   puts "ECO $removed of [llength $candidates] hold buffers on paths under $hold_trim_setup ps taken off"
 }
