@@ -455,8 +455,10 @@ has a register next to its pin except ``dl_in`` and ``dl_out``, and the top
 keeps 450 ps of the period for its side. The top has no register of its own on
 the IQ inputs and the scan ports, which run straight from its pins, so for
 them the lane's budget and the top's port budget share one path. In ``shift``
-both allow 4 ns outside, which only flat timing holds together (design review
-row T4).
+the top allows the tester 4 ns at its pins, and the lane keeps 5 ns outside on
+its IQ, scan and daisy-chain ports: the tester's 4 ns and 1 ns for the top's
+wires and buffers between the two pins (design review row T4). Flat timing in
+``shift`` holds the whole path.
 
 .. list-table::
    :header-rows: 1
@@ -464,18 +466,21 @@ row T4).
    * - Lane ports
      - ``func`` and ``mbist``
      - ``shift``
-   * - Registered ports
+   * - ``iq_*`` but ``iq_ready``, ``scan_in``, ``scan_out``
+     - 450 ps, in and out
+     - 5 ns
+   * - Other registered ports
      - 450 ps, in and out
      - 4 ns
    * - ``dl_in``, ``dl_out``
      - 410 ps
-     - 4 ns
+     - 5 ns
    * - ``rst_async_n``
      - 250 ps, in
      - 4 ns
    * - ``iq_ready``
      - 345 ps, out
-     - 4 ns
+     - 5 ns
 
 Downlink pass-through
 ---------------------

@@ -46,6 +46,27 @@ output_ns = [0.0, 0.45]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
+# In shift, the IQ, scan and daisy-chain ports run straight to the top's pins: the tester's
+# 4 ns and 1 ns for the top's wires and buffers stand outside. The others meet a register
+# of the top.
+[[timing.port]]
+name = "iq_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "dl_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]
