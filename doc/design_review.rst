@@ -184,13 +184,13 @@ signed off.
    * - T1
      - The ECO stage's hold trim estimates the delay it takes away from the earlier of the rise and fall arrivals, and compares it with the worse edge's slack. A buffer with 15 ps rise and 11 ps fall delay, on an end with 27 ps of rise hold, is estimated to leave 15 ps and really leaves 12 ps. Run 18 shows it: sign-off reads ``tim_frame[4]`` at +13.2 ps against the 15.1 ps estimated.
      - medium
-     - The trim takes each edge's loss from that edge's slack and keeps the worse of the two, and its log names the end of the worst hold path through each buffer it takes off. On run 17's route it keeps the buffer that the old estimate gave 15.1 ps on ``tim_frame[4]``, and takes off 33 of 59 buffers where run 18 took off 34.
+     - The trim takes each edge's loss from that edge's slack and keeps the worse of the two, and its log names the end of the worst hold path through each buffer it takes off. On run 17's route (run 19) it keeps the buffer that the old estimate gave 15.1 ps on ``tim_frame[4]``, and takes off 33 of 59 buffers where run 18 took off 34.
      - Sign-off hold at FF on every end behind a removed buffer at least 15 ps (the ECO log lists them)
      - open
    * - T2
      - ``scan_en`` is held at 0 by case analysis in ``func`` and ``mbist`` and at 1 in ``shift``, so its paths to the scan enable pins of 15,168 top flops and the four lanes are never timed in any mode.
      - low
-     - To do at each level's next hardening. Tried with ``scan_en`` free in ``shift`` and the tester's 4 ns budget on run 18's layout and release 1.0's lane: every check passed, but the hold from ``scan_en`` at FF was +0.4 ps at the top (to ``u_ingress.u_full_events.pulse``) and +6.7 ps in the lane, under both levels' hold figures, as no flow step repairs hold on ``scan_en``, which the flow's constraints hold at 0. The fix is to leave ``scan_en`` free in the flow's constraints so that hold repair covers it, and then free it in ``shift``; that rebuilds both levels, so it was not done for this release.
+     - To do at each level's next hardening. Tried in run 19 with ``scan_en`` free in ``shift`` and the tester's 4 ns budget on run 18's layout and release 1.0's lane: every check passed, but the hold from ``scan_en`` at FF was +0.4 ps at the top (to ``u_ingress.u_full_events.pulse``) and +6.7 ps in the lane, under both levels' hold figures, as no flow step repairs hold on ``scan_en``, which the flow's constraints hold at 0. The fix is to leave ``scan_en`` free in the flow's constraints so that hold repair covers it, and then free it in ``shift``; that rebuilds both levels, so it was not done for this release.
      - Sign-off ``slack`` in ``shift`` with paths from ``scan_en``
      - open
    * - T3
