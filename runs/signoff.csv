@@ -20,16 +20,16 @@ ulfh_top,bench_columns,4
 ulfh_top,bench_full_load_pct,89.3
 ulfh_top,bench_lane_latency,8
 ulfh_top,bench_prb_cycles,3
-ulfh_top,cell_area_um2,11732.6
+ulfh_top,cell_area_um2,11244.6
 ulfh_top,core_area_um2,98495.8
 ulfh_top,die_area_um2,100000
 ulfh_top,excepted_endpoints,974
 ulfh_top,exceptions,15
-ulfh_top,hold_slack_ns,0.006897
+ulfh_top,hold_slack_ns,0.008602
 ulfh_top,max_delays_ns,10.8138
 ulfh_top,period_ns,0.8138
-ulfh_top,power_mw,317.374
-ulfh_top,setup_slack_ns,0.046932
-ulfh_top,synth_cells,45282
-ulfh_top,timed_endpoints,101191
-ulfh_top,wire_length_um,729607
+ulfh_top,power_mw,317.094
+ulfh_top,setup_slack_ns,0.062771
+ulfh_top,synth_cells,45516
+ulfh_top,timed_endpoints,101392
+ulfh_top,wire_length_um,749125
