@@ -12,8 +12,8 @@ Rows R1 to R17 came from the first review of the plan. Rows R18 to R22 came
 from a second pass over the bank release, the slot stamp and the egress. Row
 R23 came from the coverage work on the C-plane parser. Rows S1 to S3 cover the
 sequence numbers that close R22. Rows T1 to T6 came from a review of the
-balanced scan chains after release 1.1 (runs 13 to 18), which are not yet
-signed off.
+balanced scan chains after release 1.1 (runs 13 to 18), which release 1.2
+signs off (run 20).
 
 .. list-table::
    :header-rows: 1
@@ -185,7 +185,7 @@ signed off.
      - The ECO stage's hold trim estimates the delay it takes away from the earlier of the rise and fall arrivals, and compares it with the worse edge's slack. A buffer with 15 ps rise and 11 ps fall delay, on an end with 27 ps of rise hold, is estimated to leave 15 ps and really leaves 12 ps. Run 18 shows it: sign-off reads ``tim_frame[4]`` at +13.2 ps against the 15.1 ps estimated.
      - medium
      - The trim takes each edge's loss from that edge's slack and keeps the worse of the two, and its log names the end of the worst hold path through each buffer it takes off. On run 17's route (run 19) it keeps the buffer that the old estimate gave 15.1 ps on ``tim_frame[4]``, and takes off 33 of 59 buffers where run 18 took off 34.
-     - Sign-off hold at FF on every end behind a removed buffer at least 15 ps (the ECO log lists them)
+     - Sign-off hold at FF on every end behind a removed buffer at least 15 ps (the ECO log lists them). At run 20, 18 of the 19 ends have +15.0 to +28.0 ps and ``u_ingress.u_parser.buffer[0][64]`` has +14.1 ps, estimated at 16.5 ps: the flow's estimate on the router's extraction reads up to 3.2 ps above the sign-off's. To do: set the floor that much higher at the next ECO
      - open
    * - T2
      - ``scan_en`` is held at 0 by case analysis in ``func`` and ``mbist`` and at 1 in ``shift``, so its paths to the scan enable pins of 15,168 top flops and the four lanes are never timed in any mode.
@@ -197,14 +197,14 @@ signed off.
      - The restitch after the clock tree keeps each chain's ports but can pick new first and last flops, which are the registers of the scan ports' paths. Their clock arrival against the mean was not checked, as runs 17 and 18 ran only the slack and electrical checks.
      - low
      - None needed if the check passes. Else choose each chain's end flops within the allowed spread of the mean arrival.
-     - Sign-off ``clocks`` on the routed top
-     - open
+     - Sign-off ``clocks`` on the routed top: passes at run 20, with every port register within 15.2 ps of the mean arrival in ``shift`` (SS, bound 500 ps) and 13.0 ps in ``func`` (bound 40.7 ps)
+     - closed
    * - T4
      - The lane's ``shift`` constraints allow 4 ns outside on every port, and the top allows the tester 4 ns at its own ports. The IQ and scan ports run from the top's pins to the lane's with no register between, so the two budgets add to more than the 10 ns period (``scan_in[0]`` crosses 122 um of the top).
      - low
      - The lane's ``shift`` constraints keep 5 ns outside on its IQ, scan and daisy-chain ports: the tester's 4 ns and 1 ns for the top's wires and buffers. Its other ports keep 4 ns, as a register of the top stands between them and the tester. The integration notes give the budgets.
-     - ``make flat-timing`` in ``shift`` (passes at run 12); the lane's sign-off ``slack`` in ``shift`` with the new budget
-     - open
+     - ``make flat-timing`` in ``shift`` (passes at run 20, +718.3 ps at SS); the lane's sign-off ``slack`` in ``shift`` with the new budget (passes at run 20, +864.7 ps at SS)
+     - closed
    * - T5
      - The documents disagreed with the constraints: the lane's registered-port budget given as 407 ps against 450 ps, the lane's IQ budget as 325 ps and a little against 450 ps, the register chain's scan port missing from the interface's ``clk_reg`` ports and port budgets, and about 520 north-edge pins against 539.
      - low
