@@ -9,17 +9,13 @@ or flat. What the
 ports do is given in the Interface document. These notes add what the chip
 needs to place, supply, time, test and bring up the block.
 
-Figures are from run 11, a ``make signoff`` from a clean checkout of commit
-``e67f621`` (release 1.0), unless another run is named. Run 12, the same
-target on commit ``3660c51`` (release 1.1), has the same RTL and layout and
-repeats every one of them. At both runs both levels pass their sign-off, the
-lane on 29 checks and the top on 30. What is still open or worth noting is
-listed under `Open items at run 11`_.
-
-The scan chains of section `Scan`_ are those after release 1.1: 14 core
-chains in the top, with 31 scan ports, from runs 17 and 18, which have not
-had a full sign-off. Releases 1.0 and 1.1 have three core chains of 5,001 to
-5,003 flops and 20 scan ports.
+Figures are from run 20, a ``make signoff`` from a clean checkout of commit
+``ee90794`` (release 1.2), unless another run is named. Both levels pass
+their sign-off, the lane on 29 checks and the top on 30. The lane is that of
+releases 1.0 and 1.1 (runs 11 and 12) and repeats their figures. The top
+differs from theirs in its scan chains: 14 core chains and 31 scan ports in
+place of three and 20 (section `Scan`_). What is still open or worth noting
+is listed under `Open items at run 20`_.
 
 Views
 -----
@@ -110,7 +106,8 @@ the layout tool's extraction were up to 18 ps off on run 8's layouts, and
 models written on the lane's sign-off parasitics came within 1.9 ps for setup
 and 1.4 ps for hold, both at SS (run record "Hand-off views and the lane's
 timing model"). The lane's models are now always written on its sign-off
-parasitics, and run 11's top was laid out and signed off on them.
+parasitics, and the tops of runs 11 and 20 were laid out and signed off on
+them.
 
 The model has no arc that depends on the mode. No arc carries a condition,
 and ``scan_en`` and ``test_mode``, held at 0 while it is written, have only
@@ -124,22 +121,22 @@ around the lane:
 - In ``shift`` the clock is 10 ns, and the resets come straight from the
   ports, so ``rst_n`` is reached from ``rst_core_n``, and so is ``iq_ready``
   through the lane's ``rst_async_n`` arc. The flat setup slack across the lane
-  pins grows to 1,409.2 ps at SS, but hold keeps the margin of ``func``
-  (18.9 ps at FF).
+  pins grows to 1,360.3 ps at SS, but hold keeps the margin of ``func``
+  (17.1 ps at FF).
 - In ``mbist`` the top ties ``bist_mode`` at the lane pins, and the lane's
   own ``bist_mode`` register hands the memories to their March engines. The
   model can't carry that constant inside, so the flat view holds the lanes'
   registers as the lane's MBIST constraints do. The eight paths through
   ``bist_mode`` (setup and hold at each lane) drop out in both views.
 
-The figures below are from ``make model-check`` on run 11's build of
-``e67f621`` (release 1.0). A positive slack difference (flat minus model) is
+The figures below are from ``make model-check`` on run 20's build of
+``ee90794`` (release 1.2). Run 11's differed from them by at most 0.2 ps. A positive slack difference (flat minus model) is
 pessimism in the model. The largest differences are the same in every mode,
 at the same pins. Path by path, ``mbist`` gives the differences of ``func`` to
 0.01 ps, and ``shift`` differs from them on at most five paths a corner, by at
 most 0.09 ps, among them the reset paths.
 
-.. list-table:: Model against flat timing, run 11
+.. list-table:: Model against flat timing, run 20
    :header-rows: 1
 
    * - Corner
@@ -149,30 +146,30 @@ most 0.09 ps, among them the reset paths.
      - Largest arrival difference
    * - SS
      - 7,160, 7,160, 7,152
-     - +1.3 ps (``u_lane1/dl_in[52]``)
-     - -0.7 ps (``u_lane1/dl_in[52]``)
-     - +1.2 ps (``u_lane0/dl_in[54]``)
+     - +1.4 ps (``u_lane3/dl_in[52]``)
+     - -0.8 ps (``u_lane3/dl_in[52]``)
+     - +1.3 ps (``u_lane0/dl_in[54]``)
    * - TT
      - 7,160, 7,160, 7,152
-     - +1.1 ps (``u_lane1/dl_in[52]``)
-     - -0.9 ps (``u_lane1/dl_in[52]``)
-     - +1.2 ps (``u_lane0/dl_in[54]``)
+     - +1.3 ps (``u_lane3/dl_in[52]``)
+     - -1.0 ps (``u_lane3/dl_in[52]``)
+     - +1.1 ps (``u_lane0/dl_in[228]``)
    * - FF
      - 7,160, 7,160, 7,152
-     - +1.0 ps (``u_lane1/dl_in[52]``)
-     - -0.7 ps (``u_lane3/dl_in[52]``)
-     - +1.2 ps (``u_lane0/dl_in[54]``)
+     - +1.1 ps (``u_lane3/dl_in[52]``)
+     - -0.8 ps (``u_lane3/dl_in[52]``)
+     - +1.3 ps (``u_lane0/dl_in[54]``)
 
-In every mode the model is within 1.3 ps of flat timing on every path across
+In every mode the model is within 1.4 ps of flat timing on every path across
 the lane pins, and no such path is timed flat only, so the top's sign-off
 can't pass one there that flat timing fails. The smallest flat slack across
-the lane pins is 53.3 ps for setup (SS, ``func`` and ``mbist``) and 18.9 ps
-for hold (FF, every mode).
+the lane pins is 37.0 ps for setup (SS, ``func`` and ``mbist``, lane 3 to
+``dl_east``; section `Clocks`_) and 17.1 ps for hold (FF, every mode).
 
 ``make model-check-case`` scales the ``dl_out[112]`` delay tables of the SS
 model by 1.05. The check fails on it in each mode, with a setup slack
-difference of +23.2 ps and a hold slack difference of -18.8 ps at the next
-lane's ``dl_in[112]``.
+difference of +23.5 ps and a hold slack difference of -19.0 ps at lane 3's
+``dl_in[112]`` (run 20).
 
 Outline and pins
 ----------------
@@ -195,7 +192,7 @@ Outline and pins
      - Above the lanes, with the egress and its queues over lanes 1 and 2 and
        the two sequence memories east of the class queues, over lane 3
 
-The top's pins, 1,626 in all at run 11, are placed as follows.
+The top's pins, 1,648 in all at run 20, are placed as follows.
 
 .. list-table::
    :header-rows: 1
@@ -223,7 +220,7 @@ The 100 um lane pitch is no whole number of M5 track pitches, so each lane's
 column of the top has M5 tracks of its own phase. The top's M5 pins stand on
 the tracks of their own column and not on one grid across the die.
 
-The lane has 1,111 pins at run 11. Its IQ pins lie on the south edge and all
+The lane has 1,111 pins at run 20, as at run 11. Its IQ pins lie on the south edge and all
 other signal pins on the north edge, both on M5, except ``dl_in`` and
 ``dl_out``, which lie on M6 at the same heights on the west and east edges. Its
 supply pins are its M6 straps.
@@ -264,13 +261,13 @@ Power is measured by sign-off at the peak workload of the Interface document
    :header-rows: 1
 
    * - Part
-     - Run 11
+     - Run 20
    * - Die
-     - 317.4 mW
+     - 317.1 mW
    * - Each lane
      - 51.2 mW, of which 42.7 mW in its five memories
    * - Top outside the lanes
-     - 112.7 mW, of which 79.4 mW in the ten register files and 18.9 mW in the
+     - 112.4 mW, of which 79.4 mW in the ten register files and 18.9 mW in the
        two sequence memories
 
 The IR budget is 3% per rail at 1.25 times peak power. Static drop is linear
@@ -283,13 +280,13 @@ its cells). The figures below are static drop at peak power.
 
    * - Level
      - Share at peak
-     - VDD, run 11
-     - VSS, run 11
+     - VDD, run 20
+     - VSS, run 20
      - Worst place
    * - Top
      - 1.8%
      - 1.557% (10.9 mV)
-     - 1.498% (10.5 mV)
+     - 1.496% (10.5 mV)
      - Class-queue register files
    * - Lane
      - 0.6%
@@ -340,15 +337,25 @@ repository.
 .. list-table::
    :header-rows: 1
 
-   * - Timing, run 11
+   * - Timing, run 20
      - Setup (SS)
      - Hold (FF)
    * - Lane sign-off
      - +51.4 ps
      - +16.2 ps
    * - Top sign-off, lanes by their Liberty models
-     - +46.9 ps
-     - +6.9 ps
+     - +62.8 ps
+     - +8.6 ps
+   * - Flat timing, both levels' netlists and sign-off parasitics
+     - +37.0 ps
+     - +8.6 ps
+
+Flat setup is the lower figure at run 20, on lane 3's ``dl_out`` registers to
+the ``dl_east`` ports. Their budget counts from the register nearest the mean
+clock arrival, which at run 20 lies in the top and shares only the top's
+trunk with lane 3, where at run 11 it lay in lane 3 and the path had 33 ps of
+common-path credit. The top's sign-off, which times the lanes by their
+models, reads the same paths at +84.9 ps (run 18).
 
 Resets
 ------
@@ -676,7 +683,7 @@ deviations of release 1.0 and of every later release until the RTL changes.
      - Held back only behind a cut-through section of the other class
      - None. A complete section leaves without waiting for IQ
 
-Open items at run 11
+Open items at run 20
 --------------------
 
 Both sign-offs leave no check open, and the list of pending sign-off items
@@ -686,7 +693,7 @@ is empty. What is still unchecked or rests on an estimate is listed here.
    :header-rows: 1
 
    * - Item
-     - At run 11
+     - At run 20
      - Shown by
    * - DRC coverage
      - The deck ran on 200 of the top's 1,000 windows and 36 of the lane's 130,
@@ -711,8 +718,8 @@ is empty. What is still unchecked or rests on an estimate is listed here.
        is what a release counts. 30 of 30 with the lane testbench, and the
        lane-port check beside the bench catches four of the five others. The
        sign-off's bench may not reach inside the design, so neither counts.
-       ``signoff run --release`` fails the lane on this alone at runs 11 and
-       12, and the top's ``levels`` check with it
+       ``signoff run --release`` fails the lane on this alone at runs 11,
+       12 and 20, and the top's ``levels`` check with it
      - Lane sign-off, mutants
    * - Bank release timing
      - Checked at the lanes' pins in all twelve runs by a checker bound into
@@ -721,7 +728,18 @@ is empty. What is still unchecked or rests on an estimate is listed here.
        lanes' idle reports, the others from the time-out
      - ``make bank-check``
    * - Cell counts
-     - Lane 14,330 and top 45,282 in synthesis, against the plan's estimates
+     - Lane 14,330 and top 45,516 in synthesis, against the plan's estimates
        of 14,500 and 45,000. The size check counts 14,325 (at most 43,500) and
-       45,236 (at most 135,000)
+       45,457 (at most 135,000)
      - Sign-off, size
+   * - ``scan_en`` timing
+     - Held at 0 in ``func`` and ``mbist`` and at 1 in ``shift``, so its own
+       paths to the scan enable pins are timed in no mode. Freed in ``shift``
+       on run 18's top, its hold at FF came to +0.4 ps, as no flow step
+       repairs hold on it (run 19, design review row T2)
+     - Design review, row T2
+   * - Flat setup on ``dl_east``
+     - +37.0 ps, under the top's sign-off figure and release 1.1's flat
+       +46.9 ps, as the port budgets' reference register moved from lane 3
+       into the top (section `Clocks`_)
+     - ``make flat-timing``

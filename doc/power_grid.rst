@@ -91,8 +91,8 @@ files' straps from the macro's west edge.
 
 .. include:: power_grid_tables.rst
 
-``make check-grid`` holds these tables against a database. On run 11's routed
-DEFs every strap of the tables is found, on its net and with its width, and
+``make check-grid`` holds these tables against a database. On the routed
+DEFs of runs 11 and 20 every strap of the tables is found, on its net and with its width, and
 every M6 to M7 and M8 to M9 via array keeps its cut pitch, at both levels. The
 check lists what the databases hold beyond the tables: short pieces that the
 grid generator adds at the core's edges and beside the lanes' west edges (one
@@ -131,7 +131,8 @@ Drop at 1.25 times peak power
 -----------------------------
 
 ``make ir-reports`` reads the sign-off's own IR results of each level's run
-and scales them by 1.25. Run 11 gives:
+and scales them by 1.25. Run 20 gives (runs 11 and 12 gave the same but on
+the top's VSS, 10.49 mV and 1.498% at peak):
 
 .. list-table::
    :header-rows: 1
@@ -162,16 +163,16 @@ and scales them by 1.25. Run 11 gives:
      - class-queue register file at (163.8, 225.7)
    * - ``ulfh_top``
      - VSS
-     - 10.49 mV, 1.498%
-     - 13.11 mV, 1.873%
+     - 10.47 mV, 1.496%
+     - 13.09 mV, 1.870%
      - 1.8%
      - class-queue register file at (236.2, 225.4)
 
-Top and lane together read 2.071% (VDD) and 2.039% (VSS) at peak, so 2.588%
-and 2.549% at 1.25 times, against 3%. The four worst places of the top on
+Top and lane together read 2.071% (VDD) and 2.037% (VSS) at peak, so 2.588%
+and 2.546% at 1.25 times, against 3%. The four worst places of the top on
 each rail are class-queue register files, in the row of eight above lanes 1
-and 2. The two sequence memories east of them read at most 5.0 mV (VDD) and
-4.2 mV (VSS) at their supply points.
+and 2. At run 11 the two sequence memories east of them read at most 5.0 mV
+(VDD) and 4.2 mV (VSS) at their supply points.
 
 The macros' power in these figures is an estimate. It comes from their
 typical-only views and the requirements' figures of 6 mW for a 256x128 macro

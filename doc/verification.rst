@@ -902,7 +902,7 @@ lines (2,182 of 2,190) and 99.2% of the branches (984 of 992). The twelve
 runs take 16.0 s of simulation together. These are release 1.0's figures.
 Run 12's sign-off (release 1.1), whose ``+test=saturate`` adds the late idle
 report of the bank check, gives the same figures and the same five
-survivors:
+survivors, and so does run 20's (release 1.2), with the wider scan ports:
 
 .. list-table::
    :header-rows: 1
