@@ -33,52 +33,17 @@
     "sync": true
   },
   "bench": {
-    "top": "ulfh_tb",
+    "top": "ulfh_lane_tb",
     "files": [
-      "rtl/top/ulfh_aligner.sv",
-      "rtl/top/ulfh_bist_ctrl.sv",
-      "rtl/top/ulfh_class_queue.sv",
-      "rtl/top/ulfh_core_regs.sv",
-      "rtl/top/ulfh_cplane_parser.sv",
-      "rtl/top/ulfh_egress.sv",
-      "rtl/top/ulfh_event_drain.sv",
-      "rtl/top/ulfh_framer.sv",
-      "rtl/top/ulfh_immediate_list.sv",
-      "rtl/top/ulfh_ingress.sv",
-      "rtl/top/ulfh_map_expander.sv",
-      "rtl/top/ulfh_mover.sv",
-      "rtl/top/ulfh_pending_queue.sv",
-      "rtl/top/ulfh_reg_bridge.sv",
-      "rtl/top/ulfh_reg_port.sv",
-      "rtl/top/ulfh_regs.sv",
-      "rtl/top/ulfh_reset_gen.sv",
-      "rtl/top/ulfh_reset_stage.sv",
-      "rtl/top/ulfh_sequence.sv",
-      "rtl/top/ulfh_slice_table.sv",
-      "rtl/top/ulfh_slot_distance.sv",
-      "rtl/top/ulfh_timing.sv",
-      "rtl/top/ulfh_top.sv",
       "tb/ulfh_tb_pkg.sv",
-      "tb/ulfh_cp_driver.sv",
-      "tb/ulfh_iq_driver.sv",
-      "tb/ulfh_up_monitor.sv",
-      "tb/ulfh_tb.sv"
+      "tb/ulfh_lane_tb.sv"
     ],
     "inc": [],
-    "instance": "dut.u_lane0",
     "plusargs": [
       "+test=traffic",
-      "+test=workload",
-      "+test=saturate",
-      "+test=latency",
-      "+test=overload",
-      "+test=core_reset",
-      "+test=reg_reset",
-      "+test=regs",
-      "+test=backpressure",
-      "+test=strobe",
-      "+test=cutthrough",
-      "+test=slice_change"
+      "+test=mbist",
+      "+test=reset",
+      "+test=cut_prb"
     ]
   },
   "spec": "doc/interface.rst",

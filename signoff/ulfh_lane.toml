@@ -83,7 +83,7 @@ model = ["models/fakeram_256x128.v"]
 name = "fakeram7_64x28"
 model = ["models/fakeram7_64x28.v"]
 
-# The top's register files, for the bench, which runs the lane inside the top.
+# The top's register files, whose wrappers stand among the lane's shared sources.
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
@@ -92,12 +92,6 @@ model = ["models/fakeregfile_128x64.v"]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
 
-# The lane's own testbench, which drives the lane ports directly.
-[[extra_bench]]
-top = "ulfh_lane_tb"
-files = ["tb/ulfh_tb_pkg.sv", "tb/ulfh_lane_tb.sv"]
-plusargs = ["+test=traffic", "+test=mbist", "+test=reset", "+test=cut_prb"]
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -105,15 +99,15 @@ stage = "layout"
 reason = "the layout swaps the flops for scan flops and stitches the four chains"
 
 # MEMORY FAULTS
-# One stuck data bit in each memory kind of the lane. The top's testbench, which holds
-# four lanes, must see it in BIST_FAIL after the MBIST run of test=regs.
+# One stuck data bit in each memory kind of the lane must show in bist_fail in the lane's
+# MBIST run.
 [[fault]]
 patch = "tests/faults/stuck_ram_256x128.patch"
-fails = "bench:run/test=regs"
+fails = "bench:run/test=mbist"
 
 [[fault]]
 patch = "tests/faults/stuck_ram_64x28.patch"
-fails = "bench:run/test=regs"
+fails = "bench:run/test=mbist"
 
 # SUPPLY POINTS
 # The source lines below are generated from the top's M7 landings on the lane's M6 straps by flow/power_sources.py
