@@ -43,7 +43,8 @@
       "+test=traffic",
       "+test=mbist",
       "+test=reset",
-      "+test=cut_prb"
+      "+test=cut_prb",
+      "+test=workload"
     ]
   },
   "spec": "doc/interface.rst",

@@ -177,6 +177,7 @@ module ulfh_lane_tb;
     logic [17:0]  slot_id;
     bit           width9;
     bit           cut;               // still open when an early iq_first closes it
+    longint unsigned ready_edge;     // edge that took the last beat of its first PRB, 0 if untimed
     byte unsigned payload [$];
   endclass
 
@@ -208,8 +209,19 @@ module ulfh_lane_tb;
   int          mode_age;            // cycles since bist_mode rose
   int          grant_gap;
   bit          cut_through = 1'b1;
+  bit          refusals = 1'b1;     // a busy egress turns down some offers
+  int          head_lag = 0;        // falling edges an offer must already have been seen
+  int          head_age = 0;
+  bit          dl_toggle = 1'b0;
   bit          bist_free;           // done may be either while a start is taken
   longint unsigned bist_rise;       // cycle in which done must rise, all ones with no run
+
+  // PORT TIMING
+  int          latency_max = -1;
+  int          latency_count = 0;
+  longint unsigned last_beat_cycle = 0;
+  realtime     last_beat_ns = 0.0;
+  realtime     beat_driven_ns = 0.0;
 
   function automatic void forget_traffic();
     sections.delete();
@@ -256,6 +268,13 @@ module ulfh_lane_tb;
                              section.length, lp_bytes, lp_last));
       empty_ends++;
     end else begin
+      if (beat_count == 0 && section.ready_edge != 0) begin
+        int latency;
+        latency = int'(cycle - section.ready_edge);
+        latency_count++;
+        if (latency > latency_max)
+          latency_max = latency;
+      end
       model::check(lp_bytes == 5'(bytes), $sformatf("lp_bytes %0d, expected %0d", lp_bytes, bytes));
       model::check(!lp_last || beat_count == section.length - 1,
                    $sformatf("lp_last on PRB %0d of a %0d-PRB section", beat_count, section.length));
@@ -269,6 +288,8 @@ module ulfh_lane_tb;
     end
 
     beat_count++;
+    last_beat_cycle = cycle;
+    last_beat_ns = $realtime;
     if (lp_last) begin
       void'(granted.pop_front());
       beat_count = 0;
@@ -285,13 +306,15 @@ module ulfh_lane_tb;
   endfunction
 
   // The grant follows the top's rules: four cycles apart, and not while the lane still owes
-  // a section of the other class.
+  // a section of the other class. With head_lag 2 an offer is granted no earlier than the
+  // top can, which sees lp_head_* through its own register and drives lp_grant from another.
   function automatic void offer_grant();
     lane_section section;
 
     lp_grant = 1'b0;
     grant_gap++;
-    if (!granting || grant_gap < 4 || lp_head_valid !== 1'b1)
+    head_age = lp_head_valid === 1'b1 ? head_age + 1 : 0;
+    if (!granting || grant_gap < 4 || head_age <= head_lag)
       return;
 
     if (next_offer >= sections.size()) begin
@@ -305,7 +328,7 @@ module ulfh_lane_tb;
       model::check(lp_head_len == 7'(section.length),
                    $sformatf("lp_head_len %0d, expected %0d", lp_head_len, section.length));
     if (other_class_granted(lp_head_class) || (!cut_through && !lp_head_done)
-        || model::rand_below(4) == 0)
+        || (refusals && model::rand_below(4) == 0))
       return;
 
     lp_grant = 1'b1;
@@ -339,8 +362,11 @@ module ulfh_lane_tb;
       offer_grant();
     end
     mode_age = bist_mode === 1'b1 ? mode_age + 1 : 0;
-    dl_in = {model::rand32(), model::rand32(), model::rand32(), model::rand32(), model::rand32(),
-             model::rand32(), model::rand32(), model::rand32(), 16'(model::rand32())};
+    if (dl_toggle)
+      dl_in = ~dl_in;
+    else
+      dl_in = {model::rand32(), model::rand32(), model::rand32(), model::rand32(), model::rand32(),
+               model::rand32(), model::rand32(), model::rand32(), 16'(model::rand32())};
   end
 
   // RESET
@@ -437,7 +463,11 @@ module ulfh_lane_tb;
         prb++;
       end
     end
+    map_fields(bank, symbol, fields);
+  endtask
 
+  // One request for each run of equal valid fields within a word
+  task automatic map_fields(bit bank, int symbol, logic [7:0] fields [PRBS]);
     for (int word = 0; word < 18; word++) begin
       logic [15:0] done_mask;
       done_mask = '0;
@@ -478,9 +508,14 @@ module ulfh_lane_tb;
   // IQ STIMULUS
   // Each PRB gets its own scale so that every exponent turns up, with a full-scale sample now
   // and then.
-  function automatic void make_beats(output logic [127:0] beats [BEATS]);
+  function automatic void make_beats(output logic [127:0] beats [BEATS], input bit full_scale = 1'b0);
     for (int p = 0; p < PRBS; p++) begin
       int shift;
+      if (full_scale) begin
+        for (int b = 0; b < 3; b++)
+          beats[3 * p + b] = {model::rand32(), model::rand32(), model::rand32(), model::rand32()};
+        continue;
+      end
       shift = int'(model::rand_below(16));
       for (int b = 0; b < 3; b++)
         for (int k = 0; k < 8; k++) begin
@@ -498,12 +533,22 @@ module ulfh_lane_tb;
   // `taken` beats, taken while the pins hold the present configuration, slot and banks.
   function automatic void expect_symbol(int stream, int symbol, bit parity, int taken, int stray,
                                         logic [127:0] beats [BEATS]);
+    lane_section opened [PRBS];
+    expect_sections(stream, symbol, parity, taken, stray, beats, opened);
+  endfunction
+
+  // As expect_symbol, and opened[p] is the section that PRB p opens
+  function automatic void expect_sections(int stream, int symbol, bit parity, int taken, int stray,
+                                          logic [127:0] beats [BEATS],
+                                          output lane_section opened [PRBS]);
     lane_section open;
     logic [31:0] res [12];
     byte unsigned prb [$];
     int whole;
     int limit;
 
+    foreach (opened[p])
+      opened[p] = null;
     if (!cfg_enable)
       return;
     if (!mw_open[parity]) begin
@@ -535,6 +580,7 @@ module ulfh_lane_tb;
         open.slot_id = parity == tm_slot_id[0] ? tm_slot_id : tm_prev_slot_id;
         open.width9 = cfg_width9;
         sections.push_back(open);
+        opened[p] = open;
         lane_expect[LANE_CLOSED]++;
       end
       open.length++;
@@ -555,11 +601,15 @@ module ulfh_lane_tb;
   endfunction
 
   // One beat on iq_*. The ready seen half a cycle ahead is the one the next edge samples.
-  task automatic drive_beat(logic [127:0] data, bit first);
+  task automatic drive_beat(logic [127:0] data, bit first, int stream, int symbol, bit parity);
     @(negedge clk_core);
     iq_data = data;
     iq_valid = 1'b1;
     iq_first = first;
+    iq_stream = 5'(stream);
+    iq_symbol = 4'(symbol);
+    iq_slot = parity;
+    beat_driven_ns = $realtime;
     #0.01;
     while (iq_ready !== 1'b1 && !iq_abort) begin
       if (rst_async_n === 1'b1)
@@ -580,7 +630,7 @@ module ulfh_lane_tb;
     iq_symbol = 4'(symbol);
     iq_slot = parity;
     for (int i = 0; i < taken + stray && !iq_abort; i++) begin
-      drive_beat(beats[i % BEATS], i == 0 && taken > 0);
+      drive_beat(beats[i % BEATS], i == 0 && taken > 0, stream, symbol, parity);
       if (pause_odds > 0 && model::rand_below(pause_odds) == 0) begin
         @(negedge clk_core);
         iq_valid = 1'b0;
@@ -592,6 +642,56 @@ module ulfh_lane_tb;
     @(negedge clk_core);
     iq_valid = 1'b0;
     iq_first = 1'b0;
+  endtask
+
+  // A whole stream-symbol that leaves iq_valid high after its last beat, so that the next one
+  // follows at once. iq_pause[p] idle cycles follow PRB p, and the edge that takes the last
+  // beat of a PRB marked in iq_timed is kept in the section that the PRB opens.
+  int iq_pause [PRBS];
+  bit iq_timed [PRBS];
+  realtime symbol_start_ns = 0.0;
+
+  task automatic offer_symbol(int stream, int symbol, bit parity, bit full_scale,
+                              output longint unsigned first_edge);
+    logic [127:0] beats [BEATS];
+    lane_section opened [PRBS];
+
+    make_beats(beats, full_scale);
+    expect_sections(stream, symbol, parity, BEATS, 0, beats, opened);
+    first_edge = 0;
+    for (int i = 0; i < BEATS && !iq_abort; i++) begin
+      int p;
+      p = i / 3;
+      drive_beat(beats[i], i == 0, stream, symbol, parity);
+      if (i == 0) begin
+        first_edge = cycle + 1;
+        symbol_start_ns = beat_driven_ns;
+      end
+      if (i % 3 != 2)
+        continue;
+      if (iq_timed[p]) begin
+        model::check(opened[p] != null, $sformatf("timed PRB %0d opens no section", p));
+        if (opened[p] != null)
+          opened[p].ready_edge = cycle + 1;
+      end
+      if (iq_pause[p] > 0) begin
+        @(negedge clk_core);
+        iq_valid = 1'b0;
+        iq_first = 1'b0;
+        repeat (iq_pause[p] - 1)
+          @(negedge clk_core);
+      end
+    end
+  endtask
+
+  task automatic end_offers();
+    @(negedge clk_core);
+    iq_valid = 1'b0;
+    iq_first = 1'b0;
+    foreach (iq_pause[p]) begin
+      iq_pause[p] = 0;
+      iq_timed[p] = 1'b0;
+    end
   endtask
 
   // DRAIN AND COUNTERS
@@ -833,6 +933,72 @@ module ulfh_lane_tb;
     check_counters();
   endtask
 
+  // PEAK WORKLOAD
+  // Carrier 0's map: PRB p of symbol s takes slice (18 s + p div 16) mod 64, of class slice mod 2.
+  localparam int PEAK_FIRST_SYMBOL = 10;
+  localparam int PEAK_SYMBOLS = 4;
+
+  task automatic map_peak(bit bank, int symbol);
+    logic [7:0] fields [PRBS];
+    foreach (fields[p]) begin
+      int slice;
+      slice = (18 * symbol + p / 16) % 64;
+      fields[p] = {1'b1, 1'(slice % 2), 6'(slice)};
+    end
+    map_fields(bank, symbol, fields);
+  endtask
+
+  // All 32 streams of the last four symbols back to back, so symbol 13 also reports bank 0
+  // idle. The figures bound the window in which the lane carries the load.
+  task automatic run_workload();
+    int slot;
+    longint unsigned first_taken;
+    longint unsigned start_edge;
+    realtime start_ns;
+
+    slot = 2 * int'(model::rand_below(2000));
+    lane_reset(8);
+    repeat (20)
+      @(negedge clk_core);
+    dl_toggle = 1'b1;
+
+    set_slot(slot);
+    clear_bank(1'b0);
+    for (int s = PEAK_FIRST_SYMBOL; s < PEAK_FIRST_SYMBOL + PEAK_SYMBOLS; s++)
+      map_peak(1'b0, s);
+    open_banks(2'b01);
+    configure(1'b1, 1'b1, 52);
+    granting = 1'b1;
+    refusals = 1'b0;
+    head_lag = 2;
+
+    start_edge = 0;
+    start_ns = 0.0;
+    for (int s = PEAK_FIRST_SYMBOL; s < PEAK_FIRST_SYMBOL + PEAK_SYMBOLS; s++)
+      for (int stream = 0; stream < 32; stream++) begin
+        offer_symbol(stream, s, 1'b0, 1'b1, first_taken);
+        if (start_edge == 0) begin
+          start_edge = first_taken;
+          start_ns = symbol_start_ns;
+        end
+      end
+    end_offers();
+    wait_drained(4000);
+
+    model::check(sections.size() == 18 * 32 * PEAK_SYMBOLS,
+                 $sformatf("%0d sections expected, the peak workload makes %0d", sections.size(),
+                           18 * 32 * PEAK_SYMBOLS));
+    model::check(mw_idle == 2'b01, $sformatf("mw_idle %02b after symbol 13 of bank 0", mw_idle));
+    model::note($sformatf("peak workload: %0d stream-symbols, %0d PRBs in %0d cycles, %0d stalls",
+                          32 * PEAK_SYMBOLS, lane_expect[LANE_STAGED], last_beat_cycle - start_edge,
+                          lane_expect[LANE_STALLED]));
+    $display("FIGURE peak_start_ns %0.3f", start_ns);
+    $display("FIGURE peak_end_ns %0.3f", last_beat_ns);
+    $display("FIGURE peak_prbs %0d", lane_expect[LANE_STAGED]);
+    $display("FIGURE peak_cycles %0d", last_beat_cycle - start_edge);
+    check_counters();
+  endtask
+
   // ENDING A RUN
   task automatic finish_run();
     model::note($sformatf("%0d sections checked in all, %0d ended by a beat without data, %0d checks",
@@ -859,6 +1025,7 @@ module ulfh_lane_tb;
       "mbist":   run_mbist_test();
       "reset":   run_reset_test();
       "cut_prb": run_cut_prb();
+      "workload": run_workload();
       default:   model::fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -867,8 +1034,11 @@ module ulfh_lane_tb;
   // WATCHDOG
   initial begin
     longint limit;
+    string name;
+    if (!$value$plusargs("test=%s", name))
+      name = "traffic";
     if (!$value$plusargs("watchdog=%d", limit))
-      limit = 150000;
+      limit = name == "workload" ? 250000 : 150000;
     while (cycle < limit)
       @(posedge clk_core);
     $display("BENCH FAIL watchdog after %0d cycles in %s", limit, test_name);
