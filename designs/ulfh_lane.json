@@ -44,7 +44,8 @@
       "+test=mbist",
       "+test=reset",
       "+test=cut_prb",
-      "+test=workload"
+      "+test=workload",
+      "+test=latency"
     ]
   },
   "spec": "doc/interface.rst",

@@ -999,6 +999,109 @@ module ulfh_lane_tb;
     check_counters();
   endtask
 
+  // LATENCY
+  // Cycles from the edge that takes a PRB's last beat to the edge that puts its beat on lp_*,
+  // for single-PRB sections and for the first PRB of longer ones, each followed by a pause or
+  // by unmapped PRBs so that it leaves before the next timed PRB comes in.
+  localparam int LANE_LATENCY_LIMIT = 12;
+  localparam int LATENCY_PAUSE = 30;
+
+  function automatic logic [7:0] field_of(int slice);
+    return {1'b1, 1'(slice % 2), 6'(slice)};
+  endfunction
+
+  task automatic latency_symbol(int stream, int symbol, bit width9, int max_prb,
+                                logic [7:0] fields [PRBS], ref int timed);
+    longint unsigned first_taken;
+    map_fields(1'b1, symbol, fields);
+    configure(1'b1, width9, max_prb);
+    foreach (iq_timed[p])
+      if (iq_timed[p]) begin
+        bit unmapped_after;
+        unmapped_after = p + 8 < PRBS;
+        for (int q = p + 1; q <= p + 8 && q < PRBS; q++)
+          unmapped_after &= !fields[q][7];
+        if (!unmapped_after)
+          iq_pause[p] = LATENCY_PAUSE;
+        timed++;
+      end
+    iq_pause[PRBS - 1] = LATENCY_PAUSE;
+    offer_symbol(stream, symbol, 1'b1, 1'b0, first_taken);
+    end_offers();
+    wait_drained(2000);
+  endtask
+
+  task automatic run_latency();
+    logic [7:0] fields [PRBS];
+    int timed;
+
+    lane_reset(8);
+    repeat (20)
+      @(negedge clk_core);
+    set_slot(2 * int'(model::rand_below(2000)) + 1);
+    clear_bank(1'b1);
+    open_banks(2'b10);
+    granting = 1'b1;
+    refusals = 1'b0;
+    head_lag = 2;
+    timed = 0;
+
+    // single PRBs closed by an unmapped or another field, runs opened in cut-through, a run
+    // split at max_prb, alternating fields and the stream-symbol's last PRB
+    foreach (fields[p])
+      fields[p] = 8'h00;
+    fields[0] = field_of(1);
+    fields[10] = field_of(2);
+    fields[11] = field_of(3);
+    for (int p = 21; p <= 31; p++)
+      fields[p] = field_of(4);
+    for (int p = 41; p <= 44; p++)
+      fields[p] = field_of(5);
+    for (int p = 45; p <= 47; p++)
+      fields[p] = field_of(6);
+    for (int p = 60; p <= 120; p++)
+      fields[p] = field_of(7);
+    for (int p = 150; p < 162; p++)
+      fields[p] = field_of(8 + p % 4);
+    fields[200] = field_of(12);
+    fields[272] = field_of(13);
+    foreach (iq_timed[p])
+      iq_timed[p] = p inside {0, 10, 11, 21, 41, 60, 112, 200, 272} || (p >= 150 && p < 162);
+    iq_pause[111] = LATENCY_PAUSE;
+    latency_symbol(3, 2, 1'b1, 52, fields, timed);
+
+    // max_prb 1 at 8 bits: every PRB a section of its own
+    foreach (fields[p])
+      fields[p] = 8'h00;
+    for (int p = 0; p < 6; p++)
+      fields[p] = field_of(14);
+    for (int p = 100; p < 103; p++)
+      fields[p] = field_of(15 + p % 2);
+    foreach (iq_timed[p])
+      iq_timed[p] = p < 6 || (p >= 100 && p < 103);
+    latency_symbol(17, 3, 1'b0, 1, fields, timed);
+
+    // max_prb 3: sections opened behind a full one
+    foreach (fields[p])
+      fields[p] = 8'h00;
+    for (int p = 30; p < 39; p++)
+      fields[p] = field_of(16);
+    for (int p = 240; p < 272; p++)
+      fields[p] = field_of(17 + (p / 4) % 2);
+    foreach (iq_timed[p])
+      iq_timed[p] = p inside {30, 33, 36};
+    iq_pause[32] = LATENCY_PAUSE;
+    iq_pause[35] = LATENCY_PAUSE;
+    latency_symbol(30, 4, 1'b1, 3, fields, timed);
+
+    model::check(latency_count == timed, $sformatf("%0d of %0d timed PRBs seen on lp_*", latency_count, timed));
+    model::note($sformatf("largest lane latency %0d cycles over %0d PRBs", latency_max, latency_count));
+    $display("FIGURE lane_latency %0d", latency_max);
+    model::check(latency_max <= LANE_LATENCY_LIMIT,
+                 $sformatf("lane latency %0d cycles, above %0d", latency_max, LANE_LATENCY_LIMIT));
+    check_counters();
+  endtask
+
   // ENDING A RUN
   task automatic finish_run();
     model::note($sformatf("%0d sections checked in all, %0d ended by a beat without data, %0d checks",
@@ -1026,6 +1129,7 @@ module ulfh_lane_tb;
       "reset":   run_reset_test();
       "cut_prb": run_cut_prb();
       "workload": run_workload();
+      "latency": run_latency();
       default:   model::fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
