@@ -45,7 +45,8 @@
       "+test=reset",
       "+test=cut_prb",
       "+test=workload",
-      "+test=latency"
+      "+test=latency",
+      "+test=saturate"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1102,6 +1102,48 @@ module ulfh_lane_tb;
     check_counters();
   endtask
 
+  // SATURATION
+  // Whole-band sections at max_prb 64 with IQ back to back across stream-symbols. The rate
+  // is taken between the first beats of the first and the third.
+  localparam int SATURATE_SYMBOLS = 4;
+
+  task automatic run_saturate();
+    logic [7:0] fields [PRBS];
+    longint unsigned first_edge [SATURATE_SYMBOLS];
+    real prb_cycles;
+
+    lane_reset(8);
+    repeat (20)
+      @(negedge clk_core);
+    model::check(ulfh_pkg::COLUMNS >= 3 && ulfh_pkg::COLUMNS <= 6,
+                 $sformatf("COLUMNS %0d outside 3 to 6", ulfh_pkg::COLUMNS));
+    $display("FIGURE columns %0d", ulfh_pkg::COLUMNS);
+
+    set_slot(2 * int'(model::rand_below(2000)) + 1);
+    clear_bank(1'b1);
+    foreach (fields[p])
+      fields[p] = field_of(1);
+    for (int s = 1; s <= SATURATE_SYMBOLS; s++)
+      map_fields(1'b1, s, fields);
+    open_banks(2'b10);
+    configure(1'b1, 1'b1, 64);
+    granting = 1'b1;
+    refusals = 1'b0;
+    head_lag = 2;
+
+    for (int i = 0; i < SATURATE_SYMBOLS; i++)
+      offer_symbol(5, 1 + i, 1'b1, 1'b0, first_edge[i]);
+    end_offers();
+    wait_drained(4000);
+    prb_cycles = real'(first_edge[2] - first_edge[0]) / real'(2 * PRBS);
+    model::note($sformatf("%0d stream-symbols back to back, %0d stalls",
+                          SATURATE_SYMBOLS, lane_expect[LANE_STALLED]));
+    $display("FIGURE prb_cycles %0.2f", prb_cycles);
+    model::check(prb_cycles * ulfh_pkg::COLUMNS <= 12.0,
+                 $sformatf("%0.2f cycles a PRB at %0d columns, above 12", prb_cycles, ulfh_pkg::COLUMNS));
+    check_counters();
+  endtask
+
   // ENDING A RUN
   task automatic finish_run();
     model::note($sformatf("%0d sections checked in all, %0d ended by a beat without data, %0d checks",
@@ -1130,6 +1172,7 @@ module ulfh_lane_tb;
       "cut_prb": run_cut_prb();
       "workload": run_workload();
       "latency": run_latency();
+      "saturate": run_saturate();
       default:   model::fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
