@@ -935,8 +935,8 @@ module ulfh_lane_tb;
 
   // PEAK WORKLOAD
   // Carrier 0's map: PRB p of symbol s takes slice (18 s + p div 16) mod 64, of class slice mod 2.
-  localparam int PEAK_FIRST_SYMBOL = 10;
-  localparam int PEAK_SYMBOLS = 4;
+  localparam int PEAK_FIRST_SYMBOL = 6;
+  localparam int PEAK_SYMBOLS = 8;
 
   task automatic map_peak(bit bank, int symbol);
     logic [7:0] fields [PRBS];
@@ -948,8 +948,9 @@ module ulfh_lane_tb;
     map_fields(bank, symbol, fields);
   endtask
 
-  // All 32 streams of the last four symbols back to back, so symbol 13 also reports bank 0
-  // idle. The figures bound the window in which the lane carries the load.
+  // All 32 streams of the last eight symbols back to back, so symbol 13 also reports bank 0
+  // idle. The 69,888 staged PRBs carry lane counter 0 into its upper half. The figures bound
+  // the window in which the lane carries the load.
   task automatic run_workload();
     int slot;
     longint unsigned first_taken;
@@ -1185,7 +1186,7 @@ module ulfh_lane_tb;
     if (!$value$plusargs("test=%s", name))
       name = "traffic";
     if (!$value$plusargs("watchdog=%d", limit))
-      limit = name == "workload" ? 250000 : 150000;
+      limit = name == "workload" ? 300000 : 150000;
     while (cycle < limit)
       @(posedge clk_core);
     $display("BENCH FAIL watchdog after %0d cycles in %s", limit, test_name);
