@@ -744,7 +744,7 @@ fourstate-case:
 CONTRACT_WORK := $(BUILD)/contract
 BENCH_FILES := tb/ulfh_tb_pkg.sv tb/ulfh_iq_driver.sv tb/ulfh_cp_driver.sv tb/ulfh_up_monitor.sv
 BENCH_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(arg.split("=", 1)[1] for arg in json.load(open("design.json"))["bench"]["plusargs"]))')
-LANE_BENCH_RUNS := traffic mbist reset cut_prb workload latency saturate
+LANE_BENCH_RUNS := traffic mbist reset cut_prb workload latency saturate backlog
 
 # $(call bench_run,BENCH,FILES,LOG,TEST)
 # The simulator prints its own lines after $finish, so the verdict is the last BENCH line.

@@ -46,7 +46,8 @@
       "+test=cut_prb",
       "+test=workload",
       "+test=latency",
-      "+test=saturate"
+      "+test=saturate",
+      "+test=backlog"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1145,6 +1145,71 @@ module ulfh_lane_tb;
     check_counters();
   endtask
 
+  // BACKLOG
+  // Grants are held while the short sections of two stream-symbols pile up, so the lane port
+  // fetches the older ones from the descriptor store and the side entries after sections of
+  // the next stream-symbol, with another stream and slot stamp, have been allocated. Each
+  // round moves the section indices on by about 40.
+  localparam int BACKLOG_ROUNDS = 6;
+
+  task automatic map_short(bit bank, int symbol, int first, int last);
+    logic [7:0] fields [PRBS];
+    int prb;
+    foreach (fields[p])
+      fields[p] = 8'h00;
+    prb = first;
+    while (prb <= last) begin
+      int run;
+      logic [7:0] field;
+      run = 1 + model::rand_below(6);
+      field = {1'b1, 7'(model::rand32())};
+      for (int i = 0; i < run && prb <= last; i++) begin
+        fields[prb] = field;
+        prb++;
+      end
+    end
+    map_fields(bank, symbol, fields);
+  endtask
+
+  task automatic run_backlog();
+    int slot;
+    longint unsigned first_taken;
+
+    slot = 2 * int'(model::rand_below(2000)) + 1;
+    lane_reset(8);
+    repeat (20)
+      @(negedge clk_core);
+    set_slot(slot);
+    clear_bank(1'b0);
+    clear_bank(1'b1);
+    open_banks(2'b11);
+    configure(1'b1, 1'b1, 64);
+    head_lag = 2;
+
+    for (int round = 0; round < BACKLOG_ROUNDS; round++) begin
+      int symbol;
+      symbol = round % SYMBOLS;
+      map_short(1'b1, symbol, 200, PRBS - 1);
+      map_short(1'b0, symbol, 0, 100);
+      configure(1'b1, round % 2 == 0, 64);
+      granting = 1'b0;
+      fork
+        begin
+          offer_symbol(2 * round, symbol, 1'b1, 1'b0, first_taken);
+          offer_symbol(2 * round + 1, symbol, 1'b0, 1'b0, first_taken);
+          end_offers();
+        end
+        begin
+          repeat (BEATS + 300)
+            @(negedge clk_core);
+          granting = 1'b1;
+        end
+      join
+      wait_drained(4000);
+    end
+    check_counters();
+  endtask
+
   // ENDING A RUN
   task automatic finish_run();
     model::note($sformatf("%0d sections checked in all, %0d ended by a beat without data, %0d checks",
@@ -1174,6 +1239,7 @@ module ulfh_lane_tb;
       "workload": run_workload();
       "latency": run_latency();
       "saturate": run_saturate();
+      "backlog": run_backlog();
       default:   model::fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
