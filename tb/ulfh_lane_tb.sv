@@ -987,7 +987,7 @@ module ulfh_lane_tb;
     wait_drained(4000);
 
     model::check(sections.size() == 18 * 32 * PEAK_SYMBOLS,
-                 $sformatf("%0d sections expected, the peak workload makes %0d", sections.size(),
+                 $sformatf("%0d sections expected, where the peak workload makes %0d", sections.size(),
                            18 * 32 * PEAK_SYMBOLS));
     model::check(mw_idle == 2'b01, $sformatf("mw_idle %02b after symbol 13 of bank 0", mw_idle));
     model::note($sformatf("peak workload: %0d stream-symbols, %0d PRBs in %0d cycles, %0d stalls",
@@ -1172,6 +1172,7 @@ module ulfh_lane_tb;
   endtask
 
   task automatic run_backlog();
+    logic [7:0] fields [PRBS];
     int slot;
     longint unsigned first_taken;
 
@@ -1207,6 +1208,29 @@ module ulfh_lane_tb;
       join
       wait_drained(4000);
     end
+
+    // a 64-PRB section released late, so the two-PRB section of its class behind it is
+    // granted while it still sends and closes while it waits
+    foreach (fields[p])
+      fields[p] = 8'h00;
+    for (int p = 0; p < 64; p++)
+      fields[p] = field_of(21);
+    fields[64] = field_of(23);
+    fields[65] = field_of(23);
+    map_fields(1'b1, BACKLOG_ROUNDS, fields);
+    granting = 1'b0;
+    fork
+      begin
+        offer_symbol(30, BACKLOG_ROUNDS, 1'b1, 1'b0, first_taken);
+        end_offers();
+      end
+      begin
+        repeat (3 * 58)
+          @(negedge clk_core);
+        granting = 1'b1;
+      end
+    join
+    wait_drained(4000);
     check_counters();
   endtask
 
