@@ -43,7 +43,11 @@
       "+test=traffic",
       "+test=mbist",
       "+test=reset",
-      "+test=cut_prb"
+      "+test=cut_prb",
+      "+test=workload",
+      "+test=latency",
+      "+test=saturate",
+      "+test=backlog"
     ]
   },
   "spec": "doc/interface.rst",
