@@ -561,6 +561,7 @@ model-test:
 	$(PYTHON) -m pytest -q model
 
 signoff-ci:
+	signoff run signoff/$(LANE).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/$(LANE).ci
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/$(TOP).ci
 
 # FLOORPLAN CHECKS
