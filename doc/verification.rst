@@ -6,9 +6,10 @@ interface specification by an engineer who does not write the RTL, and by a
 Python reference model written from the same specification. The testbench
 drives the ports of ``ulfh_top``, generates expected packets and counters with
 the model for the same stimulus, and compares. The same runs are repeated on
-the synthesized and the routed netlists. The hardened lane also has a
-testbench of its own on its ports (`Lane testbench`_), and the top's runs are
-repeated with a checker on the ports of every lane (`Lane-port check`_).
+the synthesized and the routed netlists. The hardened lane is signed off by a
+testbench of its own on its ports (`Lane testbench`_), while the top's
+testbench goes on testing all four lanes where they stand, and the top's runs
+are repeated with a checker on the ports of every lane (`Lane-port check`_).
 
 Reference model
 ---------------
@@ -350,10 +351,10 @@ March C- engines, and the top's coverage excludes that branch. Four
 ``[[fault]]`` entries in the sign-off configurations show that MBIST still
 reports a defective memory. Each patch in ``tests/faults`` sticks one data bit
 of one word in the behavioural model of a memory kind, in every instance of
-it, and the faults check requires ``+test=regs`` of the top's testbench to
-fail at that level. That run checks ``BIST_STATUS`` at done and all 30 bits of
-``BIST_FAIL``, and the lane testbench checks all five bits of ``bist_fail`` in
-every cycle.
+it, and the faults check requires the MBIST run of that level's testbench to
+fail: ``+test=regs`` of the top's testbench, which checks ``BIST_STATUS`` at
+done and all 30 bits of ``BIST_FAIL``, and ``+test=mbist`` of the lane
+testbench, which checks all five bits of ``bist_fail`` in every cycle.
 
 We applied each patch to a copy of the project and ran the bench of its level
 (``signoff run ... --only bench``). In every case ``+test=regs`` failed first
@@ -389,13 +390,15 @@ the engines of that memory kind.
      - ``00000200``
      - Slice table
 
-With the two lane patches, the lane testbench's ``+test=mbist`` fails too,
-with ``bist_fail`` at ``01111`` and ``10000``. Other runs of the top's
-testbench fail as well wherever the stuck bit reaches traffic.
+With the two lane patches, the lane testbench's ``+test=mbist`` fails with
+``bist_fail`` at ``01111`` (the four 256-word macros) and ``10000`` (the
+descriptor macro). Other runs of the top's testbench fail as well wherever
+the stuck bit reaches traffic.
 
-The faults check itself (``signoff run signoff/ulfh_lane.toml --only faults``
-and the same for the top) passed 2 of 2 entries at each level, every one
-caught by ``bench:run/test=regs`` on ``BIST_STATUS`` at done.
+The faults check itself passes 2 of 2 entries at each level. At the top every
+entry is caught by ``bench:run/test=regs`` on ``BIST_STATUS`` at done, and in
+the lane by ``bench:run/test=mbist`` on ``bist_fail`` in the first cycles of
+the March run (cycles 393 and 355).
 
 Flat timing across the levels
 -----------------------------
@@ -463,8 +466,9 @@ Lane testbench
 
 The lane testbench (``tb/ulfh_lane_tb.sv``) drives the ports of ``ulfh_lane``
 as the top does and checks them against the interface specification (section
-"Lane ports"). It runs in the lane's sign-off beside the top's testbench, as an
-extra bench that counts for coverage and mutants. We keep a copy of both map
+"Lane ports"). It is the bench of the lane's sign-off, so its eight runs give
+the lane's coverage, mutants, netlist runs, memory faults, goals and the
+activity for its power. We keep a copy of both map
 banks as they are written through ``mw_*``, build the expected sections of each
 stream-symbol by the rules of "U-plane sections", and compress every PRB with
 the block floating point of ``tb/ulfh_tb_pkg.sv``.
@@ -504,6 +508,11 @@ Checks in every run:
   credited.
 - After each burst of traffic, lane counters 0 to 4 read through ``st_*`` equal
   the counts expected for the stimulus.
+- Grants keep the top's rules, and in the timed runs (``+test=workload``,
+  ``+test=latency``, ``+test=saturate`` and ``+test=backlog``) an offer is
+  granted no earlier than its third cycle, as the top's egress sees
+  ``lp_head_*`` through a register and drives ``lp_grant`` from another. The
+  other runs also turn down a quarter of the offers at random.
 
 The MBIST figure follows from the engines' run length in the design document
 (section "Memory wrappers and common cells"). The 256-word macros take
@@ -543,16 +552,79 @@ registers on ``bist_start`` and ``bist_done``, which makes 5,125.
      - A stream-symbol cut by ``iq_first`` two beats into PRB 90, then a
        whole one
      - All checks. Lane counter 1 holds the two beats of PRB 90
+   * - ``+test=workload``
+     - The peak workload of the interface (section "Peak workload") at one
+       lane of carrier 0: all 32 streams of symbols 6 to 13 back to back,
+       PRB ``p`` of symbol ``s`` mapped to slice ``(18 s + p div 16) mod
+       64`` of class ``slice mod 2``, 9-bit mantissas, ``max_prb`` 52,
+       full-scale random IQ, ``dl_in`` inverted every cycle, every offer
+       granted as soon as the egress can
+     - All checks, on 4,608 sections and 69,888 PRBs with no stall. Lane
+       counter 0 carries into its upper half. ``mw_idle`` is 01 after
+       symbol 13. Prints ``FIGURE peak_start_ns`` and ``FIGURE
+       peak_end_ns``, the busy span over which the lane's power is taken
+   * - ``+test=latency``
+     - Three stream-symbols at ``max_prb`` 52, 1 and 3, both widths, with
+       single-PRB sections, runs opened in cut-through, a run split at
+       ``max_prb`` and the stream-symbol's last PRB. Each timed PRB is
+       followed by a pause of 30 cycles or by unmapped PRBs, so nothing
+       contends for the port
+     - All checks, and 33 timed PRBs. Prints ``FIGURE lane_latency`` and
+       fails above 12
+   * - ``+test=saturate``
+     - Four whole-band stream-symbols back to back at ``max_prb`` 64
+     - All checks. Prints ``FIGURE prb_cycles`` and ``FIGURE columns``, and
+       fails where their product exceeds 12
+   * - ``+test=backlog``
+     - Grants held while the short sections of two stream-symbols of other
+       streams and slot stamps pile up, six rounds. Then a 64-PRB section
+       granted late, with a 2-PRB section of its class behind it
+     - All checks. The port fetches older sections from the descriptor
+       store and the side entries after newer ones are allocated, and grants
+       a section in cut-through while the one ahead still sends
 
-The four runs take 1.3 to 1.8 s together in Verilator, timed one by one on
-the built testbench, against about 11 s for the top's twelve.
+The eight runs take 7.0 s together in Verilator, 5.5 s of it in
+``+test=workload``, against about 16 s for the top's twelve.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - How it is measured
+     - Goal
+   * - ``FIGURE lane_latency``
+     - ``+test=latency``
+     - Cycles from the edge that takes a PRB's last beat on ``iq_*`` to the
+       edge that puts its beat on ``lp_*``, the largest over the timed PRBs
+       (single-PRB sections, and first PRBs of longer ones with a pause
+       after them)
+     - At most 12
+   * - ``FIGURE prb_cycles``
+     - ``+test=saturate``
+     - Cycles between the first beats of the first and third stream-symbol,
+       divided by 546 PRBs
+     - ``prb_cycles * columns`` at most 12
+   * - ``FIGURE columns``
+     - ``+test=saturate``
+     - ``ulfh_pkg::COLUMNS``, the value that the top's ``CAPS`` register
+       reports
+     -
+   * - ``FIGURE peak_start_ns``, ``FIGURE peak_end_ns``
+     - ``+test=workload``
+     - The first IQ beat driven and the last beat on ``lp_*``
+     - Window of the lane's power
+
+The lane latency is 7 cycles at the lane's ports and 8 in the top's
+``+test=latency``, which counts from the top's ``iqN_*`` ports, one pin
+register ahead of the lane's.
 
 Before the input counted the beats of a PRB cut by an early ``iq_first``,
 ``+test=cut_prb`` failed with lane counter 1 at 0 against 2. Its cut section
-is the one that ends with a beat without data in the four runs.
+is the one that ends with a beat without data in the eight runs.
 
-``make lane-bench`` runs the four runs in the simulator beside the sign-off,
-which runs them only inside its mutants and coverage. ``make lane-bench-case``
+``make lane-bench`` runs the eight runs in the project's simulator, as CI
+does. ``make lane-bench-case``
 applies two patches from ``tests/cases/lane_bad`` to copies of the lane's RTL
 and must fail ``+test=traffic`` on each. With ``last_read.patch`` the port no
 longer marks the last read after a back-to-back read, the change of mutant 94
