@@ -834,13 +834,26 @@ engine, so its copy slows every engine, the top's included, and the lanes'
 Lane mutants
 ------------
 
-The lane's sign-off runs the top's testbench with the lane instance
-``u_lane0`` as the design under mutation, so there a lane mutant is caught only
-where it changes something at the top's ports. We traced every survivor of the
-top's testbench to the ports. The mutants below change only lane outputs that
-the top ignores, or state that no legal stimulus brings to an output. The
-lane-port check and the lane testbench watch the lane's own ports and catch
-some of them, as the last two columns give.
+The lane's sign-off draws its 30 and 20 mutants from the lane's RTL and
+counts its own testbench, at a release too. With the eight runs it catches
+30 of 30 (two more proved equivalent) and 17 of 20 in control logic (85%,
+bars 85% and 70%), and the survivors are 90, 91 and 95 of the table below.
+Mutants 2 (bit 3 of the open section's symbol) and 97 (a side entry loaded in
+every cycle) passed the first four runs and are caught by ``+test=backlog``,
+in which the port fetches older sections from the descriptor store and the
+side entries after newer ones have been allocated. Mutant 107 passed a
+workload of four symbols and is caught by the eight of ``+test=workload``,
+which carry lane counter 0 into its upper half. These figures are from
+``signoff run signoff/ulfh_lane.toml --only mutants`` on the commit of release
+1.3 and from run 21's sign-off.
+
+Until release 1.2 the lane's configuration took the top's testbench as its
+bench, with the lane instance ``u_lane0`` under mutation, and a release
+counted that bench alone: 25 of 30 (83.3%, against a bar of 85%). A lane
+mutant is caught there only where it changes something at the top's ports.
+The table gives each mutant that the top's testbench missed, why the top's
+ports do not show it, and what the lane-port check and the lane testbench
+see.
 
 .. list-table::
    :header-rows: 1
@@ -924,26 +937,12 @@ some of them, as the last two columns give.
      - The lower half fills only after 65,535 staged PRBs in one lane, about
        240 mapped stream-symbols, which is far beyond a short run
      - Survives
-     - Survives, as in the top's testbench
+     - Caught in ``+test=workload``, whose 69,888 PRBs carry the counter
+       into its upper half, and the counters are read at the end
 
 Mutants 12 (the idle flags of a bank never set) and 15 (the quiet decision of
-a stray beat inverted) are caught by the idle report and the stray beats in
-``+test=saturate`` and ``+test=regs``. With the top's testbench alone the
-lane's draw is caught 25 of 30 (83.3%, against a bar of 85%) and 15 of 20 in
-control logic. With the lane testbench beside it, the full draw is caught 30
-of 30 (two more proved equivalent), and control logic at 16 of 20 (80%, bar
-14). Its four survivors are mutants 90, 91, 95 and 107 of the table. These
-figures are from ``signoff run signoff/ulfh_lane.toml --only mutants`` on the
-testbench that accepts a beat without data only after a cut section, where
-``mutants.csv`` gives mutant 94 as caught by ``ulfh_lane_tb.test=reset``.
-
-The lane-port check and the lane testbench do not change what a release
-counts. At a release only the design's own bench counts, which for the lane is
-the top's testbench, so mutants 5, 8, 10, 18 and 20 still count as survivors
-there and the lane's figure stays 25 of 30 (83.3%, against a bar of 85%). Our
-check is outside the sign-off, and the lane testbench counts only while it is
-an extra bench. The lane's sign-off run ``--only mutants`` on commit
-``34c4349`` (``build/signoff/lane.mutants``) gives:
+a stray beat inverted) are caught by the top's testbench through the idle
+report and the stray beats in ``+test=saturate`` and ``+test=regs``.
 
 .. list-table::
    :header-rows: 1
@@ -951,18 +950,23 @@ an extra bench. The lane's sign-off run ``--only mutants`` on commit
    * - Benches
      - All, caught
      - Control, caught
-   * - Top's testbench alone (counted from ``mutants.csv``, where the first
-       catching run names its bench)
+   * - Top's testbench alone, the lane's bench until release 1.2 (run 20's
+       release run)
      - 25 of 30 (83.3%)
      - 15 of 20 (75.0%)
-   * - Top's testbench and the lane testbench
+   * - Top's testbench and the first four runs of the lane testbench
+       (commit ``34c4349``)
      - 30 of 30 (two more proved equivalent)
-     - 15 of 20 (bar 14)
-   * - With the lane-port check as well (our count, from the planted
-       copies of `Lane-port check`_, not the sign-off's)
-     - 29 of 30 on the top's runs (5, 8, 18 and 20 added), 30 of 30 with
-       the lane testbench
-     - 16 of 20 (94 added)
+     - 16 of 20
+   * - The lane testbench alone, first four runs
+     - 29 of 30 (2 survives)
+     - 15 of 20 (90, 91, 95, 97 and 107 survive)
+   * - The lane testbench alone, eight runs (release 1.3)
+     - 30 of 30 (two more proved equivalent)
+     - 17 of 20 (90, 91 and 95 survive)
+
+The three survivors change nothing at the lane's ports under any legal
+stimulus, for the reasons in the table, so no better test can reach them.
 
 Top mutants
 -----------
