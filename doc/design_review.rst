@@ -29,7 +29,7 @@ signs off (run 20).
      - Lane latency over 12 cycles. With PRBs packed densely, a staging word held the end of PRB p and the start of PRB p+1, so PRB p waited for p+1 (12 to 15 cycles back-to-back, without bound if the FFT paused). A one-PRB section also waited for the next PRB's field before it could close.
      - high
      - One PRB per staging word with its byte count on ``lp_*``, and the framer packs at a running byte offset. The map lookup runs one PRB ahead. The chain is 9 cycles at 4 columns.
-     - ``+test=latency`` (``FIGURE lane_latency``), including a pause after a section's first PRB
+     - The lane testbench's ``+test=latency`` (``FIGURE lane_latency``, 7 cycles at the lane's ports against the lane's goal of 12), including a pause after a section's first PRB, and the top's ``+test=latency`` (8 cycles from the top's IQ ports)
      - closed
    * - R2
      - Sections for slot N still in the immediate list at strobe N were written into slot N+1's bank. A section for slot N with start symbol 10 that arrived after strobe N was dropped, although O-RAN allows it.
