@@ -1,7 +1,10 @@
 name,figure,value
 ulfh_lane,bench_columns,4
-ulfh_lane,bench_full_load_pct,89.3
-ulfh_lane,bench_lane_latency,8
+ulfh_lane,bench_lane_latency,7
+ulfh_lane,bench_peak_cycles,209671
+ulfh_lane,bench_peak_end_ns,171380
+ulfh_lane,bench_peak_prbs,69888
+ulfh_lane,bench_peak_start_ns,706.552
 ulfh_lane,bench_prb_cycles,3
 ulfh_lane,cell_area_um2,3111.07
 ulfh_lane,compress_cycles_per_prb_x_columns,12
@@ -11,7 +14,7 @@ ulfh_lane,excepted_endpoints,0
 ulfh_lane,exceptions,5
 ulfh_lane,hold_slack_ns,0.016177
 ulfh_lane,period_ns,0.8138
-ulfh_lane,power_mw,51.1668
+ulfh_lane,power_mw,56.3308
 ulfh_lane,setup_slack_ns,0.051411
 ulfh_lane,synth_cells,14330
 ulfh_lane,timed_endpoints,30616
@@ -28,7 +31,7 @@ ulfh_top,exceptions,15
 ulfh_top,hold_slack_ns,0.008602
 ulfh_top,max_delays_ns,10.8138
 ulfh_top,period_ns,0.8138
-ulfh_top,power_mw,317.094
+ulfh_top,power_mw,337.75
 ulfh_top,setup_slack_ns,0.062771
 ulfh_top,synth_cells,45516
 ulfh_top,timed_endpoints,101392
