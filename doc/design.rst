@@ -725,7 +725,9 @@ Power
   adds two 256x128 macros in the strip, 12 mW at the same figure. Run 8,
   before the sequence memory, measured 51.2 mW a lane and 298 mW in all, and
   run 11 51.2 mW a lane and 317.4 mW in all, 18.9 mW of it in the sequence
-  memory.
+  memory. Since run 21 the lane's figure comes from the lane testbench's peak
+  workload, 56.3 mW a lane and 337.7 mW in all. The top's workload run keeps a
+  lane busy for about a quarter of its length, which gave the 51.2 mW.
 
 IR budget
   The limit is 3% per rail at 1.25 times peak power. Static drop is linear in
@@ -735,8 +737,8 @@ IR budget
 
 Current
   At 0.63 V, 1.25 times peak power is about 420 mA, 21 mA for each VDD bump
-  on average. A lane's 100 um column holds five VDD bumps for its own 91 mA
-  and its share of the top.
+  on average. A lane's 100 um column holds five VDD bumps for its own 101 mA
+  (at the sign-off's 0.70 V and run 21's power) and its share of the top.
 
 Timing budgets
 --------------

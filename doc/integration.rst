@@ -256,16 +256,22 @@ in the power grid note ("Power grid").
 
 Power is measured by sign-off at the peak workload of the Interface document
 (section "Peak workload"), in which ``dl_west`` toggles every bit every cycle.
+The top's figure is taken from the top's testbench, with each lane counted at
+the power of the lane's own sign-off. That comes from the lane testbench's
+``+test=workload``, the same workload at the lane's ports, over the span in
+which the lane carries it. The top's run keeps a lane busy for about a quarter
+of its length, and the same routed lane gives 51.2 mW there, the figure of
+releases 1.0 to 1.2.
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - Run 20
+     - Run 21
    * - Die
-     - 317.1 mW
+     - 337.7 mW
    * - Each lane
-     - 51.2 mW, of which 42.7 mW in its five memories
+     - 56.3 mW, of which 42.8 mW in its five memories
    * - Top outside the lanes
      - 112.4 mW, of which 79.4 mW in the ten register files and 18.9 mW in the
        two sequence memories
@@ -280,22 +286,22 @@ its cells). The figures below are static drop at peak power.
 
    * - Level
      - Share at peak
-     - VDD, run 20
-     - VSS, run 20
+     - VDD, run 21
+     - VSS, run 21
      - Worst place
    * - Top
      - 1.8%
-     - 1.557% (10.9 mV)
-     - 1.496% (10.5 mV)
+     - 1.558% (10.9 mV)
+     - 1.497% (10.5 mV)
      - Class-queue register files
    * - Lane
      - 0.6%
-     - 0.514% (3.59 mV)
+     - 0.514% (3.60 mV)
      - 0.541% (3.79 mV)
      - Descriptor macro
 
 The worst of each level added and scaled to 1.25 times peak power gives 2.59%
-for VDD and 2.55% for VSS, against the 3% limit.
+for VDD and 2.55% for VSS, against the 3% limit (run 21).
 
 Clocks
 ------

@@ -24,11 +24,14 @@ same list as the sign-off's points, so the two cannot drift apart.
 Current and budget
 ------------------
 
-Run 11's sign-off gives 51.2 mW for a lane and 317.4 mW for the die, of which
-the four lanes are 204.7 mW, the top's ten register files 79.4 mW and its two
-sequence memories 18.9 mW. At 1.25 times that power and the 0.70 V of the
-sign-off's IR analysis, each rail carries 567 mA, about 28 mA per bump and
-91 mA per lane.
+Run 21's sign-off gives 56.3 mW for a lane and 337.7 mW for the die, of which
+the four lanes are 225.3 mW, the top's ten register files 79.4 mW and its two
+sequence memories 18.9 mW. The lane's figure comes from the peak workload of
+the lane testbench, taken over its busy span. The top's own workload run
+keeps a lane busy for about a quarter of its length and gives 51.2 mW, which
+releases 1.0 to 1.2 used. At 1.25 times the die's power and the 0.70 V of
+the sign-off's IR analysis, each rail carries 603 mA, about 30 mA per bump and
+101 mA per lane.
 
 The limit is 3% per rail at 1.25 times peak power. Static drop is linear in
 current for a fixed grid and fixed supply points, so 3% at 1.25 times is 2.4%
@@ -131,8 +134,9 @@ Drop at 1.25 times peak power
 -----------------------------
 
 ``make ir-reports`` reads the sign-off's own IR results of each level's run
-and scales them by 1.25. Run 20 gives (runs 11 and 12 gave the same but on
-the top's VSS, 10.49 mV and 1.498% at peak):
+and scales them by 1.25. Run 21 gives the following, with the lane at 56.3 mW
+(run 20, with the lane at 51.2 mW, gave 0.514% and 0.541% for the lane and
+1.557% and 1.496% for the top):
 
 .. list-table::
    :header-rows: 1
@@ -145,7 +149,7 @@ the top's VSS, 10.49 mV and 1.498% at peak):
      - Worst place
    * - ``ulfh_lane``
      - VDD
-     - 3.59 mV, 0.514%
+     - 3.60 mV, 0.514%
      - 4.49 mV, 0.642%
      - 0.6%
      - descriptor macro's pin
@@ -157,19 +161,22 @@ the top's VSS, 10.49 mV and 1.498% at peak):
      - descriptor macro's pin
    * - ``ulfh_top``
      - VDD
-     - 10.90 mV, 1.557%
-     - 13.62 mV, 1.946%
+     - 10.91 mV, 1.558%
+     - 13.63 mV, 1.947%
      - 1.8%
      - class-queue register file at (163.8, 225.7)
    * - ``ulfh_top``
      - VSS
-     - 10.47 mV, 1.496%
-     - 13.09 mV, 1.870%
+     - 10.48 mV, 1.497%
+     - 13.10 mV, 1.871%
      - 1.8%
      - class-queue register file at (236.2, 225.4)
 
-Top and lane together read 2.071% (VDD) and 2.037% (VSS) at peak, so 2.588%
-and 2.546% at 1.25 times, against 3%. The four worst places of the top on
+Top and lane together read 2.072% (VDD) and 2.038% (VSS) at peak, so 2.590%
+and 2.547% at 1.25 times, against 3%. The lane's 5.2 mW more moves each drop by
+under 0.001 points. The worst places of both levels stay at memory pins, whose
+current is the memory's own fixed figure, and the added current is spread
+over the lane's logic. The four worst places of the top on
 each rail are class-queue register files, in the row of eight above lanes 1
 and 2. At run 11 the two sequence memories east of them read at most 5.0 mV
 (VDD) and 4.2 mV (VSS) at their supply points.
