@@ -9,13 +9,15 @@ or flat. What the
 ports do is given in the Interface document. These notes add what the chip
 needs to place, supply, time, test and bring up the block.
 
-Figures are from run 20, a ``make signoff`` from a clean checkout of commit
-``ee90794`` (release 1.2), unless another run is named. Both levels pass
-their sign-off, the lane on 29 checks and the top on 30. The lane is that of
-releases 1.0 and 1.1 (runs 11 and 12) and repeats their figures. The top
-differs from theirs in its scan chains: 14 core chains and 31 scan ports in
-place of three and 20 (section `Scan`_). What is still open or worth noting
-is listed under `Open items at run 20`_.
+Figures are from run 21, a ``make signoff`` from a clean checkout of commit
+``1ef61a6`` (release 1.3), unless another run is named. Both levels pass
+their sign-off, the lane on 29 checks and the top on 30, and both pass the
+release bars. Release 1.3 has the layouts of release 1.2 (run 20) and signs
+the lane off by its own testbench, whose peak workload now gives the lane's
+power. The lane's layout is that of releases 1.0 and 1.1 (runs 11 and 12).
+The top differs from theirs in its scan chains: 14 core chains and 31 scan
+ports in place of three and 20 (section `Scan`_). What is still open or worth
+noting is listed under `Open items at run 21`_.
 
 Views
 -----
@@ -129,14 +131,14 @@ around the lane:
   registers as the lane's MBIST constraints do. The eight paths through
   ``bist_mode`` (setup and hold at each lane) drop out in both views.
 
-The figures below are from ``make model-check`` on run 20's build of
+The figures below are from ``make model-check`` on run 21's build of
 ``ee90794`` (release 1.2). Run 11's differed from them by at most 0.2 ps. A positive slack difference (flat minus model) is
 pessimism in the model. The largest differences are the same in every mode,
 at the same pins. Path by path, ``mbist`` gives the differences of ``func`` to
 0.01 ps, and ``shift`` differs from them on at most five paths a corner, by at
 most 0.09 ps, among them the reset paths.
 
-.. list-table:: Model against flat timing, run 20
+.. list-table:: Model against flat timing, run 21
    :header-rows: 1
 
    * - Corner
@@ -169,7 +171,7 @@ the lane pins is 37.0 ps for setup (SS, ``func`` and ``mbist``, lane 3 to
 ``make model-check-case`` scales the ``dl_out[112]`` delay tables of the SS
 model by 1.05. The check fails on it in each mode, with a setup slack
 difference of +23.5 ps and a hold slack difference of -19.0 ps at lane 3's
-``dl_in[112]`` (run 20).
+``dl_in[112]`` (run 21).
 
 Outline and pins
 ----------------
@@ -192,7 +194,7 @@ Outline and pins
      - Above the lanes, with the egress and its queues over lanes 1 and 2 and
        the two sequence memories east of the class queues, over lane 3
 
-The top's pins, 1,648 in all at run 20, are placed as follows.
+The top's pins, 1,648 in all at run 21, are placed as follows.
 
 .. list-table::
    :header-rows: 1
@@ -220,7 +222,7 @@ The 100 um lane pitch is no whole number of M5 track pitches, so each lane's
 column of the top has M5 tracks of its own phase. The top's M5 pins stand on
 the tracks of their own column and not on one grid across the die.
 
-The lane has 1,111 pins at run 20, as at run 11. Its IQ pins lie on the south edge and all
+The lane has 1,111 pins at run 21, as at run 11. Its IQ pins lie on the south edge and all
 other signal pins on the north edge, both on M5, except ``dl_in`` and
 ``dl_out``, which lie on M6 at the same heights on the west and east edges. Its
 supply pins are its M6 straps.
@@ -343,7 +345,7 @@ repository.
 .. list-table::
    :header-rows: 1
 
-   * - Timing, run 20
+   * - Timing, run 21
      - Setup (SS)
      - Hold (FF)
    * - Lane sign-off
@@ -356,9 +358,9 @@ repository.
      - +37.0 ps
      - +8.6 ps
 
-Flat setup is the lower figure at run 20, on lane 3's ``dl_out`` registers to
+Flat setup is the lower figure at runs 20 and 21, on lane 3's ``dl_out`` registers to
 the ``dl_east`` ports. Their budget counts from the register nearest the mean
-clock arrival, which at run 20 lies in the top and shares only the top's
+clock arrival, which since run 20 lies in the top and shares only the top's
 trunk with lane 3, where at run 11 it lay in lane 3 and the path had 33 ps of
 common-path credit. The top's sign-off, which times the lanes by their
 models, reads the same paths at +84.9 ps (run 18).
@@ -689,7 +691,7 @@ deviations of release 1.0 and of every later release until the RTL changes.
      - Held back only behind a cut-through section of the other class
      - None. A complete section leaves without waiting for IQ
 
-Open items at run 20
+Open items at run 21
 --------------------
 
 Both sign-offs leave no check open, and the list of pending sign-off items
@@ -699,7 +701,7 @@ is empty. What is still unchecked or rests on an estimate is listed here.
    :header-rows: 1
 
    * - Item
-     - At run 20
+     - At run 21
      - Shown by
    * - DRC coverage
      - The deck ran on 200 of the top's 1,000 windows and 36 of the lane's 130,
@@ -717,15 +719,14 @@ is empty. What is still unchecked or rests on an estimate is listed here.
      - Sign-off, slack and power
    * - Register-file power
      - 79.4 mW in the top's ten register files against 15 mW estimated. They
-       set the top's worst IR drop (1.557% on VDD, against 1.8%)
+       set the top's worst IR drop (1.558% on VDD, against 1.8%)
      - Top sign-off, power and IR
    * - Lane mutants
-     - 25 of 30 (83.3%, bar 85%) caught by the top's testbench alone, which
-       is what a release counts. 30 of 30 with the lane testbench, and the
-       lane-port check beside the bench catches four of the five others. The
-       sign-off's bench may not reach inside the design, so neither counts.
-       ``signoff run --release`` fails the lane on this alone at runs 11,
-       12 and 20, and the top's ``levels`` check with it
+     - 30 of 30 and 17 of 20 in control logic by the lane testbench, the
+       lane's own bench, at a release too. Mutants 90, 91 and 95 survive, and
+       no stimulus at the lane's ports can show them. Until release 1.2 the
+       top's testbench was the lane's bench and caught 25 of 30, under the
+       release bar of 85%
      - Lane sign-off, mutants
    * - Bank release timing
      - Checked at the lanes' pins in all twelve runs by a checker bound into
