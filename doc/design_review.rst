@@ -113,7 +113,7 @@ signs off (run 20).
      - The power estimate left the top almost nothing (16 mW against 15 mW of its SRAMs alone).
      - low
      - Estimate per level: 46 mW a lane and 29 mW for the top, 213 mW in all.
-     - Sign-off ``power`` at both levels; run 8: 51.2 mW a lane and 298 mW for the die, of which 93 mW outside the lanes (79 mW in the ten register files), against 29 mW estimated
+     - Sign-off ``power`` at both levels; run 8: 51.2 mW a lane and 298 mW for the die, of which 93 mW outside the lanes (79 mW in the ten register files), against 29 mW estimated; run 21: 56.3 mW a lane from the lane testbench's peak workload and 337.7 mW for the die
      - open
    * - R16
      - The cell column read as a ceiling of 44,000 when ``cells`` was taken as the estimate.
