@@ -101,9 +101,13 @@ Trial C's top, on trial C's lane:
 Hold from ``scan_en`` clears release 1.3's worst hold at both levels, but the
 top loses 35 ps of setup, all of it on the ``up_tready`` port paths, which
 read +69.6 ps at run 21. Those paths start at a port whose budget counts from
-the register nearest the mean clock arrival, so the cause is to be looked for
-in that reference and the tree, not in the data paths, before trial C's
-settings can go into a release. The planned distribution of ``scan_en`` was
+the register nearest the mean clock arrival. That register is
+``u_egress.u_framer.g_entry[10].data[31]`` at run 21, in the framer that the
+``up_tready`` paths end in, and ``u_egress.u_mover_high.g_hold[2].data[143]``
+in trial C, so the paths share less of the tree with their reference, the
+mechanism of run 20's flat setup on ``dl_east``. The common-path credit of
+these paths is still to be read out before trial C's settings can go into a
+release. The planned distribution of ``scan_en`` was
 not tried, nor the ECO floor of row T1. The tree that synthesis and repair
 give ``scan_en`` in the lane today has 102 buffers in nine levels to its 4,473
 scan enable pins (counted in run 21's routed netlist).
