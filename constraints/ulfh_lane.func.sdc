@@ -5,6 +5,9 @@ set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
 # TEST PINS
 # Mission mode: no scan shift, clock gates follow their enables.
+# scan_en is 0 whenever the block is not under a scan test: the tester or the chip's test
+# controller drives it only during one, and in mission mode and in the memory test (whose
+# constraints read these) it is a static pin, tied low. Its switching is timed in shift.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 

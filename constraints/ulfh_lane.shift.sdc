@@ -4,8 +4,8 @@ set_clock_uncertainty -setup 25 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
 # TEST PINS
-# Scan shift: every flop takes SI, and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# Scan shift: every clock gate is open. scan_en switches between load and capture on the
+# tester's clock, so it is timed as an input.
 set_case_analysis 1 [get_ports test_mode]
 
 source constraints/ulfh_lane.common.sdc
@@ -20,10 +20,10 @@ set outside [at_mean_arrival clk_core]
 # register of the top, and 4 ns outside covers that register's share.
 set tester_share 4000
 set top_share 1000
-set inputs [delete_from_list [all_inputs -no_clocks] [get_ports {scan_en test_mode}]]
+set inputs [delete_from_list [all_inputs -no_clocks] [get_ports test_mode]]
 set_input_delay {*}$outside -max $tester_share $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max $tester_share [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
-set_input_delay {*}$outside -max [expr {$tester_share + $top_share}] [get_ports -filter "direction == input" {iq_* scan_in* dl_*}]
+set_input_delay {*}$outside -max [expr {$tester_share + $top_share}] [get_ports -filter "direction == input" {iq_* scan_* dl_*}]
 set_output_delay {*}$outside -max [expr {$tester_share + $top_share}] [get_ports -filter "direction == output" {iq_* scan_* dl_*}]

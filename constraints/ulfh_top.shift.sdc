@@ -5,9 +5,9 @@ set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # TEST PINS
-# Scan shift: every flop takes SI, every clock gate is open, and the resets come straight
-# from their ports.
-set_case_analysis 1 [get_ports scan_en]
+# Scan shift: every clock gate is open, and the resets come straight from their ports.
+# scan_en switches between load and capture on the tester's clocks, so it is timed as an
+# input of both.
 set_case_analysis 1 [get_ports test_mode]
 
 source constraints/ulfh_top.common.sdc
@@ -21,11 +21,13 @@ set outside_reg [at_mean_arrival clk_reg]
 # register port, its reset and the register chain (30) are on clk_reg, all else on clk_core.
 set tester_share 4000
 set reg_side [get_ports {reg_req reg_we reg_addr* reg_wdata* rst_reg_n scan_in[30]}]
-set core_side [delete_from_list [all_inputs -no_clocks] [concat $reg_side [get_ports {scan_en test_mode}]]]
+set core_side [delete_from_list [all_inputs -no_clocks] [concat $reg_side [get_ports test_mode]]]
 set_input_delay {*}$outside -max $tester_share $core_side
 set_input_delay {*}$outside -min 0 $core_side
 set_input_delay {*}$outside_reg -max $tester_share $reg_side
 set_input_delay {*}$outside_reg -min 0 $reg_side
+set_input_delay {*}$outside_reg -max $tester_share -add_delay [get_ports scan_en]
+set_input_delay {*}$outside_reg -min 0 -add_delay [get_ports scan_en]
 set reg_out [get_ports {reg_ack reg_rdata* scan_out[30]}]
 set core_out [delete_from_list [all_outputs] $reg_out]
 set_output_delay {*}$outside -max $tester_share $core_out
