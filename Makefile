@@ -87,6 +87,11 @@ $(eval $(call level_stages,$(TOP)))
 
 # The stitch step and the clock tree order the scan chains with shared procedures.
 $(foreach level,$(LANE) $(TOP),$(BUILD)/$(level)/6_stitch.sum $(BUILD)/$(level)/9_cts.sum): flow/scan_order.tcl
+# Placement plans the scan enable tree, and the steps that repair hold read the scan
+# enable's own constraints first.
+$(foreach level,$(LANE) $(TOP),$(BUILD)/$(level)/8_place.sum): flow/scan_enable.tcl
+$(BUILD)/$(LANE)/9_cts.sum $(BUILD)/$(LANE)/11_route.sum $(BUILD)/$(LANE)/final.sum: constraints/$(LANE).layout.sdc
+$(BUILD)/$(TOP)/9_cts.sum $(BUILD)/$(TOP)/11_route.sum $(BUILD)/$(TOP)/final.sum: constraints/$(TOP).layout.sdc
 
 .PHONY: $(foreach stage,$(STAGES),lane-$(stage) top-$(stage))
 
@@ -135,7 +140,7 @@ $(LANE_SPEFS) &: $(LANE_PARASITICS).sum
 	  || (tail -n 5 $(LANE_PARASITICS).log; exit 1)
 
 $(BUILD)/$(LANE)/views.sum: FORCE $(BUILD)/$(LANE)/final.odb flow/views.tcl $(FLOW_COMMON) \
-    constraints/$(LANE).func.sdc constraints/$(LANE).common.sdc $(LANE_SPEFS)
+    constraints/$(LANE).func.sdc constraints/$(LANE).common.sdc constraints/$(LANE).layout.sdc $(LANE_SPEFS)
 	$(stamp)
 
 $(BUILD)/$(LANE)/$(LANE).raw.lef $(filter %.lib,$(LANE_VIEWS)) &: $(BUILD)/$(LANE)/views.sum
@@ -301,10 +306,10 @@ signoff: final
 	  grep -E '^(PASS|FAIL|ERROR|OPEN|N/A) |^SIGNOFF' $(BUILD)/signoff/$$level.log >> $(SIGNOFF_LOG); \
 	  tail -n 1 $(BUILD)/signoff/$$level.log | grep -q -E '^SIGNOFF PASS' || status=1; \
 	done; \
-	for target in flat-timing check-floorplan check-power-sources check-grid; do \
+	for target in flat-timing scan-enable-hold scan-enable-hold-case check-floorplan check-power-sources check-grid; do \
 	  echo "$$target" >> $(SIGNOFF_LOG); \
 	  $(MAKE) --no-print-directory $$target > $(BUILD)/signoff/$$target.log 2>&1 || status=1; \
-	  grep -E '^(FLAT|POWER|GRID (PASS|FAIL)|PASS|FAIL)' $(BUILD)/signoff/$$target.log >> $(SIGNOFF_LOG); \
+	  grep -E '^(FLAT|POWER|SCAN_ENABLE|scan enable floor|GRID (PASS|FAIL)|PASS|FAIL)' $(BUILD)/signoff/$$target.log >> $(SIGNOFF_LOG); \
 	done; \
 	for target in scan-sim fourstate-netlist; do \
 	  echo "$$target on the routed netlists" >> $(SIGNOFF_LOG); \
@@ -325,6 +330,35 @@ signoff: final
 	  grep -E '^[^ ].*: (BENCH|fails|passed|stopped)' $(BUILD)/signoff/$$target.log >> $(SIGNOFF_LOG); \
 	done; \
 	cat $(SIGNOFF_LOG); exit $$status
+
+# SCAN ENABLE HOLD
+# Hold from scan_en at FF in shift, against each level's floor (its worst hold of release
+# 1.2): in each level's sign-off, under each level's hand-off constraints for shift, and
+# across the hierarchy in flat timing, whose shift run at FF it reads. The case runs the
+# lane's sign-off figure against a floor of 1 ns, which must fail.
+SCAN_ENABLE_FLOOR_$(LANE) := 16.2
+SCAN_ENABLE_FLOOR_$(TOP) := 8.6
+SCAN_ENABLE_FLOOR = $(PYTHON) flow/scan_enable_floor.py
+
+.PHONY: scan-enable-hold scan-enable-hold-case
+scan-enable-hold: $(foreach level,$(LANE) $(TOP),$(HANDOFF)/$(level).shift.sdc)
+	@status=0; for level in $(LANE) $(TOP); do \
+	  floor=$$( [ $$level = $(LANE) ] && echo $(SCAN_ENABLE_FLOOR_$(LANE)) || echo $(SCAN_ENABLE_FLOOR_$(TOP)) ); \
+	  $(SCAN_ENABLE_FLOOR) --label "$$level signoff shift FF" --floor $$floor --tsv $(BUILD)/signoff/$$level/timing/shift/FF/sta.tsv || status=1; \
+	  $(call layout,$$level,flow/scan_enable_hold.tcl,$(BUILD)/$$level/scan_enable_hold.log, \
+	    CORNER=FF SCAN_ENABLE_SDC=$(HANDOFF)/$$level.shift.sdc SIGNOFF_RUN=$(BUILD)/signoff/$$level) || status=1; \
+	  $(SCAN_ENABLE_FLOOR) --label "$$level handoff shift FF" --floor $$floor --log $(BUILD)/$$level/scan_enable_hold.log || status=1; \
+	done; \
+	$(SCAN_ENABLE_FLOOR) --label "flat shift FF" --floor $(SCAN_ENABLE_FLOOR_$(TOP)) --log $(FLAT_DIR)/shift/FF/summary.txt || status=1; \
+	exit $$status
+
+scan-enable-hold-case:
+	@if $(SCAN_ENABLE_FLOOR) --label "$(LANE) signoff shift FF, floor 1 ns" --floor 1000 \
+	    --tsv $(BUILD)/signoff/$(LANE)/timing/shift/FF/sta.tsv; then \
+	  echo "scan enable floor of 1 ns: passed, but must fail"; exit 1; \
+	else \
+	  echo "scan enable floor of 1 ns: fails as it must"; \
+	fi
 
 # FLAT TIMING
 # Both levels' routed netlists and parasitics from their sign-off runs, the lanes through
@@ -420,7 +454,7 @@ TOP_VIEWS := $(BUILD)/$(TOP)/$(TOP).raw.lef $(call level_libs,$(TOP))
 $(BUILD)/$(TOP)/views.func.sdc: $(HANDOFF)/$(TOP).func.sdc
 	grep -v set_driving_cell $< > $@
 
-$(BUILD)/$(TOP)/views.sum: FORCE flow/views.tcl $(FLOW_COMMON) $(BUILD)/$(TOP)/views.func.sdc
+$(BUILD)/$(TOP)/views.sum: FORCE flow/views.tcl $(FLOW_COMMON) $(BUILD)/$(TOP)/views.func.sdc constraints/$(TOP).layout.sdc
 	$(call stamp_over,$(BUILD)/$(TOP)/final.odb $(call signoff_spefs,$(TOP)) $(LANE_VIEWS))
 
 $(TOP_VIEWS) &: $(BUILD)/$(TOP)/views.sum

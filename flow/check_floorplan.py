@@ -374,6 +374,20 @@ def main():
     enable_reached = [instance for instance, pin in reach(net_of.get(("PIN", settings["scan_enable"]))) if pin == "SE"]
     report.check(len(enable_reached) == len(flops), "scan enable reaches %d of %d scan flops" % (len(enable_reached), len(flops)))
     report.check(len(enable) < len(flops) or len(flops) < 64, "scan enable buffered (%d flops on the port's own net)" % len(enable))
+    # The scan enable's tree is planned level by level, so every scan enable pin stands the
+    # same number of buffers from the port.
+    depths = defaultdict(int)
+    pending = [(net_of.get(("PIN", settings["scan_enable"])), 0)]
+    while pending:
+        net, depth = pending.pop()
+        for instance, pin in loads.get(net, []):
+            master = components.get(instance, ("",))[0]
+            if pin == "A" and re.match(r"(BUF|INV|HB)", master):
+                pending.append((net_of.get((instance, "Y")), depth + 1))
+            elif pin == "SE":
+                depths[depth] += 1
+    report.check(len(depths) == 1, "scan enable pins by buffers from the port: %s" %
+                 ", ".join("%d at %d" % (depths[depth], depth) for depth in sorted(depths)))
 
     # ROUTING LAYERS
     low, high = layer_range(settings["routing_layers"])

@@ -193,6 +193,9 @@ report_corner_slacks TREE
 # TIMING REPAIR
 repair_design
 repair_timing -setup -skip_last_gasp
+# Hold repair sees the scan enable's paths too; what follows reports mission-mode setup
+# with them.
+read_sdc constraints/$level.layout.sdc
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
@@ -201,6 +204,7 @@ estimate_parasitics -placement
 # REPORTS
 set reports $build/reports
 report_corner_slacks CTS
+report_scan_enable_hold CTS
 report_clock_skew > $reports/9_cts_skew.txt
 report_clock_skew -hold >> $reports/9_cts_skew.txt
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/9_cts_paths.txt

@@ -227,6 +227,16 @@ if {$unannotated > $unannotated_limit} {
 set line [format "setup WNS %s TNS %s hold WNS %s TNS %s crossings setup %s hold %s unannotated drivers %d of %d" \
   [ps $setup_wns] [ps $setup_tns] [ps $hold_wns] [ps $hold_tns] \
   [ps $crossing_worst(setup)] [ps $crossing_worst(hold)] $unannotated $drivers]
+# In shift, scan_en is timed as an input; its worst hold, through the top's tree and the
+# lanes', is given on its own.
+if {$mode eq "shift"} {
+  set ends [find_timing_paths -from [get_ports scan_en] -path_delay min -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $ends]} {
+    stop "no hold path from scan_en"
+  }
+  append line [format " scan enable hold %s at %s" [ps [sta::time_sta_ui [[lindex $ends 0] slack]]] \
+    [get_full_name [[lindex $ends 0] pin]]]
+}
 set summary [open $reports/summary.txt w]
 puts $summary $line
 close $summary

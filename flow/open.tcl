@@ -81,3 +81,17 @@ proc report_corner_slacks {label} {
   puts $out [join $lines \n]
   close $out
 }
+
+# Hold from the scan enable at each loaded corner, where its constraints are read.
+proc report_scan_enable_hold {label} {
+  global corners scan_enable
+  foreach corner_name $corners {
+    set scene [expr {[llength $corners] > 1 ? [list -corner $corner_name] : {}}]
+    set ends [find_timing_paths -from [get_ports $scan_enable] -path_delay min {*}$scene -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $ends]} {
+      error "report_scan_enable_hold: no hold path from $scan_enable at $corner_name"
+    }
+    set end [lindex $ends 0]
+    puts [format "%s %s scan enable hold %.1f at %s" $label $corner_name [sta::time_sta_ui [$end slack]] [get_full_name [$end pin]]]
+  }
+}

@@ -78,6 +78,10 @@ if {[llength $pass_buffers]} {
   set_dont_touch [get_cells $pass_buffers]
 }
 
+# SCAN ENABLE
+source flow/scan_enable.tcl
+plan_scan_enable
+
 # DESIGN RULES
 # Case analysis holds scan_en and test_mode in mission mode, so their nets are buffered
 # only when asked for.

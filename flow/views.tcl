@@ -17,6 +17,9 @@ read_spef $spef
 # views read a copy of its SDC without set_driving_cell lines.
 set sdc [expr {[info exists ::env(VIEWS_SDC)] ? $::env(VIEWS_SDC) : "constraints/$level.func.sdc"}]
 read_sdc $sdc
+# scan_en switches in shift, so the model carries its arcs: it is freed here as the
+# layout frees it for hold repair. The modes that hold it constant stop it at the pin.
+read_sdc constraints/$level.layout.sdc
 set_propagated_clock [all_clocks]
 read_spef $spef
 
