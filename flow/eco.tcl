@@ -22,8 +22,20 @@ foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [$inst getMaster] [$inst getLocation]]
 }
 global_route -start_incremental
+# A level with room to spare may let setup repair spend more area on a gain, where the
+# layout tool's hooks provide that.
+if {[info exists repair_area_per_period]} {
+  if {[info commands setup_area_per_period] eq ""} {
+    error "repair_area_per_period is set, but the layout tool's hooks have no setup_area_per_period"
+  }
+  setup_area_per_period $repair_area_per_period
+}
 repair_timing -setup -skip_last_gasp -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# Hold repair sees the scan enable's paths too; what follows reports mission-mode setup
+# with them.
+read_sdc constraints/$level.layout.sdc
+# A level may ask more hold of its routed ends than of the earlier steps' estimates.
+repair_timing -hold -hold_margin [expr {[info exists eco_hold_margin] ? $eco_hold_margin : $hold_margin}]
 
 # HOLD BUFFERS OFF SETUP-CRITICAL PATHS
 # Hold repair before routing also pads ends that meet hold, and left up to four hold buffers
@@ -42,6 +54,7 @@ proc hold_left {input output load} {
 }
 
 set trimmed_nets {}
+set trimmed {}
 if {[info exists hold_trim_setup]} {
   set candidates {}
   foreach path_end [find_timing_paths -path_delay max -corner [lindex $corners 0] \
@@ -77,6 +90,7 @@ if {[info exists hold_trim_setup]} {
       lappend ends [get_full_name [$path_end pin]]
     }
     set nets [list [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]]
+    lappend trimmed [list $name [[$inst getMaster] getName] [$inst getLocation] [get_full_name $loads]]
     remove_buffers [get_cells $name]
     lappend trimmed_nets {*}$nets
     incr removed
@@ -84,46 +98,6 @@ if {[info exists hold_trim_setup]} {
   }
   puts "ECO $removed of [llength $candidates] hold buffers on paths under $hold_trim_setup ps taken off"
 }
-
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed [$inst getName]] \
-      && [lindex [dict get $placed [$inst getName]] 0] eq [$inst getMaster]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# The nets of every new, resized or moved cell lose their wires and are routed anew.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed $name] && [dict get $placed $name] eq [list [$inst getMaster] [$inst getLocation]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach name $trimmed_nets {
-  set net [$block findNet $name]
-  if {$net ne "NULL"} {
-    dict set touched $name $net
-  }
-}
-foreach net [dict values $touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "ECO [dict size $touched] nets routed anew"
-global_route -end_incremental
-detailed_route -output_drc $reports/eco_drc.rpt -droute_time_limit $route_time_limit -verbose 1
 
 # An open counts as a thousand other markers, so that no round trades spacing for a net
 # left unwired.
@@ -183,40 +157,150 @@ proc violation_nets {report clearance} {
   }
   dict values $nets
 }
-# A round can leave more markers than it found. Where the layout tool's hooks keep and
-# restore the wiring, a round that does worse is taken back, and the next one reroutes
-# the pins around the markers in a wider circle.
-set best [violations $reports/eco_drc.rpt 1000]
-file copy -force $reports/eco_drc.rpt $reports/eco_drc.best.rpt
-set restore [expr {[info commands restore_wiring] ne ""}]
-if {$restore} {
-  keep_wiring eco_best
-}
-for {set round 1} {$round <= $route_extra_calls && $best > 0} {incr round} {
-  set clearance [expr {($round - 1) * $route_clearance}]
-  set nets [violation_nets $reports/eco_drc.rpt $clearance]
-  puts "ECO [violations $reports/eco_drc.rpt] violations left, [llength $nets] nets within $clearance um of them routed anew"
-  global_route -start_incremental
-  foreach net $nets {
+
+# ROUTING OF THE CHANGES
+# placed: name -> {master location} of every cell before the changes; extra: names of
+# nets that lost a cell and so are routed anew too.
+proc eco_route {placed extra label} {
+  global block reports route_time_limit route_extra_calls route_clearance
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed [$inst getName]] \
+        && [lindex [dict get $placed [$inst getName]] 0] eq [$inst getMaster]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # The nets of every new, resized or moved cell lose their wires and are routed anew.
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [dict get $placed $name] eq [list [$inst getMaster] [$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach name $extra {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set touched $name $net
+    }
+  }
+  foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  puts "ECO$label [dict size $touched] nets routed anew"
   global_route -end_incremental
   detailed_route -output_drc $reports/eco_drc.rpt -droute_time_limit $route_time_limit -verbose 1
-  if {[violations $reports/eco_drc.rpt 1000] < $best} {
-    set best [violations $reports/eco_drc.rpt 1000]
-    file copy -force $reports/eco_drc.rpt $reports/eco_drc.best.rpt
-    if {$restore} {
-      keep_wiring eco_best
-    }
-  } elseif {$restore} {
-    puts "ECO [violations $reports/eco_drc.rpt] violations, back to the best round"
-    restore_wiring eco_best
-    file copy -force $reports/eco_drc.best.rpt $reports/eco_drc.rpt
+  # A round can leave more markers than it found. Where the layout tool's hooks keep and
+  # restore the wiring, a round that does worse is taken back, and the next one reroutes
+  # the pins around the markers in a wider circle.
+  set best [violations $reports/eco_drc.rpt 1000]
+  file copy -force $reports/eco_drc.rpt $reports/eco_drc.best.rpt
+  set restore [expr {[info commands restore_wiring] ne ""}]
+  if {$restore} {
+    keep_wiring eco_best
   }
+  for {set round 1} {$round <= $route_extra_calls && $best > 0} {incr round} {
+    set clearance [expr {($round - 1) * $route_clearance}]
+    set nets [violation_nets $reports/eco_drc.rpt $clearance]
+    puts "ECO [violations $reports/eco_drc.rpt] violations left, [llength $nets] nets within $clearance um of them routed anew"
+    global_route -start_incremental
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $reports/eco_drc.rpt -droute_time_limit $route_time_limit -verbose 1
+    if {[violations $reports/eco_drc.rpt 1000] < $best} {
+      set best [violations $reports/eco_drc.rpt 1000]
+      file copy -force $reports/eco_drc.rpt $reports/eco_drc.best.rpt
+      if {$restore} {
+        keep_wiring eco_best
+      }
+    } elseif {$restore} {
+      puts "ECO [violations $reports/eco_drc.rpt] violations, back to the best round"
+      restore_wiring eco_best
+      file copy -force $reports/eco_drc.best.rpt $reports/eco_drc.rpt
+    }
+  }
+  puts "ECO$label [violations $reports/eco_drc.rpt] violations left"
 }
-puts "ECO [violations $reports/eco_drc.rpt] violations left"
+
+eco_route $placed $trimmed_nets ""
+
+# HOLD FLOOR AFTER THE TRIM
+# The trim judges each buffer from the routed paths through it, before its nets are
+# joined and routed again. Once they are, every end behind a buffer taken off is timed
+# again on extracted wires, and each buffer whose end reads under hold_trim_floor, with
+# hold_trim_allowance kept for the difference between this extraction and sign-off's,
+# goes back where it stood, and its nets are routed again. The extraction is taken back
+# before routing goes on, as it drops the router's patches.
+proc trimmed_ends {trimmed} {
+  set ends {}
+  foreach item $trimmed {
+    lassign $item name master location load
+    set pin [sta::find_pin $load]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "ECO: $load, the end behind $name, is gone"
+    }
+    lappend ends [list [get_property $pin slack_min] $name $master $location $load]
+  }
+  lsort -real -index 0 $ends
+}
+
+set put_back {}
+if {[llength $trimmed]} {
+  if {[info commands restore_wiring] eq ""} {
+    error "ECO: the hold floor after the trim needs the layout tool's wiring snapshots"
+  }
+  keep_wiring eco_trimmed
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  foreach end [trimmed_ends $trimmed] {
+    lassign $end slack name master location load
+    set verdict [expr {$slack < $hold_trim_floor + $hold_trim_allowance ? "back" : "stays off"}]
+    puts [format "ECO %s %s: %.1f ps of hold at %s" $name $verdict $slack $load]
+    if {$verdict eq "back"} {
+      lappend put_back $end
+    }
+  }
+  restore_wiring eco_trimmed
+}
+if {[llength $put_back]} {
+  set placed {}
+  foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [$inst getMaster] [$inst getLocation]]
+  }
+  global_route -start_incremental
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach end $put_back {
+    lassign $end slack name master location load
+    insert_buffer -buffer_cell $master -load_pins [sta::find_pin $load] \
+      -location [lmap value $location { expr {double($value) / $dbu} }] \
+      -buffer_name hold_back_ -net_name hold_back_
+  }
+  eco_route $placed {} " PUT BACK"
+  set back_names [lmap end $put_back { lindex $end 1 }]
+  set kept {}
+  foreach item $trimmed {
+    if {[lindex $item 0] ni $back_names} {
+      lappend kept $item
+    }
+  }
+  set trimmed $kept
+}
+puts "ECO [llength $put_back] of the hold buffers taken off put back"
 
 # FILL
 filler_placement $fill_cells
@@ -238,6 +322,11 @@ write_verilog -remove_cells $physical_cells $build/final.v
 # REPORTS
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_corner_slacks ECO
+report_scan_enable_hold ECO
+if {[llength $trimmed]} {
+  lassign [lindex [trimmed_ends $trimmed] 0] slack name master location load
+  puts [format "ECO worst end behind a hold buffer taken off: %.1f ps at %s (%s), floor %.1f" $slack $load $name $hold_trim_floor]
+}
 report_clock_skew > $reports/eco_skew.txt
 report_clock_skew -hold >> $reports/eco_skew.txt
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/eco_paths.txt

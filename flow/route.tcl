@@ -20,7 +20,18 @@ report_corner_slacks GROUTE
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
 repair_design
+# A level with room to spare may let setup repair spend more area on a gain, where the
+# layout tool's hooks provide that.
+if {[info exists repair_area_per_period]} {
+  if {[info commands setup_area_per_period] eq ""} {
+    error "repair_area_per_period is set, but the layout tool's hooks have no setup_area_per_period"
+  }
+  setup_area_per_period $repair_area_per_period
+}
 repair_timing -setup -skip_last_gasp -setup_margin $route_setup_margin
+# Hold repair sees the scan enable's paths too; what follows reports mission-mode setup
+# with them.
+read_sdc constraints/$level.layout.sdc
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
@@ -46,5 +57,6 @@ save_stage 11_route
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/11_route.spef
 report_corner_slacks ROUTE
+report_scan_enable_hold ROUTE
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/route_paths.txt
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 >> $reports/route_paths.txt

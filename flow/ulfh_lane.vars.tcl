@@ -40,7 +40,12 @@ set passthrough_clearance 0.4       ;# from a pass-through pin to the nearest st
 # SCAN
 set scan_chains {{clk_core 0} {clk_core 1} {clk_core 2} {clk_core 3}}   ;# clock and scan port of each chain
 set scan_enable scan_en
+set scan_enable_leaf_loads 40       ;# most scan enable pins on one leaf buffer of the scan enable tree
+set scan_enable_fanout 8            ;# most buffers driven by one buffer of that tree above the leaves
+set scan_enable_leaf_cell BUFx4f_ASAP7_75t_R
+set scan_enable_cell BUFx12f_ASAP7_75t_R
 set scan_band 10.0                  ;# height of the serpentine bands that order the flops
+set scan_leaf_column 6.0            ;# um; once the tree is built, chains go leaf by leaf, the leaves in columns this wide
 
 # PLACEMENT
 set place_density 0.66
@@ -58,6 +63,7 @@ set macro_clock_reach 30.0         ;# um from a macro's clock pins to the tree n
 set macro_clock_buffer BUFx8_ASAP7_75t_L
 set macro_buffer_delay 30.0        ;# ps at SS, the macro buffer's own delay
 set hold_margin 15.0                ;# sign-off reads hold inside a block a few ps worse than alone
+set eco_hold_margin 19.0            ;# ps, in the ECO alone, on routed wires: keeps release 1.3's +16.2 ps at sign-off, where port paths read up to 2 ps under the flow; 18.5 ps from the clock tree on put 16 ps of hold buffers on dl_in paths and cost the top 25 ps of setup (run 23)
 
 # ROUTING
 set route_setup_limit 40.0          ;# ps, 5 % of the period

@@ -60,6 +60,10 @@ set reset_region {197 203}           ;# rst_core_n in the channel between the mi
 # SCAN
 set scan_chains {{clk_core 16} {clk_core 17} {clk_core 18} {clk_core 19} {clk_core 20} {clk_core 21} {clk_core 22} {clk_core 23} {clk_core 24} {clk_core 25} {clk_core 26} {clk_core 27} {clk_core 28} {clk_core 29} {clk_reg 30}}   ;# clock and scan port of each chain, west to east
 set scan_enable scan_en
+set scan_enable_leaf_loads 40       ;# most scan enable pins on one leaf buffer of the scan enable tree
+set scan_enable_fanout 8            ;# most buffers driven by one buffer of that tree above the leaves
+set scan_enable_leaf_cell BUFx4f_ASAP7_75t_R
+set scan_enable_cell BUFx12f_ASAP7_75t_R
 set scan_max_flops 1119             ;# the lanes' longest chain, which sets the shift cycles of a pattern
 set scan_column 3.0                 ;# um, width of the columns that a chain runs through in its slice
 set scan_leaf_column 6.0            ;# um; once the tree is built, chains go leaf by leaf, the leaves in columns this wide
@@ -86,9 +90,12 @@ set hold_margin 0.0                 ;# sign-off keeps 8 ps of hold uncertainty; 
 set route_setup_limit 40.0          ;# ps, 5 % of the period
 set route_setup_margin 30.0         ;# detailed routes read up to 80 ps slower than the global ones
 set route_time_limit 1200           ;# seconds; a route still short of clean then stops with its violations
-set eco_setup_margin 20.0           ;# ps; the flow's extraction reads up to 30 ps under sign-off's
+set repair_area_per_period 20.0     ;# % of area one % of the period is worth in setup repair on global routes and in the ECO: at run 23 the ECO's repair stopped at +40.5 ps with 256 % of the cells' area free
+set eco_setup_margin 70.0           ;# ps; release 1.3's +62.8 ps at sign-off and some in hand: at run 23 the 20 ps of before left 24 ends under it
+set eco_hold_margin 10.0            ;# ps, in the ECO alone; release 1.3's +8.6 ps at sign-off and some in hand: at run 23 10 ends read under 10 ps
 set hold_trim_setup 60.0            ;# ps at SS; paths under this give back hold buffers that FF hold does without
 set hold_trim_floor 15.0            ;# ps of FF hold kept behind each buffer taken off; sign-off read up to 2 ps under the flow
+set hold_trim_allowance 3.5         ;# ps more that an end behind a buffer taken off must read once routed: at run 20 sign-off read up to 3.2 ps under the flow
 set route_extra_calls 5              ;# rounds that route the nets at the markers anew
 set route_clearance 0.5             ;# um more in each round around a marker whose pins' nets are routed anew
 set fill_cells {DECAPx10_* DECAPx6_* DECAPx4_* DECAPx2_* DECAPx1_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
