@@ -341,7 +341,7 @@ SCAN_ENABLE_FLOOR_$(TOP) := 8.6
 SCAN_ENABLE_FLOOR = $(PYTHON) flow/scan_enable_floor.py
 
 .PHONY: scan-enable-hold scan-enable-hold-case
-scan-enable-hold: $(foreach level,$(LANE) $(TOP),$(HANDOFF)/$(level).shift.sdc)
+scan-enable-hold: $(foreach level,$(LANE) $(TOP),$(BUILD)/handoff/$(level).shift.sdc)
 	@status=0; for level in $(LANE) $(TOP); do \
 	  floor=$$( [ $$level = $(LANE) ] && echo $(SCAN_ENABLE_FLOOR_$(LANE)) || echo $(SCAN_ENABLE_FLOOR_$(TOP)) ); \
 	  $(SCAN_ENABLE_FLOOR) --label "$$level signoff shift FF" --floor $$floor --tsv $(BUILD)/signoff/$$level/timing/shift/FF/sta.tsv || status=1; \

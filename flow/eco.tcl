@@ -243,55 +243,68 @@ eco_route $placed $trimmed_nets ""
 # HOLD FLOOR AFTER THE TRIM
 # The trim judges each buffer from the routed paths through it, before its nets are
 # joined and routed again. Once they are, every end behind a buffer taken off is timed
-# again on extracted wires, and each buffer whose end reads under hold_trim_floor, with
-# hold_trim_allowance kept for the difference between this extraction and sign-off's,
-# goes back where it stood, and its nets are routed again. The extraction is taken back
-# before routing goes on, as it drops the router's patches.
+# again on extracted wires. Where an end reads under hold_trim_floor, with
+# hold_trim_allowance kept for the difference between this extraction and sign-off's, one
+# of the buffers taken off before it goes back where it stood, and its nets are routed
+# again; the ends are then timed again, for up to three rounds. The extraction is taken
+# back before routing goes on, as it drops the router's patches.
+# Each trimmed buffer as {slack name master location load end}, worst first.
 proc trimmed_ends {trimmed} {
   set ends {}
   foreach item $trimmed {
     lassign $item name master location load
     set pin [sta::find_pin $load]
     if {$pin eq "NULL" || $pin eq ""} {
-      error "ECO: $load, the end behind $name, is gone"
+      error "ECO: $load, behind $name, is gone"
     }
-    lappend ends [list [get_property $pin slack_min] $name $master $location $load]
+    set path_end [lindex [find_timing_paths -through $pin -path_delay min -group_path_count 1 -endpoint_path_count 1] 0]
+    if {$path_end eq ""} {
+      error "ECO: no hold path through $load, behind $name"
+    }
+    lappend ends [list [get_property $pin slack_min] $name $master $location $load [get_full_name [$path_end pin]]]
   }
-  lsort -real -index 0 $ends
+  lsort -real -index 0 [lsort -index 1 $ends]
 }
 
-set put_back {}
-if {[llength $trimmed]} {
+set put_back 0
+for {set round 1} {$round <= 3 && [llength $trimmed]} {incr round} {
   if {[info commands restore_wiring] eq ""} {
     error "ECO: the hold floor after the trim needs the layout tool's wiring snapshots"
   }
   keep_wiring eco_trimmed
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-  foreach end [trimmed_ends $trimmed] {
-    lassign $end slack name master location load
-    set verdict [expr {$slack < $hold_trim_floor + $hold_trim_allowance ? "back" : "stays off"}]
-    puts [format "ECO %s %s: %.1f ps of hold at %s" $name $verdict $slack $load]
-    if {$verdict eq "back"} {
-      lappend put_back $end
+  set back {}
+  set ends_back {}
+  foreach item [trimmed_ends $trimmed] {
+    lassign $item slack name master location load end
+    if {$slack >= $hold_trim_floor + $hold_trim_allowance} {
+      puts [format "ECO round %d: %s stays off, %.1f ps of hold at %s" $round $name $slack $end]
+    } elseif {$end in $ends_back} {
+      puts [format "ECO round %d: %s stays off for now, %.1f ps of hold at %s, which gets a buffer back" $round $name $slack $end]
+    } else {
+      puts [format "ECO round %d: %s back, %.1f ps of hold at %s" $round $name $slack $end]
+      lappend back $item
+      lappend ends_back $end
     }
   }
   restore_wiring eco_trimmed
-}
-if {[llength $put_back]} {
+  if {![llength $back]} {
+    break
+  }
   set placed {}
   foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [$inst getMaster] [$inst getLocation]]
   }
   global_route -start_incremental
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  foreach end $put_back {
-    lassign $end slack name master location load
+  foreach item $back {
+    lassign $item slack name master location load end
     insert_buffer -buffer_cell $master -load_pins [sta::find_pin $load] \
       -location [lmap value $location { expr {double($value) / $dbu} }] \
       -buffer_name hold_back_ -net_name hold_back_
   }
   eco_route $placed {} " PUT BACK"
-  set back_names [lmap end $put_back { lindex $end 1 }]
+  set back_names [lmap item $back { lindex $item 1 }]
   set kept {}
   foreach item $trimmed {
     if {[lindex $item 0] ni $back_names} {
@@ -299,8 +312,9 @@ if {[llength $put_back]} {
     }
   }
   set trimmed $kept
+  incr put_back [llength $back]
 }
-puts "ECO [llength $put_back] of the hold buffers taken off put back"
+puts "ECO $put_back of the hold buffers taken off put back"
 
 # FILL
 filler_placement $fill_cells
@@ -324,8 +338,8 @@ extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_corner_slacks ECO
 report_scan_enable_hold ECO
 if {[llength $trimmed]} {
-  lassign [lindex [trimmed_ends $trimmed] 0] slack name master location load
-  puts [format "ECO worst end behind a hold buffer taken off: %.1f ps at %s (%s), floor %.1f" $slack $load $name $hold_trim_floor]
+  lassign [lindex [trimmed_ends $trimmed] 0] slack name master location load end
+  puts [format "ECO worst end behind a hold buffer taken off: %.1f ps at %s (%s), floor %.1f" $slack $end $name $hold_trim_floor]
 }
 report_clock_skew > $reports/eco_skew.txt
 report_clock_skew -hold >> $reports/eco_skew.txt

@@ -93,7 +93,7 @@ set route_time_limit 1200           ;# seconds; a route still short of clean the
 set repair_area_per_period 20.0     ;# % of area one % of the period is worth in setup repair on global routes and in the ECO: at run 23 the ECO's repair stopped at +40.5 ps with 256 % of the cells' area free
 set eco_setup_margin 70.0           ;# ps; release 1.3's +62.8 ps at sign-off and some in hand: at run 23 the 20 ps of before left 24 ends under it
 set eco_hold_margin 10.0            ;# ps, in the ECO alone; release 1.3's +8.6 ps at sign-off and some in hand: at run 23 10 ends read under 10 ps
-set hold_trim_setup 60.0            ;# ps at SS; paths under this give back hold buffers that FF hold does without
+set hold_trim_setup 75.0            ;# ps at SS; paths under this give back hold buffers that FF hold does without: release 1.3's +62.8 ps with sign-off reading port paths up to 6 ps under the flow (run 23)
 set hold_trim_floor 15.0            ;# ps of FF hold kept behind each buffer taken off; sign-off read up to 2 ps under the flow
 set hold_trim_allowance 3.5         ;# ps more that an end behind a buffer taken off must read once routed: at run 20 sign-off read up to 3.2 ps under the flow
 set route_extra_calls 5              ;# rounds that route the nets at the markers anew

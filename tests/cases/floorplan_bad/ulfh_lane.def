@@ -1,12 +1,13 @@
 # A lane whose west map bank is not mirrored, whose iq_valid pin stands on the north edge
 # and whose third chain stops short of its scan output. Its few cells leave it far under the utilization.
+# Its scan enable reaches flop_d through a buffer and the other flops straight from the port.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN ulfh_lane ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 92016 122310 ) ;
-COMPONENTS 9 ;
+COMPONENTS 10 ;
     - u_map.g_bank\[0\].u_bank.u_macro fakeram_256x128 + FIXED ( 1080 22140 ) N ;
     - u_map.g_bank\[1\].u_bank.u_macro fakeram_256x128 + FIXED ( 26800 22140 ) N ;
     - u_pack.u_descriptors.u_macro fakeram7_64x28 + FIXED ( 38718 111990 ) N ;
@@ -16,6 +17,7 @@ COMPONENTS 9 ;
     - flop_b SDFHx1_ASAP7_75t_R + PLACED ( 30000 5000 ) N ;
     - flop_c SDFHx1_ASAP7_75t_R + PLACED ( 40000 5000 ) N ;
     - flop_d SDFHx1_ASAP7_75t_R + PLACED ( 50000 5000 ) N ;
+    - se_buffer BUFx4f_ASAP7_75t_R + PLACED ( 45000 5000 ) N ;
 END COMPONENTS
 PINS 14 ;
     - clk_core + NET clk_core + DIRECTION INPUT + USE SIGNAL
@@ -47,9 +49,10 @@ PINS 14 ;
     - scan_out[3] + NET chain_d + DIRECTION OUTPUT + USE SIGNAL
       + PORT + LAYER M5 ( -12 -70 ) ( 12 70 ) + PLACED ( 57000 122240 ) N ;
 END PINS
-NETS 10 ;
+NETS 11 ;
     - clk_core ( PIN clk_core ) ( flop_a CLK ) ( flop_b CLK ) ( flop_c CLK ) ( flop_d CLK ) + USE SIGNAL ;
-    - scan_en ( PIN scan_en ) ( flop_a SE ) ( flop_b SE ) ( flop_c SE ) ( flop_d SE ) + USE SIGNAL ;
+    - scan_en ( PIN scan_en ) ( flop_a SE ) ( flop_b SE ) ( flop_c SE ) ( se_buffer A ) + USE SIGNAL ;
+    - scan_en_d ( se_buffer Y ) ( flop_d SE ) + USE SIGNAL ;
     - scan_in[0] ( PIN scan_in[0] ) ( flop_a SI ) + USE SIGNAL ;
     - scan_in[1] ( PIN scan_in[1] ) ( flop_b SI ) + USE SIGNAL ;
     - scan_in[2] ( PIN scan_in[2] ) ( flop_c SI ) + USE SIGNAL ;
