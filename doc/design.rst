@@ -503,7 +503,8 @@ Clocks, resets and modes
      - Mission clocks and port budgets
    * - ``shift``
      - ``constraints/LEVEL.shift.sdc``
-     - ``scan_en`` and ``test_mode`` at 1, both clock ports at 10 ns
+     - ``test_mode`` at 1, both clock ports at 10 ns, ``scan_en`` an input
+       with the tester's budget
    * - ``mbist``
      - ``constraints/LEVEL.mbist.sdc``
      - MBIST selected by case analysis on its mode register, clocks as in
@@ -596,7 +597,43 @@ stitched again leaf by leaf, and inside a leaf from each flop to the nearest
 one left. A link between two leaves carries their skew, and in release 1.0
 three of every four links of the top's chains crossed leaves and nearly
 every such link took a hold buffer (run record "Runs 13 to 17: scan chains
-balanced across the block").
+balanced across the block"). The lanes' chains are stitched again the same
+way, in leaf columns of 6 um, since release 1.4.
+
+Scan enable
+~~~~~~~~~~~
+
+``scan_en`` is 0 outside a scan test, so ``func`` and ``mbist`` hold it
+there. Under a test the tester switches it between load and capture on the
+shift clock, so ``shift`` times it as an input with the tester's budget: 4 ns
+at the top's pin, from both clocks, as it reaches the register chain on
+``clk_reg`` too, and 5 ns at the lane's pin, as it runs from the top's pin to
+the lane's through the top's buffers with no register between, like the
+scan ports.
+
+It reaches the scan enable pin of every scan flop, 4,473 in a lane and 15,168
+in the top, and the four lanes' pins. Placement plans its distribution as a
+balanced tree rather than leaving it to design-rule repair, which had built
+it by load alone, with pins from one to nine buffers from the port. The loads
+are cut in halves across the wider side of their box until each group holds
+at most 40 pins, and each group gets a ``BUFx4f`` at its centre; the leaf
+buffers are grouped the same way, eight at most to a ``BUFx12f``, level by
+level, up to one root, and the port meets one buffer that drives it. A lane
+has 128 leaves on five stages, the top 512 leaves on five stages. Every scan
+enable pin thus stands the same number of buffers from the port, which the
+floorplan check confirms. The tree's buffers are kept from the repairs of
+mission mode, which see ``scan_en`` as a constant: at the top, setup repair
+in placement had taken the tree for a chain of buffers and rebuilt it into
+paths of three to twelve stages.
+
+The layout's steps work in mission mode, where ``scan_en`` is held, so each
+step that repairs hold first reads a file of its own
+(``constraints/LEVEL.layout.sdc``) that frees ``scan_en`` and gives it its
+earliest arrival, the registers' mean clock arrival. Hold repair then sees
+every path from ``scan_en``, and the mission-mode setup is reported after
+each such step. The file gives ``scan_en`` no latest arrival, so its setup is
+left to ``shift``, where it is signed off. The lane's timing model is written
+with ``scan_en`` free too, so it carries its setup and hold arcs.
 
 Floorplan
 ---------

@@ -111,11 +111,12 @@ timing model"). The lane's models are now always written on its sign-off
 parasitics, and the tops of runs 11 and 20 were laid out and signed off on
 them.
 
-The model has no arc that depends on the mode. No arc carries a condition,
-and ``scan_en`` and ``test_mode``, held at 0 while it is written, have only
-their pin loads. Both are constants in every mode of the top too, so nothing
-is lost, but the model can't time a mode in which either one switches, and
-the block has none. The kit's scan flop checks its data and its scan input
+The model has no arc that depends on the mode. No arc carries a condition.
+``test_mode``, held at 0 while the model is written, has only its pin load; it
+is a constant in every mode of the top too. ``scan_en`` is free while the
+model is written, as it switches between load and capture in ``shift``, so
+it has setup and hold arcs to ``clk_core`` like any registered input; the
+modes that hold it at 0 stop it at the pin. The kit's scan flop checks its data and its scan input
 whatever the enable, so ``scan_in`` has setup and hold arcs and ``scan_out``
 has clock-to-output arcs, as in flat timing. What changes with the mode is
 around the lane:
@@ -456,7 +457,11 @@ every output drives 4 fF. The least external delay is 0 at every port.
      - Asynchronous, own domain in ``shift``
      - No input delay, at most 813.8 ps to their synchronizers
      - 4 ns
-   * - ``scan_en``, ``test_mode``
+   * - ``scan_en``
+     - ``clk_core`` and ``clk_reg``
+     - Held at 0
+     - 4 ns
+   * - ``test_mode``
      -
      - Held at 0
      - Held at 1
@@ -464,6 +469,12 @@ every output drives 4 fF. The least external delay is 0 at every port.
 The scan ports are idle outside scan shift. Their 200 ps in ``func`` leaves
 most of the period to the long wires from the lanes' chain ends to the north
 edge.
+
+``scan_en`` is 0 whenever the block is not under a scan test, so ``func`` and
+``mbist`` hold it there. Under a scan test the tester switches it between
+load and capture on the shift clock, so ``shift`` times it as an input of
+both clocks with the tester's 4 ns, as it reaches the register chain on
+``clk_reg`` too. ``test_mode`` stays held at 1 in ``shift``.
 
 The lane's own budgets apply where its views are used on their own. Every lane port
 has a register next to its pin except ``dl_in`` and ``dl_out``, and the top
@@ -483,6 +494,9 @@ wires and buffers between the two pins (design review row T4). Flat timing in
      - ``shift``
    * - ``iq_*`` but ``iq_ready``, ``scan_in``, ``scan_out``
      - 450 ps, in and out
+     - 5 ns
+   * - ``scan_en``
+     - Held at 0
      - 5 ns
    * - Other registered ports
      - 450 ps, in and out
@@ -593,7 +607,15 @@ That is 33,060 scan flops, as in release 1.0. All chains shift together, so
 a pattern takes 1,119 shift cycles, 11.2 us at 100 MHz, where release 1.0's
 top chains of 5,003 flops took 50.0 us. The ports of the top's own chains
 stand on the north edge above their chains' ends. The lanes' chains pass
-through the top to their own ports.
+through the top to their own ports. At both levels each chain is stitched
+again after the clock tree, leaf by leaf, so the order of a chain's flops
+follows the layout of its level's clock tree and changes with each hardening;
+the chain description below gives the order of this release.
+
+``scan_en`` reaches every scan enable pin through a planned tree, five stages
+from the pin at each level (design section "Scan enable"). In ``shift`` it
+counts from the registers' mean clock arrival like the other inputs, so a
+tester drives it with the scan inputs' timing.
 
 The hand-off's chain description (``ulfh_top.scan_chains``) is written from
 the routed databases of both levels. It gives each chain's

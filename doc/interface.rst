@@ -164,11 +164,17 @@ Top-level ports
      - 32
      - reg
      - Read data, valid with ``reg_ack``
-   * - ``scan_en``, ``test_mode``
+   * - ``scan_en``
+     - in
+     - 1
+     - shift
+     - Scan enable: 1 shifts the chains, 0 captures. Under a scan test it
+       switches on the shift clock, within the tester's budget; 0 otherwise
+   * - ``test_mode``
      - in
      - 1
      -
-     - Scan shift enable, test mode (clock gates open)
+     - Test mode (clock gates open, resets from their ports)
    * - ``scan_in``
      - in
      - 31

@@ -461,6 +461,36 @@ shift of that mean.
 nets (``tests/cases/flat_timing_bad``). It must fail on the count of drivers
 without parasitics.
 
+Scan enable hold
+----------------
+
+``shift`` times ``scan_en`` as an input at both levels, so its hold at FF is
+one of the sign-off's hold figures. The project holds it, in addition, to a
+floor at each level, the level's worst hold of release 1.2 (lane +16.2 ps,
+top +8.6 ps), in three views (``make scan-enable-hold``):
+
+- each level's sign-off: the worst hold, in ``shift`` at FF, of the scan
+  enable pins whose worst path starts at ``scan_en``, from the sign-off's
+  endpoint table,
+- each level under its hand-off constraints for ``shift``: the routed
+  database, the sign-off's FF parasitics and, for the top, the lane's FF
+  view, timed with the hand-off's ``shift`` SDC,
+- flat timing in ``shift`` at FF, across the top's tree and the lanes',
+  whose ``FLAT`` line gives that figure, against the top's floor.
+
+Each prints a ``SCAN_ENABLE`` line with the figure, the end and the verdict.
+A figure that is missing or can't be read fails, as does a figure under the
+floor. ``make scan-enable-hold-case`` reads the lane's sign-off figure
+against a floor of 1 ns, which must fail. Both run in ``make signoff``.
+
+The floorplan check also traces the scan enable from its port through its
+buffers to every scan flop, and fails unless every scan enable pin stands the
+same number of buffers from the port, as the planned tree puts them
+(design section "Scan enable"). The kept bad floorplan reaches one of its
+four flops through a buffer and fails it (``3 at 0, 1 at 1``); release 1.3's
+placed lane, whose scan enable repair had buffered by load alone, fails it
+with pins from one to nine buffers deep.
+
 Lane testbench
 --------------
 
