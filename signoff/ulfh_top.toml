@@ -93,6 +93,15 @@ from = ["rst_core_n", "rst_reg_n"]
 modes = ["func", "mbist"]
 reason = "the asynchronous assertion of a reset, through its synchronizer's clear and through the ready and valid gates of the ports; every register it reaches this way is being reset synchronously at that moment, so a value caught during the assertion is overwritten before the release, which is synchronous"
 
+# In shift, test_mode bypasses the reset synchronizers and scan_en is free, so the crossing
+# search (which takes scan_en as 0, as in capture) follows each reset port straight to its
+# registers.
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["shift"]
+reason = "under scan test, test_mode bypasses the reset synchronizers and the tester drives both resets on the edges of its own clocks, as it drives scan_en, within the budget that the shift constraints give every tester input; the shift slack check times them so, setup and hold and recovery and removal, and they are asynchronous only in mission mode"
+
 # UNREAD INPUTS
 [[allow]]
 what = "unread_input"
