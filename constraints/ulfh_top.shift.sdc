@@ -26,7 +26,15 @@ set_input_delay {*}$outside -max $tester_share $core_side
 set_input_delay {*}$outside -min 0 $core_side
 set_input_delay {*}$outside_reg -max $tester_share $reg_side
 set_input_delay {*}$outside_reg -min 0 $reg_side
-set_input_delay {*}$outside_reg -max $tester_share -add_delay [get_ports scan_en]
+# scan_en meets registers of both clocks. Its latest arrival counts from the core clock
+# alone, which times its setup at every core register, the lanes' too, with the core
+# clock's own tree, and at the register clock's registers under the crossings' bound below.
+# A latest arrival on the register clock too would reach the core registers only under
+# that bound, which ignores clock latency; a lane's timing model, whose arcs count from the
+# lane's clock pin, credits those paths with the lane's own clock latency, which flat timing
+# does not, and the core clock's launch already times each of them. Its earliest arrival
+# is on both clocks, so that each clock's registers keep their own hold check, the
+# crossings' hold being false below.
 set_input_delay {*}$outside_reg -min 0 -add_delay [get_ports scan_en]
 set reg_out [get_ports {reg_ack reg_rdata* scan_out[30]}]
 set core_out [delete_from_list [all_outputs] $reg_out]
