@@ -527,9 +527,10 @@ handoff:
 # into a lane is matched at the lane pin where the model ends it. The bound is under half the
 # smallest flat slack across the lane pins in run 8 (hold +13.5 ps at FF, setup +22.2 ps at SS),
 # so a model within it can't hide a miss there that flat timing would show.
-# The lane has one Liberty a corner, written from its func constraints, and the top's sign-off
-# times every mode with it. Shift and mbist are checked too, because shift brings the resets
-# in from the ports and mbist ties bist_mode at the lane pins, which the model can't carry inside.
+# The lane has one Liberty a corner, written from its func constraints with scan_en free, and
+# the top's sign-off times every mode with it. Shift and mbist are checked too, because shift
+# brings the resets and scan_en in from the ports and mbist ties bist_mode at the lane pins,
+# which the model can't carry inside. func comes first, as mbist is read against it.
 MODEL_DIR := $(BUILD)/model_check
 MODEL_LIBS ?= $(BUILD)/$(LANE)
 MODEL_BOUND ?= 5
@@ -541,8 +542,12 @@ boundary_timing = $(call layout,$(5),flow/boundary_timing.tcl,$(BUILD)/$(5)/$(1)
   BOUNDARY_OUT=$(BUILD)/$(5)/$(1).$(2).$(3).tsv)
 
 # $(call compare_models,MODE,CORNER,FOLDER)
+# mbist holds each lane's registered bist_mode in flat timing, which the model can't; its
+# tables are read against func's, which the loop writes first, so that the share of those
+# constants in flat timing's slack is known (flow/model_check.py).
 compare_models = $(PYTHON) flow/model_check.py --mode $(1) --corner $(2) --model $(BUILD)/$(3)/model.$(1).$(2).tsv \
-  --flat $(BUILD)/$(3)/flat.$(1).$(2).tsv --bound $(MODEL_BOUND) --details $(BUILD)/$(3)/paths.$(1).$(2).tsv
+  --flat $(BUILD)/$(3)/flat.$(1).$(2).tsv --bound $(MODEL_BOUND) --details $(BUILD)/$(3)/paths.$(1).$(2).tsv \
+  $$(if [ $(1) = mbist ]; then echo --base-model $(BUILD)/$(3)/model.func.$(2).tsv --base-flat $(BUILD)/$(3)/flat.func.$(2).tsv; fi)
 
 .PHONY: model-check model-check-case
 

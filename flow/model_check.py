@@ -39,14 +39,42 @@ def main():
     parser.add_argument("--flat", required=True, help="boundary paths of the flat top")
     parser.add_argument("--bound", type=float, required=True, help="ps")
     parser.add_argument("--details", help="every matched path, with both views' figures")
+    parser.add_argument("--base-model", help="the model's table in the mode without the lanes' inner constants")
+    parser.add_argument("--base-flat", help="flat timing's table in that mode")
     args = parser.parse_args()
+    if bool(args.base_model) != bool(args.base_flat):
+        print(f"MODEL {args.mode} {args.corner} FAIL --base-model and --base-flat go together")
+        return 1
 
     try:
         model = load(args.model)
         flat = load(args.flat)
+        base_model = load(args.base_model) if args.base_model else None
+        base_flat = load(args.base_flat) if args.base_flat else None
     except (OSError, ValueError) as error:
         print(f"MODEL {args.mode} {args.corner} FAIL {error}")
         return 1
+
+    # INNER CONSTANTS
+    # A mode that holds pins inside the lanes constant (mbist holds each lane's registered
+    # bist_mode) gives flat timing what the model, which has no inner pins, can't see: a
+    # constant removes arcs and settles the conditions of timing checks, so flat slack can
+    # only rise. Its share at a key is flat timing's gain over the base mode less the
+    # model's, which is the top's own constants' share. A model that reads pessimistic by
+    # more than the bound is credited that share, never more than it reads pessimistic, and
+    # what is left is held to the bound; optimism gets no credit.
+    credits = {}
+    if base_model is not None:
+        missing = sorted(key for key in model if key not in base_model or key not in base_flat)
+        if missing:
+            print(f"MODEL {args.mode} {args.corner} FAIL {len(missing)} paths with no base-mode figure "
+                  f"(first {missing[0][1]})")
+            return 1
+        for key in model:
+            if key in flat:
+                share = ((flat[key]["slack"] - base_flat[key]["slack"])
+                         - (model[key]["slack"] - base_model[key]["slack"]))
+                credits[key] = max(0.0, share)
 
     # MATCHING
     faults = []
@@ -76,8 +104,20 @@ def main():
             key, seen, truth = largest(chosen, field)
             difference = truth[field] - seen[field]
             words.append(f"{check} {field} {difference:+.1f} ps ({key})")
+            if field == "slack" and credits:
+                def left(pair):
+                    difference = pair[2]["slack"] - pair[1]["slack"]
+                    if difference > 0:
+                        difference -= min(difference, credits[check, pair[0]])
+                    return difference
+                key, seen, truth = max(chosen, key=lambda pair: abs(left(pair)))
+                share = credits[check, key]
+                difference = left((key, seen, truth))
+                words.append(f"{check} slack {difference:+.1f} ps after the inner constants' share "
+                             f"({key}, share {share:.1f} ps)")
             if abs(difference) > args.bound:
-                faults.append(f"{check} {field} off by {difference:+.1f} ps at {key}")
+                faults.append(f"{check} {field} off by {difference:+.1f} ps at {key}"
+                              + (" after the inner constants' share" if field == "slack" and credits else ""))
         words.append(f"{len(pairs) - len(same_edge)} {check} paths on another edge")
         rows.extend((check, key, seen, truth) for key, seen, truth in pairs)
 
