@@ -306,10 +306,10 @@ signoff: final
 	  grep -E '^(PASS|FAIL|ERROR|OPEN|N/A) |^SIGNOFF' $(BUILD)/signoff/$$level.log >> $(SIGNOFF_LOG); \
 	  tail -n 1 $(BUILD)/signoff/$$level.log | grep -q -E '^SIGNOFF PASS' || status=1; \
 	done; \
-	for target in flat-timing scan-enable-hold scan-enable-hold-case check-floorplan check-power-sources check-grid; do \
+	for target in flat-timing scan-enable-hold scan-enable-hold-case trim-ends trim-ends-case check-floorplan check-power-sources check-grid; do \
 	  echo "$$target" >> $(SIGNOFF_LOG); \
 	  $(MAKE) --no-print-directory $$target > $(BUILD)/signoff/$$target.log 2>&1 || status=1; \
-	  grep -E '^(FLAT|POWER|SCAN_ENABLE|scan enable floor|GRID (PASS|FAIL)|PASS|FAIL)' $(BUILD)/signoff/$$target.log >> $(SIGNOFF_LOG); \
+	  grep -E '^(FLAT|POWER|SCAN_ENABLE|scan enable floor|TRIM [0-9]+ ends|TRIM FAIL|trim floor|GRID (PASS|FAIL)|PASS|FAIL)' $(BUILD)/signoff/$$target.log >> $(SIGNOFF_LOG); \
 	done; \
 	for target in scan-sim fourstate-netlist; do \
 	  echo "$$target on the routed netlists" >> $(SIGNOFF_LOG); \
@@ -358,6 +358,28 @@ scan-enable-hold-case:
 	  echo "scan enable floor of 1 ns: passed, but must fail"; exit 1; \
 	else \
 	  echo "scan enable floor of 1 ns: fails as it must"; \
+	fi
+
+# ECO HOLD TRIM
+# The top's ECO stage takes hold buffers off paths short of setup and puts back each one
+# whose end its own timing reads under the floor. Every end that keeps a buffer off is held
+# to the same floor at sign-off, at the worst of its FF hold in each mode. The lane's ECO
+# takes none off.
+TRIM_FLOOR := 15
+TRIM_ENDS = $(PYTHON) flow/trim_ends.py --log $(BUILD)/$(TOP)/final.log --floor $(1) \
+  $(foreach mode,func mbist shift,--tsv $(BUILD)/signoff/$(TOP)/timing/$(mode)/FF/sta.tsv)
+
+.PHONY: trim-ends trim-ends-case
+trim-ends:
+	@$(call TRIM_ENDS,$(TRIM_FLOOR))
+
+trim-ends-case:
+	@if $(call TRIM_ENDS,1000) > $(BUILD)/trim_ends_case.log 2>&1; then \
+	  echo "trim floor of 1 ns: passed, but must fail"; exit 1; \
+	elif grep -q '^TRIM [0-9]* ends .*: FAIL' $(BUILD)/trim_ends_case.log; then \
+	  echo "trim floor of 1 ns: fails as it must"; \
+	else \
+	  cat $(BUILD)/trim_ends_case.log; echo "trim floor of 1 ns: failed elsewhere"; exit 1; \
 	fi
 
 # FLAT TIMING
