@@ -13,7 +13,7 @@ from a second pass over the bank release, the slot stamp and the egress. Row
 R23 came from the coverage work on the C-plane parser. Rows S1 to S3 cover the
 sequence numbers that close R22. Rows T1 to T6 came from a review of the
 balanced scan chains after release 1.1 (runs 13 to 18), which release 1.2
-signs off (run 20).
+signs off (run 20); rows T1 and T2 close with release 1.4 (run 25).
 
 .. list-table::
    :header-rows: 1
@@ -185,14 +185,14 @@ signs off (run 20).
      - The ECO stage's hold trim estimates the delay it takes away from the earlier of the rise and fall arrivals, and compares it with the worse edge's slack. A buffer with 15 ps rise and 11 ps fall delay, on an end with 27 ps of rise hold, is estimated to leave 15 ps and really leaves 12 ps. Run 18 shows it: sign-off reads ``tim_frame[4]`` at +13.2 ps against the 15.1 ps estimated.
      - medium
      - The trim takes each edge's loss from that edge's slack and keeps the worse of the two, and its log names the end of the worst hold path through each buffer it takes off. On run 17's route (run 19) it keeps the buffer that the old estimate gave 15.1 ps on ``tim_frame[4]``, and takes off 33 of 59 buffers where run 18 took off 34.
-     - Sign-off hold at FF on every end behind a removed buffer at least 15 ps (the ECO log lists them). At run 20, 18 of the 19 ends have +15.0 to +28.0 ps and ``u_ingress.u_parser.buffer[0][64]`` has +14.1 ps, estimated at 16.5 ps: the flow's estimate on the router's extraction reads up to 3.2 ps above the sign-off's. To do: set the floor that much higher at the next ECO
-     - open
+     - Sign-off hold at FF on every end behind a removed buffer at least 15 ps (the ECO log lists them). At run 20, 18 of the 19 ends had +15.0 to +28.0 ps and ``u_ingress.u_parser.buffer[0][64]`` had +14.1 ps, estimated at 16.5 ps. Since release 1.4 the ECO stage times every such end again on extracted wires and puts a buffer back where one reads under the floor, and ``make trim-ends`` holds each end to the floor at sign-off, at its worst FF hold over the three modes, with a 1 ns floor that must fail. Run 25 (release 1.4): 34 ends behind 35 buffers, the worst +19.8 ps at ``u_ingress.u_timing.in_slot[1]`` (the ECO's estimate 19.0 ps)
+     - closed
    * - T2
      - ``scan_en`` is held at 0 by case analysis in ``func`` and ``mbist`` and at 1 in ``shift``, so its paths to the scan enable pins of 15,168 top flops and the four lanes are never timed in any mode.
      - low
-     - To do at each level's next hardening. Tried in run 19 with ``scan_en`` free in ``shift`` and the tester's 4 ns budget on run 18's layout and release 1.0's lane: every check passed, but the hold from ``scan_en`` at FF was +0.4 ps at the top (to ``u_ingress.u_full_events.pulse``) and +6.7 ps in the lane, under both levels' hold figures, as no flow step repairs hold on ``scan_en``, which the flow's constraints hold at 0. The fix is to leave ``scan_en`` free in the flow's constraints so that hold repair covers it, and then free it in ``shift``; that rebuilds both levels, so it was not done for this release.
-     - Sign-off ``slack`` in ``shift`` with paths from ``scan_en``
-     - open
+     - Release 1.4 times ``scan_en`` in ``shift`` as an input with the tester's budget (top 4 ns, its latest arrival from ``clk_core``; lane 5 ns). Placement plans its tree, five stages to every pin, and keeps it from the mission-mode repairs, and each hold repair of the layout reads a file that frees ``scan_en`` with its earliest arrival, so hold on its paths is repaired in the flow. The lane's timing model carries its arcs. (Run 19 had freed it in ``shift`` alone: +0.4 ps at the top and +6.7 ps in the lane, as no flow step repaired hold on it.)
+     - Sign-off ``slack`` in ``shift`` with paths from ``scan_en``, and ``make scan-enable-hold`` against each level's hold of release 1.2 (lane 16.2 ps, top 8.6 ps), in the sign-off, under the hand-off's ``shift`` constraints and in flat timing. Run 25 (release 1.4): lane +111.4 / +111.0 ps, top +118.9 / +119.7 ps, flat +116.3 ps; the scan flush of all 31 chains passes
+     - closed
    * - T3
      - The restitch after the clock tree keeps each chain's ports but can pick new first and last flops, which are the registers of the scan ports' paths. Their clock arrival against the mean was not checked, as runs 17 and 18 ran only the slack and electrical checks.
      - low

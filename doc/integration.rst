@@ -9,15 +9,16 @@ or flat. What the
 ports do is given in the Interface document. These notes add what the chip
 needs to place, supply, time, test and bring up the block.
 
-Figures are from run 21, a ``make signoff`` from a clean checkout of commit
-``1ef61a6`` (release 1.3), unless another run is named. Both levels pass
-their sign-off, the lane on 29 checks and the top on 30, and both pass the
-release bars. Release 1.3 has the layouts of release 1.2 (run 20) and signs
-the lane off by its own testbench, whose peak workload now gives the lane's
-power. The lane's layout is that of releases 1.0 and 1.1 (runs 11 and 12).
-The top differs from theirs in its scan chains: 14 core chains and 31 scan
-ports in place of three and 20 (section `Scan`_). What is still open or worth
-noting is listed under `Open items at run 21`_.
+Figures are from run 25, a ``make signoff`` from a clean checkout of commit
+``9fbe0b5`` (release 1.4), unless another run is named. Both levels pass
+their sign-off and the release bars. Release 1.4 rebuilds both levels from
+release 1.3's RTL: ``scan_en`` is timed in ``shift`` and reaches every scan
+enable pin through a planned tree, the lanes' chains are restitched leaf by
+leaf after the clock tree as the top's are, and every end behind a hold
+buffer that the top's ECO took off meets the 15 ps floor at sign-off. The lane
+is signed off by its own testbench, whose peak workload gives the lane's
+power. What is still open or worth noting is listed under `Open items at run
+25`_.
 
 Views
 -----
@@ -125,21 +126,29 @@ around the lane:
   ports, so ``rst_n`` is reached from ``rst_core_n``, and so is ``iq_ready``
   through the lane's ``rst_async_n`` arc. The flat setup slack across the lane
   pins grows to 1,360.3 ps at SS, but hold keeps the margin of ``func``
-  (17.1 ps at FF).
+  (17.1 ps at FF), at run 21.
 - In ``mbist`` the top ties ``bist_mode`` at the lane pins, and the lane's
   own ``bist_mode`` register hands the memories to their March engines. The
   model can't carry that constant inside, so the flat view holds the lanes'
   registers as the lane's MBIST constraints do. The eight paths through
   ``bist_mode`` (setup and hold at each lane) drop out in both views.
 
-The figures below are from ``make model-check`` on run 21's build of
-``ee90794`` (release 1.2). Run 11's differed from them by at most 0.2 ps. A positive slack difference (flat minus model) is
-pessimism in the model. The largest differences are the same in every mode,
-at the same pins. Path by path, ``mbist`` gives the differences of ``func`` to
-0.01 ps, and ``shift`` differs from them on at most five paths a corner, by at
-most 0.09 ps, among them the reset paths.
+In ``mbist`` the flat view's constant on each lane's ``bist_mode`` register
+also reaches what that register drives on its scan chain. At run 25 the
+restitched chain puts it on the scan input of ``dl_out[46]``'s flop, and the
+kit's scan flop checks its data setup under a condition on the scan input, so
+flat timing reads 13.7 ps of setup there in ``mbist`` against 21.3 ps in
+``func``, 7.6 ps more slack at ``u_lane0/dl_in[46]`` than the model gives. The
+check therefore reads ``mbist`` against ``func``: where the model reads
+pessimistic, it is credited flat timing's gain over ``func`` less the
+model's, which is the share of the lanes' inner constants, and what is left is
+held to the bound. Optimism gets no credit.
 
-.. list-table:: Model against flat timing, run 21
+The figures below are from ``make model-check`` on run 25's build of
+``9fbe0b5`` (release 1.4). A positive slack difference (flat minus model) is
+pessimism in the model.
+
+.. list-table:: Model against flat timing, run 25
    :header-rows: 1
 
    * - Corner
@@ -148,31 +157,36 @@ most 0.09 ps, among them the reset paths.
      - Largest hold slack difference
      - Largest arrival difference
    * - SS
-     - 7,160, 7,160, 7,152
-     - +1.4 ps (``u_lane3/dl_in[52]``)
-     - -0.8 ps (``u_lane3/dl_in[52]``)
-     - +1.3 ps (``u_lane0/dl_in[54]``)
+     - 7,160, 7,168, 7,152
+     - +1.3 ps (``u_lane3/dl_in[219]``); in ``mbist`` +7.6 ps at
+       ``u_lane0/dl_in[46]``, 0.0 ps after the inner constants' share
+     - +0.7 ps (``u_lane2/dl_in[110]``)
+     - -1.1 ps (``u_egress.g_beat[2].data[137]``)
    * - TT
-     - 7,160, 7,160, 7,152
-     - +1.3 ps (``u_lane3/dl_in[52]``)
-     - -1.0 ps (``u_lane3/dl_in[52]``)
-     - +1.1 ps (``u_lane0/dl_in[228]``)
+     - 7,160, 7,168, 7,152
+     - +1.1 ps (``u_lane3/dl_in[224]``)
+     - -0.5 ps (``u_lane3/dl_in[219]``)
+     - -1.0 ps (``u_egress.g_beat[2].data[161]``)
    * - FF
-     - 7,160, 7,160, 7,152
-     - +1.1 ps (``u_lane3/dl_in[52]``)
-     - -0.8 ps (``u_lane3/dl_in[52]``)
-     - +1.3 ps (``u_lane0/dl_in[54]``)
+     - 7,160, 7,168, 7,152
+     - +1.0 ps (``u_lane3/dl_in[46]``, ``mbist``)
+     - -0.6 ps (``u_lane3/dl_in[224]``)
+     - +1.0 ps (``u_lane0/dl_in[51]``)
 
-In every mode the model is within 1.4 ps of flat timing on every path across
-the lane pins, and no such path is timed flat only, so the top's sign-off
-can't pass one there that flat timing fails. The smallest flat slack across
-the lane pins is 37.0 ps for setup (SS, ``func`` and ``mbist``, lane 3 to
-``dl_east``; section `Clocks`_) and 17.1 ps for hold (FF, every mode).
+``shift`` has eight paths more than ``func``: setup and hold at each lane's
+``scan_en``, where the model is within 0.6 ps of flat timing. The top's
+``shift`` constraints give ``scan_en`` its latest arrival from ``clk_core``
+alone (section `Port timing`_); with a latest arrival on ``clk_reg`` too, the
+model read the lanes' ``scan_en`` setup up to 188 ps better than flat timing
+(run 24), as those launches reached the lanes' registers only under the
+crossings' bound, which ignores the lane's own clock latency. No path across
+the lane pins is timed flat only, so the top's sign-off can't pass one there
+that flat timing fails.
 
 ``make model-check-case`` scales the ``dl_out[112]`` delay tables of the SS
 model by 1.05. The check fails on it in each mode, with a setup slack
-difference of +23.5 ps and a hold slack difference of -19.0 ps at lane 3's
-``dl_in[112]`` (run 21).
+difference of +21.5 ps and a hold slack difference of -17.8 ps at
+``dl_east[112]`` (run 25).
 
 Outline and pins
 ----------------
@@ -195,7 +209,7 @@ Outline and pins
      - Above the lanes, with the egress and its queues over lanes 1 and 2 and
        the two sequence memories east of the class queues, over lane 3
 
-The top's pins, 1,648 in all at run 21, are placed as follows.
+The top's pins, 1,648 in all at run 25, are placed as follows.
 
 .. list-table::
    :header-rows: 1
@@ -223,7 +237,7 @@ The 100 um lane pitch is no whole number of M5 track pitches, so each lane's
 column of the top has M5 tracks of its own phase. The top's M5 pins stand on
 the tracks of their own column and not on one grid across the die.
 
-The lane has 1,111 pins at run 21, as at run 11. Its IQ pins lie on the south edge and all
+The lane has 1,111 pins at run 25, as at run 11. Its IQ pins lie on the south edge and all
 other signal pins on the north edge, both on M5, except ``dl_in`` and
 ``dl_out``, which lie on M6 at the same heights on the west and east edges. Its
 supply pins are its M6 straps.
@@ -289,13 +303,13 @@ its cells). The figures below are static drop at peak power.
 
    * - Level
      - Share at peak
-     - VDD, run 21
-     - VSS, run 21
+     - VDD, run 25
+     - VSS, run 25
      - Worst place
    * - Top
      - 1.8%
-     - 1.558% (10.9 mV)
-     - 1.497% (10.5 mV)
+     - 1.559% (10.9 mV)
+     - 1.498% (10.5 mV)
      - Class-queue register files
    * - Lane
      - 0.6%
@@ -304,7 +318,7 @@ its cells). The figures below are static drop at peak power.
      - Descriptor macro
 
 The worst of each level added and scaled to 1.25 times peak power gives 2.59%
-for VDD and 2.55% for VSS, against the 3% limit (run 21).
+for VDD and 2.55% for VSS, against the 3% limit (run 25).
 
 Clocks
 ------
@@ -337,8 +351,8 @@ from the clock pin, so the block's clock insertion delay lies outside them and
 is taken from the views at chip level.
 
 Each lane's ``clk_core`` pin is a sink of the top's tree, which is built with a
-skew target of 30 ps. The lane's own tree has 206.6 ps of latency at SS and
-25.9 ps of skew. ``make flat-timing`` writes the clock arrival at each
+skew target of 30 ps. The lane's own tree has 212.5 ps of latency at SS and
+23.6 ps of skew (run 25). ``make flat-timing`` writes the clock arrival at each
 lane's ``clk_core`` pin for every mode and corner in
 ``build/flat_timing/MODE/CORNER/crossings.rpt``, which is not kept in the
 repository.
@@ -346,25 +360,29 @@ repository.
 .. list-table::
    :header-rows: 1
 
-   * - Timing, run 21
+   * - Timing, run 25
      - Setup (SS)
      - Hold (FF)
    * - Lane sign-off
-     - +51.4 ps
-     - +16.2 ps
+     - +60.5 ps
+     - +18.4 ps
    * - Top sign-off, lanes by their Liberty models
-     - +62.8 ps
-     - +8.6 ps
+     - +40.8 ps
+     - +11.7 ps
    * - Flat timing, both levels' netlists and sign-off parasitics
-     - +37.0 ps
-     - +8.6 ps
+     - +53.6 ps
+     - +11.7 ps
 
-Flat setup is the lower figure at runs 20 and 21, on lane 3's ``dl_out`` registers to
-the ``dl_east`` ports. Their budget counts from the register nearest the mean
-clock arrival, which since run 20 lies in the top and shares only the top's
-trunk with lane 3, where at run 11 it lay in lane 3 and the path had 33 ps of
-common-path credit. The top's sign-off, which times the lanes by their
-models, reads the same paths at +84.9 ps (run 18).
+The top's setup is the lower figure at run 25, on the path from ``up_tready``
+to the enable of the framer's output clock gate
+(``u_egress.u_framer.u_out_gate``): the gate is clocked 188 ps ahead of the
+register that the port budget counts from, and the port's 370 ps leave the
+data path 126 ps. At runs 20 and 21 flat setup was the lower figure (+37.0
+ps), on lane 3's ``dl_out`` registers to the ``dl_east`` ports, whose budget
+counted from a reference register in the top with little common-path credit.
+At run 25 flat timing's worst setup path is the same ``up_tready`` path, at
++53.6 ps, as flat timing reads the port budget from its own reference
+register.
 
 Resets
 ------
@@ -460,7 +478,7 @@ every output drives 4 fF. The least external delay is 0 at every port.
    * - ``scan_en``
      - ``clk_core`` and ``clk_reg``
      - Held at 0
-     - 4 ns
+     - 4 ns from ``clk_core``; earliest arrival from both clocks
    * - ``test_mode``
      -
      - Held at 0
@@ -472,9 +490,17 @@ edge.
 
 ``scan_en`` is 0 whenever the block is not under a scan test, so ``func`` and
 ``mbist`` hold it there. Under a scan test the tester switches it between
-load and capture on the shift clock, so ``shift`` times it as an input of
-both clocks with the tester's 4 ns, as it reaches the register chain on
-``clk_reg`` too. ``test_mode`` stays held at 1 in ``shift``.
+load and capture on the shift clock, so ``shift`` times it as an input with
+the tester's 4 ns. Its latest arrival counts from ``clk_core``, which times
+its setup at every core register, the lanes' included, on the core clock's
+own tree, and at the register chain's ``clk_reg`` registers under the
+crossings' 10 ns bound. Its earliest arrival counts from both clocks, so that
+the registers of each keep their own hold check. A latest arrival on
+``clk_reg`` as well would reach the core registers only under that bound,
+which ignores clock latency, and the lane's timing model, whose arcs count
+from the lane's clock pin, would read those paths better than flat timing by
+the lane's own clock latency (up to 188 ps at SS in run 24). ``test_mode``
+stays held at 1 in ``shift``.
 
 The lane's own budgets apply where its views are used on their own. Every lane port
 has a register next to its pin except ``dl_in`` and ``dl_out``, and the top
@@ -713,7 +739,7 @@ deviations of release 1.0 and of every later release until the RTL changes.
      - Held back only behind a cut-through section of the other class
      - None. A complete section leaves without waiting for IQ
 
-Open items at run 21
+Open items at run 25
 --------------------
 
 Both sign-offs leave no check open, and the list of pending sign-off items
@@ -723,7 +749,7 @@ is empty. What is still unchecked or rests on an estimate is listed here.
    :header-rows: 1
 
    * - Item
-     - At run 21
+     - At run 25
      - Shown by
    * - DRC coverage
      - The deck ran on 200 of the top's 1,000 windows and 36 of the lane's 130,
@@ -761,14 +787,14 @@ is empty. What is still unchecked or rests on an estimate is listed here.
        of 14,500 and 45,000. The size check counts 14,325 (at most 43,500) and
        45,457 (at most 135,000)
      - Sign-off, size
-   * - ``scan_en`` timing
-     - Held at 0 in ``func`` and ``mbist`` and at 1 in ``shift``, so its own
-       paths to the scan enable pins are timed in no mode. Freed in ``shift``
-       on run 18's top, its hold at FF came to +0.4 ps, as no flow step
-       repairs hold on it (run 19, design review row T2)
-     - Design review, row T2
-   * - Flat setup on ``dl_east``
-     - +37.0 ps, under the top's sign-off figure and release 1.1's flat
-       +46.9 ps, as the port budgets' reference register moved from lane 3
-       into the top (section `Clocks`_)
-     - ``make flat-timing``
+   * - Top setup
+     - +40.8 ps, under release 1.3's +62.8 ps, on ``up_tready`` to the
+       framer's output clock gate (section `Clocks`_). No limit is missed;
+       the repairs tried are in run 23's record
+     - Top sign-off, slack
+   * - Lane model in ``mbist``
+     - Up to 7.6 ps pessimistic at ``u_lane0/dl_in[46]`` at SS, where a lane
+       register held constant in ``mbist`` feeds a scan input and settles a
+       setup condition that the model can't see (section `Lane timing
+       model`_)
+     - ``make model-check``
