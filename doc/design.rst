@@ -773,9 +773,10 @@ IR budget
   and the top's own cells) and 0.6% for the lane (its pins to its cells).
 
 Current
-  At 0.63 V, 1.25 times peak power is about 420 mA, 21 mA for each VDD bump
-  on average. A lane's 100 um column holds five VDD bumps for its own 101 mA
-  (at the sign-off's 0.70 V and run 21's power) and its share of the top.
+  The power grid notes give the current at 1.25 times the measured peak power
+  for each rail, each bump and each lane (section "Current and budget"). A
+  lane's 100 um column holds five VDD bumps for its own current and its share
+  of the top.
 
 Timing budgets
 --------------
@@ -839,27 +840,29 @@ Sign-off levels
      - IR share
      - Goals
    * - ``ulfh_lane``
-     - 22,000
-     - 44,000
+     - 14,500
+     - 29,000
      - 0.6%
      - ``bench_prb_cycles * bench_columns`` at most 12, lane latency at most 12
    * - ``ulfh_top``
-     - 15,000
-     - 30,000
+     - 45,000
+     - 90,000
      - 1.8%
      - Full-load figure at most 100
 
 The limits' ``cells`` is twice the estimate, because synthesis settings alone
-move the count by half, and the size check allows 1.5 times it. We hold the
-estimate with our own count and set ``COLUMNS`` to come nearest it.
+move the count by half, and the size check allows 1.5 times it, 43,500 lane
+cells and 135,000 top cells. Synthesis gives 14,330 lane cells and 45,516 top
+cells, 102,836 in all with the four lanes (run 25).
 
-The first synthesis at full size came far from both estimates, and the
-present counts are 14,345 lane cells and 43,340 top cells. ``COLUMNS`` cannot
-close the lane's gap: the input brings 4 REs a cycle, so a PRB arrives every 3
-cycles at most, and with 5 or 6 columns the compressor would idle while
-``prb_cycles * columns`` rose to 15 or 18, over the goal of 12. Of the legal
-values 3 and 4 we keep 4, the larger lane. The top's excess is mostly the
-egress: about 30,000 cells, of which the beat queue that keeps packets free of
-gaps (13 entries of 263 bits), the movers' hold buffers and the registered
-one-hot selects that met timing are the largest parts. Both counts stay under
-the size check.
+The first plan split about 103,000 cells as 22,000 a lane and 15,000 for the
+top. Its total was right and its split was wrong, so the estimates now follow
+what synthesis gives at full size. ``COLUMNS`` cannot make a
+lane larger to good purpose: the input brings 4 REs a cycle, so a PRB arrives
+every 3 cycles at most, and with 5 or 6 columns the compressor would idle
+while ``prb_cycles * columns`` rose to 15 or 18, over the goal of 12. Of the
+legal values 3 and 4 we keep 4, the larger lane. The top is larger than
+planned mostly in the egress, about 30,000 cells, of which the beat queue
+that keeps packets free of gaps (13 entries of 263 bits), the movers' hold
+buffers and the registered one-hot selects that met timing are the largest
+parts.

@@ -570,8 +570,9 @@ rule. Those that software must keep are these:
 
 The MAC must drop a U-plane frame cut by a core reset and restart the C-plane
 at a frame boundary after the reset. The FFT must deliver the IQ of slot ``N``
-as stream-symbols of 819 beats that start with ``iq_first``, only after its
-symbol's strobe, with ``iq_slot`` equal to the slot's parity, with symbol 13
+as stream-symbols of 819 beats that start with ``iq_first``, only after the
+symbol has ended, from the next symbol's strobe on (for symbol 13, the next
+slot strobe), with ``iq_slot`` equal to the slot's parity, with symbol 13
 as the last of each stream, and never after strobe ``N + 2``. Both carriers'
 banks of slot ``N`` are released together, once all four lanes have taken
 symbol 13 of every stream or at the strobe of symbol 2 of slot ``N + 1``.
@@ -579,10 +580,9 @@ symbol 13 of every stream or at the strobe of symbol 2 of slot ``N + 1``.
 The bank of slot ``N`` opens only once the expander has written the C-plane
 entries it holds for the current slot, at the earliest six ``clk_core`` edges
 after strobe ``N``. A stream-symbol of slot ``N`` that starts before then is
-dropped. An FFT that delivers each symbol after it has ended, as the
-interface assumes (section "Requests that meet"), never meets this unless the
-C-plane keeps the expander busy with current-slot sections for a whole
-symbol.
+dropped. Since the FFT delivers each symbol only after it has ended, it never
+meets this unless the C-plane keeps the expander busy with current-slot
+sections for a whole symbol.
 
 Scan
 ----
@@ -669,7 +669,11 @@ the block idle, directly after a core reset:
 7. Write all 64 slice entries, the MAC addresses and ``CTRL``.
 
 In MBIST mode ``cp_tready``, every ``iqN_ready`` and ``up_tvalid`` are 0. A
-256-word memory's engine takes ``20 * 256 + 3`` ``clk_core`` cycles. In run
+256-word memory's engine takes ``20 * 256 + 3`` ``clk_core`` cycles, but
+``BIST_STATUS.done`` waits for the slice table's engine, whose 640 writes each
+pass a handshake with ``clk_reg`` of at most three ``clk_reg`` and six
+``clk_core`` cycles, so ``done`` is set at most 27,500 ``clk_core`` cycles
+(22.4 us) after the start at the rated clocks. In run
 10's sign-off a bit stuck in one memory of each kind, at either level, is
 caught by MBIST in the testbench's register test (``test=regs``).
 

@@ -138,7 +138,7 @@ Top-level ports
      - in
      - 8, 4, 6, 4
      - core
-     - The symbol that begins with the strobe. Numerology 1: two slots a subframe
+     - The symbol that begins with the strobe, read only in the cycle in which ``tim_strobe`` is 1. Numerology 1: two slots a subframe
    * - ``reg_req``, ``reg_we``
      - in
      - 1
@@ -408,17 +408,19 @@ behind it wait too. An entry whose bank is neither open nor filled when its
 turn comes, as in the first slot after a core reset, is dropped and counted in
 ``CNT_DROP_LATE``.
 
-A section is written when the expander reads the slice table for its slice,
-the band sector of its ``ecpriRtcid``. If the entry is not valid, the section
-is dropped and counted in ``CNT_DROP_SLICE``. Otherwise the field ``{1, class,
-slice}`` is written for each of its PRB-symbols into the bank of its slot, in
-both lanes of its carrier (``CC_ID``). The DU port and ``RU_Port_ID`` of a
+The parser reads the slice entry of each message, the band sector of its
+``ecpriRtcid``. If it is not valid, every section of the message is dropped
+and counted in ``CNT_DROP_SLICE``, whatever its class, and takes no place in
+the immediate list or the pending queue. Otherwise the field ``{1, class,
+slice}`` of each section is written for each of its PRB-symbols into the bank
+of its slot, in both lanes of its carrier (``CC_ID``). The DU port and ``RU_Port_ID`` of a
 C-plane message are ignored, because every stream of a carrier shares its map.
 
 A section that covers no PRB-symbol (``startPrbc`` above 272, or
-``numSymbol`` 0) is accepted and counted but writes nothing. Where two
-sections for one slot cover the same PRB-symbol, the field of the one accepted
-last is kept. The pending queue keeps arrival order, and its entries for a slot
+``numSymbol`` 0) is accepted and counted but writes nothing. It takes no
+place in either store and is counted in no drop counter but
+``CNT_DROP_SLICE``, also when it is late. Where two sections for one slot
+cover the same PRB-symbol, the field of the one accepted last is kept. The pending queue keeps arrival order, and its entries for a slot
 are always written before the immediate-list entries for that slot, so this
 holds across both classes.
 
@@ -452,6 +454,9 @@ banks are normally open, the bank of slot ``N`` for its IQ and the bank of
 slot ``N - 1`` for IQ that the FFT still delivers, until that bank is
 released in step 3 above. A lane reads the bank given by ``iq_slot``. IQ for a
 bank that is not open is dropped, and its beats are counted in lane counter 1.
+A lane takes the open flag of a stream-symbol's bank at its first beat. A
+stream-symbol whose first beat is taken while its bank is not open is dropped
+whole, even if the bank opens during it.
 
 A lane reports bank ``b`` idle (``mw_idle``) once it has taken the last beat of
 symbol 13 of all 32 of its streams with ``iq_slot`` ``b`` since the bank was
@@ -515,8 +520,9 @@ U-plane sections
 
 The lane looks up the field of every PRB in the bank given by ``iq_slot``.
 
-- If the bank is not open, the PRB is dropped and its three beats are counted
-  in lane counter 1.
+- If the bank is not open, or has stopped being open since the
+  stream-symbol's first beat, the PRB is dropped and its three beats are
+  counted in lane counter 1.
 - If the field is not valid, the PRB is discarded and counted in lane
   counter 2.
 - Otherwise the PRB is compressed and staged, and counted in lane counter 0.
@@ -726,9 +732,9 @@ The register port is a request and acknowledge port on ``clk_reg``.
 3. The master lowers ``reg_req`` in the cycle after ``reg_ack`` and keeps it
    low for at least one cycle before the next request.
 
-An access to a register-domain address (``0x0000`` to ``0x00FF``) is
-acknowledged within 4 cycles, and one to a core address within 16 cycles. A
-write has taken effect when it is acknowledged, so accesses are ordered as the
+Counting the cycle in which ``reg_req`` rises as the first, ``reg_ack`` is 1
+by the fourth cycle for a register-domain address (``0x0000`` to ``0x00FF``)
+and by the sixteenth for a core address. A write has taken effect when it is acknowledged, so accesses are ordered as the
 master issues them. A read of ``SLICE_WRITE`` or of an unmapped address
 returns 0.
 
@@ -738,7 +744,8 @@ Register map
 ``reg_addr`` is a word address. Registers at ``0x0000`` to ``0x00FF`` live in
 the register domain. All others live in the core domain and are reached
 through the handshake bridge. An unmapped address acknowledges with read
-data 0 and ignores writes.
+data 0 and ignores writes. Bits outside the listed fields read 0 and ignore
+writes.
 
 .. list-table::
    :header-rows: 1
@@ -909,13 +916,13 @@ or in MBIST. Everything else that cannot be handled is dropped and counted.
    * - Pending queue full
      - Section dropped
      - ``CNT_DROP_FULL``
-   * - Slice entry not valid when the section is written
+   * - Slice entry not valid when the message is parsed
      - Section dropped
      - ``CNT_DROP_SLICE``
    * - A carrier's lanes not idle at the time-out
      - Bank released at symbol 2
      - ``CNT_MAP_TIMEOUT``
-   * - Staging full (256 PRBs) or 64 sections held in a lane
+   * - Staging holds 255 PRBs, or 63 sections are held in a lane
      - ``iqN_ready`` low
      - Lane counter 4
    * - IQ for a bank that is not open, stray beats
@@ -1097,7 +1104,8 @@ Rules for software and the FFT
 
 The outcomes above hold when software, the MAC and the FFT keep these rules.
 
-- The FFT delivers a symbol's IQ only after the symbol's strobe, and the IQ of
+- The FFT delivers a symbol's IQ only after the symbol has ended, from the
+  next symbol's strobe on (for symbol 13, the next slot strobe), and the IQ of
   slot ``N`` only with ``iq_slot`` equal to the parity of ``N``. Symbol 13 is
   the last IQ of a slot that it delivers for each stream, so a lane that
   reports a bank idle takes no more IQ of that slot. It must not
@@ -1105,7 +1113,9 @@ The outcomes above hold when software, the MAC and the FFT keep these rules.
   take it with slot ``N + 1``'s map. IQ of slot ``N - 1`` that ends after the
   strobe of symbol 2 of slot ``N`` can be lost to the time-out.
 - Each stream-symbol is 819 beats starting with ``iq_first``, as in `IQ
-  input`_.
+  input`_. A stream-symbol of slot ``N - 1`` that is not finished by strobe
+  ``N + 1`` is abandoned, and the next one starts with ``iq_first``, which
+  closes it as in `IQ input`_.
 - C-plane sections for slot ``N`` are accepted before strobe ``N``, or during
   slot ``N`` at least two symbols ahead of their start symbol.
 - After power-up and after MBIST, software writes all 64 slice entries, those
@@ -1128,7 +1138,8 @@ MBIST is run with the block idle, directly after a core reset.
    quiet.
 2. Write ``BIST_CTRL`` = 1 to select MBIST mode.
 3. Write ``BIST_CTRL`` = 3 to start every engine.
-4. Read ``BIST_STATUS`` until done (bit 1) is 1.
+4. Read ``BIST_STATUS`` until done (bit 1) is 1 (the integration notes,
+   section "MBIST", give how long the engines take).
 5. Read ``BIST_FAIL``. A macro passed if its bit is 0.
 6. Write ``BIST_CTRL`` = 0. This clears the filled and open flags of every
    bank and sets every sequence count to 0.
@@ -1286,7 +1297,7 @@ drives the lane's inputs from registers.
    * - ``st_sel``
      - in
      - 3
-     - Status counter select
+     - Status counter select: 0 to 4 select lane counters 0 to 4, and 5 to 7 read 0
    * - ``st_data``
      - out
      - 32
@@ -1310,7 +1321,9 @@ Lane port protocol
 The lane offers its oldest ungranted section on ``lp_head_*``. The top grants
 it with a one-cycle ``lp_grant``. After a grant the top does not grant the same
 lane again for 4 cycles, which covers the lane's pin registers and its head
-update. The lane sends the PRBs of granted sections in grant order, one PRB a
+update. After a grant in cycle ``c``, ``lp_head_*`` shows the next ungranted
+section from cycle ``c + 4``, so the next grant of that lane can come in cycle
+``c + 5``. The lane sends the PRBs of granted sections in grant order, one PRB a
 beat on ``lp_valid``, as they are read from staging. Gaps are allowed. There is
 no back-pressure: the top grants a complete section only when its class queue
 has ``lp_head_len`` free words, and a section that is not yet done only when it
