@@ -306,10 +306,10 @@ signoff: final
 	  grep -E '^(PASS|FAIL|ERROR|OPEN|N/A) |^SIGNOFF' $(BUILD)/signoff/$$level.log >> $(SIGNOFF_LOG); \
 	  tail -n 1 $(BUILD)/signoff/$$level.log | grep -q -E '^SIGNOFF PASS' || status=1; \
 	done; \
-	for target in flat-timing scan-enable-hold scan-enable-hold-case trim-ends trim-ends-case check-floorplan check-power-sources check-grid; do \
+	for target in flat-timing scan-enable-hold scan-enable-hold-case trim-ends trim-ends-case vt-mix vt-mix-case check-floorplan check-power-sources check-grid; do \
 	  echo "$$target" >> $(SIGNOFF_LOG); \
 	  $(MAKE) --no-print-directory $$target > $(BUILD)/signoff/$$target.log 2>&1 || status=1; \
-	  grep -E '^(FLAT|POWER|SCAN_ENABLE|scan enable floor|TRIM [0-9]+ ends|TRIM FAIL|trim floor|GRID (PASS|FAIL)|PASS|FAIL)' $(BUILD)/signoff/$$target.log >> $(SIGNOFF_LOG); \
+	  grep -E '^(FLAT|POWER|SCAN_ENABLE|scan enable floor|TRIM [0-9]+ ends|TRIM FAIL|trim floor|VT |GRID (PASS|FAIL)|PASS|FAIL)' $(BUILD)/signoff/$$target.log >> $(SIGNOFF_LOG); \
 	done; \
 	for target in scan-sim fourstate-netlist; do \
 	  echo "$$target on the routed netlists" >> $(SIGNOFF_LOG); \
@@ -381,6 +381,39 @@ trim-ends-case:
 	else \
 	  cat $(BUILD)/trim_ends_case.log; echo "trim floor of 1 ns: failed elsewhere"; exit 1; \
 	fi
+
+# THRESHOLD MIX
+# The SLVT share of both routed netlists, for the lane, the top's own cells and the block
+# with every lane instance, against the requirement's 25%. The repairs after placement add
+# SLVT cells, so the count that placement prints is not the share delivered. The case
+# checks the same netlists against a bound of 0.1%, and a lane netlist with an SRAM
+# threshold cell, both of which must fail for that reason.
+VT_BOUND := 25
+VT_MIX = $(PYTHON) flow/vt_mix.py --lane $(1) --top $(BUILD)/$(TOP)/final.v --lane-module $(LANE) --top-module $(TOP) --bound $(2)
+
+.PHONY: vt-mix vt-mix-case
+vt-mix:
+	@$(call VT_MIX,$(BUILD)/$(LANE)/final.v,$(VT_BOUND))
+
+vt-mix-case:
+	@status=0; \
+	output=$$($(call VT_MIX,$(BUILD)/$(LANE)/final.v,0.1) 2>&1); result=$$?; \
+	if [ $$result -eq 0 ]; then \
+	  echo "VT bound of 0.1%: passed, but must fail"; status=1; \
+	elif echo "$$output" | grep -q '^VT SLVT share above 0.1% at '; then \
+	  echo "VT bound of 0.1%: fails as it must"; echo "$$output" | grep '^VT .*: [0-9,]* cells' | sed 's/^/  /'; \
+	else \
+	  echo "$$output"; echo "VT bound of 0.1%: failed elsewhere"; status=1; \
+	fi; \
+	output=$$($(call VT_MIX,tests/cases/vt_mix_bad/$(LANE).v,$(VT_BOUND)) 2>&1); result=$$?; \
+	if [ $$result -eq 0 ]; then \
+	  echo "VT SRAM threshold cell: passed, but must fail"; status=1; \
+	elif echo "$$output" | grep -q '^VT FAIL .*_ASAP7_75t_SRAM) has no threshold flavour'; then \
+	  echo "VT SRAM threshold cell: fails as it must"; echo "$$output" | sed 's/^/  /'; \
+	else \
+	  echo "$$output"; echo "VT SRAM threshold cell: failed elsewhere"; status=1; \
+	fi; \
+	exit $$status
 
 # FLAT TIMING
 # Both levels' routed netlists and parasitics from their sign-off runs, the lanes through
