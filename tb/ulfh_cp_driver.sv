@@ -41,11 +41,13 @@ module ulfh_cp_driver
             word[8 * i +: 8] = frame.data[offset + i];
             keep[i] = 1'b1;
           end
-        if (offset / 8 == frame.pause_beat && frame.pause > 0) begin
+        if (offset / 8 == frame.pause_beat && (frame.pause > 0 || frame.held)) begin
           @(negedge clk);
           tvalid = 1'b0;
           tlast = 1'b0;
           repeat (frame.pause)
+            @(posedge clk);
+          while (frame.held && rst_n === 1'b1)
             @(posedge clk);
         end
         @(negedge clk);
@@ -60,6 +62,8 @@ module ulfh_cp_driver
         end
         if (rst_n !== 1'b1)
           break;
+        if (offset == 0)
+          frame.first_cycle = cycle;
         if (offset + 8 >= frame.data.size()) begin
           frame.sent = 1'b1;
           frame.sent_cycle = cycle;

@@ -194,6 +194,7 @@ module ulfh_tb;
   int  sent_symbol;
 
   bit  strobe_landed;
+  longint unsigned strobe_cycle;   // edge that sampled the last strobe
 
   // The block takes a strobe from the edge after the one that samples it, so the model
   // moves on at the falling edge in between.
@@ -208,6 +209,7 @@ module ulfh_tb;
     if (strobe_sent) begin
       strobe_sent = 1'b0;
       strobe_landed = 1'b1;
+      strobe_cycle = cycle;
     end
     tim_strobe <= 1'b0;
     if (timing_run) begin
@@ -530,6 +532,35 @@ module ulfh_tb;
       @(posedge clk_core);
   endtask
 
+  // WATCHED STREAM-SYMBOLS
+  // Stream-symbols whose packets are checked as a whole once they have drained, each with
+  // the case it belongs to.
+  typedef struct {
+    int    lane;
+    int    slot;
+    int    symbol;
+    string what;
+  } watched_t;
+
+  watched_t watched [$];
+
+  task automatic watch_iq(int lane, int stream, int symbol, int slot, int start_tick, string what);
+    watched_t entry;
+    queue_iq(lane, stream, symbol, slot, start_tick);
+    entry.lane = lane;
+    entry.slot = slot;
+    entry.symbol = symbol;
+    entry.what = what;
+    watched.push_back(entry);
+  endtask
+
+  function automatic void check_watched();
+    foreach (watched[i])
+      if (!model::check_symbol(watched[i].lane, watched[i].slot, watched[i].symbol, watched[i].what))
+        model::forget_symbol(watched[i].lane, watched[i].slot, watched[i].symbol);
+    watched.delete();
+  endfunction
+
   // Waits until every owed packet has come, or the limit passes.
   task automatic drain(int limit);
     int quiet;
@@ -565,18 +596,24 @@ module ulfh_tb;
     while (strobe_sent || strobe_landed || cycle < last_event_cycle + COUNTER_LAG);
   endtask
 
-  task automatic check_counters();
+  task automatic check_counters(string what = "");
     logic [31:0] value;
+    string names [9] = '{"CNT_CP_MSGS", "CNT_CP_SECTIONS", "CNT_DROP_LATE", "CNT_DROP_FULL",
+                         "CNT_DROP_BAD", "CNT_DROP_SLICE", "CNT_UP_PACKETS", "CNT_DROP_STALE",
+                         "CNT_MAP_TIMEOUT"};
     settle_counters();
     expect_count[CNT_UP_PACKETS] = packets_seen;
     for (int i = 0; i <= CNT_MAP_TIMEOUT; i++) begin
       reg_read(REG_CNT_BASE + 16'(i), value);
       if (i == CNT_DROP_STALE)
         model::check_sequence_stale(longint'(value));
-      if (count_known[i])
+      // A wrong count is taken as read, so a later check judges only what followed.
+      if (count_known[i]) begin
         model::check(value === 32'(expect_count[i]),
-              $sformatf("counter %h reads %0d, expected %0d", REG_CNT_BASE + 16'(i), value,
-                        expect_count[i]));
+              $sformatf("counter %h reads %0d, expected %0d (%s%s)", REG_CNT_BASE + 16'(i), value,
+                        expect_count[i], names[i], what == "" ? "" : {", ", what}));
+        expect_count[i] = value;
+      end
       else
         model::note($sformatf("counter %h reads %0d", REG_CNT_BASE + 16'(i), value));
     end
@@ -601,10 +638,12 @@ module ulfh_tb;
                      values[0], values[1], values[2], values[3], values[4], iq_stalls[l],
                      iq_stall_runs[l]));
       if (lane_known[l])
-        for (int k = 0; k < 4; k++)
+        for (int k = 0; k < 4; k++) begin
           model::check(values[k] == lane_expect[l][k],
                 $sformatf("lane %0d counter %0d reads %0d, expected %0d", l, k, values[k],
                           lane_expect[l][k]));
+          lane_expect[l][k] = values[k];
+        end
       model::check(values[0] >= lane_received_prbs[l],
             $sformatf("lane %0d staged %0d PRBs but %0d left in packets", l, values[0],
                       lane_received_prbs[l]));

@@ -142,6 +142,7 @@ package ulfh_tb_pkg;
     int  gap = 0;                 // idle cycles before it
     int  pause_beat = -1;         // beat preceded by a stretch with cp_tvalid low
     int  pause = 0;
+    bit  held;                    // the pause goes on until the bench clears this
     int  carrier;
     int  slice;
     int  slot;
@@ -150,6 +151,7 @@ package ulfh_tb_pkg;
     bit  bad;                     // built to fail the parser's checks
     int  outcome = -1;            // counter that took its sections
     bit  sent;
+    longint unsigned first_cycle;   // edge that took the first beat
     longint unsigned sent_cycle;
   endclass
 
@@ -193,6 +195,8 @@ package ulfh_tb_pkg;
   bit up_checking;
 
   int packets_seen;
+  int packets_at [int];          // packets taken per lane, slot and symbol (packet_key)
+  int unexpected_at [int];       // of which the model did not expect
   int packets_skipped;
   int packets_cut;
   int skipped_by_slot [int];
@@ -924,11 +928,59 @@ package ulfh_tb_pkg;
                        got[30], got[31], got[32], got[33], got[34]);
     endfunction
 
+    // PACKETS BY SYMBOL
+    static function automatic int packet_key(int lane, int slot, int symbol);
+      return (slot % SLOTS_PER_WRAP * SYMBOLS + symbol) * LANES + lane;
+    endfunction
+
+    static function automatic int header_key(byte unsigned got [$]);
+      int slot;
+      slot = SLOTS_PER_FRAME * int'(got[27]) + 2 * int'(got[28][7:4]) + int'(got[29][6]);
+      return packet_key(2 * int'(got[23][6]) + int'(got[23][5]), slot, int'(got[29][5:0]));
+    endfunction
+
+    static function automatic int built_at(int lane, int slot, int symbol);
+      int count;
+      count = 0;
+      foreach (built[i])
+        if (built[i].lane == lane && built[i].slot == slot && built[i].symbol == symbol)
+          count++;
+      return count;
+    endfunction
+
+    // The packets of one stream-symbol's lane, slot and symbol against the model's
+    static function automatic bit check_symbol(int lane, int slot, int symbol, string what);
+      int key;
+      int got;
+      int wrong;
+      bit ok;
+      key = packet_key(lane, slot, symbol);
+      got = packets_at.exists(key) ? packets_at[key] : 0;
+      wrong = unexpected_at.exists(key) ? unexpected_at[key] : 0;
+      ok = got == built_at(lane, slot, symbol) && wrong == 0;
+      check(ok, $sformatf("%s: lane %0d slot %0d symbol %0d sent %0d packets, %0d of them wrong, expected %0d",
+                          what, lane, slot, symbol, got, wrong, built_at(lane, slot, symbol)));
+      return ok;
+    endfunction
+
+    // Packets of a checked stream-symbol that never came would hold up every later packet of
+    // their class and lane, so they go once they have failed.
+    static function automatic void forget_symbol(int lane, int slot, int symbol);
+      for (int c = 0; c < 2; c++)
+        for (int i = expected[lane][c].size() - 1; i >= 0; i--)
+          if (expected[lane][c][i].slot == slot && expected[lane][c][i].symbol == symbol)
+            expected[lane][c].delete(i);
+      for (int i = lane_sections[lane].size() - 1; i >= 0; i--)
+        if (lane_sections[lane][i].slot == slot && lane_sections[lane][i].symbol == symbol)
+          lane_sections[lane].delete(i);
+    endfunction
+
     static function automatic void take_packet(byte unsigned got [$], longint unsigned start_cycle);
       int lane;
       int found_class;
       int found_index;
       int kind;
+      int key;
       up_packet packet;
 
       packets_seen++;
@@ -936,6 +988,8 @@ package ulfh_tb_pkg;
         fail($sformatf("U-plane packet too short: %s", describe(got)));
         return;
       end
+      key = header_key(got);
+      packets_at[key] = packets_at.exists(key) ? packets_at[key] + 1 : 1;
       lane = 2 * int'(got[23][6]) + int'(got[23][5]);
       found_class = -1;
       found_index = -1;
@@ -959,6 +1013,7 @@ package ulfh_tb_pkg;
           if (expected[lane][c].size() > 0)
             heads = {heads, $sformatf(" / head %s: %s", c ? "high" : "low",
                                       describe(expected[lane][c][0].data))};
+        unexpected_at[key] = unexpected_at.exists(key) ? unexpected_at[key] + 1 : 1;
         fail($sformatf("unexpected U-plane packet on lane %0d: %s%s", lane, describe(got), heads));
         if (verbose)
           for (int c = 1; c >= 0; c--)
