@@ -1775,6 +1775,136 @@ module ulfh_tb;
     drain(20000);
     check_counters();
     check_lane_counters();
+
+    tlast_commit();
+  endtask
+
+  // A message whose last beat waits for the strobe of the given symbol and the given cycles
+  // after it; strobe is the edge that sampled that strobe.
+  task automatic send_across(cp_frame frame, int slot, int symbol, int after,
+                             output longint unsigned strobe);
+    frame.pause_beat = (frame.data.size() - 1) / 8;
+    frame.held = 1'b1;
+    send_cp(frame);
+    wait_tick(slot, symbol);
+    strobe = strobe_cycle;
+    while (cycle + 1 < strobe + after)
+      @(posedge clk_core);
+    frame.held = 1'b0;
+    wait_cp_sent();
+  endtask
+
+  function automatic cp_frame cut_message(int carrier, int slice, int slot, int symbol, int count,
+                                          int whole);
+    cp_section_t list [$];
+    cp_frame frame;
+    for (int i = 0; i < count; i++)
+      list.push_back(section(2 * i, 1, 1, i));
+    frame = model::build_cp(carrier, slice, slot, symbol, list);
+    while (frame.data.size() > 34 + 8 * whole + 3)
+      void'(frame.data.pop_back());
+    frame.bad = 1'b1;
+    return frame;
+  endfunction
+
+  function automatic cp_frame pair_message(int carrier, int slice, int slot, int symbol, int count);
+    cp_section_t list [$];
+    for (int i = 0; i < count; i++)
+      list.push_back(section(2 * i, 2, 1, i));
+    return model::build_cp(carrier, slice, slot, symbol, list);
+  endfunction
+
+  // MESSAGES TAKE EFFECT AT cp_tlast
+  // No section of a message may reach the map before its cp_tlast: not of one cut short,
+  // not of one that is late at cp_tlast, and not one that the full pending queue would have
+  // refused although the message is immediate at cp_tlast. Each message has a carrier and
+  // symbol of its own, so whatever leaks shows in that symbol's packets.
+  task automatic tlast_commit();
+    int n;
+    longint unsigned strobe;
+    cp_frame late;
+    cp_frame turned;
+    cp_section_t list [$];
+    symbol_cycles = 300;
+    timing_run = 1'b1;
+    n = now_slot + 1;
+
+    // Cut short, with the coming slot's bank filled
+    wait_tick(n, 6);
+    send_cp(cut_message(0, 1, n + 1, 1, 18, 17));
+    send_cp(cut_message(1, 2, n + 1, 1, 40, 39));
+    send_cp(cut_message(0, 3, n + 1, 2, 60, 50));
+    send_cp(cut_message(1, 4, n + 1, 2, 17, 16));
+    send_cp(cut_message(0, 5, n + 1, 3, 40, 5));
+    send_cp(cut_message(1, 6, n + 1, 3, 32, 30));
+    send_cp(cut_message(1, 0, n + 1, 4, 24, 20));
+    for (int i = 0; i < 255; i++)
+      list.push_back(section(i, 1, 1, i));
+    send_cp(model::build_cp(0, 7, n + 1, 4, list));
+    wait_cp_sent();
+
+    // Late at cp_tlast across slot strobe n + 1
+    wait_tick(n, 12);
+    late = pair_message(0, 6, n + 1, 0, 40);
+    send_across(late, n + 1, 0, 3, strobe);
+    model::check(late.outcome == CNT_DROP_LATE && late.first_cycle < strobe,
+                 $sformatf("stimulus: message for symbol 0 of slot %0d not late across its strobe", n + 1));
+    model::note($sformatf("late message: cp_tlast %0d cycles after slot strobe %0d", late.sent_cycle - strobe,
+                          n + 1));
+    watch_iq(0, 1, 0, n + 1, (n + 1) * SYMBOLS + 1, "40 sections late at cp_tlast after the slot strobe");
+    watch_iq(1, 2, 1, n + 1, (n + 1) * SYMBOLS + 2, "18 sections cut after 17");
+    watch_iq(0, 3, 2, n + 1, (n + 1) * SYMBOLS + 3, "60 sections cut after 50");
+    watch_iq(1, 4, 3, n + 1, (n + 1) * SYMBOLS + 4, "40 sections cut after 5");
+    watch_iq(0, 5, 4, n + 1, (n + 1) * SYMBOLS + 5, "255 sections whole");
+    watch_iq(2, 6, 1, n + 1, (n + 1) * SYMBOLS + 2, "40 sections cut after 39");
+    watch_iq(3, 7, 2, n + 1, (n + 1) * SYMBOLS + 3, "17 sections cut after 16");
+    watch_iq(2, 8, 3, n + 1, (n + 1) * SYMBOLS + 4, "32 sections cut after 30");
+    watch_iq(3, 9, 4, n + 1, (n + 1) * SYMBOLS + 5, "24 sections cut after 20");
+
+    // The pending queue filled for slot n + 4 after the scan of n + 1
+    wait_tick(n + 1, 5);
+    for (int m = 0; m < 8; m++) begin
+      list.delete();
+      for (int i = 0; i < 16; i++)
+        list.push_back(section(2 * (16 * (m / 2) + i), 1, 1, i));
+      send_cp(model::build_cp(m % 2, m, n + 4, 0, list));
+    end
+    wait_cp_sent();
+    model::check(pending_slots.size() == PENDING_DEPTH,
+                 $sformatf("pending queue model holds %0d sections", pending_slots.size()));
+
+    // Late at cp_tlast across the strobe of symbol 7
+    wait_tick(n + 1, 6);
+    late = pair_message(1, 3, n + 1, 8, 100);
+    send_across(late, n + 1, 7, 15, strobe);
+    model::check(late.outcome == CNT_DROP_LATE && late.first_cycle < strobe,
+                 $sformatf("stimulus: message for symbol 8 of slot %0d not late across strobe 7", n + 1));
+    model::note($sformatf("late message: cp_tlast %0d cycles after the strobe of symbol 7",
+                          late.sent_cycle - strobe));
+    watch_iq(3, 10, 8, n + 1, (n + 1) * SYMBOLS + 9, "100 sections late at cp_tlast after a symbol strobe");
+
+    // Two slots ahead at its first beat, coming at cp_tlast, with the queue full
+    wait_tick(n + 1, 13);
+    list.delete();
+    for (int i = 0; i < 12; i++)
+      list.push_back(section(22 * i, 10, 1 + i % 3, i));
+    turned = model::build_cp(0, 2, n + 3, 0, list);
+    send_across(turned, n + 2, 0, 4, strobe);
+    model::check(turned.outcome == CNT_CP_SECTIONS && turned.first_cycle < strobe,
+                 $sformatf("stimulus: message for slot %0d not across slot strobe %0d", n + 3, n + 2));
+    model::note($sformatf("message turned immediate: cp_tlast %0d cycles after slot strobe %0d",
+                          turned.sent_cycle - strobe, n + 2));
+    for (int s = 0; s < 4; s++)
+      watch_iq(0, 11 + s, s, n + 3, (n + 3) * SYMBOLS + s + 1,
+               "immediate at cp_tlast while the pending queue was full");
+    watch_iq(1, 15, 0, n + 4, (n + 4) * SYMBOLS + 1, "128 pending sections");
+    watch_iq(2, 16, 0, n + 4, (n + 4) * SYMBOLS + 1, "128 pending sections");
+
+    wait_jobs_done();
+    drain(20000);
+    check_watched();
+    check_counters("messages at cp_tlast");
+    check_lane_counters();
   endtask
 
   // CUT-THROUGH
