@@ -700,7 +700,7 @@ module ulfh_tb;
   initial begin
     longint limit;
     if (!$value$plusargs("watchdog=%d", limit))
-      limit = 120000;
+      limit = 320000;
     while (cycle < limit)
       @(posedge clk_core);
     model::fail($sformatf("watchdog after %0d cycles in %s", limit, test_name));
@@ -1777,6 +1777,7 @@ module ulfh_tb;
     check_lane_counters();
 
     tlast_commit();
+    behind_coming();
   endtask
 
   // A message whose last beat waits for the strobe of the given symbol and the given cycles
@@ -1904,6 +1905,70 @@ module ulfh_tb;
     drain(20000);
     check_watched();
     check_counters("messages at cp_tlast");
+    check_lane_counters();
+  endtask
+
+  // CURRENT SLOT BEHIND THE COMING ONE
+  // The previous slot's bank times out at the strobe of symbol 2, and until its release
+  // the coming slot's sections wait, in the pending queue and in the immediate list. A
+  // section for symbol 2 accepted behind them during symbol 0 must still be in place for
+  // that symbol's IQ. Every section of the coming slot covers its whole bank.
+  task automatic current_behind(int slot, int messages, int sections, int waiting, string what);
+    cp_section_t list [$];
+    cp_frame frame;
+    wait_tick(slot - 1, 6);
+    for (int i = 0; i < sections; i++)
+      list.push_back(section(0, 0, 14, i));
+    for (int m = 0; m < messages; m++)
+      send_cp(model::build_cp(0, 1 + m % 2, slot + 1, 0, list));
+    wait_cp_sent();
+
+    wait_tick(slot, 0);
+    repeat (18)
+      @(posedge clk_core);
+    list.delete();
+    list.push_back(section(0, 0, 14));
+    for (int m = 0; m < waiting; m++)
+      send_cp(model::build_cp(0, m == waiting - 1 ? 4 : 3, slot + 1, 0, list));
+    list.delete();
+    list.push_back(section(0, 0, 1));
+    frame = model::build_cp(0, 5, slot, 2, list);
+    send_cp(frame);
+    wait_cp_sent();
+    model::check(frame.outcome == CNT_CP_SECTIONS,
+                 $sformatf("stimulus: message for symbol 2 of slot %0d not immediate", slot));
+    watch_iq(0, 7, 2, slot, slot * SYMBOLS + 3, what);
+    watch_iq(1, 8, 2, slot, slot * SYMBOLS + 3, what);
+  endtask
+
+  task automatic behind_coming();
+    int s;
+    symbol_cycles = 300;
+    write_ctrl(1'b1, 1'b1, 64);
+    timing_run = 1'b1;
+    s = now_slot + 2;
+
+    current_behind(s, 1, 1, 1, "current slot, one pending and one waiting section ahead");
+    watch_iq(0, 9, 5, s + 1, (s + 1) * SYMBOLS + 6, "coming slot after its pending and waiting sections");
+    wait_jobs_done();
+    drain(20000);
+    check_watched();
+
+    // A full queue of 252-word sections takes the expander about 69,000 cycles after the
+    // release. The strobes stop after symbol 3 until it has done, so that the next slot
+    // strobe finds the coming slot's bank complete.
+    s = now_slot + 2;
+    current_behind(s, 8, 16, 7, "current slot, a full pending queue and seven waiting sections ahead");
+    wait_tick(s, 3);
+    timing_run = 1'b0;
+    repeat (2 * 252 * (1 + PENDING_DEPTH + 7) + 1000)
+      @(posedge clk_core);
+    timing_run = 1'b1;
+    watch_iq(0, 10, 5, s + 1, (s + 1) * SYMBOLS + 6, "coming slot after a full pending queue");
+    wait_jobs_done();
+    drain(20000);
+    check_watched();
+    check_counters("current slot behind the coming one");
     check_lane_counters();
   endtask
 
