@@ -851,6 +851,79 @@ module ulfh_tb;
     drain(20000);
     check_counters();
     check_lane_counters();
+
+    scan_order();
+  endtask
+
+  // PENDING SCAN ORDER
+  // Two pending messages for one slot overlap on PRBs 255 to 272 of symbol 3. The later one's
+  // cp_tlast moves by SCAN_STEP cycles a slot across the scan that follows the time-out at
+  // symbol 2, and wherever it lands the later message must win.
+  localparam int SCAN_FROM = 380;   // cycles from the strobe of symbol 2 to the first cp_tlast
+  localparam int SCAN_STEP = 12;
+  localparam int SCAN_TRIALS = 31;
+
+  task automatic scan_order();
+    int first;
+    int offsets [$];
+    iq_job jobs [$];
+    string lost;
+    cp_section_t list [$];
+    symbol_cycles = 100;
+    timing_run = 1'b1;
+    first = now_slot + 2;
+    lost = "";
+    for (int k = 0; k < SCAN_TRIALS + 4; k++) begin
+      int slot;
+      longint unsigned timeout;
+      cp_frame frame;
+      slot = first + k;
+
+      // Trial k - 4 has drained by now. Its missing packets are forgotten, or they would
+      // hold up the next trial on its lane.
+      wait_tick(slot - 1, 11);
+      if (k >= 4) begin
+        iq_job job;
+        job = jobs[k - 4];
+        if (!model::check_symbol(job.lane, job.slot, job.symbol,
+                                 $sformatf("pending scan, later message's cp_tlast %0d cycles after the strobe of symbol 2",
+                                           offsets[k - 4]))) begin
+          model::forget_symbol(job.lane, job.slot, job.symbol);
+          lost = {lost, $sformatf(" %0d", offsets[k - 4])};
+        end
+      end
+      if (k >= SCAN_TRIALS)
+        continue;
+
+      list.delete();
+      list.push_back(section(14, 0, 1, 1));
+      list.push_back(section(29, 245, 1, 2));
+      send_cp(model::build_cp(1, 9, slot + 2, 3, list));
+      wait_cp_sent();
+
+      wait_tick(slot, 2);
+      timeout = strobe_cycle;
+      list.delete();
+      list.push_back(section(255, 21, 7, 3));
+      list.push_back(section(229, 47, 1, 4));
+      list.push_back(section(17, 235, 1, 5));
+      list.push_back(section(150, 0, 1, 6));
+      frame = model::build_cp(1, 11, slot + 2, 0, list);
+      frame.gap = SCAN_FROM + SCAN_STEP * k - (frame.data.size() + 7) / 8 - 2;
+      send_cp(frame);
+      wait_cp_sent();
+      offsets.push_back(int'(frame.sent_cycle - timeout));
+      queue_iq(2 + k % 2, k % 32, 3, slot + 2, (slot + 2) * SYMBOLS + 4);
+      jobs.push_back(iq_jobs[2 + k % 2][$]);
+    end
+    model::check(lost == "", $sformatf("pending scan order: the older message won after the later one's cp_tlast at%s cycles from the strobe of symbol 2",
+                                       lost));
+    model::note($sformatf("pending scan order: cp_tlast from %0d to %0d cycles after the strobe of symbol 2",
+                          offsets[0], offsets[$]));
+    wait_jobs_done();
+    drain(20000);
+    check_counters("pending scan order");
+    check_lane_counters();
   endtask
 
   // PEAK WORKLOAD
