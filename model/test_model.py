@@ -9,6 +9,7 @@ from model.ulfh_model import (
     HIGH,
     LOW,
     PRBS,
+    SYMBOLS,
     SliceEntry,
     UlfhModel,
     UplaneSection,
@@ -270,6 +271,92 @@ def test_later_section_wins_across_classes():
     model.strobe(0, 1, 0, 0)
     fields = model.banks[0][0].fields
     assert list(fields[0:7]) == [0x86, 0x86, 0xC7, 0xC7, 0xC7, 0xC7, 0]
+
+
+def enter_slot(model, index, symbols=(0,)):
+    frame, subframe, slot = slot_fields(index)
+    for symbol in symbols:
+        model.strobe(frame, subframe, slot, symbol)
+
+
+def message(carrier, slice_number, index, start_symbol, sections):
+    frame, subframe, slot = slot_fields(index)
+    return build_cplane(carrier, slice_number, frame, subframe, slot, start_symbol, sections)
+
+
+def single_prbs(count, step=2):
+    return [(step * number, 1, 1, number) for number in range(count)]
+
+
+@pytest.mark.parametrize("count, whole", [(18, 17), (40, 39), (60, 50), (17, 16), (40, 5), (40, 12)])
+def test_cut_message_takes_no_effect(count, whole):
+    model = started_model()
+    model.cplane(message(0, 6, 1, 2, single_prbs(count))[:34 + 8 * whole + 3])
+    assert model.counters["CNT_DROP_BAD"] == 1
+    assert model.counters["CNT_CP_MSGS"] == model.counters["CNT_CP_SECTIONS"] == 0
+    assert not any(model.banks[0][1].fields)
+    assert not model.immediate
+
+
+def test_message_of_255_sections_is_written_whole():
+    model = started_model()
+    model.cplane(message(1, 6, 1, 4, single_prbs(255, step=1)))
+    fields = model.banks[1][1].fields[4 * PRBS:5 * PRBS]
+    assert list(fields) == [0x86] * 255 + [0] * (PRBS - 255)
+    assert model.counters["CNT_CP_SECTIONS"] == 255
+
+
+def test_message_late_at_its_last_beat():
+    model = started_model()
+    late = message(0, 6, 1, 0, [(2 * number, 2, 1, number) for number in range(40)])
+    enter_slot(model, 1)
+    model.cplane(late)
+    assert model.counters["CNT_DROP_LATE"] == 40
+    assert not any(model.banks[0][1].fields)
+
+
+def test_full_queue_keeps_no_immediate_section_out():
+    model = started_model()
+    for number in range(8):
+        model.cplane(message(number % 2, number, 3, 0, single_prbs(16)))
+    assert len(model.pending) == 128
+    enter_slot(model, 1)
+    model.cplane(message(0, 2, 2, 0, [(22 * number, 10, 1 + number % 3, number) for number in range(12)]))
+    assert model.counters["CNT_DROP_FULL"] == 0
+    fields = model.banks[0][0].fields
+    assert fields[0:10] == bytes([0x82] * 10) and fields[2 * PRBS + 22 * 11] == 0x82
+    model.cplane(message(1, 2, 3, 0, [(0, 1, 1, 0)]))
+    assert model.counters["CNT_DROP_FULL"] == 1
+
+
+def test_later_pending_message_wins():
+    model = started_model(max_prb=64)
+    enter_slot(model, 1)
+    model.cplane(message(1, 9, 4, 10, [(14, 0, 1, 0), (29, 245, 1, 1)]))
+    model.cplane(message(1, 25, 4, 5, [(255, 21, 7, 0), (229, 47, 1, 1), (17, 235, 1, 2), (150, 0, 1, 3)]))
+    for index in (2, 3, 4):
+        enter_slot(model, index, (0, 2))
+    model.iq(2, 0, 10, 0, [[9] * 24] * PRBS)
+    sections = [(section.start_prb, len(section.prbs), section.slice) for section in model.sections]
+    assert sections == [(14, 64, 9), (78, 64, 9), (142, 64, 9), (206, 49, 9), (255, 18, 25)]
+
+
+def test_current_slot_section_goes_past_the_coming_slot():
+    model = started_model(max_prb=64)
+    enter_slot(model, 1)
+    model.cplane(message(0, 1, 3, 0, [(0, 0, 14, 0)]))
+    enter_slot(model, 2)
+    model.cplane(message(0, 3, 3, 0, [(0, 0, 14, 0)]))
+    model.cplane(message(0, 5, 2, 2, [(0, 0, 1, 0)]))
+    assert model.banks[0][0].fields[2 * PRBS:3 * PRBS] == bytes([0xC5] * PRBS)
+    assert len(model.immediate) == 1 and len(model.pending) == 1
+    enter_slot(model, 2, (1, 2))
+    assert model.counters["CNT_MAP_TIMEOUT"] == 2
+    assert model.banks[0][1].fields == bytes([0xC3] * SYMBOLS * PRBS)
+    assert not model.immediate and not model.pending
+    enter_slot(model, 2, (3,))
+    model.iq(0, 7, 2, 0, [[9] * 24] * PRBS)
+    assert [(len(section.prbs), section.slice) for section in model.sections] == [(64, 5)] * 4 + [(17, 5)]
 
 
 def test_invalid_slice_dropped_at_write():

@@ -679,20 +679,23 @@ class UlfhModel:
         else:
             self.counters["CNT_DROP_LATE"] += 1
 
+    # Entries for the coming slot wait, in order, for its bank and its scan. An entry for the
+    # current slot goes past them, because its symbol may come before the coming slot's bank
+    # is released.
     def drain(self, finishing=False):
+        waiting = deque()
         while self.immediate:
-            section = self.immediate[0]
+            section = self.immediate.popleft()
             bank = self.banks[section.carrier][section.target % 2]
             ready = bank.slot == section.target and (bank.open or bank.filled)
             coming = self.current is not None and slot_distance(section.target, self.current) == 1
-            if ready and (not coming or self.scan_done):
-                self.immediate.popleft()
+            if ready and (not coming or self.scan_done) and not (coming and waiting):
                 self.write_section(section)
             elif coming and not finishing:
-                return
+                waiting.append(section)
             else:
-                self.immediate.popleft()
                 self.counters["CNT_DROP_LATE"] += 1
+        self.immediate = waiting
 
     def write_section(self, section):
         entry = self.slice_entry(section.slice)
