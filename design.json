@@ -29,6 +29,7 @@
     "rtl/top/ulfh_immediate_list.sv",
     "rtl/top/ulfh_ingress.sv",
     "rtl/top/ulfh_map_expander.sv",
+    "rtl/top/ulfh_message_store.sv",
     "rtl/top/ulfh_mover.sv",
     "rtl/top/ulfh_pending_queue.sv",
     "rtl/top/ulfh_reg_bridge.sv",

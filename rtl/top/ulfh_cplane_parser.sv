@@ -3,6 +3,7 @@ module ulfh_cplane_parser (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        rst_async_n,
+    input  logic        test_mode,
     input  logic        enable,
     input  logic        bist_mode,
 
@@ -32,22 +33,18 @@ module ulfh_cplane_parser (
     output logic [51:0] entry,
     output logic        list_push,
     input  logic        list_full,
-    input  logic        list_released,
-    output logic        list_commit,
-    output logic        list_rollback,
     output logic        queue_push,
     input  logic        queue_full,
-    output logic        queue_commit,
-    output logic        queue_rollback,
-    output logic        queue_rescan,
+    input  logic        queue_busy,     // a scan runs
+    output logic        queue_owed,     // an accepted pending message has sections still to move
 
     // MESSAGE RESULT
     output logic        msg_accepted,
     output logic        msg_dropped,
     output logic [7:0]  msg_sections,
     output logic [7:0]  msg_late,
-    output logic [7:0]  msg_full,
-    output logic [7:0]  msg_slice
+    output logic [7:0]  msg_slice,
+    output logic        section_full    // a section dropped at the full pending queue
 );
 
     // INPUT BUFFER
@@ -60,11 +57,31 @@ module ulfh_cplane_parser (
     logic        ready_q;
     logic        beat_in;
     logic        beat_take;
+    logic        store_hold;
+    logic [2:0]  port_beat;
+    logic [2:0]  port_beat_next;
+    logic        port_open;
 
     assign cp_tready = ready_q & rst_async_n;
     assign beat_in   = cp_tvalid & cp_tready;
 
     assign buffer_count_next = buffer_count + {1'b0, beat_in} - {1'b0, beat_take};
+
+    // While an immediate message moves, the port takes only the next message's beats 0 to 4,
+    // which hold its header and at most its first section. A message that passes the checks
+    // has its cp_tlast on beat 5 or later, so it is taken and classified only after the move.
+    always_comb begin
+        if (!beat_in)
+            port_beat_next = port_beat;
+        else if (cp_tlast)
+            port_beat_next = 3'd0;
+        else if (port_beat == 3'd5)
+            port_beat_next = 3'd5;
+        else
+            port_beat_next = port_beat + 3'd1;
+    end
+
+    assign port_open = !store_hold || (port_beat_next < 3'd5);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -72,9 +89,11 @@ module ulfh_cplane_parser (
             buffer_write <= 1'b0;
             buffer_read  <= 1'b0;
             ready_q      <= 1'b0;
+            port_beat    <= 3'd0;
         end else begin
             buffer_count <= buffer_count_next;
-            ready_q      <= (buffer_count_next < 2'd2) && !bist_mode;
+            ready_q      <= (buffer_count_next < 2'd2) && !bist_mode && port_open;
+            port_beat    <= port_beat_next;
             if (beat_in)
                 buffer_write <= ~buffer_write;
             if (beat_take)
@@ -250,16 +269,10 @@ module ulfh_cplane_parser (
     end
 
     // MESSAGE CLASS
-    // Sections are staged by the class of the first one: the immediate list if immediate,
-    // else the pending queue. The class that counts is taken again with the last beat.
     logic [12:0] ahead;
-    logic        distance_stale;
-    logic        class_known;
-    logic        class_list;
     logic        fresh_list;
     logic        fresh_queue;
     logic        on_time;
-    logic        section_list;
 
     assign on_time = ({1'b0, msg_symbol} >= ({1'b0, stamp_symbol} + 5'd2));
 
@@ -276,8 +289,6 @@ module ulfh_cplane_parser (
         end
     end
 
-    assign section_list = class_known ? class_list : fresh_list;
-
     // SECTION STAGE
     logic       s2_valid;
     logic       s2_end;
@@ -289,11 +300,15 @@ module ulfh_cplane_parser (
     logic       s2_move;
     logic       s2_wait;
     logic       s2_active;
-    logic       s3_free;
+    logic       s2_blocked;
+    logic       end_block;
+    logic       store_room;
 
+    // A last beat waits here while a message moves, a section while the store is full.
     assign s2_active    = msg_enable && msg_ok;
-    assign s2_wait      = s2_valid && !s2_end && s2_active && (!slice_ready || (!class_known && distance_stale));
-    assign s2_move      = s2_valid && !s2_wait && s3_free;
+    assign s2_wait      = s2_valid && !s2_end && s2_active && !slice_ready;
+    assign s2_blocked   = s2_end ? end_block : !store_room;
+    assign s2_move      = s2_valid && !s2_wait && !s2_blocked;
     assign s2_free      = !s2_valid || s2_move;
     assign s2_last_move = s2_move && s2_end;
 
@@ -314,22 +329,6 @@ module ulfh_cplane_parser (
             s2_start_prb  <= {s1_data[25:24], s1_data[39:32]};
             s2_num_prb    <= s1_data[47:40];
             s2_num_symbol <= s1_data[59:56];
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            distance_stale <= 1'b1;
-            class_known    <= 1'b0;
-            class_list     <= 1'b0;
-        end else begin
-            distance_stale <= s1_move && (s1_beat == 9'd3);
-            if (s2_last_move) begin
-                class_known <= 1'b0;
-            end else if (s2_move && !class_known) begin
-                class_known <= 1'b1;
-                class_list  <= fresh_list;
-            end
         end
     end
 
@@ -359,7 +358,6 @@ module ulfh_cplane_parser (
     logic        s3_good;
     logic        s3_enable;
     logic        s3_empty;
-    logic        s3_list;           // staged in the list, for the last beat the whole message
     logic        s3_final_list;     // class at the last beat
     logic        s3_final_queue;
     logic        s3_slice_valid;
@@ -375,7 +373,6 @@ module ulfh_cplane_parser (
             s3_good         <= 1'b0;
             s3_enable       <= 1'b0;
             s3_empty        <= 1'b0;
-            s3_list         <= 1'b0;
             s3_final_list   <= 1'b0;
             s3_final_queue  <= 1'b0;
             s3_slice_valid  <= 1'b0;
@@ -383,113 +380,256 @@ module ulfh_cplane_parser (
             s3_start_prb    <= 9'd0;
             s3_prb_count    <= 9'd0;
             s3_symbol_count <= 4'd0;
-        end else if (s3_free) begin
-            s3_valid        <= s2_move;
-            s3_end          <= s2_end;
-            s3_good         <= s2_good;
-            s3_enable       <= s2_enable;
-            s3_empty        <= (s2_start_prb > 10'd272) || (s2_num_symbol == 4'd0);
-            s3_list         <= section_list;
-            s3_final_list   <= fresh_list;
-            s3_final_queue  <= fresh_queue;
-            s3_slice_valid  <= slice_entry_valid;
-            s3_class        <= slice_entry_class;
-            s3_start_prb    <= s2_start_prb[8:0];
-            s3_prb_count    <= prb_count;
-            s3_symbol_count <= symbol_count;
+        end else begin
+            s3_valid <= s2_move;
+            if (s2_move) begin
+                s3_end          <= s2_end;
+                s3_good         <= s2_good;
+                s3_enable       <= s2_enable;
+                s3_empty        <= (s2_start_prb > 10'd272) || (s2_num_symbol == 4'd0);
+                s3_final_list   <= fresh_list;
+                s3_final_queue  <= fresh_queue;
+                s3_slice_valid  <= slice_entry_valid;
+                s3_class        <= slice_entry_class;
+                s3_start_prb    <= s2_start_prb[8:0];
+                s3_prb_count    <= prb_count;
+                s3_symbol_count <= symbol_count;
+            end
         end
     end
 
     // TARGET SLOT
-    // The header beat feeds the distance directly, so it is ready for the first section.
-    logic [17:0] target_id;
-
-    assign target_id = (s1_valid && (s1_beat == 9'd3)) ? {hdr_frame, hdr_subframe, hdr_slot} : msg_slot_id;
-
+    // Only the last beat needs the distance. It comes at least two beats after the header
+    // beat that gives the slot, so the distance is ready for it.
     ulfh_slot_distance u_distance (
         .clk      (clk),
         .rst_n    (rst_n),
         .from_id  (stamp_slot_id),
-        .to_id    (target_id),
+        .to_id    (msg_slot_id),
         .distance (ahead)
     );
 
-    // SECTION DISPATCH
-    // A section for a full immediate list waits here and holds the stages behind it; only
-    // the pending queue drops when full.
-    logic section;
-    logic section_go;
-    logic writes;
-    logic s3_hold;
+    // MESSAGE STORE
+    // Every section that writes something waits here until its message has passed the
+    // length check and been classified at its last beat. The store is a FIFO: while one
+    // message moves out, the next one's sections may come in behind it, and its last beat
+    // waits in the section stage until the move has ended.
+    logic        section;
+    logic        store_write;
+    logic        store_read;
+    logic [7:0]  write_ptr;
+    logic [7:0]  read_ptr;
+    logic [8:0]  used;
+    logic [7:0]  open_count;    // sections of the message being parsed
+    logic [21:0] read_section;
 
-    assign section    = s3_valid && !s3_end && !bist_mode;
-    assign writes     = s3_slice_valid && !s3_empty;
-    assign s3_hold    = section && writes && s3_list && list_full;
-    assign s3_free    = !s3_hold;
-    assign section_go = section && !s3_hold;
+    assign section     = s3_valid && !s3_end && !bist_mode;
+    assign store_write = section && s3_slice_valid && !s3_empty;
+    assign store_room  = (used + {8'd0, store_write}) < 9'd256;
 
-    assign entry = {msg_slot_id, msg_carrier, msg_slice_id, s3_class, s3_start_prb, s3_prb_count, msg_symbol, s3_symbol_count};
+    ulfh_message_store u_store (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .test_mode     (test_mode),
+        .write         (store_write),
+        .write_index   (write_ptr),
+        .write_section ({s3_start_prb, s3_prb_count, s3_symbol_count}),
+        .read          (store_read),
+        .read_index    (read_ptr),
+        .read_section  (read_section)
+    );
 
-    assign list_push  = section && writes && s3_list && !list_full;
-    assign queue_push = section && writes && !s3_list && !queue_full;
-
-    // MESSAGE COUNTS
-    logic [7:0] msg_writes;
-    logic [7:0] msg_refused;
-    logic       msg_queued;
-    logic       message_end;
-
-    assign message_end = s3_valid && s3_end;
+    // Message fields, held once a message. They are taken with each section, because the
+    // next message's header beats may pass the beat stage before the end is known.
+    logic [17:0] open_slot_id;
+    logic        open_carrier;
+    logic [5:0]  open_slice_id;
+    logic        open_class;
+    logic [3:0]  open_symbol;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            msg_writes  <= 8'd0;
-            msg_refused <= 8'd0;
-            msg_queued  <= 1'b0;
-            msg_slice   <= 8'd0;
-        end else if (message_end) begin
-            msg_writes  <= 8'd0;
-            msg_refused <= 8'd0;
-            msg_queued  <= 1'b0;
-            msg_slice   <= 8'd0;
-        end else if (section_go) begin
-            if (writes)
-                msg_writes <= msg_writes + 8'd1;
-            if (queue_push)
-                msg_queued <= 1'b1;
-            if (writes && !s3_list && queue_full)
-                msg_refused <= msg_refused + 8'd1;
-            if (!s3_slice_valid)
-                msg_slice <= msg_slice + 8'd1;
+            open_slot_id  <= 18'd0;
+            open_carrier  <= 1'b0;
+            open_slice_id <= 6'd0;
+            open_class    <= 1'b0;
+            open_symbol   <= 4'd0;
+        end else if (store_write) begin
+            open_slot_id  <= msg_slot_id;
+            open_carrier  <= msg_carrier;
+            open_slice_id <= msg_slice_id;
+            open_class    <= s3_class;
+            open_symbol   <= msg_symbol;
         end
     end
 
     // MESSAGE END
-    // A message is kept where it was staged if its class at the end allows it. A queued
-    // message that turned immediate stays in the queue and asks the expander for a further
-    // scan. Entries that the list has released early cannot be taken back, so they are kept.
-    // The queue hears only of messages with entries in it, because its rewrite goes ahead
-    // only without such entries and must not meet a commit or rollback.
+    logic message_end;
     logic accept;
-    logic keep_list;
-    logic keep_queue;
     logic late;
+    logic start_move;
+    logic start_list;
+    logic will_list;
+    logic pending_end;
+    logic has_sections;
 
-    assign accept     = message_end && s3_good && s3_enable && !bist_mode;
-    assign keep_list  = s3_list && (s3_final_list || list_released);
-    assign keep_queue = !s3_list && (s3_final_list || s3_final_queue);
-    assign late       = !keep_list && !keep_queue;
+    assign message_end  = s3_valid && s3_end;
+    assign accept       = message_end && s3_good && s3_enable && !bist_mode;
+    assign late         = !s3_final_list && !s3_final_queue;
+    assign start_move   = accept && !late && (open_count != 8'd0);
+    assign start_list   = start_move && s3_final_list;
 
-    assign list_commit    = accept && keep_list;
-    assign list_rollback  = message_end && !list_commit;
-    assign queue_commit   = accept && keep_queue && msg_queued;
-    assign queue_rollback = message_end && msg_queued && !queue_commit;
-    assign queue_rescan   = queue_commit && s3_final_list;
+    // The same decisions for a last beat still in the section stage: for the registered
+    // ready, and for the expander, which holds a scan back for a pending message.
+    assign has_sections = s2_valid && s2_end && s2_good && s2_enable && !bist_mode
+                          && ((open_count != 8'd0) || store_write);
+    assign will_list    = has_sections && fresh_list && s2_move;
+    assign pending_end  = has_sections && fresh_queue;
+
+    // MOVE
+    // Sections leave the store in order, about one a cycle, through its registered read. An
+    // immediate message waits while its list is full, a pending one while a scan runs.
+    logic        moving;
+    logic        move_queue;
+    logic        move_taken;    // a section of the move has left
+    logic [7:0]  move_left;     // sections still to read
+    logic        read_valid;
+    logic        read_more;
+    logic        take;
+    logic        move_done;
+    logic        drop_open;
+    logic [17:0] move_slot_id;
+    logic        move_carrier;
+    logic [5:0]  move_slice_id;
+    logic        move_class;
+    logic [3:0]  move_symbol;
+
+    assign read_more  = moving ? (move_left != 8'd0) : start_move;
+    assign take       = read_valid && (move_queue ? !queue_busy : !list_full);
+    assign store_read = read_more && (!read_valid || take);
+    assign move_done  = moving && take && (move_left == 8'd0);
+    assign drop_open  = message_end && !start_move;
+    assign end_block  = moving || message_end;
+    assign store_hold = will_list || start_list || (moving && !move_queue && !move_done);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || bist_mode) begin
+            moving     <= 1'b0;
+            move_queue <= 1'b0;
+            move_taken <= 1'b0;
+            move_left  <= 8'd0;
+            read_valid <= 1'b0;
+            read_ptr   <= 8'd0;
+            write_ptr  <= 8'd0;
+            used       <= 9'd0;
+            open_count <= 8'd0;
+        end else begin
+            if (start_move) begin
+                moving     <= 1'b1;
+                move_queue <= s3_final_queue;
+                move_taken <= 1'b0;
+                move_left  <= open_count - 8'd1;
+            end else begin
+                if (move_done)
+                    moving <= 1'b0;
+                if (take)
+                    move_taken <= 1'b1;
+                if (store_read)
+                    move_left <= move_left - 8'd1;
+            end
+
+            if (store_read)
+                read_valid <= 1'b1;
+            else if (take)
+                read_valid <= 1'b0;
+
+            if (store_read)
+                read_ptr <= read_ptr + 8'd1;
+
+            if (drop_open)
+                write_ptr <= read_ptr;
+            else if (store_write)
+                write_ptr <= write_ptr + 8'd1;
+
+            if (drop_open)
+                used <= 9'd0;
+            else
+                used <= used + {8'd0, store_write} - {8'd0, store_read};
+
+            if (message_end)
+                open_count <= 8'd0;
+            else if (store_write)
+                open_count <= open_count + 8'd1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            move_slot_id  <= 18'd0;
+            move_carrier  <= 1'b0;
+            move_slice_id <= 6'd0;
+            move_class    <= 1'b0;
+            move_symbol   <= 4'd0;
+        end else if (start_move) begin
+            move_slot_id  <= open_slot_id;
+            move_carrier  <= open_carrier;
+            move_slice_id <= open_slice_id;
+            move_class    <= open_class;
+            move_symbol   <= open_symbol;
+        end
+    end
+
+    assign entry = {move_slot_id, move_carrier, move_slice_id, move_class, read_section[21:13],
+                    read_section[12:4], move_symbol, read_section[3:0]};
+
+    assign list_push    = take && !move_queue;
+    assign queue_push   = take && move_queue && !queue_full;
+    assign section_full = take && move_queue && queue_full;
+
+    // Registered for the expander. The cycle it lags is covered by the queue's busy flag,
+    // which includes the scan start, and by the slot strobe's distance from any scan start.
+    always_ff @(posedge clk) begin
+        if (!rst_n || bist_mode)
+            queue_owed <= 1'b0;
+        else
+            queue_owed <= pending_end || (start_move && s3_final_queue) || (moving && move_queue && !move_done);
+    end
+
+    // MESSAGE COUNTS
+    logic [7:0] slice_count;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n)
+            slice_count <= 8'd0;
+        else if (message_end)
+            slice_count <= 8'd0;
+        else if (section && !s3_slice_valid)
+            slice_count <= slice_count + 8'd1;
+    end
 
     assign msg_accepted = accept;
     assign msg_dropped  = message_end && !s3_good && s3_enable && !bist_mode;
     assign msg_sections = msg_count;
-    assign msg_late     = late ? msg_writes : 8'd0;
-    assign msg_full     = late ? 8'd0 : msg_refused;
+    assign msg_late     = late ? open_count : 8'd0;
+    assign msg_slice    = slice_count;
+
+    // CHECKS
+    // An immediate message's move starts with at most three beats of the next message
+    // taken, and no later beat than its fifth is taken before the move ends.
+    logic list_move;
+
+    assign list_move = start_list || (moving && !move_queue);
+
+    header_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) start_list |-> (port_beat <= 3'd3));
+    no_tlast_in_move : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(beat_in && list_move && (port_beat == 3'd5)));
+    end_after_move : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(message_end && moving));
+    store_in_bounds : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(store_write && (used == 9'd256)));
+    message_in_bounds : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(store_write && (open_count == 8'd255)));
+    push_after_end : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (list_push || queue_push) |-> moving);
+    push_with_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        !(list_push && list_full) && !(queue_push && queue_busy));
+    // A scan never runs while a pending message is in the queue in part.
+    whole_before_scan : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        !(queue_busy && moving && move_queue && move_taken && !move_done));
 
 endmodule

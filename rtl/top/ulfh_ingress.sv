@@ -132,58 +132,51 @@ module ulfh_ingress (
     logic [51:0] entry;
     logic        list_push;
     logic        list_full;
-    logic        list_released;
-    logic        list_commit;
-    logic        list_rollback;
     logic        queue_push;
     logic        queue_full;
-    logic        queue_commit;
-    logic        queue_rollback;
-    logic        queue_rescan;
+    logic        queue_busy;
+    logic        queue_owed;
     logic        msg_accepted;
     logic        msg_dropped;
     logic [7:0]  msg_sections;
     logic [7:0]  msg_late;
-    logic [7:0]  msg_full;
     logic [7:0]  msg_slice;
+    logic        section_full;
 
     ulfh_cplane_parser u_parser (
-        .clk            (clk_core),
-        .rst_n          (core_rst_n[2]),
-        .rst_async_n    (rst_async_n),
-        .enable         (cfg_enable && !mbist_mode),
-        .bist_mode      (mbist_mode),
-        .cp_tdata       (cp_tdata),
-        .cp_tkeep       (cp_tkeep),
-        .cp_tvalid      (cp_tvalid),
-        .cp_tlast       (cp_tlast),
-        .cp_tready      (cp_tready),
-        .stamp_slot_id  (stamp_slot_id),
-        .stamp_symbol   (stamp_symbol),
-        .stamp_valid    (stamp_valid),
-        .stamp_hold     (stamp_hold),
-        .slice_req      (parse_req),
-        .slice_index    (parse_index),
-        .slice_grant    (parse_grant),
-        .slice_valid    (parse_valid),
-        .slice_data     (slice_data[1:0]),
-        .entry          (entry),
-        .list_push      (list_push),
-        .list_full      (list_full),
-        .list_released  (list_released),
-        .list_commit    (list_commit),
-        .list_rollback  (list_rollback),
-        .queue_push     (queue_push),
-        .queue_full     (queue_full),
-        .queue_commit   (queue_commit),
-        .queue_rollback (queue_rollback),
-        .queue_rescan   (queue_rescan),
-        .msg_accepted   (msg_accepted),
-        .msg_dropped    (msg_dropped),
-        .msg_sections   (msg_sections),
-        .msg_late       (msg_late),
-        .msg_full       (msg_full),
-        .msg_slice      (msg_slice)
+        .clk           (clk_core),
+        .rst_n         (core_rst_n[2]),
+        .rst_async_n   (rst_async_n),
+        .test_mode     (test_mode),
+        .enable        (cfg_enable && !mbist_mode),
+        .bist_mode     (mbist_mode),
+        .cp_tdata      (cp_tdata),
+        .cp_tkeep      (cp_tkeep),
+        .cp_tvalid     (cp_tvalid),
+        .cp_tlast      (cp_tlast),
+        .cp_tready     (cp_tready),
+        .stamp_slot_id (stamp_slot_id),
+        .stamp_symbol  (stamp_symbol),
+        .stamp_valid   (stamp_valid),
+        .stamp_hold    (stamp_hold),
+        .slice_req     (parse_req),
+        .slice_index   (parse_index),
+        .slice_grant   (parse_grant),
+        .slice_valid   (parse_valid),
+        .slice_data    (slice_data[1:0]),
+        .entry         (entry),
+        .list_push     (list_push),
+        .list_full     (list_full),
+        .queue_push    (queue_push),
+        .queue_full    (queue_full),
+        .queue_busy    (queue_busy),
+        .queue_owed    (queue_owed),
+        .msg_accepted  (msg_accepted),
+        .msg_dropped   (msg_dropped),
+        .msg_sections  (msg_sections),
+        .msg_late      (msg_late),
+        .msg_slice     (msg_slice),
+        .section_full  (section_full)
     );
 
     // IMMEDIATE LIST
@@ -198,10 +191,7 @@ module ulfh_ingress (
         .flush      (mbist_mode),
         .push       (list_push),
         .push_entry (entry),
-        .commit     (list_commit),
-        .rollback   (list_rollback),
         .full       (list_full),
-        .released   (list_released),
         .head_valid (list_valid),
         .head_entry (list_entry),
         .pop        (list_pop)
@@ -223,9 +213,8 @@ module ulfh_ingress (
         .test_mode      (test_mode),
         .push           (queue_push),
         .push_entry     (entry),
-        .commit         (queue_commit),
-        .rollback       (queue_rollback),
         .full           (queue_full),
+        .busy           (queue_busy),
         .scan_start     (scan_start),
         .coming_slot_id (next_slot_id),
         .scan_done      (scan_done),
@@ -254,7 +243,7 @@ module ulfh_ingress (
         .list_valid    (list_valid),
         .list_entry    (list_entry),
         .list_pop      (list_pop),
-        .rescan        (queue_rescan),
+        .queue_owed    (queue_owed),
         .scan_start    (scan_start),
         .scan_done     (scan_done),
         .scan_valid    (scan_valid),
@@ -309,14 +298,15 @@ module ulfh_ingress (
     assign slice_reg_data = slice_data;
 
     // EVENTS
-    // Section counts are released only when their message has passed every check.
+    // Section counts are released only when their message has passed every check, and a
+    // full pending queue is counted section by section as the message moves into it.
     logic [9:0] sections_add;
     logic [9:0] late_add;
     logic [9:0] full_add;
     logic [9:0] slice_add;
 
     assign sections_add = msg_accepted ? {2'd0, msg_sections} : 10'd0;
-    assign full_add     = msg_accepted ? {2'd0, msg_full} : 10'd0;
+    assign full_add     = {9'd0, section_full};
     assign slice_add    = msg_accepted ? {2'd0, msg_slice} : 10'd0;
     assign late_add     = (msg_accepted ? {2'd0, msg_late} : 10'd0) + {9'd0, list_late} + {9'd0, scan_late};
 

@@ -17,7 +17,7 @@ module ulfh_map_expander (
     output logic        list_pop,
 
     // PENDING SCAN
-    input  logic        rescan,
+    input  logic        queue_owed,
     output logic        scan_start,
     input  logic        scan_done,
     input  logic        scan_valid,
@@ -92,8 +92,6 @@ module ulfh_map_expander (
     logic [17:0] bank_slot [2];
 
     // SLOT SEQUENCE
-    // A message that the parser staged in the pending queue and found immediate at its end
-    // may have missed the slot's scan, so it asks for a further one.
     typedef enum logic [2:0] {
         RUN,
         FINISH,
@@ -113,10 +111,10 @@ module ulfh_map_expander (
     logic       engine_idle;
     logic       engine_free;
     logic       clear_done;
+    logic       scan_begun;
     logic       scan_over;
     logic       list_stuck;
     logic       current_ready;
-    logic       rescan_pending;
 
     assign coming_bank     = next_slot_id[0];
     assign carrier_idle[0] = coming_bank ? (idle_in[3] && idle_in[1]) : (idle_in[2] && idle_in[0]);
@@ -133,11 +131,11 @@ module ulfh_map_expander (
             open          <= 2'b00;
             bank_slot[0]  <= 18'd0;
             bank_slot[1]  <= 18'd0;
-            scan_start     <= 1'b0;
-            scan_over      <= 1'b0;
-            rescan_pending <= 1'b0;
-            map_timeout    <= 1'b0;
-            timeout_again  <= 1'b0;
+            scan_start    <= 1'b0;
+            scan_begun    <= 1'b0;
+            scan_over     <= 1'b0;
+            map_timeout   <= 1'b0;
+            timeout_again <= 1'b0;
         end else begin
             scan_start    <= 1'b0;
             map_timeout   <= timeout_again;
@@ -149,11 +147,6 @@ module ulfh_map_expander (
                     if (slot_seen && !slot_strobe && engine_idle) begin
                         slot_seen <= 1'b0;
                         phase     <= FINISH;
-                    end else if (rescan_pending && !slot_seen && engine_idle) begin
-                        rescan_pending <= 1'b0;
-                        scan_start     <= 1'b1;
-                        scan_over      <= 1'b0;
-                        phase          <= SCAN;
                     end
                 end
                 FINISH: begin
@@ -184,13 +177,19 @@ module ulfh_map_expander (
                     if (clear_done) begin
                         filled[coming_bank]    <= 1'b1;
                         bank_slot[coming_bank] <= next_slot_id;
-                        scan_start             <= 1'b1;
+                        scan_start             <= !queue_owed;
+                        scan_begun             <= !queue_owed;
                         scan_over              <= 1'b0;
-                        rescan_pending         <= 1'b0;
                         phase                  <= SCAN;
                     end
                 end
                 SCAN: begin
+                    // The scan waits for a pending message still moving into the queue,
+                    // whose sections may be for the coming slot.
+                    if (!scan_begun && !queue_owed) begin
+                        scan_start <= 1'b1;
+                        scan_begun <= 1'b1;
+                    end
                     if (scan_done)
                         scan_over <= 1'b1;
                     if (scan_over && engine_idle)
@@ -198,8 +197,6 @@ module ulfh_map_expander (
                 end
                 default: phase <= RUN;
             endcase
-            if (rescan)
-                rescan_pending <= 1'b1;
         end
     end
 
@@ -221,8 +218,7 @@ module ulfh_map_expander (
     assign candidate_coming   = (candidate_slot == next_slot_id);
     assign candidate_late     = candidate_valid && !candidate_writable && !candidate_coming;
 
-    // A further scan goes ahead of the list, whose later entries for the coming slot must follow it.
-    assign list_phase     = ((phase == RUN) && !rescan_pending) || (phase == FINISH) || (phase == RELEASE);
+    assign list_phase     = (phase == RUN) || (phase == FINISH) || (phase == RELEASE);
     assign take_candidate = candidate_valid && candidate_writable && list_phase && engine_free;
     assign take_scan      = scan_valid && (phase == SCAN) && engine_free;
     assign scan_ready     = take_scan;

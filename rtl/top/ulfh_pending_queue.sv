@@ -7,9 +7,8 @@ module ulfh_pending_queue (
     // PARSER SIDE
     input  logic        push,
     input  logic [51:0] push_entry,
-    input  logic        commit,
-    input  logic        rollback,
     output logic        full,
+    output logic        busy,       // a scan runs, so the parser must not append
 
     // SCAN
     input  logic        scan_start,
@@ -40,12 +39,10 @@ module ulfh_pending_queue (
     scan_state_t state;
 
     // OCCUPANCY
-    // used counts every entry in the RAM, those of the message being parsed and the one out for a scan.
+    // used counts every entry in the RAM and the one out for a scan.
     logic [6:0] head;
     logic [6:0] tail;
-    logic [6:0] tail_committed;
     logic [7:0] used;
-    logic [7:0] speculative;
     logic [7:0] remaining;
     logic       leave;
     logic       rewrite;
@@ -54,11 +51,10 @@ module ulfh_pending_queue (
     logic [12:0] ahead;
     logic        distance_wait;
 
-    assign full = (used == 8'd128);
-    assign read = (state == READ) && (remaining != 8'd0);
-
-    // A rewrite waits while a message has entries beyond the committed tail, because they may still be taken back.
-    assign rewrite = (state == REWRITE) && !push && (speculative == 8'd0);
+    assign full    = (used == 8'd128);
+    assign busy    = (state != IDLE) || scan_start;
+    assign read    = (state == READ) && (remaining != 8'd0);
+    assign rewrite = (state == REWRITE);
 
     always_comb begin
         leave = 1'b0;
@@ -70,31 +66,15 @@ module ulfh_pending_queue (
 
     always_ff @(posedge clk) begin
         if (!rst_n || bist_mode) begin
-            head           <= 7'd0;
-            tail           <= 7'd0;
-            tail_committed <= 7'd0;
-            used           <= 8'd0;
-            speculative    <= 8'd0;
+            head <= 7'd0;
+            tail <= 7'd0;
+            used <= 8'd0;
         end else begin
             if (read)
                 head <= head + 7'd1;
-            if (rollback) begin
-                tail        <= tail_committed;
-                used        <= used - speculative - {7'd0, leave};
-                speculative <= 8'd0;
-            end else begin
-                if (push || rewrite)
-                    tail <= tail + 7'd1;
-                if (commit)
-                    tail_committed <= tail;
-                else if (rewrite)
-                    tail_committed <= tail_committed + 7'd1;
-                if (commit)
-                    speculative <= 8'd0;
-                else if (push)
-                    speculative <= speculative + 8'd1;
-                used <= used + {7'd0, push} - {7'd0, leave};
-            end
+            if (push || rewrite)
+                tail <= tail + 7'd1;
+            used <= used + {7'd0, push} - {7'd0, leave};
         end
     end
 
@@ -110,7 +90,7 @@ module ulfh_pending_queue (
             case (state)
                 IDLE: begin
                     if (scan_start) begin
-                        remaining <= used - speculative;
+                        remaining <= used;
                         state     <= READ;
                     end
                 end
@@ -144,10 +124,7 @@ module ulfh_pending_queue (
                     if (out_ready)
                         state <= READ;
                 end
-                REWRITE: begin
-                    if (rewrite)
-                        state <= READ;
-                end
+                REWRITE: state <= READ;
                 default: state <= IDLE;
             endcase
         end
@@ -210,5 +187,11 @@ module ulfh_pending_queue (
         .bist_done  (bist_done),
         .bist_fail  (bist_fail)
     );
+
+    // CHECKS
+    // The scan reads the entries that were in the queue at its start and writes the kept
+    // ones back to the tail, so no append may land among them.
+    no_push_in_scan : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && busy));
+    no_push_when_full : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && full));
 
 endmodule
