@@ -31,8 +31,8 @@ module ulfh_cplane_parser (
 
     // SECTION STORES
     output logic [51:0] entry,
-    output logic        list_push,
-    input  logic        list_full,
+    output logic [1:0]  list_push,      // immediate list of the slot's parity
+    input  logic [1:0]  list_full,
     output logic        queue_push,
     input  logic        queue_full,
     input  logic        queue_busy,     // a scan runs
@@ -491,6 +491,7 @@ module ulfh_cplane_parser (
     // immediate message waits while its list is full, a pending one while a scan runs.
     logic        moving;
     logic        move_queue;
+    logic        move_bank;
     logic        move_taken;    // a section of the move has left
     logic [7:0]  move_left;     // sections still to read
     logic        read_valid;
@@ -505,7 +506,7 @@ module ulfh_cplane_parser (
     logic [3:0]  move_symbol;
 
     assign read_more  = moving ? (move_left != 8'd0) : start_move;
-    assign take       = read_valid && (move_queue ? !queue_busy : !list_full);
+    assign take       = read_valid && (move_queue ? !queue_busy : !list_full[move_bank]);
     assign store_read = read_more && (!read_valid || take);
     assign move_done  = moving && take && (move_left == 8'd0);
     assign drop_open  = message_end && !start_move;
@@ -516,6 +517,7 @@ module ulfh_cplane_parser (
         if (!rst_n || bist_mode) begin
             moving     <= 1'b0;
             move_queue <= 1'b0;
+            move_bank  <= 1'b0;
             move_taken <= 1'b0;
             move_left  <= 8'd0;
             read_valid <= 1'b0;
@@ -527,6 +529,7 @@ module ulfh_cplane_parser (
             if (start_move) begin
                 moving     <= 1'b1;
                 move_queue <= s3_final_queue;
+                move_bank  <= open_slot_id[0];
                 move_taken <= 1'b0;
                 move_left  <= open_count - 8'd1;
             end else begin
@@ -582,7 +585,8 @@ module ulfh_cplane_parser (
     assign entry = {move_slot_id, move_carrier, move_slice_id, move_class, read_section[21:13],
                     read_section[12:4], move_symbol, read_section[3:0]};
 
-    assign list_push    = take && !move_queue;
+    assign list_push[0] = take && !move_queue && !move_bank;
+    assign list_push[1] = take && !move_queue && move_bank;
     assign queue_push   = take && move_queue && !queue_full;
     assign section_full = take && move_queue && queue_full;
 
@@ -625,9 +629,9 @@ module ulfh_cplane_parser (
     end_after_move : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(message_end && moving));
     store_in_bounds : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(store_write && (used == 9'd256)));
     message_in_bounds : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(store_write && (open_count == 8'd255)));
-    push_after_end : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (list_push || queue_push) |-> moving);
+    push_after_end : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ((list_push != 2'b00) || queue_push) |-> moving);
     push_with_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        !(list_push && list_full) && !(queue_push && queue_busy));
+        !((list_push & list_full) != 2'b00) && !(queue_push && queue_busy));
     // A scan never runs while a pending message is in the queue in part.
     whole_before_scan : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         !(queue_busy && moving && move_queue && move_taken && !move_done));

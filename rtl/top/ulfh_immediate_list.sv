@@ -1,4 +1,4 @@
-// Immediate list: flop FIFO of sections for the coming and current slot.
+// Immediate list: flop FIFO of the sections for one slot parity.
 module ulfh_immediate_list (
     input  logic        clk,
     input  logic        rst_n,

@@ -130,8 +130,8 @@ module ulfh_ingress (
     logic        parse_valid;
     logic [63:0] slice_data;
     logic [51:0] entry;
-    logic        list_push;
-    logic        list_full;
+    logic [1:0]  list_push;
+    logic [1:0]  list_full;
     logic        queue_push;
     logic        queue_full;
     logic        queue_busy;
@@ -179,23 +179,27 @@ module ulfh_ingress (
         .section_full  (section_full)
     );
 
-    // IMMEDIATE LIST
-    logic        list_valid;
-    logic [51:0] list_entry;
-    logic        list_pop;
+    // IMMEDIATE LISTS
+    // One for each slot parity, so a section for the current slot never waits behind one
+    // for the coming slot.
+    logic [1:0]       list_valid;
+    logic [1:0][51:0] list_entry;
+    logic [1:0]       list_pop;
 
-    ulfh_immediate_list u_list (
-        .clk        (clk_core),
-        .rst_n      (core_rst_n[3]),
-        .test_mode  (test_mode),
-        .flush      (mbist_mode),
-        .push       (list_push),
-        .push_entry (entry),
-        .full       (list_full),
-        .head_valid (list_valid),
-        .head_entry (list_entry),
-        .pop        (list_pop)
-    );
+    for (genvar b = 0; b < 2; b++) begin : g_list
+        ulfh_immediate_list u_list (
+            .clk        (clk_core),
+            .rst_n      (core_rst_n[3]),
+            .test_mode  (test_mode),
+            .flush      (mbist_mode),
+            .push       (list_push[b]),
+            .push_entry (entry),
+            .full       (list_full[b]),
+            .head_valid (list_valid[b]),
+            .head_entry (list_entry[b]),
+            .pop        (list_pop[b])
+        );
+    end
 
     // PENDING QUEUE
     logic        scan_start;
@@ -229,7 +233,7 @@ module ulfh_ingress (
     );
 
     // MAP EXPANDER
-    logic list_late;
+    logic [1:0] list_late;
 
     ulfh_map_expander u_expander (
         .clk           (clk_core),
@@ -308,7 +312,8 @@ module ulfh_ingress (
     assign sections_add = msg_accepted ? {2'd0, msg_sections} : 10'd0;
     assign full_add     = {9'd0, section_full};
     assign slice_add    = msg_accepted ? {2'd0, msg_slice} : 10'd0;
-    assign late_add     = (msg_accepted ? {2'd0, msg_late} : 10'd0) + {9'd0, list_late} + {9'd0, scan_late};
+    assign late_add     = (msg_accepted ? {2'd0, msg_late} : 10'd0) + {9'd0, list_late[0]} + {9'd0, list_late[1]}
+                          + {9'd0, scan_late};
 
     ulfh_event_drain u_section_events (
         .clk   (clk_core),

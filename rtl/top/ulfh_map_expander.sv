@@ -11,10 +11,11 @@ module ulfh_map_expander (
     input  logic [17:0] slot_id,
     input  logic [17:0] next_slot_id,
 
-    // IMMEDIATE LIST
-    input  logic        list_valid,
-    input  logic [51:0] list_entry,
-    output logic        list_pop,
+    // IMMEDIATE LISTS
+    // List b holds the sections for the slots of parity b.
+    input  logic [1:0]       list_valid,
+    input  logic [1:0][51:0] list_entry,
+    output logic [1:0]       list_pop,
 
     // PENDING SCAN
     input  logic        queue_owed,
@@ -36,7 +37,7 @@ module ulfh_map_expander (
     input  logic [7:0]  mw_idle,
 
     // EVENTS
-    output logic        drop_late,
+    output logic [1:0]  drop_late,
     output logic        map_timeout
 );
 
@@ -200,46 +201,86 @@ module ulfh_map_expander (
         end
     end
 
-    // LIST CANDIDATE
-    logic        candidate_valid;
-    logic [51:0] candidate;
-    logic [17:0] candidate_slot;
-    logic        candidate_bank;
-    logic        candidate_writable;
-    logic        candidate_coming;
-    logic        candidate_late;
-    logic        list_phase;
-    logic        take_candidate;
-    logic        take_scan;
+    // LIST CANDIDATES
+    // The current slot's list goes first in every phase but SETTLE, so its entries wait at
+    // most for the section or clear under way. The other list holds the coming slot's
+    // entries, which follow that slot's scan, and leftovers of the previous slot. After a
+    // strobe taken during the release, clear or scan, the current list waits for RUN, as it
+    // may hold entries of the slot being scanned.
+    logic [1:0]        candidate_valid;
+    logic [1:0][51:0]  candidate;
+    logic [1:0]        candidate_writable;
+    logic [1:0]        candidate_coming;
+    logic [1:0]        candidate_late;
+    logic [1:0]        candidate_stuck;
+    logic [1:0]        take_list;
+    logic              current;
+    logic              current_phase;
+    logic              other_phase;
+    logic              current_first;
+    logic              other_next;
+    logic              take_candidate;
+    logic              take_scan;
 
-    assign candidate_slot     = candidate[51:34];
-    assign candidate_bank     = candidate_slot[0];
-    assign candidate_writable = filled[candidate_bank] && (bank_slot[candidate_bank] == candidate_slot);
-    assign candidate_coming   = (candidate_slot == next_slot_id);
-    assign candidate_late     = candidate_valid && !candidate_writable && !candidate_coming;
+    // Whether a candidate's slot is the one its bank holds is kept in a flop, taken when the
+    // candidate loads or the bank is cleared for a new slot, so no slot compare lies on the
+    // path from the candidates to the engine and the scan handshake.
+    for (genvar b = 0; b < 2; b++) begin : g_candidate
+        logic [17:0] candidate_slot;
+        logic        bank_load;
+        logic [17:0] bank_slot_next;
+        logic        slot_match;
 
-    assign list_phase     = (phase == RUN) || (phase == FINISH) || (phase == RELEASE);
-    assign take_candidate = candidate_valid && candidate_writable && list_phase && engine_free;
-    assign take_scan      = scan_valid && (phase == SCAN) && engine_free;
-    assign scan_ready     = take_scan;
-    assign list_pop       = !candidate_valid && list_valid;
-    assign list_stuck     = !candidate_valid ? !list_valid : (!candidate_writable && candidate_coming);
+        assign candidate_slot        = candidate[b][51:34];
+        assign bank_load             = (phase == CLEAR) && clear_done && (coming_bank == 1'(b));
+        assign bank_slot_next        = bank_load ? next_slot_id : bank_slot[b];
+        assign candidate_writable[b] = filled[b] && slot_match;
+        assign candidate_coming[b]   = (candidate_slot == next_slot_id);
+        assign candidate_late[b]     = candidate_valid[b] && !candidate_writable[b] && !candidate_coming[b];
+        assign candidate_stuck[b]    = !candidate_valid[b] ? !list_valid[b] : (!candidate_writable[b] && candidate_coming[b]);
+        assign list_pop[b]           = !candidate_valid[b] && list_valid[b];
 
-    always_ff @(posedge clk) begin
-        if (!rst_n || bist_mode) begin
-            candidate_valid <= 1'b0;
-            candidate       <= 52'd0;
-            drop_late       <= 1'b0;
-        end else begin
-            drop_late <= candidate_late;
-            if (list_pop) begin
-                candidate_valid <= 1'b1;
-                candidate       <= list_entry;
-            end else if (take_candidate || candidate_late) begin
-                candidate_valid <= 1'b0;
+        always_ff @(posedge clk) begin
+            if (!rst_n || bist_mode) begin
+                candidate_valid[b] <= 1'b0;
+                candidate[b]       <= 52'd0;
+                slot_match         <= 1'b0;
+                drop_late[b]       <= 1'b0;
+            end else begin
+                drop_late[b] <= candidate_late[b];
+                if (list_pop[b]) begin
+                    candidate_valid[b] <= 1'b1;
+                    candidate[b]       <= list_entry[b];
+                end else if (take_list[b] || candidate_late[b]) begin
+                    candidate_valid[b] <= 1'b0;
+                end
+                if (list_pop[b])
+                    slot_match <= (list_entry[b][51:34] == bank_slot_next);
+                else if (bank_load)
+                    slot_match <= (candidate_slot == next_slot_id);
             end
         end
     end
+
+    assign current       = slot_id[0];
+    assign current_phase = (phase == RUN) || (phase == FINISH)
+                           || (((phase == RELEASE) || (phase == CLEAR) || (phase == SCAN)) && !slot_seen);
+    assign other_phase   = (phase == RUN) || (phase == FINISH) || (phase == RELEASE);
+    assign current_first = candidate_valid[current] && candidate_writable[current] && current_phase;
+    assign other_next    = candidate_valid[!current] && candidate_writable[!current] && other_phase;
+
+    always_comb begin
+        take_list = 2'b00;
+        if (current_first)
+            take_list[current] = engine_free;
+        else if (other_next)
+            take_list[!current] = engine_free;
+    end
+
+    assign take_candidate = take_list != 2'b00;
+    assign take_scan      = scan_valid && (phase == SCAN) && !current_first && engine_free;
+    assign scan_ready     = take_scan;
+    assign list_stuck     = &candidate_stuck;
 
     // SECTION ENGINE
     typedef enum logic [1:0] {
@@ -307,7 +348,7 @@ module ulfh_map_expander (
             case (engine)
                 IDLE: begin
                     if (take_candidate || take_scan) begin
-                        section <= take_scan ? scan_entry : candidate;
+                        section <= take_scan ? scan_entry : candidate[take_list[1]];
                         engine  <= SETUP;
                     end else if ((phase == CLEAR) && !clear_done) begin
                         bank       <= coming_bank;
@@ -449,5 +490,9 @@ module ulfh_map_expander (
         assign mw_clear[lane]         = lane_clear;
         assign mw_open[2*lane +: 2]   = open;
     end
+
+    // CHECKS
+    list_parity : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        !(list_pop[0] && list_entry[0][34]) && !(list_pop[1] && !list_entry[1][34]));
 
 endmodule
