@@ -67,9 +67,10 @@ module ulfh_cplane_parser (
 
     assign buffer_count_next = buffer_count + {1'b0, beat_in} - {1'b0, beat_take};
 
-    // While an immediate message moves, the port takes only the next message's beats 0 to 4,
-    // which hold its header and at most its first section. A message that passes the checks
-    // has its cp_tlast on beat 5 or later, so it is taken and classified only after the move.
+    // While an immediate message moves, or a pending one waits for a scan, the port takes only
+    // the next message's beats 0 to 4, which hold its header and at most its first section. A
+    // message that passes the checks has its cp_tlast on beat 5 or later, so it is taken and
+    // classified only after the move.
     always_comb begin
         if (!beat_in)
             port_beat_next = port_beat;
@@ -470,6 +471,8 @@ module ulfh_cplane_parser (
     logic start_move;
     logic start_list;
     logic will_list;
+    logic will_wait;
+    logic queue_wait;
     logic pending_end;
     logic has_sections;
 
@@ -484,6 +487,7 @@ module ulfh_cplane_parser (
     assign has_sections = s2_valid && s2_end && s2_good && s2_enable && !bist_mode
                           && ((open_count != 8'd0) || store_write);
     assign will_list    = has_sections && fresh_list && s2_move;
+    assign will_wait    = has_sections && fresh_queue && s2_move && queue_busy;
     assign pending_end  = has_sections && fresh_queue;
 
     // MOVE
@@ -511,7 +515,8 @@ module ulfh_cplane_parser (
     assign move_done  = moving && take && (move_left == 8'd0);
     assign drop_open  = message_end && !start_move;
     assign end_block  = moving || message_end;
-    assign store_hold = will_list || start_list || (moving && !move_queue && !move_done);
+    assign queue_wait = ((start_move && s3_final_queue) || (moving && move_queue && !move_done)) && queue_busy;
+    assign store_hold = will_list || start_list || (moving && !move_queue && !move_done) || will_wait || queue_wait;
 
     always_ff @(posedge clk) begin
         if (!rst_n || bist_mode) begin
@@ -618,13 +623,14 @@ module ulfh_cplane_parser (
     assign msg_slice    = slice_count;
 
     // CHECKS
-    // An immediate message's move starts with at most three beats of the next message
-    // taken, and no later beat than its fifth is taken before the move ends.
+    // An immediate message's move, or a pending one that waits for a scan, starts with at
+    // most three beats of the next message taken, and no later beat than its fifth is taken
+    // before the move ends.
     logic list_move;
 
-    assign list_move = start_list || (moving && !move_queue);
+    assign list_move = start_list || (moving && !move_queue) || queue_wait;
 
-    header_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) start_list |-> (port_beat <= 3'd3));
+    header_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (start_list || (start_move && queue_wait)) |-> (port_beat <= 3'd3));
     no_tlast_in_move : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(beat_in && list_move && (port_beat == 3'd5)));
     end_after_move : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(message_end && moving));
     store_in_bounds : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(store_write && (used == 9'd256)));
