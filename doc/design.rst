@@ -35,10 +35,10 @@ carrier keep identical copies of it.
      - Takes the symbol strobe, keeps the current slot, names the coming and previous ones
    * - top
      - C-plane parser
-     - Checks and parses C-plane type 1 messages and classifies each section
+     - Checks and parses C-plane type 1 messages, holds each one's sections until its end and classifies them
    * - top
-     - immediate list, pending queue
-     - Sections for the current and coming slot, and the 128 x 64 recirculating queue for later ones
+     - immediate lists, pending queue
+     - Sections for the current and coming slot, one list per slot parity, and the 128 x 64 recirculating queue for later ones
    * - top
      - map expander
      - Releases, clears and fills the map banks, one 8-bit field per PRB-symbol
@@ -272,8 +272,9 @@ registers its outputs to the lanes and registers what it takes from them, so
 each top-to-lane path has a register at both ends. Per-lane buses are packed,
 lane ``L`` on slice ``[L*W +: W]``.
 
-``ulfh_ingress`` holds the timing unit, the C-plane parser, the immediate
-list, the pending queue, the map expander and the slice table.
+``ulfh_ingress`` holds the timing unit, the C-plane parser with its message
+store, the two immediate lists, the pending queue, the map expander and the
+slice table.
 
 .. list-table::
    :header-rows: 1
@@ -324,24 +325,22 @@ cycle, and ``valid`` with ``data`` follows two cycles after the grant.
 The parser classifies a message when its last beat leaves the section stage.
 The timing unit keeps a copy of the current slot and symbol for it, which the
 parser freezes from the edge that takes ``cp_tlast``, so the class is the one
-of that cycle. Sections reach the stores before the last beat, and they are
-staged whole by the class of the first one: in the immediate list if that is
-immediate, in the pending queue otherwise, late sections included. Both
-stores hide the open message's entries until its end. The message is then
-committed where it was staged, or taken back and counted late. A queued
-message that has turned immediate, such as one paused across a slot strobe
-and its scan, is committed to the queue, and the expander scans the queue
-once more before it takes further list entries, so later sections for the
-same slot are still written after it.
+of that cycle. Until then every section that writes something waits in the
+message store (``ulfh_message_store``), a first-in first-out store of 256
+entries of 22 bits (start PRB, PRB count and symbol count) in flops behind
+per-entry clock gates, with a registered read. The message's slot, carrier,
+slice, class and start symbol are held once. A message that fails a check,
+ends early or is late is emptied from the store and counted. An accepted one
+moves out one section a cycle, into the immediate list of its slot's parity
+or into the pending queue. The store holds the next message's sections behind
+a moving one, and the port rules in the interface keep the next message's
+``cp_tlast`` from being taken while an immediate message moves or a pending
+one waits for a scan.
 
-The outcome differs from the class at ``cp_tlast`` in three cases:
-
-- A message of more than 16 immediate sections would wait on itself, so the
-  list releases its first entries early, and the message stays immediate.
-- Sections that found the pending queue full are dropped and counted in
-  ``CNT_DROP_FULL``, even if the message turns immediate.
-- A queued message that reaches its own slot before its end, a pause of more
-  than a slot, is dropped as late by the further scan.
+The expander takes the two lists through a candidate register each and
+serves the current slot's list first. It starts a scan only once no accepted
+pending message has sections still to move into the queue, so the parser's
+moves and the scan's write-backs never meet at the queue's write port.
 
 ``ulfh_egress`` holds the two movers, the two class queues, the framer and the
 sequence memory.

@@ -160,8 +160,8 @@ signs off (run 20); rows T1 and T2 close with release 1.4 (run 25).
    * - R23
      - A C-plane message for slot N+1 whose first sections arrive before strobe N and whose ``cp_tlast`` comes after the pending scan of N (``cp_tvalid`` low in between) is filed by its first section as pending, misses the scan and is dropped as late. The interface classifies it when ``cp_tlast`` is accepted, as immediate.
      - medium
-     - The parser classifies each message at ``cp_tlast``, against a copy of the slot and symbol that the timing unit freezes from the edge that takes that beat. Sections are still staged whole in the store of the first section's class, late ones in the pending queue, so no strobe can split a message. At the end the message is committed where it was staged or taken back as late. A queued message that turned immediate is committed to the queue, and the expander scans the queue once more before it takes further list entries. The design (section "Top units") lists three corner cases with another outcome: a message of more than 16 immediate sections, sections that found the queue full, and a pause of more than a slot.
-     - ``make probes`` (``+probe=message_strobe``, 0 of 160 PRBs lost) and ``+test=strobe`` (a message paused across strobe and scan that turns immediate, and one paused across a symbol strobe that turns late)
+     - The parser classifies each message at ``cp_tlast``, against a copy of the slot and symbol that the timing unit freezes from the edge that takes that beat. It holds every section of the message in its message store until then, so no strobe can split a message and nothing of it takes effect before its end, and then moves the sections into the store of their class.
+     - ``make probes`` (``+probe=message_strobe``, 0 of 160 PRBs lost) and ``+test=strobe`` (a message paused across strobe and scan that turns immediate, one paused across a symbol strobe that turns late, messages cut short after up to 50 sections, messages late at ``cp_tlast`` and one immediate at ``cp_tlast`` with the pending queue full)
      - closed
    * - S1
      - A prepared low section that a high one pre-empted before its header started had already taken its number, so its receiver saw one packet lost.

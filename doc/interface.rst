@@ -352,10 +352,10 @@ its distance ``d`` is taken as in `Slot timing`_.
      - Outcome
    * - Coming (``d`` = 1)
      - Immediate
-     - Appended to the immediate list, written into the coming slot's bank
+     - Appended to the coming slot's immediate list, written into its bank
    * - Current (``d`` = 0), ``startSymbolId`` at least current symbol + 2
      - Immediate
-     - Appended to the immediate list, written into the current slot's bank
+     - Appended to the current slot's immediate list, written into its bank
    * - Current, ``startSymbolId`` less than current symbol + 2
      - Late
      - Dropped, ``CNT_DROP_LATE``
@@ -366,17 +366,31 @@ its distance ``d`` is taken as in `Slot timing`_.
      - Late
      - Dropped, ``CNT_DROP_LATE``
 
-The two lists follow the type 1 and type 2 units of Slice Agent: Identifying
-and Isolating Slices in Shared Open Radio Unit (section "Scheduling data
-processing"). The immediate list is a first-in first-out list of at least 8
-sections, and the parser holds ``cp_tready`` low while it is full. The
-pending queue holds up to 128 sections in arrival order. It never holds the
-parser back when full, because a section that finds it full is dropped.
+The immediate lists and the pending queue follow the type 1 and type 2 units
+of Slice Agent: Identifying and Isolating Slices in Shared Open Radio Unit
+(section "Scheduling data processing"). The parser keeps every section of a
+message, up to 255, until the message's last beat has passed the checks and
+the message is classified. A message that fails a check, ends early or is
+late therefore leaves nothing in either store. The parser then moves the
+sections in order, one a cycle, into the store of their class. There are two
+immediate lists, one for the slots of each parity, each a first-in first-out
+list of 16 sections. The pending queue holds up to 128 sections in arrival
+order. It never holds the parser back when full, because a section that finds
+it full is dropped.
+
+The parser holds ``cp_tready`` low while the immediate list that it moves
+into is full and while a pending message waits for a scan (step 4 below).
+While an immediate message moves, or a pending one waits for a scan, it takes
+at most the first five beats of the next message, so the next message's
+``cp_tlast`` is accepted only after the move has ended. While a pending
+message moves into the queue, the next message's beats are taken, and its
+last beat waits for the end of that move, one cycle a section.
 
 At every slot strobe the expander works through these steps in order:
 
-1. It writes immediate-list entries in order, each into the bank of its own
-   slot, until the list is empty or its head is an entry for the coming slot.
+1. It writes the entries of both immediate lists, each list in order and each
+   entry into the bank of its own slot, until each list is empty or its head
+   is an entry for the coming slot.
 2. Once every map write has reached the lanes, it opens the current slot's
    bank if that bank is filled for the current slot.
 3. It waits until all four lanes report the coming slot's bank idle, or until
@@ -390,11 +404,13 @@ At every slot strobe the expander works through these steps in order:
    starts is read in queue order. An entry for the coming slot is written
    into its bank and leaves the queue, an entry for a later slot is written
    back to the tail, and an entry for the current or a past slot is dropped
-   and counted in ``CNT_DROP_LATE``. The parser does not append to the queue
-   while the scan runs, and holds ``cp_tready`` low if it has to wait.
-5. It goes on with the immediate list, in order. Immediate-list entries for
-   the coming slot are written only after the scan, so they follow the
-   pending entries for the same slot.
+   and counted in ``CNT_DROP_LATE``. The scan starts only once every section
+   of each accepted pending message is in the queue. The parser does not
+   append to the queue while the scan runs, and holds ``cp_tready`` low if it
+   has to wait.
+5. It goes on with the immediate lists. Entries for the coming slot are
+   written only after the scan, so they follow the pending entries for the
+   same slot.
 
 Both carriers share the release, because one filled and one open flag serve a
 bank in all four lanes (see `Map banks`_). A carrier whose lanes report the
@@ -402,16 +418,21 @@ bank idle early keeps it open until the other carrier's lanes do or the bank
 times out. This costs nothing, since by the rules in `Rules for software and
 the FFT`_ those lanes take no more IQ of that slot.
 
-Between strobes the expander writes immediate-list entries in order. An entry
-for the coming slot waits until that slot's bank is filled, and the entries
-behind it wait too. An entry whose bank is neither open nor filled when its
-turn comes, as in the first slot after a core reset, is dropped and counted in
-``CNT_DROP_LATE``.
+The current slot's list goes first in every step but step 2. Its next entry
+is written as soon as the section or clear under way has ended, during the
+release wait, the clear and the scan as well. After a slot strobe that comes
+while the release, clear or scan of the slot before is still under way, the
+new current slot's list waits until that scan has ended, because it can hold
+entries of the slot being scanned. The other list is written in order between
+strobes and in steps 1 and 3. Its entries for the coming slot wait until that
+slot's bank is filled and scanned, and the entries behind them wait too. An
+entry whose bank is neither open nor filled when its turn comes, as in the
+first slot after a core reset, is dropped and counted in ``CNT_DROP_LATE``.
 
 The parser reads the slice entry of each message, the band sector of its
 ``ecpriRtcid``. If it is not valid, every section of the message is dropped
 and counted in ``CNT_DROP_SLICE``, whatever its class, and takes no place in
-the immediate list or the pending queue. Otherwise the field ``{1, class,
+the immediate lists or the pending queue. Otherwise the field ``{1, class,
 slice}`` of each section is written for each of its PRB-symbols into the bank
 of its slot, in both lanes of its carrier (``CC_ID``). The DU port and ``RU_Port_ID`` of a
 C-plane message are ignored, because every stream of a carrier shares its map.
@@ -895,8 +916,8 @@ sector and its carrier its CC_ID.
 Back-pressure, drops and counters
 ---------------------------------
 
-The block holds a port back only where the logic behind it is full, in reset
-or in MBIST. Everything else that cannot be handled is dropped and counted.
+The block holds a port back only where the logic behind it is full or busy,
+in reset or in MBIST. Everything else that cannot be handled is dropped and counted.
 
 .. list-table::
    :header-rows: 1
@@ -904,8 +925,8 @@ or in MBIST. Everything else that cannot be handled is dropped and counted.
    * - Cause
      - Effect at the ports
      - Counter
-   * - Immediate list full, or a pending insert waiting for the scan
-     - ``cp_tready`` low
+   * - An immediate message moving into its list, that list full, or a pending message waiting for the scan
+     - ``cp_tready`` low after at most five beats of the next message
      -
    * - Message fails a check or ends early
      - Message dropped
@@ -940,7 +961,9 @@ or in MBIST. Everything else that cannot be handled is dropped and counted.
 
 ``CNT_CP_MSGS`` counts messages that pass the checks, and
 ``CNT_CP_SECTIONS`` counts every section of them, including those that are
-dropped later.
+dropped later. A message's counts are events of the cycle in which its last
+beat is classified, except that a section dropped for a full queue is counted
+when it reaches the queue in the move.
 
 Back-pressure on ``up_*`` spreads back to the FFT, which must keep the slot
 rules below. If it cannot, slot data is lost where its bank is released, in
@@ -971,7 +994,7 @@ synchronizer in their own domain. Each can be applied alone.
      - From the asynchronous assertion until the release, ``cp_tready``,
        every ``iqN_ready`` and ``up_tvalid`` are 0. A U-plane packet in flight
        is cut without ``up_tlast``.
-     - Datapath (parser, immediate list, pending queue, expander, lanes,
+     - Datapath (parser, immediate lists, pending queue, expander, lanes,
        staging, class queues, framer, sequence counts), configuration (``CTRL``, MAC
        addresses, ``BIST_CTRL``, ``BIST_STATUS``, ``BIST_FAIL``), counters,
        the filled and open flags of every bank, the current slot
@@ -1053,8 +1076,11 @@ accept both.
    * - Map write and lane lookup on the open bank
      - The lookup goes first and the write takes an idle cycle. A PRB looked
        up before the write sees the old field. A section accepted for a
-       symbol at least two symbols ahead is always in place before that
-       symbol's IQ, since the FFT delivers a symbol only after it ends
+       symbol at least two symbols ahead is in place before that symbol's IQ,
+       since the FFT delivers a symbol only after it ends. It waits only for
+       the section or clear under way (at most 252 word updates) and for the
+       current slot's sections accepted before it, at one word update every
+       two cycles
    * - Map clear and lane lookup
      - Cannot meet. A bank is cleared only after its release
    * - Two map writes to one word

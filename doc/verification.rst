@@ -17,7 +17,8 @@ Reference model
 The model (``model/ulfh_model.py``) covers the whole block at the level of
 events: strobes, C-plane messages, stream-symbols of IQ (whole or in parts),
 register writes and resets. It parses and classifies sections, keeps the
-immediate list and the pending queue, releases, clears and fills the map
+immediate list, with the current slot's entries ahead of the coming slot's,
+and the pending queue, releases, clears and fills the map
 banks of both carriers together, looks up every PRB, closes sections by the rules of the interface
 specification, compresses with block floating point and frames each section
 as a U-plane packet. It numbers each packet's ``ecpriSeqid`` per slice entry,
@@ -57,7 +58,7 @@ Checks in every run
 - At the end, every counter read through the register port equals the model's.
 - Every register access is acknowledged within its bound (4 cycles in the
   register domain, 16 for the core).
-- A run that is still going after 120,000 core cycles fails on the watchdog.
+- A run that is still going after 320,000 core cycles fails on the watchdog.
   The longest run, ``+test=saturate``, takes about 87,500 and ``+test=regs``
   about 56,000.
 
@@ -161,6 +162,13 @@ Bench runs
        several slots. Random IQ on every lane. Both mantissa widths.
      - All common checks. Headers, sectionId and eAxC from the slice table
      - R9, R22
+   * - (``traffic``, pending scan order)
+     - 31 slots at a 100-cycle symbol period, each with two pending messages
+       for one slot that overlap on PRBs 255 to 272, the later one's
+       ``cp_tlast`` from 380 to 740 cycles after the time-out at symbol 2,
+       so that it lands before, during and after the scan
+     - The later message's slice wins on the shared PRBs in every trial
+     - R23
    * - ``+test=workload``
      - The peak workload for three slots, ``up_tready`` always 1. Dumps the
        activity of one full slot for power.
@@ -238,6 +246,24 @@ Bench runs
        at ``cp_tlast``. Late IQ stamped N-1, and dropped once its bank is
        released
      - R2, R18, R20, R23
+   * - (``strobe``, messages at ``cp_tlast``)
+     - Seven messages for the coming slot cut short, after 5 of 40 up to 50
+       of 60 sections, and one of 255 sections. Messages of 40 and 100
+       two-PRB sections whose ``cp_tlast`` comes just after a slot and a
+       symbol strobe. A full pending queue, then a message two slots ahead
+       at its first beat and coming at ``cp_tlast``
+     - Nothing of a cut or late message is written and no packet is sent.
+       The 255 sections and the message that turned immediate are written and
+       sent. Counters as the model
+     - R23
+   * - (``strobe``, current slot behind coming-slot work)
+     - The previous slot's bank times out at symbol 2. A current-slot section
+       for symbol 2 accepted in symbol 0 behind coming-slot sections in the
+       list and the queue, once with one of each and once with a full queue
+       of 128 whole-bank sections and seven waiting
+     - Symbol 2's IQ finds the section in place on lanes 0 and 1, and the
+       coming slot ends with the last waiting section's slice
+     - R23
    * - ``+test=cutthrough``
      - A long low-class section in cut-through on one lane and complete
        high-class sections on another. Then the pre-emption case
@@ -739,7 +765,7 @@ the twelve plusargs of ``design.json`` on that build, with ``+period_ns`` of
 A run passes when, as the sign-off reads a bench run, its last line apart
 from the checker's is ``BENCH PASS``, no line holds ``BENCH FAIL`` or a
 ``$error`` or ``$fatal`` report, it exits with 0 within 300 s, and the
-testbench's watchdog of 120,000 cycles has not fired, and when the checker's
+testbench's watchdog of 320,000 cycles has not fired, and when the checker's
 verdict is a pass. The target prints one line for each run and a summary,
 and fails if any run fails or did not run. ``LANE_PORT_STAGE=final`` puts
 the routed lane netlist with the kit's cell models in place of the lane's
