@@ -1851,6 +1851,7 @@ module ulfh_tb;
 
     tlast_commit();
     behind_coming();
+    behind_waiting();
   endtask
 
   // A message whose last beat waits for the strobe of the given symbol and the given cycles
@@ -2042,6 +2043,71 @@ module ulfh_tb;
     drain(20000);
     check_watched();
     check_counters("current slot behind the coming one");
+    check_lane_counters();
+  endtask
+
+  // CURRENT SLOT BEHIND A PENDING MESSAGE THAT WAITS
+  // A pending message whose cp_tlast lands in a scan waits for the scan's end before its
+  // sections go into the queue. A current-slot message right behind it, for a symbol two
+  // ahead, is either taken before the wait and in place for that symbol's IQ, or held at
+  // the port and classified after the scan. Six whole-bank sections for the coming slot
+  // make a scan of about 3,000 cycles, over seven symbols of 400 cycles. Until symbol 12 of
+  // slot s - 1 the symbols take 100.
+  task automatic behind_waiting();
+    int s;
+    int symbol;
+    longint unsigned strobe;
+    longint stalls_before;
+    cp_frame waiting;
+    cp_frame current;
+    cp_section_t list [$];
+    symbol_cycles = 100;
+    timing_run = 1'b1;
+    s = now_slot + 2;
+
+    // Whole-bank sections for slot s + 1, pending before strobe s
+    wait_tick(s - 1, 6);
+    for (int i = 0; i < 6; i++)
+      list.push_back(section(0, 0, 14, i));
+    send_cp(model::build_cp(0, 6, s + 1, 0, list));
+    wait_cp_sent();
+    wait_tick(s - 1, 12);
+    symbol_cycles = 400;
+
+    // Pending message for slot s + 2, its last beat released in the scan
+    wait_tick(s, 2);
+    list.delete();
+    list.push_back(section(0, 10, 1));
+    waiting = model::build_cp(0, 2, s + 2, 0, list);
+    waiting.pause_beat = (waiting.data.size() - 1) / 8;
+    waiting.held = 1'b1;
+    send_cp(waiting);
+    wait_tick(s, 3);
+    strobe = strobe_cycle;
+    while (cycle + 1 < strobe + 250)
+      @(posedge clk_core);
+
+    // Current-slot message right behind it
+    symbol = now_symbol + 2;
+    list.delete();
+    list.push_back(section(0, 0, 1));
+    current = model::build_cp(1, 5, s, symbol, list);
+    stalls_before = cp_stalls;
+    send_cp(current);
+    waiting.held = 1'b0;
+    wait_cp_sent();
+    model::check(waiting.outcome == CNT_CP_SECTIONS,
+                 $sformatf("stimulus: message for slot %0d not pending", s + 2));
+    model::note($sformatf("pending message: cp_tlast %0d cycles after the strobe of symbol 3", waiting.sent_cycle - strobe));
+    model::note($sformatf("current-slot message for symbol %0d: cp_tlast %0d cycles later, %s, cp_tready held %0d beats back",
+                          symbol, current.sent_cycle - waiting.sent_cycle,
+                          current.outcome == CNT_DROP_LATE ? "late" : "immediate", cp_stalls - stalls_before));
+    for (int l = 2; l < 4; l++)
+      watch_iq(l, 10 + l, symbol, s, s * SYMBOLS + symbol + 1, "current slot behind a pending message that waits");
+    wait_jobs_done();
+    drain(20000);
+    check_watched();
+    check_counters("current slot behind a pending message that waits");
     check_lane_counters();
   endtask
 
