@@ -264,6 +264,16 @@ Bench runs
      - Symbol 2's IQ finds the section in place on lanes 0 and 1, and the
        coming slot ends with the last waiting section's slice
      - R23
+   * - (``strobe``, current slot behind a pending message that waits)
+     - A scan of six whole-bank sections, a pending message whose
+       ``cp_tlast`` comes 250 cycles after the strobe of symbol 3 while the
+       scan runs, and right behind it a one-section current-slot message for
+       the symbol two ahead, with IQ of that symbol on lanes 2 and 3
+     - The current-slot message is classified when its ``cp_tlast`` is
+       actually taken, and its PRBs and the counters follow the model. The
+       parser holds ``cp_tready`` until the scan has ended, so the message is
+       late by then
+     - R23
    * - ``+test=cutthrough``
      - A long low-class section in cut-through on one lane and complete
        high-class sections on another. Then the pre-emption case
