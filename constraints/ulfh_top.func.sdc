@@ -60,17 +60,17 @@ set_output_delay {*}$outside_reg -min 0 [get_ports {reg_ack reg_rdata*}]
 # SCAN PORTS
 # Idle in mission mode. A quarter of the period outside, as the lanes' chain ends stand
 # far from the pins on the north edge. Chain 30 is the register chain, on clk_reg.
-set scan_reg [get_ports {scan_in[30] scan_out[30]}]
+set scan_reg [get_ports {scan_in[36] scan_out[36]}]
 set scan_core_in [delete_from_list [get_ports scan_in*] $scan_reg]
 set scan_core_out [delete_from_list [get_ports scan_out*] $scan_reg]
 set_input_delay {*}$outside -max 200 $scan_core_in
 set_input_delay {*}$outside -min 0 $scan_core_in
 set_output_delay {*}$outside -max 200 $scan_core_out
 set_output_delay {*}$outside -min 0 $scan_core_out
-set_input_delay {*}$outside_reg -max 5000 [get_ports {scan_in[30]}]
-set_input_delay {*}$outside_reg -min 0 [get_ports {scan_in[30]}]
-set_output_delay {*}$outside_reg -max 5000 [get_ports {scan_out[30]}]
-set_output_delay {*}$outside_reg -min 0 [get_ports {scan_out[30]}]
+set_input_delay {*}$outside_reg -max 5000 [get_ports {scan_in[36]}]
+set_input_delay {*}$outside_reg -min 0 [get_ports {scan_in[36]}]
+set_output_delay {*}$outside_reg -max 5000 [get_ports {scan_out[36]}]
+set_output_delay {*}$outside_reg -min 0 [get_ports {scan_out[36]}]
 
 # RESETS
 # Both resets assert asynchronously, and in mission mode reach only the set and clear

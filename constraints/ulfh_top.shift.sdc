@@ -20,7 +20,7 @@ set outside_reg [at_mean_arrival clk_reg]
 # The tester's budget at 100 MHz: 4 ns of the 10 ns period outside the block. The
 # register port, its reset and the register chain (30) are on clk_reg, all else on clk_core.
 set tester_share 4000
-set reg_side [get_ports {reg_req reg_we reg_addr* reg_wdata* rst_reg_n scan_in[30]}]
+set reg_side [get_ports {reg_req reg_we reg_addr* reg_wdata* rst_reg_n scan_in[36]}]
 set core_side [delete_from_list [all_inputs -no_clocks] [concat $reg_side [get_ports test_mode]]]
 set_input_delay {*}$outside -max $tester_share $core_side
 set_input_delay {*}$outside -min 0 $core_side
@@ -36,7 +36,7 @@ set_input_delay {*}$outside_reg -min 0 $reg_side
 # is on both clocks, so that each clock's registers keep their own hold check, the
 # crossings' hold being false below.
 set_input_delay {*}$outside_reg -min 0 -add_delay [get_ports scan_en]
-set reg_out [get_ports {reg_ack reg_rdata* scan_out[30]}]
+set reg_out [get_ports {reg_ack reg_rdata* scan_out[36]}]
 set core_out [delete_from_list [all_outputs] $reg_out]
 set_output_delay {*}$outside -max $tester_share $core_out
 set_output_delay {*}$outside -min 0 $core_out

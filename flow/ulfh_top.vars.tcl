@@ -58,7 +58,7 @@ set north_regions {
 set reset_region {197 203}           ;# rst_core_n in the channel between the middle lanes, under its synchronizer
 
 # SCAN
-set scan_chains {{clk_core 16} {clk_core 17} {clk_core 18} {clk_core 19} {clk_core 20} {clk_core 21} {clk_core 22} {clk_core 23} {clk_core 24} {clk_core 25} {clk_core 26} {clk_core 27} {clk_core 28} {clk_core 29} {clk_reg 30}}   ;# clock and scan port of each chain, west to east
+set scan_chains {{clk_core 16} {clk_core 17} {clk_core 18} {clk_core 19} {clk_core 20} {clk_core 21} {clk_core 22} {clk_core 23} {clk_core 24} {clk_core 25} {clk_core 26} {clk_core 27} {clk_core 28} {clk_core 29} {clk_core 30} {clk_core 31} {clk_core 32} {clk_core 33} {clk_core 34} {clk_core 35} {clk_reg 36}}   ;# clock and scan port of each chain, west to east
 set scan_enable scan_en
 set scan_enable_leaf_loads 40       ;# most scan enable pins on one leaf buffer of the scan enable tree
 set scan_enable_fanout 8            ;# most buffers driven by one buffer of that tree above the leaves

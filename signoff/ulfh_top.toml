@@ -136,7 +136,7 @@ lib = { slow = "build/ulfh_lane/ulfh_lane_SS.lib", typical = "build/ulfh_lane/ul
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout swaps the flops for scan flops, stitches the top's fifteen chains and joins the lanes' chains to their ports"
+reason = "the layout swaps the flops for scan flops, stitches the top's 21 chains and joins the lanes' chains to their ports"
 
 # MEMORY FAULTS
 # One stuck data bit in each memory kind of the top, which MBIST must report in

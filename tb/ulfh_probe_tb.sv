@@ -49,7 +49,7 @@ module ulfh_probe_tb;
   logic         reg_ack;
   logic [31:0]  reg_rdata;
 
-  logic [30:0]  scan_out;
+  logic [36:0]  scan_out;
 
   string probe_name;
 
@@ -112,7 +112,7 @@ module ulfh_probe_tb;
     .reg_rdata    (reg_rdata),
     .scan_en      (1'b0),
     .test_mode    (1'b0),
-    .scan_in      (31'd0),
+    .scan_in      (37'd0),
     .scan_out     (scan_out)
   );
 

@@ -75,9 +75,9 @@ module ulfh_top (
   input  logic         scan_en,
   input  logic         test_mode,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [30:0]  scan_in,         // top chains 16 to 30 are stitched in the layout
+  input  logic [36:0]  scan_in,         // top chains 16 to 36 are stitched in the layout
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [30:0]  scan_out
+  output logic [36:0]  scan_out
 );
 
   // RESETS
@@ -578,6 +578,6 @@ module ulfh_top (
   /* verilator lint_on PINCONNECTEMPTY */
 
   // SCAN
-  assign scan_out = 31'd0;
+  assign scan_out = 37'd0;
 
 endmodule

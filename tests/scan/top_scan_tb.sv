@@ -3,8 +3,8 @@
 module top_scan_tb;
 
   logic        clock;
-  logic [30:0] scan_in;
-  logic [30:0] scan_out;
+  logic [36:0] scan_in;
+  logic [36:0] scan_out;
 
   // Both clocks shift together, functional inputs rest at 0 and both resets stay released.
   ulfh_top dut (
@@ -69,7 +69,7 @@ module top_scan_tb;
     .scan_out     (scan_out)
   );
 
-  scan_flush #(.CHAINS(31)) flush (
+  scan_flush #(.CHAINS(37)) flush (
     .clock    (clock),
     .scan_in  (scan_in),
     .scan_out (scan_out)
