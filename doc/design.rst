@@ -551,7 +551,7 @@ first stage. The chains are stitched in the layout, so in the RTL
 ``scan_out`` is tied to 0.
 
 Every chain shifts in every pattern, so the longest chain sets the shift
-cycles of a pattern. The chains are sized from the flop counts of run 11:
+cycles of a pattern. The chains are sized from the flop counts of run 27:
 
 .. list-table::
    :header-rows: 1
@@ -568,9 +568,9 @@ cycles of a pattern. The chains are sized from the flop counts of run 11:
      - 1,119
    * - Top core
      - ``clk_core``
-     - 15,007
-     - 14
-     - 1,072
+     - 21,622
+     - 20
+     - 1,082
    * - Top registers
      - ``clk_reg``
      - 161
@@ -578,17 +578,17 @@ cycles of a pattern. The chains are sized from the flop counts of run 11:
      - 161
 
 The lane is a hardened block, and its four chains of 1,119 flops set the
-floor. The top's core needs 15,007 / 1,119 = 13.4, so 14 chains, to stay
-under it. Release 1.0 had three top core chains of 5,003 flops, so a pattern
-took 5,003 shift cycles (50.0 us at the 100 MHz shift clock). With 14 it takes
-1,119 (11.2 us), set by the lanes. Spreading all 32,899 ``clk_core`` flops
-evenly over the same 30 chains would save 22 more cycles (1,097), but it
-needs the lane hardened again with other chain lengths. Fewer ports are not
-possible either way, since 29 chains would hold 1,135 flops.
+floor. The top's core needs 21,622 / 1,119 = 19.3, so 20 chains, to stay
+under it, of which the parser's message store brings 5,610 flops. A pattern
+takes 1,119 shift cycles (11.2 us at the 100 MHz shift clock), set by the
+lanes. Spreading all 39,514 ``clk_core`` flops evenly over the same 36 chains
+would save 21 more cycles (1,098), but it needs the lane hardened again with
+other chain lengths. Fewer ports are not possible either way, since 35 chains
+would hold 1,129 flops.
 
 The lanes' chains are on ``scan_in[4L+3:4L]``, the top's core chains on
-``scan_in[29:16]`` from west to east, and the register chain on
-``scan_in[30]``. The top's clock domain is cut from west to east into equal
+``scan_in[35:16]`` from west to east, and the register chain on
+``scan_in[36]``. The top's clock domain is cut from west to east into equal
 slices, one a chain. A chain runs down and up through its slice in an even
 number of columns, so both of its ends and both of its ports stand on the
 north edge above the slice. Once the clock tree is built, each chain is
@@ -733,8 +733,8 @@ Pins
   The 141 IQ pins of lane ``L`` lie on the south edge under lane ``L``, at
   about 0.65 um spacing. ``dl_west`` and ``dl_east`` lie on the side edges at
   the height of the lanes' pass-through tracks. C-plane, U-plane, register
-  port, timing strobe and test pins lie on the north edge, 539 pins on
-  400 um with the 31 scan ports of each direction. ``rst_core_n`` lies on the south edge, in the channel between lanes
+  port, timing strobe and test pins lie on the north edge, 551 pins on
+  400 um with the 37 scan ports of each direction. ``rst_core_n`` lies on the south edge, in the channel between lanes
   1 and 2, under the reset generator.
 
 Layers

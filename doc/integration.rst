@@ -463,11 +463,11 @@ every output drives 4 fF. The least external delay is 0 at every port.
      - ``clk_reg``
      - 4 ns
      - 4 ns
-   * - ``scan_in[29:0]``, ``scan_out[29:0]``
+   * - ``scan_in[35:0]``, ``scan_out[35:0]``
      - ``clk_core``
      - 200 ps
      - 4 ns
-   * - ``scan_in[30]``, ``scan_out[30]``
+   * - ``scan_in[36]``, ``scan_out[36]``
      - ``clk_reg``
      - 5 ns
      - 4 ns
@@ -587,7 +587,7 @@ sections for a whole symbol.
 Scan
 ----
 
-The block has full scan with 31 chains, each within one clock domain. Scan
+The block has full scan with 37 chains, each within one clock domain. Scan
 shift is entered with ``scan_en`` and ``test_mode`` at 1. Both clocks then run
 at 10 ns, every clock gate is open and each reset comes straight from its
 port. The scan flops have an inverted output, so the polarity of each chain
@@ -616,22 +616,21 @@ follows its count of inverting stages.
      - Lane ``L`` chain 3
      - ``clk_core``
      - 1,116
-   * - 16 to 28
+   * - 16 to 34
      - Top core chains, west to east
      - ``clk_core``
-     - 1,072
-   * - 29
+     - 1,082
+   * - 35
      - Top core chain, east end
      - ``clk_core``
-     - 1,071
-   * - 30
+     - 1,064
+   * - 36
      - Top register chain
      - ``clk_reg``
      - 161
 
-That is 33,060 scan flops, as in release 1.0. All chains shift together, so
-a pattern takes 1,119 shift cycles, 11.2 us at 100 MHz, where release 1.0's
-top chains of 5,003 flops took 50.0 us. The ports of the top's own chains
+That is 39,675 scan flops. All chains shift together, so a pattern takes
+1,119 shift cycles, 11.2 us at 100 MHz. The ports of the top's own chains
 stand on the north edge above their chains' ends. The lanes' chains pass
 through the top to their own ports. At both levels each chain is stitched
 again after the clock tree, leaf by leaf, so the order of a chain's flops

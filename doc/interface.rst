@@ -177,12 +177,12 @@ Top-level ports
      - Test mode (clock gates open, resets from their ports)
    * - ``scan_in``
      - in
-     - 31
+     - 37
      - shift
-     - Chains 0 to 15 are lane ``L`` chains ``4L`` to ``4L+3``, 16 to 29 the top's core chains from west to east, 30 its register chain
+     - Chains 0 to 15 are lane ``L`` chains ``4L`` to ``4L+3``, 16 to 35 the top's core chains from west to east, 36 its register chain
    * - ``scan_out``
      - out
-     - 31
+     - 37
      - shift
      - In the RTL these are tied to 0; the chains are stitched in the layout
 
