@@ -95,7 +95,7 @@ set eco_setup_margin 70.0           ;# ps; release 1.3's +62.8 ps at sign-off an
 set eco_hold_margin 10.0            ;# ps, in the ECO alone; release 1.3's +8.6 ps at sign-off and some in hand: at run 23 10 ends read under 10 ps
 set hold_trim_setup 75.0            ;# ps at SS; paths under this give back hold buffers that FF hold does without: release 1.3's +62.8 ps with sign-off reading port paths up to 6 ps under the flow (run 23)
 set hold_trim_floor 15.0            ;# ps of FF hold kept behind each buffer taken off; sign-off read up to 2 ps under the flow
-set hold_trim_allowance 3.5         ;# ps more that an end behind a buffer taken off must read once routed: at run 20 sign-off read up to 3.2 ps under the flow
+set hold_trim_allowance 6.0         ;# ps more that an end behind a buffer taken off must read once routed: sign-off read up to 4.4 ps under the flow (run 27, in_subframe[3])
 set route_extra_calls 5              ;# rounds that route the nets at the markers anew
 set route_clearance 0.5             ;# um more in each round around a marker whose pins' nets are routed anew
 set fill_cells {DECAPx10_* DECAPx6_* DECAPx4_* DECAPx2_* DECAPx1_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
