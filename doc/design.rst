@@ -551,7 +551,7 @@ first stage. The chains are stitched in the layout, so in the RTL
 ``scan_out`` is tied to 0.
 
 Every chain shifts in every pattern, so the longest chain sets the shift
-cycles of a pattern. The chains are sized from the flop counts of run 27:
+cycles of a pattern. The chains are sized from the flop counts of run 28:
 
 .. list-table::
    :header-rows: 1
@@ -851,17 +851,21 @@ Sign-off levels
 
 The limits' ``cells`` is twice the estimate, because synthesis settings alone
 move the count by half, and the size check allows 1.5 times it, 43,500 lane
-cells and 135,000 top cells. Synthesis gives 14,330 lane cells and 45,516 top
-cells, 102,836 in all with the four lanes (run 25).
+cells and 135,000 top cells. Synthesis gives 14,330 lane cells and 57,465 top
+cells, 114,785 in all with the four lanes (run 28).
 
 The first plan split about 103,000 cells as 22,000 a lane and 15,000 for the
-top. Its total was right and its split was wrong, so the estimates now follow
-what synthesis gives at full size. ``COLUMNS`` cannot make a
-lane larger to good purpose: the input brings 4 REs a cycle, so a PRB arrives
+top. Its split was wrong, so the estimates follow what synthesis gave at full
+size before the message store below (102,836 cells in all, as planned).
+``COLUMNS`` cannot make a lane larger to good purpose: the input brings 4 REs a cycle, so a PRB arrives
 every 3 cycles at most, and with 5 or 6 columns the compressor would idle
 while ``prb_cycles * columns`` rose to 15 or 18, over the goal of 12. Of the
 legal values 3 and 4 we keep 4, the larger lane. The top is larger than
 planned mostly in the egress, about 30,000 cells, of which the beat queue
 that keeps packets free of gaps (13 entries of 263 bits), the movers' hold
 buffers and the registered one-hot selects that met timing are the largest
-parts.
+parts. The parser's message store, which holds each C-plane message's
+sections until its last beat (256 entries of 22 bits behind per-entry clock
+gates, with its read selects), and the second immediate list take the top
+12,000 cells over its estimate and the total 11% over the plan's 103,000,
+within both the limits and the size check.

@@ -119,7 +119,7 @@ signs off (run 20); rows T1 and T2 close with release 1.4 (run 25).
      - The cell column read as a ceiling of 44,000 when ``cells`` was taken as the estimate.
      - low
      - The design states that ``cells`` in the limits is twice the estimate and that the size check allows 1.5 times it.
-     - Sign-off ``size``; run 25: lane 14,330 and top 45,516 cells at synthesis, against estimates of 14,500 and 45,000 and a size check of 43,500 and 135,000
+     - Sign-off ``size``; run 28: lane 14,330 and top 57,465 cells at synthesis (the top over its estimate by the message store, design notes section "Sign-off levels"), against estimates of 14,500 and 45,000 and a size check of 43,500 and 135,000
      - closed
    * - R17
      - Utilization measured as standard cells over the core outside the macros disagrees with sign-off's ``utilisation_pct``, which counts the macros.

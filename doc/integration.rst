@@ -9,16 +9,18 @@ or flat. What the
 ports do is given in the Interface document. These notes add what the chip
 needs to place, supply, time, test and bring up the block.
 
-Figures are from run 25, a ``make signoff`` from a clean checkout of commit
-``9fbe0b5`` (release 1.4), unless another run is named. Both levels pass
-their sign-off and the release bars. Release 1.4 rebuilds both levels from
-release 1.3's RTL: ``scan_en`` is timed in ``shift`` and reaches every scan
-enable pin through a planned tree, the lanes' chains are restitched leaf by
-leaf after the clock tree as the top's are, and every end behind a hold
-buffer that the top's ECO took off meets the 15 ps floor at sign-off. The lane
-is signed off by its own testbench, whose peak workload gives the lane's
-power. What is still open or worth noting is listed under `Open items at run
-25`_.
+Figures are from run 28, a ``make signoff`` from a clean checkout of commit
+``b9fe517`` (release 1.5), unless another run is named. Both levels pass
+their sign-off and the release bars. Release 1.5 lays out the top again with
+the C-plane mend (a message takes effect only at its last beat, the pending
+scan keeps queue order, and the current slot's sections go first) and 37
+scan ports; the lane is release 1.4's. ``scan_en`` is timed in ``shift`` and
+reaches every scan enable pin through a planned tree, the chains are
+restitched leaf by leaf after the clock tree at both levels, and every end
+behind a hold buffer that the top's ECO took off meets the 15 ps floor at
+sign-off. The lane is signed off by its own testbench, whose peak workload
+gives the lane's power. What is still open or worth noting is listed under
+`Open items at run 28`_.
 
 Views
 -----
@@ -138,17 +140,18 @@ also reaches what that register drives on its scan chain. At run 25 the
 restitched chain puts it on the scan input of ``dl_out[46]``'s flop, and the
 kit's scan flop checks its data setup under a condition on the scan input, so
 flat timing reads 13.7 ps of setup there in ``mbist`` against 21.3 ps in
-``func``, 7.6 ps more slack at ``u_lane0/dl_in[46]`` than the model gives. The
+``func``, 7.6 ps more slack at ``u_lane0/dl_in[46]`` than the model gives
+(5.6 ps at run 28, with the same lane and another top). The
 check therefore reads ``mbist`` against ``func``: where the model reads
 pessimistic, it is credited flat timing's gain over ``func`` less the
 model's, which is the share of the lanes' inner constants, and what is left is
 held to the bound. Optimism gets no credit.
 
-The figures below are from ``make model-check`` on run 25's build of
-``9fbe0b5`` (release 1.4). A positive slack difference (flat minus model) is
+The figures below are from ``make model-check`` on run 28's build of
+``b9fe517`` (release 1.5). A positive slack difference (flat minus model) is
 pessimism in the model.
 
-.. list-table:: Model against flat timing, run 25
+.. list-table:: Model against flat timing, run 28
    :header-rows: 1
 
    * - Corner
@@ -158,20 +161,20 @@ pessimism in the model.
      - Largest arrival difference
    * - SS
      - 7,160, 7,168, 7,152
-     - +1.3 ps (``u_lane3/dl_in[219]``); in ``mbist`` +7.6 ps at
-       ``u_lane0/dl_in[46]``, 0.0 ps after the inner constants' share
-     - +0.7 ps (``u_lane2/dl_in[110]``)
-     - -1.1 ps (``u_egress.g_beat[2].data[137]``)
+     - +1.3 ps (``u_lane3/dl_in[219]``); in ``mbist`` +5.6 ps at
+       ``u_lane0/dl_in[46]``, at most +1.3 ps after the inner constants' share
+     - +0.7 ps (``u_lane1/dl_in[110]``)
+     - -1.1 ps (``u_regs.u_core.status_data[3][26]``)
    * - TT
      - 7,160, 7,168, 7,152
      - +1.1 ps (``u_lane3/dl_in[224]``)
-     - -0.5 ps (``u_lane3/dl_in[219]``)
-     - -1.0 ps (``u_egress.g_beat[2].data[161]``)
+     - +0.5 ps (``u_egress.g_beat[0].data[204]``)
+     - +1.0 ps (``u_lane0/dl_in[224]``)
    * - FF
      - 7,160, 7,168, 7,152
      - +1.0 ps (``u_lane3/dl_in[46]``, ``mbist``)
-     - -0.6 ps (``u_lane3/dl_in[224]``)
-     - +1.0 ps (``u_lane0/dl_in[51]``)
+     - +0.6 ps (``u_egress.g_beat[0].data[204]``)
+     - +1.0 ps (``u_lane0/dl_in[224]``)
 
 ``shift`` has eight paths more than ``func``: setup and hold at each lane's
 ``scan_en``, where the model is within 0.6 ps of flat timing. The top's
@@ -186,7 +189,7 @@ that flat timing fails.
 ``make model-check-case`` scales the ``dl_out[112]`` delay tables of the SS
 model by 1.05. The check fails on it in each mode, with a setup slack
 difference of +21.5 ps and a hold slack difference of -17.8 ps at
-``dl_east[112]`` (run 25).
+``dl_east[112]`` (run 28).
 
 Outline and pins
 ----------------
@@ -209,7 +212,7 @@ Outline and pins
      - Above the lanes, with the egress and its queues over lanes 1 and 2 and
        the two sequence memories east of the class queues, over lane 3
 
-The top's pins, 1,648 in all at run 25, are placed as follows.
+The top's pins, 1,660 in all at run 28, are placed as follows.
 
 .. list-table::
    :header-rows: 1
@@ -237,7 +240,7 @@ The 100 um lane pitch is no whole number of M5 track pitches, so each lane's
 column of the top has M5 tracks of its own phase. The top's M5 pins stand on
 the tracks of their own column and not on one grid across the die.
 
-The lane has 1,111 pins at run 25, as at run 11. Its IQ pins lie on the south edge and all
+The lane has 1,111 pins at run 28, as at run 11. Its IQ pins lie on the south edge and all
 other signal pins on the north edge, both on M5, except ``dl_in`` and
 ``dl_out``, which lie on M6 at the same heights on the west and east edges. Its
 supply pins are its M6 straps.
@@ -303,13 +306,13 @@ its cells). The figures below are static drop at peak power.
 
    * - Level
      - Share at peak
-     - VDD, run 25
-     - VSS, run 25
+     - VDD, run 28
+     - VSS, run 28
      - Worst place
    * - Top
      - 1.8%
-     - 1.559% (10.9 mV)
-     - 1.498% (10.5 mV)
+     - 1.580% (11.1 mV)
+     - 1.512% (10.6 mV)
      - Class-queue register files
    * - Lane
      - 0.6%
@@ -317,8 +320,8 @@ its cells). The figures below are static drop at peak power.
      - 0.541% (3.79 mV)
      - Descriptor macro
 
-The worst of each level added and scaled to 1.25 times peak power gives 2.59%
-for VDD and 2.55% for VSS, against the 3% limit (run 25).
+The worst of each level added and scaled to 1.25 times peak power gives 2.62%
+for VDD and 2.57% for VSS, against the 3% limit (run 28).
 
 Clocks
 ------
@@ -352,7 +355,7 @@ is taken from the views at chip level.
 
 Each lane's ``clk_core`` pin is a sink of the top's tree, which is built with a
 skew target of 30 ps. The lane's own tree has 212.5 ps of latency at SS and
-23.6 ps of skew (run 25). ``make flat-timing`` writes the clock arrival at each
+23.6 ps of skew (run 28). ``make flat-timing`` writes the clock arrival at each
 lane's ``clk_core`` pin for every mode and corner in
 ``build/flat_timing/MODE/CORNER/crossings.rpt``, which is not kept in the
 repository.
@@ -360,28 +363,28 @@ repository.
 .. list-table::
    :header-rows: 1
 
-   * - Timing, run 25
+   * - Timing, run 28
      - Setup (SS)
      - Hold (FF)
    * - Lane sign-off
      - +60.5 ps
      - +18.4 ps
    * - Top sign-off, lanes by their Liberty models
-     - +40.8 ps
-     - +11.7 ps
+     - +33.4 ps
+     - +12.0 ps
    * - Flat timing, both levels' netlists and sign-off parasitics
-     - +53.6 ps
-     - +11.7 ps
+     - +44.0 ps
+     - +12.0 ps
 
-The top's setup is the lower figure at run 25, on the path from ``up_tready``
+The top's setup is the lower figure at run 28, on the path from ``up_tready``
 to the enable of the framer's output clock gate
-(``u_egress.u_framer.u_out_gate``): the gate is clocked 188 ps ahead of the
+(``u_egress.u_framer.u_out_gate``): the gate is clocked 198 ps ahead of the
 register that the port budget counts from, and the port's 370 ps leave the
-data path 126 ps. At runs 20 and 21 flat setup was the lower figure (+37.0
+data path 156 ps, of which it takes 122. At runs 20 and 21 flat setup was the lower figure (+37.0
 ps), on lane 3's ``dl_out`` registers to the ``dl_east`` ports, whose budget
 counted from a reference register in the top with little common-path credit.
-At run 25 flat timing's worst setup path is the same ``up_tready`` path, at
-+53.6 ps, as flat timing reads the port budget from its own reference
+At run 28 flat timing's worst setup path is the same ``up_tready`` path, at
++44.0 ps, as flat timing reads the port budget from its own reference
 register.
 
 Resets
@@ -742,7 +745,7 @@ deviations of release 1.0 and of every later release until the RTL changes.
      - Held back only behind a cut-through section of the other class
      - None. A complete section leaves without waiting for IQ
 
-Open items at run 25
+Open items at run 28
 --------------------
 
 Both sign-offs leave no check open, and the list of pending sign-off items
@@ -752,7 +755,7 @@ is empty. What is still unchecked or rests on an estimate is listed here.
    :header-rows: 1
 
    * - Item
-     - At run 25
+     - At run 28
      - Shown by
    * - DRC coverage
      - The deck ran on 200 of the top's 1,000 windows and 36 of the lane's 130,
@@ -770,7 +773,7 @@ is empty. What is still unchecked or rests on an estimate is listed here.
      - Sign-off, slack and power
    * - Register-file power
      - 79.4 mW in the top's ten register files against 15 mW estimated. They
-       set the top's worst IR drop (1.558% on VDD, against 1.8%)
+       set the top's worst IR drop (1.580% on VDD, against 1.8%)
      - Top sign-off, power and IR
    * - Lane mutants
      - 30 of 30 and 17 of 20 in control logic by the lane testbench, the
@@ -786,17 +789,18 @@ is empty. What is still unchecked or rests on an estimate is listed here.
        lanes' idle reports, the others from the time-out
      - ``make bank-check``
    * - Cell counts
-     - Lane 14,330 and top 45,516 in synthesis, against the plan's estimates
-       of 14,500 and 45,000. The size check counts 14,325 (at most 43,500) and
-       45,457 (at most 135,000)
+     - Lane 14,330 and top 57,465 in synthesis, against the plan's estimates
+       of 14,500 and 45,000; the top's message store is the difference (design
+       notes, section "Sign-off levels"). The size check counts 14,325 (at
+       most 43,500) and 57,389 (at most 135,000)
      - Sign-off, size
    * - Top setup
-     - +40.8 ps, under release 1.3's +62.8 ps, on ``up_tready`` to the
+     - +33.4 ps, under release 1.3's +62.8 ps, on ``up_tready`` to the
        framer's output clock gate (section `Clocks`_). No limit is missed;
        the repairs tried are in run 23's record
      - Top sign-off, slack
    * - Lane model in ``mbist``
-     - Up to 7.6 ps pessimistic at ``u_lane0/dl_in[46]`` at SS, where a lane
+     - Up to 5.6 ps pessimistic at ``u_lane0/dl_in[46]`` at SS, where a lane
        register held constant in ``mbist`` feeds a scan input and settles a
        setup condition that the model can't see (section `Lane timing
        model`_)

@@ -24,14 +24,14 @@ same list as the sign-off's points, so the two cannot drift apart.
 Current and budget
 ------------------
 
-Run 25's sign-off (release 1.4) gives 56.6 mW for a lane and 339.5 mW for the
+Run 28's sign-off (release 1.5) gives 56.6 mW for a lane and 340.8 mW for the
 die, of which the four lanes are 226.6 mW. At run 21 (release 1.3) the lane
 gave 56.3 mW and the die 337.7 mW, of which the four lanes were 225.3 mW, the top's ten register files 79.4 mW and its two
 sequence memories 18.9 mW. The lane's figure comes from the peak workload of
 the lane testbench, taken over its busy span. The top's own workload run
 keeps a lane busy for about a quarter of its length and gives 51.2 mW, which
 releases 1.0 to 1.2 used. At 1.25 times the die's power and the 0.70 V of
-the sign-off's IR analysis, each rail carries 606 mA at run 25, about 30 mA
+the sign-off's IR analysis, each rail carries 609 mA at run 28, about 30 mA
 per bump and 101 mA per lane.
 
 The limit is 3% per rail at 1.25 times peak power. Static drop is linear in
@@ -135,8 +135,9 @@ Drop at 1.25 times peak power
 -----------------------------
 
 ``make ir-reports`` reads the sign-off's own IR results of each level's run
-and scales them by 1.25. Run 25 gives the following, with the lane at 56.6 mW
-(run 21, with the lane at 56.3 mW, gave 0.514% and 0.541% for the lane and
+and scales them by 1.25. Run 28 gives the following, with the lane at 56.6 mW
+and the die at 340.8 mW (run 25, with the die at 339.5 mW, gave 1.559% and
+1.498% for the top; run 21, with the lane at 56.3 mW, gave 0.514% and 0.541% for the lane and
 1.558% and 1.497% for the top; run 20, with the lane at 51.2 mW, 0.514%,
 0.541%, 1.557% and 1.496%):
 
@@ -163,19 +164,19 @@ and scales them by 1.25. Run 25 gives the following, with the lane at 56.6 mW
      - descriptor macro's pin
    * - ``ulfh_top``
      - VDD
-     - 10.92 mV, 1.559%
-     - 13.64 mV, 1.949%
+     - 11.06 mV, 1.580%
+     - 13.83 mV, 1.975%
      - 1.8%
-     - class-queue register file at (163.8, 225.7)
+     - class-queue register file at (263.8, 225.7)
    * - ``ulfh_top``
      - VSS
-     - 10.49 mV, 1.498%
-     - 13.11 mV, 1.873%
+     - 10.59 mV, 1.512%
+     - 13.23 mV, 1.891%
      - 1.8%
      - class-queue register file at (236.2, 225.4)
 
-Top and lane together read 2.073% (VDD) and 2.039% (VSS) at peak, so 2.591%
-and 2.549% at 1.25 times, against 3%. Run 21's lane power, 5.2 mW over run
+Top and lane together read 2.094% (VDD) and 2.053% (VSS) at peak, so 2.618%
+and 2.567% at 1.25 times, against 3%. Run 21's lane power, 5.2 mW over run
 20's, moved each drop by under 0.001 points, and run 25's 0.3 mW more by under
 0.002. The worst places of both levels stay at memory pins, whose
 current is the memory's own fixed figure, and the added current is spread

@@ -1037,14 +1037,12 @@ stimulus, for the reasons in the table, so no better test can reach them.
 Top mutants
 -----------
 
-The top's sign-off run ``--only bench,mutants,coverage`` on commit
-``34c4349`` (``build/signoff/top.mutants``) catches 27 of 30 mutants and 18
-of 20 in control logic (one more proved equivalent), and reaches 99.6% of the
-lines (2,182 of 2,190) and 99.2% of the branches (984 of 992). The twelve
-runs take 16.0 s of simulation together. These are release 1.0's figures.
-Run 12's sign-off (release 1.1), whose ``+test=saturate`` adds the late idle
-report of the bank check, gives the same figures and the same five
-survivors, and so does run 20's (release 1.2), with the wider scan ports:
+Run 28's sign-off of the top (release 1.5, also at ``--release``) catches 27
+of 30 mutants and 18 of 20 in control logic (one more in each draw proved
+equivalent), and reaches 99.6% of the lines (2,221 of 2,229) and 99.3% of
+the branches (1,001 of 1,008). The draw follows the RTL, so with the C-plane
+mend its numbers differ from those of releases 1.0 to 1.4 (survivors 8, 17,
+22, 96 and 101 there). Five survive:
 
 .. list-table::
    :header-rows: 1
@@ -1061,39 +1059,34 @@ survivors, and so does run 20's (release 1.2), with the wider scan ports:
        end is overwritten by the next chunk, or leaves only in ``up_tdata``
        bytes that ``up_tkeep`` marks invalid on a packet's last beat. The
        interface leaves those bytes free, so no check may ask for them
-   * - 17
-     - Bit 0 of the pending queue's scan state taken as 0 in the rewrite
-       decode
-     - Stays. The decode then also matches code 7, which the scan sequence
-       never takes (its seven states use codes 0 to 6, and the default arm
-       returns to idle). The mutant is equivalent, but the sign-off's proof
-       does not finish in its time
-   * - 22
+   * - 11
+     - Entry 209 of the parser's message store not cleared by the core reset
+     - Stays. An entry is read only when the message that wrote it moves its
+       sections after its last beat, and each of a message's sections is
+       written before that, so the value that the reset gives is never read
+   * - 24
      - Lane 2's pin registers not cleared by the core reset
-     - Stays at the top's ports. Only the pin registers miss the reset, and
-       they follow their inputs every cycle, which the top drives from
-       registers that the core reset clears. Lane 2's units are held in reset
-       by their own copies of the reset, so no section, count or packet
-       survives it, and ``+test=core_reset`` already resets the core with
-       sections staged and granted in every lane. The lane-port check catches
-       it in every run: three cycles after lane 2's ``rst_n`` falls at
-       power-up, its ``bist_done`` and ``bist_fail`` are still unknown
-   * - 96 (control)
+       (``lane_reset_n`` stuck at 1)
+     - Stays at the top's ports, the same change as mutant 22 of the earlier
+       draws. The pin registers follow their inputs every cycle, which the
+       top drives from registers that the core reset clears, and lane 2's
+       units are held in reset by their own copies of the reset. The
+       lane-port check caught mutant 22 at release 1.1 (run 12) from
+       ``bist_done`` and ``bist_fail``, unknown three cycles after lane 2's
+       ``rst_n`` falls at power-up; it was not run on mutant 24
+   * - 97 (control)
      - Side FIFO entry 35 of lane 1 not cleared by reset
      - Stays, as lane mutant 95. Every entry is written when its section is
        allocated, before the head reads it
-   * - 101 (control)
+   * - 102 (control)
      - The framer's condition for dropping an empty section inverted, so it
        drops outside its choice cycle
      - Stays, not reached. An empty section is one that loses its bank
-       before its first PRB is staged, and none of the twelve runs makes one
-       (a probe on the drop in a local copy never fired). A directed case
-       needs a bank release within the few cycles between a section's opening
-       and the staging of its first PRB. The interface gives no such timing
-       to aim at, and we have not yet built a sweep that hits it
-
-With the lane-port check beside the bench, mutant 22 is caught as well, which
-makes 28 of 30 by our own count. The sign-off and a release still count 27.
+       before its first PRB is staged, and none of the twelve runs makes one.
+       A directed case needs a bank release within the few cycles between a
+       section's opening and the staging of its first PRB. The interface
+       gives no such timing to aim at, and no sweep that hits it has been
+       built; this is a known weakness of the bench
 
 What is not covered
 -------------------
@@ -1134,6 +1127,6 @@ What is not covered
   starts IQ of a slot before its bank opens.
 - IQ that the FFT delivers for a stream after its symbol 13, which the rules
   exclude, is not driven.
-- The lane-port check runs in four states only. Lane mutant 22 of the top's
-  draw shows there as unknown ``bist_done`` and ``bist_fail`` after the
+- The lane-port check runs in four states only. Mutant 22 of the top's
+  earlier draws (24 of run 28's) shows there as unknown ``bist_done`` and ``bist_fail`` after the
   power-up reset, which a two-state simulator would give as random values.

@@ -53,7 +53,8 @@ What followed
 -------------
 
 The finished mend (the expander's two lists, and the parser holding the port
-while a pending message waits for a scan) was laid out in run 27. A run of
+while a pending message waits for a scan) was laid out in runs 27 and 28
+(release 1.5). A run of
 ``make test`` from a clean checkout of ``767f937`` found the top's fourteen
 core chains at 1,545 flops each, over the lanes' 1,119 that the floorplan
 check holds every ``clk_core`` chain to, because the message store's flops

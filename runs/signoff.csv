@@ -23,16 +23,16 @@ ulfh_top,bench_columns,4
 ulfh_top,bench_full_load_pct,89.3
 ulfh_top,bench_lane_latency,8
 ulfh_top,bench_prb_cycles,3
-ulfh_top,cell_area_um2,11442
+ulfh_top,cell_area_um2,14893.1
 ulfh_top,core_area_um2,98495.8
 ulfh_top,die_area_um2,100000
-ulfh_top,excepted_endpoints,31318
+ulfh_top,excepted_endpoints,44548
 ulfh_top,exceptions,14
-ulfh_top,hold_slack_ns,0.011674
+ulfh_top,hold_slack_ns,0.011984
 ulfh_top,max_delays_ns,10.8138
 ulfh_top,period_ns,0.8138
-ulfh_top,power_mw,339.492
-ulfh_top,setup_slack_ns,0.040789
-ulfh_top,synth_cells,45516
-ulfh_top,timed_endpoints,116565
-ulfh_top,wire_length_um,753413
+ulfh_top,power_mw,340.772
+ulfh_top,setup_slack_ns,0.033404
+ulfh_top,synth_cells,57465
+ulfh_top,timed_endpoints,163683
+ulfh_top,wire_length_um,902253
