@@ -928,6 +928,9 @@ in reset or in MBIST. Everything else that cannot be handled is dropped and coun
    * - An immediate message moving into its list, that list full, or a pending message waiting for the scan
      - ``cp_tready`` low after at most five beats of the next message
      -
+   * - A message of one beat directly behind another message's last beat
+     - ``cp_tready`` low for one cycle
+     -
    * - Message fails a check or ends early
      - Message dropped
      - ``CNT_DROP_BAD``
