@@ -10,7 +10,9 @@ ports do is given in the Interface document. These notes add what the chip
 needs to place, supply, time, test and bring up the block.
 
 Figures are from run 28, a ``make signoff`` from a clean checkout of commit
-``b9fe517`` (release 1.5), unless another run is named. Both levels pass
+``b9fe517`` (release 1.5), unless another run is named. Release 1.6 (run 29,
+commit ``b9ed17b``) changes the interface document alone and rebuilds the
+same layout with the same figures. Both levels pass
 their sign-off and the release bars. Release 1.5 lays out the top again with
 the C-plane mend (a message takes effect only at its last beat, the pending
 scan keeps queue order, and the current slot's sections go first) and 37

@@ -576,8 +576,30 @@ first committed in ``37e13d4``.
      - 0
      - 57,465 / 66,896
      - ``028-release.rst``
+   * - 29
+     - ``4902352``
+     - ``ulfh_lane``
+     - sign-off (release 1.6), from ``b9ed17b``
+     - +60.5
+     - 0
+     - +18.4 (FF)
+     - 0
+     - 0
+     - 14,330 / 15,883
+     - ``029-release.rst``
+   * - 29
+     - ``2a0dec0``
+     - ``ulfh_top``
+     - sign-off (release 1.6), from ``b9ed17b``
+     - +33.4
+     - 0
+     - +12.0 (FF)
+     - 0
+     - 0
+     - 57,465 / 66,896
+     - ``029-release.rst``
 
-Run 7's figures are the sign-off's, on the flow of ``cd19ada`` (sign-off configuration ``29a163f``). Run 8's are those of ``make signoff`` from a clean checkout of ``db07dc7`` (``signoff.log``). Run 9's come from the sign-off's slack, routing, LVS and DRC checks alone, run on the top of ``aabe5c6`` with run 8's lane. Run 10, from a clean checkout of ``b6e73a3``, was cut off with its machine before the top's sign-off ended, and left no record. Run 11's are those of ``make signoff`` from a clean checkout of ``e67f621``, release 1.0, with both levels signed off. Run 12's are those of ``make signoff`` from a clean checkout of ``3660c51``, release 1.1, with the same RTL and layout, and they equal run 11's. Runs 13 to 18 are the top alone with the balanced scan chains of RTL ``0dcce03``, on release 1.0's lane: the flow's own figures after the ECO stage for runs 13, 14 and 16, and the sign-off's slack check for runs 17 and 18. None of them is a full sign-off. Run 19 tried the fixes of three review rows on run 17's top and release 1.0's lane: the ECO stage with its new hold trim (the flow's figures), and the sign-off's slack check with new ``shift`` constraints. Run 20's are those of ``make signoff`` from a clean checkout of ``ee90794``, release 1.2, with both levels signed off. Run 21's are those of ``make signoff`` from a clean checkout of ``1ef61a6``, release 1.3, with run 20's RTL and layout and the lane signed off by its own testbench. Run 22 is three trials, on the lane and for trial C also the top, with the sign-off's slack check only. Run 23 is three trials of both levels toward release 1.4, with the sign-off's slack check only. Run 24 is ``make signoff`` from a clean checkout of ``ae39091``, release 1.4's candidate: the lane passes, also at ``--release``, and the top fails on ``crossings`` alone (``024-release-candidate.rst``); it is not a release. Run 25 is ``make signoff`` from a clean checkout of ``9fbe0b5``, release 1.4, with both levels signed off, also at ``--release``; no layout input changed after run 24, and its figures are run 24's (``025-release.rst``). Run 26 is the top alone with the C-plane mend in progress, on release 1.4's lane: the flow's figures after the ECO, and a sign-off whose four constraint audits were stopped (``026-cplane-trial.rst``). Run 27 is ``make signoff`` from a clean checkout of ``1a869d4``: both levels pass, also the lane at ``--release``, and ``make trim-ends`` fails (``027-release-candidate.rst``); it is not a release. Run 28 is ``make signoff`` of ``b9fe517``, release 1.5, in run 27's checkout with the stages whose inputs changed redone (the top from its floorplan on), with both levels signed off, also at ``--release`` (``028-release.rst``). Run 5 is the
+Run 7's figures are the sign-off's, on the flow of ``cd19ada`` (sign-off configuration ``29a163f``). Run 8's are those of ``make signoff`` from a clean checkout of ``db07dc7`` (``signoff.log``). Run 9's come from the sign-off's slack, routing, LVS and DRC checks alone, run on the top of ``aabe5c6`` with run 8's lane. Run 10, from a clean checkout of ``b6e73a3``, was cut off with its machine before the top's sign-off ended, and left no record. Run 11's are those of ``make signoff`` from a clean checkout of ``e67f621``, release 1.0, with both levels signed off. Run 12's are those of ``make signoff`` from a clean checkout of ``3660c51``, release 1.1, with the same RTL and layout, and they equal run 11's. Runs 13 to 18 are the top alone with the balanced scan chains of RTL ``0dcce03``, on release 1.0's lane: the flow's own figures after the ECO stage for runs 13, 14 and 16, and the sign-off's slack check for runs 17 and 18. None of them is a full sign-off. Run 19 tried the fixes of three review rows on run 17's top and release 1.0's lane: the ECO stage with its new hold trim (the flow's figures), and the sign-off's slack check with new ``shift`` constraints. Run 20's are those of ``make signoff`` from a clean checkout of ``ee90794``, release 1.2, with both levels signed off. Run 21's are those of ``make signoff`` from a clean checkout of ``1ef61a6``, release 1.3, with run 20's RTL and layout and the lane signed off by its own testbench. Run 22 is three trials, on the lane and for trial C also the top, with the sign-off's slack check only. Run 23 is three trials of both levels toward release 1.4, with the sign-off's slack check only. Run 24 is ``make signoff`` from a clean checkout of ``ae39091``, release 1.4's candidate: the lane passes, also at ``--release``, and the top fails on ``crossings`` alone (``024-release-candidate.rst``); it is not a release. Run 25 is ``make signoff`` from a clean checkout of ``9fbe0b5``, release 1.4, with both levels signed off, also at ``--release``; no layout input changed after run 24, and its figures are run 24's (``025-release.rst``). Run 26 is the top alone with the C-plane mend in progress, on release 1.4's lane: the flow's figures after the ECO, and a sign-off whose four constraint audits were stopped (``026-cplane-trial.rst``). Run 27 is ``make signoff`` from a clean checkout of ``1a869d4``: both levels pass, also the lane at ``--release``, and ``make trim-ends`` fails (``027-release-candidate.rst``); it is not a release. Run 28 is ``make signoff`` of ``b9fe517``, release 1.5, in run 27's checkout with the stages whose inputs changed redone (the top from its floorplan on), with both levels signed off, also at ``--release`` (``028-release.rst``). Run 29 is ``make signoff`` from a clean checkout of ``b9ed17b``, release 1.6, with an empty build folder and release 1.5's RTL and flow, with both levels signed off, also at ``--release``; its figures are run 28's (``029-release.rst``). Run 5 is the
 last placement with ideal clocks. Its top lost 16 ps against run 3 with a
 one-line change in the timing unit, which is within what the resizer moves
 between runs. The bench runs that decided
